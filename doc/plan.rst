@@ -1,0 +1,201 @@
+Plan
+====
+
+Svendborg-AOI checks copper conductors on a printed circuit board against width, height and spacing rules while a laser-triangulation head scans the board. The sensor streams height profiles of up to 2,048 columns a line. The chip calibrates and segments each profile, finds the conductor edges, links the conductors of successive lines into tracks, and reports rule violations and track events to the host as 32-bit records. It is built in IHP SG13G2 at 115 MHz with nine SRAM macros and one hardened partition, and ships in an 80-pin QFP. The ports, frames, registers and records are given in the interface manual. This plan is the specification of the processing, the units, the floorplan and the clocking.
+
+Data flow
+---------
+
+Profile words enter on ``clk_prof``, cross into ``clk_core`` through an asynchronous FIFO and are processed at two columns a core cycle. Records leave on the forwarded clock ``clk_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Level
+     - Function
+   * - Input unit
+     - ``aoi_input``
+     - top
+     - captures profile words, crossing FIFO, frame parsing, line-end tokens, soft reset
+   * - Configuration
+     - ``aoi_config``
+     - top
+     - register file, rule-limit sets per line, register reads, counters, status flags
+   * - Segmentation lanes
+     - ``aoi_seg_lane`` (two)
+     - top
+     - calibration bank access, offset and gain, smoothing, classification. Lane A takes even columns, lane B odd ones
+   * - Edge extraction
+     - ``aoi_edge``
+     - top
+     - half-height crossings interpolated to 1/16 column, at most two a cycle
+   * - Run builder
+     - ``aoi_run_builder``
+     - partition
+     - pairs edges into runs and writes the run list, bank choice and overrun
+   * - Tracker
+     - ``aoi_track``
+     - partition
+     - matches the runs of a line against the previous line's, track numbers, track events
+   * - Rule checker
+     - ``aoi_rules``
+     - top
+     - width, height and gap tests, record formatting, the record buffer
+   * - Output queue
+     - ``aoi_outq``
+     - top
+     - 512-entry queue with drops by class
+   * - Output port
+     - ``aoi_outport``
+     - top
+     - two beats a record on ``clk_out``, ``host_ready``
+   * - Clocks and resets
+     - ``aoi_clkrst``
+     - top
+     - reset synchronizers, soft reset, test clock mux, ``clk_out`` divider
+
+The front pipeline, from the FIFO's read side to the run builder, moves every cycle and never stalls. An empty FIFO gives an invalid slot (a bubble), and every stage passes it on. The smoothing and edge stages keep their neighbor columns across bubbles. Configuration tokens (register write, register read, calibration load) travel in the same slots as line data, so every unit sees them in stream order.
+
+Processing
+----------
+
+All arithmetic is on unsigned integers unless stated. Column c of a line holds the sample x\ :sub:`c` (12 bits). L is the number of columns received for the line: ``LINE_LENGTH`` for a complete frame, or twice the data words received for a short one.
+
+Calibration. Column c uses calibration word c, which a calibration load sets to an offset o\ :sub:`c` (12-bit two's complement, -2,048 to 2,047) and a gain g\ :sub:`c` (12 bits, value g/2,048). The calibrated height is
+
+  s = x + o, taken as 0 where negative; h = min(4095, floor(s * g / 2048)).
+
+The banks are not cleared by any reset, so the host loads every column that it uses before the first line.
+
+Smoothing. y\ :sub:`c` = floor((h\ :sub:`c-1` + 2 h\ :sub:`c` + h\ :sub:`c+1`) / 4), with h\ :sub:`-1` = h\ :sub:`0` and h\ :sub:`L` = h\ :sub:`L-1`. A line header clears the neighbor columns, so no column of one line reaches another.
+
+Classification. With T\ :sub:`low` = ``THR_LOW`` and T\ :sub:`high` = ``THR_HIGH``, column c is top if y\ :sub:`c` >= T\ :sub:`high`, else substrate if y\ :sub:`c` < T\ :sub:`low`, else sidewall. The half-height level is M = floor((T\ :sub:`low` + T\ :sub:`high`) / 2).
+
+Runs. A run is a maximal range of columns a to b with y\ :sub:`c` >= M for every c in it. Its edges, in 1/16 column, are
+
+- left: 0 if a = 0 (cut), else 16 (a-1) + floor(16 (M - y\ :sub:`a-1`) / (y\ :sub:`a` - y\ :sub:`a-1`)), which lies in 16 (a-1) + 1 to 16 a;
+- right: 16 (L-1) if b = L-1 (cut), else 16 b + floor(16 (y\ :sub:`b` - M) / (y\ :sub:`b` - y\ :sub:`b+1`)), which lies in 16 b to 16 b + 15.
+
+Its height sum is the sum of y\ :sub:`c` over its top columns, and its count the number of its top columns. A run with no top column is discarded, since it never reached the conductor level. At most 512 runs a line are kept; later ones are discarded and counted in ``RUN_OVERFLOW``. Width and gap are measured along the profile line, so a conductor that crosses the line at an angle reads wider by the inverse cosine of that angle, and two conductors parallel to the line are never neighbors in one line.
+
+Rules. For each run in column order, with width w = right - left and gap = left - (right of the run before it in the line):
+
+- width fails if w < ``WIDTH_MIN`` or w > ``WIDTH_MAX``, tested only when neither edge is cut;
+- height fails if sum < ``HEIGHT_MIN`` x count or sum > ``HEIGHT_MAX`` x count, which compares the mean height with the limits without a divider;
+- gap fails if gap < ``GAP_MIN``, tested for every run but the first of its line.
+
+A run with any failure gives one violation record. The limits used for a line are those written before its header in the stream.
+
+Run list
+--------
+
+The run lists are two single-port 512x64 macros used in ping-pong. A run is stored as left edge [63:49], right edge [48:34], height sum [33:11] and count minus one [10:0]. The largest run, 2,048 top columns at 4,095, has a sum of 8,386,560, which needs the 23 bits, and its count of 2,048 fits as 2,047. Only the first run of a line can be cut on the left and only the last on the right, so the run builder keeps two cut flags and the run count for each bank beside the macro.
+
+Accepted lines alternate between the banks. At a line header the run builder takes the next bank, and if the tracker has not yet released it, the whole line is discarded as an overrun. The tracker releases a bank when it finishes that bank's line. At the sensor's full rate a 2,048-column line lasts 1,178 core cycles, so a tracker that finishes within 1,024 cycles never causes an overrun on full-length lines. Short lines after a dense line can, and are then discarded whole rather than overwriting runs that are still being read.
+
+Tracker
+-------
+
+The track state holds two lists of up to 512 entries in column order, one for the line being read and one for the line being written. An entry holds the track number [31:22], the left edge rounded down to a whole column [21:11] and the right edge rounded up to a whole column [10:0]. List position i is stored in macro i mod 2 at address 256 p + floor(i / 2), where p is the list's half. The tracker reads two entries a cycle, one through each macro's read port, and writes one a cycle, alternating between the macros.
+
+For a run C of the line being tracked, lw = floor(left / 16) and rw = ceil(right / 16). A previous entry P overlaps C if P.left <= C.rw and C.lw <= P.right.
+
+The tracker is a cycle-by-cycle machine with a window of W previous entries (W = 4). The reference model implements the same machine, and the tracker's cycle count for a line is the number of cycles that it takes.
+
+State at the start of a cycle:
+
+- WIN: up to W previous entries in list order, each with the flags claimed (continued by a current run) and merged (with the surviving number ``into``).
+- STG: up to six previous entries that have been read but have not entered the window.
+- Previous-list reads in flight, each arriving in STG two cycles after it is issued, and rd, the number of entries requested. np is the previous list's length.
+- CQ: up to three current runs that have been read, in order, with their reads in flight arriving two cycles after issue. nc is the line's run count and j the number decided.
+- carry: for a run whose overlaps exceed the window, the lowest unclaimed number so far (``cmin``, may be empty), whether any entry overlapped, and the lowest number among them (``omin``).
+- the free map of 1,024 track numbers, which changes within a line only by allocation.
+
+An entry is finished when j = nc, or when CQ holds C[j] and entry.right < C[j].lw. Finished entries form a prefix of WIN, because the entries' right edges increase along the list. An entry is pending when it is merged, or when it is neither claimed nor merged; a pending entry leaves with a record (merge or close).
+
+In each cycle, all on the state at the start of the cycle:
+
+1. Head port. Among the finished prefix of WIN, every claimed entry ahead of the first pending one is dropped with no record, and the first pending entry leaves with its record: close (track, width = right - left) if unclaimed, merge (track, into) if merged. If the prefix holds no pending entry, all of it is dropped.
+2. Decision port. If j < nc and C[j] is in CQ:
+
+   a. Decide, if the window covers C[j], that is, if WIN holds an entry with left > C[j].rw, or if all np entries have been requested and none is in flight or in STG. O is the set of window entries that overlap C[j], and U those of O that are neither claimed nor merged. Let the candidates be the numbers of U and carry ``cmin``.
+
+      - With candidates, C[j] continues the lowest candidate t. Every entry of U is claimed, and every entry of U other than t is marked merged into t. If ``cmin`` is not empty and not t, the decision gives the record merge (``cmin``, into t).
+      - Without candidates but with an overlap (O or the carry), C[j] opens the lowest free number n as a split child, with the record split (n, parent = the lowest number in O and ``omin``).
+      - Otherwise C[j] opens the lowest free number n, with the record open (n, C[j].lw).
+
+      The run leaves on ``run_*`` with its number, its entry (number, lw, rw) is written to the new list, j increases, and the carry is emptied.
+   b. Fold, if the window does not cover C[j], holds W entries, and none of them is finished. Every window entry then overlaps C[j], and the head entry h leaves the window. Its own pending record, if it is merged, leaves on the head port, which is otherwise idle in this cycle. If h is neither claimed nor merged, it joins the carry: it becomes ``cmin`` if that is empty, and otherwise the higher of h and ``cmin`` gives the record merge (higher, into lower) on the decision port and the lower stays as ``cmin``. In every case ``omin`` takes h's number into account.
+   c. Otherwise the decision waits.
+
+   If j = nc, the decision port instead takes the second pending entry of the finished prefix, with the claimed entries before it, so that the line's remaining records leave at two a cycle.
+3. Refill. After the cycle's departures, up to two entries move from STG into WIN while it has room.
+4. Reads. A previous-list read of two entries (one if only one remains) is issued when rd < np and STG and the reads in flight hold at most two entries. A run-list read is issued when runs remain and CQ and its reads in flight hold at most two runs.
+
+The line is done at the start of the first cycle in which j = nc, rd = np, and no previous entry is in flight, in STG, in WIN or in the carry. The number of cycles before it is the line's cycle count, reported in the line statistics record. The tracker then releases the bank, reports ``trk_line_end``, and the numbers that closed or merged during the line return to the free map, which becomes the complement of the numbers in the list just written. The tracker starts the next accepted line when its last run has been written, and not before the cycle after it reported the previous line's end.
+
+In a cycle, the records leave in the order head port, decision port, violation of the decided run. A previous entry is claimed as soon as a current run continues it or merges it, so a later run that overlaps only claimed entries opens a split child, and a number that closed or merged is never continued.
+
+Worst case for a 512-run line after a 512-run line. The first decision comes three cycles after the start, since both lists take two cycles to read and a cycle to enter the window. After that the decision port decides one run a cycle while the window covers it, and the head port closes one entry a cycle beside it, so 512 runs take 512 decision cycles. Folds add one cycle for each overlap of a run beyond the window. The entries that only the line's end finishes leave at two a cycle. The case that costs most is 512 runs that all lie left of 512 previous entries that all close (the largest new-track case of the design review), which takes 3 + 512 + 256 = 771 cycles. The figure for each case that the testbench runs is given by the model, and the largest, ``FIGURE line_cycles``, is held to 1,024 by the specification's goal.
+
+Track numbers are 10 bits with a 1,024-number free map. At a line's start at most 512 numbers are in use (the previous list), and the line allocates at most 512, so a number is always free. A number is never reused in the line in which it ended.
+
+Front pipeline latency
+----------------------
+
+A run is complete when its falling edge is known, which needs the two columns after its last column, because of smoothing. The run's last point is therefore the word that holds the second of them, and the run must be in the run list within 20 core cycles of that word leaving the FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - FIFO read and frame alignment
+     - 1
+   * - calibration read (address register, macro)
+     - 2
+   * - bank mux and offset
+     - 1
+   * - gain multiply
+     - 2
+   * - smoothing
+     - 1
+   * - classification
+     - 1
+   * - edge interpolation, 5-bit quotient
+     - 4
+   * - pairing
+     - 1
+   * - run-list write
+     - 1
+   * - total
+     - 14
+
+The pipeline has no stall, so the latency is the same for every run. The run builder asserts that every run-list write comes a fixed number of cycles after the slot that completed the run.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty (hold, setup)
+   * - ``clk_core``
+     - pad, north
+     - 8.695 ns in ``func``, 20.0 ns in ``shift``
+     - 0.05, 0.26 ns
+   * - ``clk_prof``
+     - pad, west, asynchronous to ``clk_core``
+     - 10.0 ns
+     - 0.05, 0.30 ns
+   * - ``clk_out``
+     - ``clk_core`` divided by two, on its own pad
+     - 17.39 ns
+     - 0.05, 0.26 ns
+
+In ``shift`` (``test_mode`` and ``scan_en`` high) every register is clocked from the ``clk_core`` pad. The profile domain's clock passes a test clock mux, the resets come straight from ``rst_n``, the soft reset is held off, and the SRAM enables are held low. Four scan chains take ``prof_a[3:0]`` and drive ``out_data[3:0]``.
