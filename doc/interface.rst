@@ -266,7 +266,7 @@ A line frame's header is followed by the line's data words. Data word k carries 
      - none
      - soft reset of the core, see Clocks and resets
 
-A configuration frame with fewer payload words than its count applies the words received and counts one input error. Words beyond the count are discarded and count one input error. Writes to an unused or read-only register index are ignored. A calibration load past column 2,047 is ignored for those words. Read-only registers and unused indexes return 0 in a read except as listed below.
+A configuration frame with fewer payload words than its count applies the words received and counts one input error. Words beyond the count are discarded and count one input error. Register indexes are 0 to 31, and a register write or read frame whose address is 32 or more is discarded and counts one input error. Writes to an unused or read-only index, or past index 31 in a multi-word write, are ignored. A calibration load past column 2,047 is ignored for those words. Read-only registers and unused indexes return 0 in a read except as listed below.
 
 Registers
 ---------
