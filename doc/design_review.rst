@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work began, by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through it and reported the faults that a case could show. A second reading of the plan found six more cases (S1 to S6). The table keeps each failing case, its severity, the fix taken into the plan or the reason for none, and the testbench run (``+test=NAME``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A conductor that opens on line 100 and closes on line 900 needs a summary from line 100 at line 900, but no memory keeps it, and per-track history in flip-flops would take about 0.56 mm2.
+     - high
+     - The close record is the track summary. The host pairs it with the open record (see S3 for its fields).
+     - ``tracks``, ``workload``, each record against the model
+   * - R2
+     - A line frame cut after 24 words was padded by 1,000 words through a one-word-a-cycle pipeline while the sensor kept sending, and the loss spread over about 15 lines.
+     - high
+     - A short frame is closed at once by a line-end token with no padding, words beyond the line length are discarded, and both count as input errors.
+     - ``frames``
+   * - R3
+     - With 512 runs at a two-column pitch, 512 new runs can open left of 512 old ones, so 1,024 numbers are live at once and 512 numbers run out.
+     - high
+     - 10-bit track numbers with a 1,024-number free map. The list length comes from the write count.
+     - ``tracks``, ``split_merge`` (512 opens left of 512 closes)
+   * - R4
+     - Two 784.48 um run lists side by side with a 40 um channel need 1,609 um against a 1.5 mm partition.
+     - high
+     - Run lists in the west column and track-state macros in the east column, outline about 1.55 by 0.75 mm.
+     - partition floorplan run, and the floorplan check in CI (macro legality, channels, orientation)
+   * - R5
+     - A FIFO bubble moved the run-list write by a cycle, and a six-clock sensor pause put it 21 or 22 cycles after the run's last column.
+     - medium
+     - The run's last point is the word that completes its falling edge with its smoothing neighbor. The pipeline carries bubbles as invalid slots and keeps neighbor columns across them, so the latency is constant.
+     - run builder latency assertion, exercised by ``gaps``
+   * - R6
+     - A run open at the end of line N was paired with a falling edge at the start of line N+1, and smoothing mixed the two lines.
+     - medium
+     - Every line header clears smoothing, edge and pairing state. Runs on the first or last column are closed there and marked cut, and their cut edges are left out of the width and gap tests.
+     - ``cut``
+   * - R7
+     - Previous runs p1 (track 3) and p2 (track 7); c1 continues 3, and c2, overlapping p1 and p2, also took 3, so two live runs carried 3 and 7 was freed.
+     - medium
+     - A current run takes the lowest number among the unclaimed previous runs that it overlaps. A run whose overlaps are all claimed opens a split child.
+     - ``split_merge``
+   * - R8
+     - A width limit written between lines N and N+1 was applied to line N, which the tracker was still passing to the rule checker.
+     - medium
+     - Configuration takes effect in stream order. Each unit applies a write at the first line whose frame followed it, the rule limits are kept per line, and a read reply follows the records of every earlier line.
+     - ``config``
+   * - R9
+     - With ``host_ready`` low the queue filled and dropped the reply to a read of the drop counter, and a dense first line dropped open records after 384 entries.
+     - medium
+     - Drops by class (violation at 384, track records at 508, replies in the last four entries), a counter for each class, and at most four reads outstanding.
+     - ``backpressure``
+   * - R10
+     - The SRAM supply pins are upright Metal4 stripes, which only Metal5 can cross, and Metal5 had been left to the top.
+     - medium
+     - The partition uses Metal5 for straps over its SRAMs, and top-level signals go around it.
+     - partition power grid run, unconnected-supply check in CI, sign-off grid and IR checks at both levels
+   * - R11
+     - 512 previous runs at a 4-column pitch and 256 current runs each covering two: reading 512 entries at one a cycle takes at least 512 cycles, more than the plan's count of 256.
+     - medium
+     - The track state is split by even and odd list positions over both macros, so the window refills at two entries a cycle, and the cycle model counts the waits. The model and the RTL run the same machine.
+     - every run's line statistics records against the model, and ``workload`` (``FIGURE line_cycles``)
+   * - R12
+     - A trace at 45 degrees with a true width of 80 um spans 113 um along the line.
+     - medium
+     - None in the function: the statement of work defines the tests on each line's runs. The plan states the direction of measurement and its consequence.
+     - ``angle``
+   * - S1
+     - P1 (track 1) and P2 (track 2); C1 overlaps both and closes 2 as merged, then C2 overlaps only P2, found it unclaimed and continued the closed track 2.
+     - high
+     - A previous run is claimed as soon as a current run continues it or merges it, so C2 opens a split child.
+     - ``split_merge``
+   * - S2
+     - After a 512-run line, short lines of 256 columns made the run builder write a bank that the tracker was still reading.
+     - high
+     - At each line header a bank that the tracker has not released makes the whole line be discarded, counted in ``OVERRUNS`` and flagged. Banks alternate by accepted lines.
+     - ``tracks`` (overrun case)
+   * - S3
+     - The close record was to carry the last width, mean height and cut flag, which no memory keeps, and needed 37 bits before any line number.
+     - medium
+     - The close record carries track, width from the stored whole-column edges, and line. The violation records carry what failed.
+     - ``tracks``
+   * - S4
+     - A soft reset cleared the FIFO's read pointer but not its write pointer, so old words, the reset command among them, were read again.
+     - high
+     - Both FIFO pointers are kept through a soft reset, and the core discards words until a new header.
+     - ``resets``
+   * - S5
+     - 128 current runs each bridging four previous runs give 384 close records in about 256 cycles into a queue with one write port.
+     - medium
+     - Merged and closed entries leave through the window head, one a cycle beside the decision, and a buffer of eight records in front of the queue takes what coincides, with counted drops.
+     - ``split_merge``, ``backpressure``
+   * - S6
+     - A 2,048-column line at 4,095 needs a 23-bit sum and a 12-bit count, 67 bits with the cut flags.
+     - medium
+     - The count is stored less one in 11 bits, and the cut flags are kept per bank beside the run count.
+     - ``lengths`` (a full line of copper)
