@@ -199,3 +199,69 @@ Clocks, resets and modes
      - 0.05, 0.26 ns
 
 In ``shift`` (``test_mode`` and ``scan_en`` high) every register is clocked from the ``clk_core`` pad. The profile domain's clock passes a test clock mux, the resets come straight from ``rst_n``, the soft reset is held off, and the SRAM enables are held low. Four scan chains take ``prof_a[3:0]`` and drive ``out_data[3:0]``.
+
+Floorplan
+---------
+
+The core is a square of side S less its northeast square of side S/3, which is kept free of cells, macros, power grid and signal routing for the next revision's laser driver and photodiode bias. The L-shaped area is 8/9 S\ :sup:`2`. Utilization is the standard-cell area of both levels plus the SRAM area over that L-shaped area, measured by the project's own check, since the bounding box would count the notch.
+
+.. list-table:: SRAM area
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Size (um)
+     - Count
+     - Area (mm2)
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - calibration banks
+     - 416.64 x 191.34
+     - 4
+     - 0.319
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - run lists
+     - 784.48 x 191.34
+     - 2
+     - 0.300
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - track state, output queue
+     - 685.49 x 219.77
+     - 3
+     - 0.452
+   * - total
+     - 
+     - 
+     - 9
+     - 1.071
+
+At 52% utilization, S = sqrt((A\ :sub:`cells` + 1.071 mm2) / (0.52 x 8/9)). The first estimate of 0.63 to 0.75 mm2 of standard cells gives S of 1.92 to 1.98 mm. The die adds the pad ring (180 um pad cells, bond pads and the seal ring) on each side. The outline is fixed from the measured area at RTL freeze, and the flow derives S and the die from the synthesized area.
+
+The data flow runs up the west side, across the middle and out at the east.
+
+- The input unit stands against the west edge, with its capture registers within 200 um of the ``clk_prof`` pad, which sits low on the west edge at the middle of the profile pad group.
+- The calibration banks form a 2x2 block in the northwest part of the core, the upper row with pins down and the lower row mirrored with pins up, and both lanes sit in the channel between them.
+- Edge extraction lies between the lanes and the partition.
+- ``aoi_tracker`` stands in the south part of the core between the input unit and a routing channel for the south output pads at its east end, with a channel below it for the south profile pads.
+- The rule checker, output queue and output port sit in the east part below the notch, with the ``clk_out`` divider and the output registers within 200 um of the ``clk_out`` pad.
+- Configuration, the reset synchronizers and the ``clk_core`` entry sit near the north pads.
+
+The partition is 784.48 + 40 + 685.49 um of macros and channel wide, plus 20 um halos, so about 1.55 mm. Its run lists stand in its west column and its track-state macros in its east column, the upper row with pins down and the lower row mirrored with pins up, around a horizontal central channel whose middle holds the window logic. Two rows of at most 219.77 um with their halos leave about 270 um of channel in a height of 0.75 mm. Every SRAM has its pins on one edge, which faces the logic, and macros keep channels of at least 40 um. The partition routes on Metal1 to Metal5, with Metal5 straps over its own SRAMs, and top-level signals go around it through the channels at its south and east sides.
+
+Power grid and IR drop
+----------------------
+
+The core ring follows the L outline and joins the supply pads. A TopMetal2 and TopMetal1 mesh covers the L but not the notch, with Metal5 straps over the SRAMs to their Metal4 supply pins. The partition has its own grid up to TopMetal1, where its supply pins are, and the top joins it from TopMetal2. The static IR drop limit of 3% of each rail is shared as 2% for the top and 1% for the partition, in ``func`` and in ``shift``, because their drops add. Scan shift switches more than the function, so the grid and the supply pads are sized from the shift simulation's activity as well as from the sustained workload's. The SRAM enables are held low in ``shift`` to cut shift power, in the way that blocking logic is used in Low-Power Design and Test, Lecture 8 (Test Power), section on DFT for test power reduction.
+
+Timing budgets
+--------------
+
+At the slow corner an SRAM gives read data 6.4 to 6.7 ns after its clock, about 7.0 ns with the 5% derate. With 0.26 ns of uncertainty, about 1.4 ns is left for wire, one 2:1 mux with a registered select and setup. Every SRAM output is therefore captured by a register next to its pins, and the calibration bank mux is the only logic between an SRAM and its capture register. That path sets the core clock.
+
+Profile inputs are valid from 4.5 ns after a ``clk_prof`` edge at its pin to 1.0 ns after the next one, and are captured on the next edge. With a data path delay D from the pin to the capture register and a clock insertion delay C, setup needs 4.5 + D <= 10.0 + C - 0.30 - t\ :sub:`setup` and hold needs 1.0 + D >= C + 0.05 + t\ :sub:`hold` at the fast corner. Setup has more than 5 ns to spare, so the ``clk_prof`` tree is kept short (the capture registers stand beside the pads) and hold is met by data delay where C exceeds D by more than about 0.9 ns.
+
+``out_data`` and ``out_valid`` are launched on the core edge at which ``clk_out`` falls, half a ``clk_out`` period (8.695 ns) before it rises. With the 7.0 ns output delay and 0.26 ns of uncertainty, 1.43 ns are left for the difference between the data and the clock paths from their registers through the pads into 10 pF. Both paths start at registers on the same core edge and pass the same pad type, so the difference is the on-chip wire and buffering, which the placement of the divider and the output registers beside the ``clk_out`` pad keeps small. Hold has the whole half period. Clock insertion from the pad is at most 3.5 ns for ``clk_core`` and ``clk_prof``, the partition's own tree included.
+
+Scan and test
+-------------
+
+Four scan chains of about equal length are stitched by location after the first global placement, each with a segment inside the partition, with a lockup latch wherever a chain passes between clock branches and no chain ending on a synchronizer's first stage. A short simulation shifts a pattern through every chain on the final netlist and gives the activity for the ``shift`` IR analysis.
