@@ -1,0 +1,396 @@
+module aoi_run_builder (
+  input  logic             clk_core,
+  input  logic             rst_core_n,
+
+  input  logic             edge_valid,
+  input  logic             edge_start,
+  input  logic             edge_end,
+  input  logic             edge_rise0,
+  input  logic             edge_fall0,
+  input  logic [14:0]      edge_pos0,
+  input  logic             edge_rise1,
+  input  logic             edge_fall1,
+  input  logic [14:0]      edge_pos1,
+  input  logic             edge_top0,
+  input  logic             edge_top1,
+  input  logic [11:0]      edge_height0,
+  input  logic [11:0]      edge_height1,
+
+  output logic             stat_accept,
+  output logic             stat_overrun,
+  output logic             stat_run_overflow,
+
+  output logic [1:0]       bank_full,
+  output logic [1:0][9:0]  bank_runs,
+  output logic [1:0]       bank_cut_left,
+  output logic [1:0]       bank_cut_right,
+  output logic [1:0][15:0] bank_line,
+  input  logic             bank_release,
+  input  logic             bank_release_id,
+
+  input  logic             list_read,
+  input  logic             list_read_bank,
+  input  logic [8:0]       list_read_addr,
+
+  output logic [1:0]       list_enable,
+  output logic [1:0]       list_write,
+  output logic [1:0][8:0]  list_addr,
+  output logic [1:0][63:0] list_wdata
+);
+
+  localparam int EDGE_LATENCY = 2;
+  localparam int END_LATENCY = 3;
+
+  // line state
+  logic        line_open;
+  logic        line_keep;
+  logic        line_bank;
+  logic        last_bank;
+  logic [1:0]  bank_busy;
+  logic [15:0] line_counter;
+  logic [9:0]  slots;
+  logic [14:0] end_right;
+  logic        first_slot;
+  logic [9:0]  run_index;
+  logic        line_cut;
+
+  // open run
+  logic        in_run;
+  logic [14:0] run_left;
+  logic        run_cut;
+  logic [22:0] run_sum;
+  logic [11:0] run_count;
+
+  // slot events
+  logic        valid;
+  logic        rise0;
+  logic        fall0;
+  logic        rise1;
+  logic        fall1;
+  logic [11:0] add0;
+  logic [11:0] add1;
+
+  always_comb begin
+    valid = edge_valid & line_open;
+    rise0 = valid & edge_rise0;
+    fall0 = valid & edge_fall0;
+    rise1 = valid & edge_rise1;
+    fall1 = valid & edge_fall1;
+  end
+
+  // crossing 0 and column 2k
+  logic        close0;
+  logic        in_mid;
+  logic [14:0] left_mid;
+  logic        cut_mid;
+  logic [22:0] sum_mid;
+  logic [11:0] count_mid;
+
+  always_comb begin
+    close0 = fall0 & in_run;
+    in_mid = rise0 | (in_run & ~fall0);
+    left_mid = run_left;
+    cut_mid = run_cut;
+    sum_mid = run_sum;
+    count_mid = run_count;
+    if (rise0) begin
+      left_mid = first_slot ? 15'd0 : edge_pos0;
+      cut_mid = first_slot;
+      sum_mid = 23'd0;
+      count_mid = 12'd0;
+    end
+    add0 = (valid & edge_top0 & in_mid) ? edge_height0 : 12'd0;
+    sum_mid = sum_mid + {11'd0, add0};
+    count_mid = count_mid + {11'd0, valid & edge_top0 & in_mid};
+  end
+
+  // crossing 1 and column 2k+1
+  logic        close1;
+  logic        in_after;
+  logic [14:0] left_after;
+  logic        cut_after;
+  logic [22:0] sum_after;
+  logic [11:0] count_after;
+
+  always_comb begin
+    close1 = fall1 & in_mid;
+    in_after = rise1 | (in_mid & ~fall1);
+    left_after = left_mid;
+    cut_after = cut_mid;
+    sum_after = sum_mid;
+    count_after = count_mid;
+    if (rise1) begin
+      left_after = edge_pos1;
+      cut_after = 1'b0;
+      sum_after = 23'd0;
+      count_after = 12'd0;
+    end
+    add1 = (valid & edge_top1 & in_after) ? edge_height1 : 12'd0;
+    sum_after = sum_after + {11'd0, add1};
+    count_after = count_after + {11'd0, valid & edge_top1 & in_after};
+  end
+
+  // run closed by a falling edge
+  logic        edge_done;
+  logic [14:0] edge_left;
+  logic [14:0] edge_right;
+  logic        edge_cut;
+  logic [22:0] edge_sum;
+  logic [11:0] edge_count;
+  logic        edge_keep;
+  logic        edge_over;
+  logic [9:0]  index_after_edge;
+
+  always_comb begin
+    edge_done = close0 | close1;
+    edge_left = close0 ? run_left : left_mid;
+    edge_right = close0 ? edge_pos0 : edge_pos1;
+    edge_cut = close0 ? run_cut : cut_mid;
+    edge_sum = close0 ? run_sum : sum_mid;
+    edge_count = close0 ? run_count : count_mid;
+    edge_keep = line_keep & edge_done & (edge_count != 12'd0) & ~run_index[9];
+    edge_over = line_keep & edge_done & (edge_count != 12'd0) & run_index[9];
+    index_after_edge = run_index + {9'd0, edge_keep};
+  end
+
+  // run closed by the line end
+  logic        ending;
+  logic        end_done;
+  logic [14:0] end_position;
+  logic        end_keep;
+  logic        end_over;
+  logic [9:0]  index_after_end;
+  logic        cut_left_final;
+
+  always_comb begin
+    ending = line_open & (edge_end | edge_start);
+    end_done = ending & in_after;
+    end_position = edge_valid ? {slots, 5'b10000} : end_right;
+    end_keep = line_keep & end_done & (count_after != 12'd0) & ~index_after_edge[9];
+    end_over = line_keep & end_done & (count_after != 12'd0) & index_after_edge[9];
+    index_after_end = index_after_edge + {9'd0, end_keep};
+    cut_left_final = line_cut;
+    if (edge_keep & (run_index == 10'd0)) begin
+      cut_left_final = edge_cut;
+    end
+    if (end_keep & (index_after_edge == 10'd0)) begin
+      cut_left_final = cut_after;
+    end
+  end
+
+  // bank choice at the header
+  logic header_bank;
+  logic header_free;
+
+  always_comb begin
+    header_bank = ~last_bank;
+    header_free = ~bank_busy[header_bank] | (bank_release & (bank_release_id == header_bank));
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      line_open <= 1'b0;
+      line_keep <= 1'b0;
+      line_bank <= 1'b0;
+      last_bank <= 1'b1;
+      line_counter <= 16'd0;
+      slots <= 10'd0;
+      end_right <= 15'd0;
+      first_slot <= 1'b0;
+      run_index <= 10'd0;
+      line_cut <= 1'b0;
+      in_run <= 1'b0;
+      run_left <= 15'd0;
+      run_cut <= 1'b0;
+      run_sum <= 23'd0;
+      run_count <= 12'd0;
+      stat_accept <= 1'b0;
+      stat_overrun <= 1'b0;
+    end else begin
+      stat_accept <= edge_start & header_free;
+      stat_overrun <= edge_start & ~header_free;
+
+      // open run and line position
+      in_run <= in_after;
+      run_left <= left_after;
+      run_cut <= cut_after;
+      run_sum <= sum_after;
+      run_count <= count_after;
+      run_index <= index_after_end;
+      line_cut <= cut_left_final;
+      if (valid) begin
+        first_slot <= 1'b0;
+        slots <= slots + 10'd1;
+        end_right <= {slots, 5'b10000};
+      end
+
+      if (ending) begin
+        line_open <= 1'b0;
+        line_keep <= 1'b0;
+      end
+
+      // new line
+      if (edge_start) begin
+        line_counter <= line_counter + 16'd1;
+        line_open <= 1'b1;
+        line_keep <= header_free;
+        slots <= 10'd0;
+        end_right <= 15'd0;
+        first_slot <= 1'b1;
+        run_index <= 10'd0;
+        line_cut <= 1'b0;
+        in_run <= 1'b0;
+        run_sum <= 23'd0;
+        run_count <= 12'd0;
+        if (header_free) begin
+          line_bank <= header_bank;
+          last_bank <= header_bank;
+        end
+      end
+    end
+  end
+
+  // bank state and the figures kept beside each macro
+  logic finish_pending;
+  logic finish_bank;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      bank_busy <= 2'b00;
+      bank_full <= 2'b00;
+      bank_runs <= '0;
+      bank_cut_left <= 2'b00;
+      bank_cut_right <= 2'b00;
+      bank_line <= '0;
+      finish_pending <= 1'b0;
+      finish_bank <= 1'b0;
+    end else begin
+      finish_pending <= ending & line_keep;
+      finish_bank <= line_bank;
+      if (finish_pending) begin
+        bank_full[finish_bank] <= 1'b1;
+      end
+      if (bank_release) begin
+        bank_busy[bank_release_id] <= 1'b0;
+        bank_full[bank_release_id] <= 1'b0;
+      end
+      if (ending & line_keep) begin
+        bank_runs[line_bank] <= index_after_end;
+        bank_cut_left[line_bank] <= cut_left_final;
+        bank_cut_right[line_bank] <= end_keep;
+      end
+      if (edge_start & header_free) begin
+        bank_busy[header_bank] <= 1'b1;
+        bank_line[header_bank] <= line_counter;
+      end
+    end
+  end
+
+  // write pipeline
+  logic        edge_write;
+  logic        edge_write_bank;
+  logic [8:0]  edge_write_index;
+  logic [63:0] edge_write_word;
+  logic        end_write;
+  logic        end_write_bank;
+  logic [8:0]  end_write_index;
+  logic [63:0] end_write_word;
+  logic        late_write;
+  logic        late_write_bank;
+  logic [8:0]  late_write_index;
+  logic [63:0] late_write_word;
+  logic        end_over_late;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      edge_write <= 1'b0;
+      edge_write_bank <= 1'b0;
+      edge_write_index <= 9'd0;
+      edge_write_word <= 64'd0;
+      end_write <= 1'b0;
+      end_write_bank <= 1'b0;
+      end_write_index <= 9'd0;
+      end_write_word <= 64'd0;
+      late_write <= 1'b0;
+      late_write_bank <= 1'b0;
+      late_write_index <= 9'd0;
+      late_write_word <= 64'd0;
+      end_over_late <= 1'b0;
+      stat_run_overflow <= 1'b0;
+    end else begin
+      edge_write <= edge_keep;
+      end_write <= end_keep;
+      if (edge_keep) begin
+        edge_write_bank <= line_bank;
+        edge_write_index <= run_index[8:0];
+        edge_write_word <= {edge_left, edge_right, edge_sum, edge_count[10:0] - 11'd1};
+      end
+      if (end_keep) begin
+        end_write_bank <= line_bank;
+        end_write_index <= index_after_edge[8:0];
+        end_write_word <= {left_after, end_position, sum_after, count_after[10:0] - 11'd1};
+      end
+      late_write <= end_write;
+      late_write_bank <= end_write_bank;
+      late_write_index <= end_write_index;
+      late_write_word <= end_write_word;
+      end_over_late <= end_over;
+      stat_run_overflow <= edge_over | end_over_late;
+    end
+  end
+
+  // macro ports, the tracker reads the bank that is never written
+  logic [1:0] write_edge;
+  logic [1:0] write_late;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      write_edge[b] = edge_write & (edge_write_bank == b[0]);
+      write_late[b] = late_write & (late_write_bank == b[0]);
+      list_write[b] = write_edge[b] | write_late[b];
+      list_enable[b] = list_write[b] | (list_read & (list_read_bank == b[0]));
+      list_addr[b] = list_read_addr;
+      list_wdata[b] = late_write_word;
+      if (write_late[b]) begin
+        list_addr[b] = late_write_index;
+      end
+      if (write_edge[b]) begin
+        list_addr[b] = edge_write_index;
+        list_wdata[b] = edge_write_word;
+      end
+    end
+  end
+
+  // fixed write latency
+  logic [EDGE_LATENCY-2:0][1:0] edge_history;
+  logic [END_LATENCY-2:0][1:0]  end_history;
+  logic [1:0]                   edge_onehot;
+  logic [1:0]                   end_onehot;
+
+  always_comb begin
+    edge_onehot = {edge_keep & line_bank, edge_keep & ~line_bank};
+    end_onehot = {end_keep & line_bank, end_keep & ~line_bank};
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      edge_history <= '0;
+      end_history <= '0;
+    end else begin
+      edge_history[0] <= edge_onehot;
+      end_history[0] <= end_onehot;
+      for (int i = 1; i < EDGE_LATENCY - 1; i++) begin
+        edge_history[i] <= edge_history[i - 1];
+      end
+      for (int i = 1; i < END_LATENCY - 1; i++) begin
+        end_history[i] <= end_history[i - 1];
+      end
+
+      // every write lands a fixed time after its slot
+      assert (list_write == (edge_history[EDGE_LATENCY-2] | end_history[END_LATENCY-2]));
+      assert ((edge_history[EDGE_LATENCY-2] & end_history[END_LATENCY-2]) == 2'b00);
+      assert (!(list_write[list_read_bank] && list_read));
+    end
+  end
+
+endmodule
