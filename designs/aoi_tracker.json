@@ -1,0 +1,21 @@
+{
+  "top": "aoi_tracker",
+  "files": [
+    "rtl/lib/aoi_sram_1p_512x64.sv",
+    "rtl/lib/aoi_sram_2p_512x32.sv",
+    "rtl/aoi_run_builder.sv",
+    "rtl/aoi_track.sv",
+    "rtl/aoi_tracker.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk_core", "period_ns": 8.695, "target_ns": 8.695}],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": "model/aoi_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/aoi_tracker/config.mk", "sdc": ["constraints/aoi_tracker_flow.sdc"]},
+  "goal": {"figure": "bench_line_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
