@@ -1,0 +1,59 @@
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= $(THREADS)
+PYTHON ?= python3
+
+.PHONY: signoff-aoi_tracker signoff-svendborg_aoi early-aoi_tracker early-svendborg_aoi early
+.PHONY: design-svendborg_aoi mutants-svendborg_aoi floorplan-cases ci
+
+# whole runs, the partition first since the top's levels check reads its run
+signoff-aoi_tracker:
+	$(SIGNOFF) run signoff/aoi_tracker.toml -j $(SIGNOFF_CORES)
+
+signoff-svendborg_aoi:
+	$(SIGNOFF) run signoff/svendborg_aoi.toml -j $(SIGNOFF_CORES)
+
+# constraints and their limits on the synthesized netlists
+early-%: $(BUILD)/%/synth.v
+	$(SIGNOFF) run signoff/$*.toml --early $< -j $(SIGNOFF_CORES)
+
+early: early-aoi_tracker early-svendborg_aoi
+
+# sources and bench alone
+design-svendborg_aoi:
+	$(SIGNOFF) run signoff/svendborg_aoi.toml --only lock,design,bench --out $(BUILD)/signoff/svendborg_aoi.design
+
+mutants-svendborg_aoi:
+	$(SIGNOFF) run signoff/svendborg_aoi.toml --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/svendborg_aoi.mutants
+
+# floorplan and scan targets on the placed layouts
+.PHONY: floorplan-check-aoi_tracker floorplan-check-svendborg_aoi check-floorplan-aoi_tracker check-floorplan-svendborg_aoi
+
+floorplan-check-aoi_tracker: $(BUILD)/aoi_tracker/placed.def
+	$(PYTHON) scripts/check_floorplan.py aoi_tracker --def $<
+
+floorplan-check-svendborg_aoi: $(BUILD)/svendborg_aoi/placed.def $(BUILD)/aoi_tracker/placed.def
+	$(PYTHON) scripts/check_floorplan.py svendborg_aoi --def $< --partition-def $(BUILD)/aoi_tracker/placed.def
+
+# Each case must fail on the items that its expect file names (level first),
+# and the check must reach its closing line, so that a crash is no pass.
+FLOORPLAN_CASES := $(patsubst %/expect,%,$(wildcard tests/cases/floorplan/*/expect))
+
+floorplan-cases:
+	@mkdir -p $(BUILD)/floorplan_cases
+	@for case in $(FLOORPLAN_CASES); do \
+	  name=$$(basename $$case); log=$(BUILD)/floorplan_cases/$$name.log; \
+	  $(PYTHON) scripts/check_floorplan.py $$(head -n 1 $$case/expect) --def $$case/placed.def --config $$case/config.mk \
+	    --partition-def $$case/placed.def --pending /dev/null > $$log 2>&1; status=$$?; \
+	  grep -q ' passed, [0-9]* failed' $$log || { cat $$log; echo "FAIL case $$name: the check did not finish"; exit 1; }; \
+	  [ $$status -eq 1 ] || { cat $$log; echo "FAIL case $$name: the check passed (exit $$status)"; exit 1; }; \
+	  for item in $$(tail -n +2 $$case/expect); do \
+	    grep -q "^FAIL $$item:" $$log || { cat $$log; echo "FAIL case $$name: $$item did not fail"; exit 1; }; \
+	  done; \
+	  echo "PASS case $$name: fails on $$(tail -n +2 $$case/expect | paste -sd ' ' -)"; \
+	done
+
+check-floorplan-%: floorplan-check-% floorplan-cases
+	@true
+
+# the test command of .ci/run
+ci: design-svendborg_aoi place-aoi_tracker early check-floorplan-aoi_tracker

@@ -1,0 +1,4 @@
+export DIE_AREA = 0 0 1550 750
+export CORE_AREA = 0 0 1550 750
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

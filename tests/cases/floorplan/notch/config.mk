@@ -1,0 +1,4 @@
+export CORE_AREA = 300 300 900 900
+export NOTCH_AREA = 700 700 900 900
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
