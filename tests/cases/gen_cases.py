@@ -1,0 +1,572 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+import aoi_model as model  # noqa: E402
+
+COMMAND = "python3 tests/cases/gen_cases.py"
+BASE = 100
+COPPER = 3300
+IDENTITY = (0, 2048)
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.ops = []
+        self.figure = False
+        self.length = 2048
+        self.drops = set()
+
+    def add(self, ops):
+        if isinstance(ops, tuple):
+            ops = [ops]
+        self.ops.extend(ops)
+
+    def idle(self, count, noise=False):
+        if count > 0:
+            self.add(model.idle(count, noise))
+
+    def calibrate(self, first, pairs):
+        for start in range(0, len(pairs), 255):
+            chunk = pairs[start:start + 255]
+            self.add(model.calibration_load(first + start, chunk))
+
+    def identity(self, count):
+        self.calibrate(0, [IDENTITY] * count)
+
+    def write(self, index, *values):
+        self.add(model.register_write(index, list(values)))
+        if index <= model.LINE_LENGTH < index + len(values):
+            self.length = max(256, min(2048, values[model.LINE_LENGTH - index] & ~1))
+
+    def reads(self, *indexes, pause=40):
+        # the host keeps at most four reads outstanding
+        for start in range(0, len(indexes), 4):
+            for index in indexes[start:start + 4]:
+                self.add(model.register_read(index))
+            self.idle(pause)
+
+    def line(self, samples, gap_chance=0.0, words=None, extra=0):
+        self.add(model.line_header())
+        pairs = [(samples[2 * k], samples[2 * k + 1]) for k in range(len(samples) // 2)]
+        if words is not None:
+            pairs = pairs[:words]
+        for a, b in pairs + [(self.rng.randrange(4096), self.rng.randrange(4096)) for _ in range(extra)]:
+            if gap_chance and self.rng.random() < gap_chance:
+                self.idle(self.rng.randint(1, 6), noise=True)
+            self.add(model.word(0, a, b))
+
+    def profile(self, conductors, length=None, base=BASE, height=COPPER, noise=30):
+        """Samples for a line with copper on the given inclusive column ranges."""
+        length = length or self.length
+        samples = [max(0, base + self.rng.randint(-noise, noise)) for _ in range(length)]
+        for conductor in conductors:
+            first, last = conductor[0], conductor[1]
+            level = conductor[2] if len(conductor) > 2 else height
+            for c in range(max(0, first), min(length, last + 1)):
+                samples[c] = min(4095, max(0, level + self.rng.randint(-noise, noise)))
+        return samples
+
+    def end(self):
+        self.add((model.OP_END,))
+
+
+def pitch(first, count, step, width=1, start=0):
+    return [(start + first + k * step, start + first + k * step + width - 1) for k in range(count)]
+
+
+# runs
+
+
+# Sustained workload at the sensor's full rate: twelve 2,048-column lines of about 480
+# runs, with a dense bus whose traces drop out, bridge and jog, and a sparse field
+# whose conductors split, merge, open, close and run at an angle. Gives FIGURE
+# line_cycles and the power activity.
+def case_workload():
+    case = Case("workload", 11)
+    case.figure = True
+    rng = case.rng
+    pairs = [(rng.randint(-48, 48) & 0xFFF, rng.randint(1900, 2200)) for _ in range(2048)]
+    case.calibrate(0, pairs)
+    case.write(model.THR_LOW, 600, 1700)
+    bus = 490
+    field_start = 4 * bus + 6
+    for t in range(12):
+        if t == 1:
+            # limits from the second line on, so that the first line's opens come alone
+            case.write(model.WIDTH_MIN, 24, 90, 2300, 3900, 20)
+        conductors = []
+        for k in range(bus):
+            first = 4 * k
+            level = COPPER
+            if (k * 7 + t * 3) % 53 == 0:
+                continue
+            if (k * 11 + t * 5) % 61 == 0:
+                conductors.append((first, first + 5))
+                continue
+            if (k + t) % 37 == 0:
+                level = 2450
+            if (k * 5 + t) % 89 == 0:
+                first += 1
+            conductors.append((first, first + 1, level))
+        for k in range(8):
+            base = field_start + 10 * k
+            phase = (k + t) % 6
+            if k % 4 == 0:
+                shift = (t * (1 + k % 3)) % 6
+                conductors.append((base + shift, base + shift + 2))
+            elif k % 4 == 1:
+                if phase < 3:
+                    conductors.append((base, base + 7))
+                else:
+                    conductors.append((base, base + 2))
+                    conductors.append((base + 5, base + 7))
+            elif k % 4 == 2:
+                if phase != 2:
+                    conductors.append((base + 2, base + 4))
+            else:
+                conductors.append((base, base + 2 + phase % 3))
+        samples = []
+        for column, height in enumerate(case.profile(conductors, 2048)):
+            offset, gain = pairs[column]
+            if offset >= 2048:
+                offset -= 4096
+            samples.append(max(0, min(4095, -(-height * 2048 // gain) - offset)))
+        case.line(samples)
+    case.idle(300)
+    case.reads(model.LINE_COUNT, model.INPUT_ERRORS, model.OVERRUNS, model.RUN_OVERFLOW)
+    case.reads(model.MAX_LINE_CYCLES, model.DROP_VIOLATION, model.DROP_TRACK, model.DROP_REPLY)
+    case.end()
+    return case
+
+
+# Each reset alone in mid-traffic, each followed by an access in the first cycle after
+# it ends: rst_n in the middle of a line frame, a soft reset command while lines are
+# tracked and records queued, and the profile domain held in reset with clk_prof
+# stopped while the core runs.
+def case_resets():
+    case = Case("resets", 12)
+    case.identity(512)
+    case.write(model.LINE_LENGTH, 512)
+    partial = case.profile(pitch(4, 40, 12, 3), 512)
+
+    def traffic(count, shift):
+        # every run fails WIDTH_MAX once it is written, so each line leaves a
+        # record a run and the queue is busy when a reset comes
+        for t in range(count):
+            conductors = [(4 + 12 * k, 5 + 12 * k + 2 * ((k + t + shift) % 5 == 0)) for k in range(40)]
+            case.line(case.profile(conductors, 512))
+            if t == 0:
+                case.write(model.WIDTH_MAX, 30)
+
+    def cut_line(words):
+        case.add(model.line_header())
+        for k in range(words):
+            case.add(model.word(0, partial[2 * k], partial[2 * k + 1]))
+
+    traffic(4, 0)
+    case.reads(model.THR_LOW)
+    case.idle(200)
+    traffic(3, 1)
+    cut_line(30)
+    case.add((model.OP_RESET, 12))
+    case.reads(model.LINE_LENGTH, model.WIDTH_MAX)
+    case.write(model.LINE_LENGTH, 512)
+    case.write(model.THR_HIGH, 1800)
+    traffic(4, 2)
+    case.idle(20)
+    case.add(model.soft_reset())
+    case.reads(model.THR_HIGH, model.LINE_COUNT)
+    case.write(model.WIDTH_MAX, 32767)
+    traffic(3, 3)
+    cut_line(30)
+    case.add((model.OP_PROF_RESET, 150))
+    case.reads(model.LINE_LENGTH, model.THR_HIGH)
+    case.write(model.LINE_LENGTH, 512)
+    traffic(3, 4)
+    case.idle(400)
+    case.reads(model.LINE_COUNT, model.INPUT_ERRORS, model.MAX_LINE_CYCLES, model.WIDTH_MAX)
+    case.end()
+    return case
+
+
+# Register writes of limits and thresholds, calibration loads and register reads
+# between lines in mid-traffic. A change between lines N and N+1 acts from line N+1
+# while line N is still tracked.
+def case_config():
+    case = Case("config", 13)
+    case.identity(512)
+    case.write(model.LINE_LENGTH, 512)
+    conductors = [(10, 11), (20, 23), (40, 47), (60, 71), (90, 92, 2000), (110, 113, 3900),
+                  (130, 131), (135, 137), (150, 155), (170, 190), (200, 202), (212, 215),
+                  (222, 223), (230, 232), (240, 249), (300, 304), (450, 470), (480, 481)]
+
+    def line():
+        case.line(case.profile(conductors, case.length))
+
+    line()
+    case.write(model.WIDTH_MAX, 100)
+    line()
+    case.write(model.WIDTH_MIN, 40, 150, 2400, 3800, 40)
+    line()
+    case.reads(model.WIDTH_MAX, model.HEIGHT_MIN, model.GAP_MIN, model.LINE_COUNT, pause=0)
+    line()
+    case.write(model.THR_LOW, 800 | 0x5000, 2400 | 0xA000)
+    line()
+    case.reads(model.THR_LOW, model.THR_HIGH, pause=0)
+    case.calibrate(100, [(0, 3072)] * 60 + [(-400 & 0xFFF, 2048)] * 40)
+    line()
+    case.write(model.THR_LOW, 512, 1536, 0, 32767, 0, 4095, 0)
+    case.calibrate(200, [(2047, 4095)] * 20 + [(-2048 & 0xFFF, 4095)] * 20 + [(0, 0)] * 20)
+    line()
+    case.write(model.LINE_COUNT, 77)
+    case.write(30, 1, 2, 3, 4)
+    case.write(8, 9, 10)
+    case.reads(model.LINE_COUNT, 8, 30, 31, pause=0)
+    case.write(model.LINE_LENGTH, 256)
+    case.calibrate(0, [IDENTITY] * 512)
+    line()
+    case.write(model.LINE_LENGTH, 512)
+    line()
+    case.idle(300)
+    case.reads(model.LINE_LENGTH, model.WIDTH_MIN, model.WIDTH_MAX, model.LINE_COUNT)
+    case.reads(model.INPUT_ERRORS, model.MAX_LINE_CYCLES, model.RUN_OVERFLOW, 24)
+    case.end()
+    return case
+
+
+# Short, long and bad frames in mid-traffic, each followed by a complete line that
+# must come out whole, and INPUT_ERRORS read back.
+def case_frames():
+    case = Case("frames", 14)
+    case.identity(512)
+    case.write(model.LINE_LENGTH, 512)
+    conductors = pitch(3, 12, 8, 4) + [(120, 124), (180, 185), (300, 305), (480, 485)]
+
+    def line(**options):
+        case.line(case.profile(conductors, 512), **options)
+
+    line()
+    line(words=100)
+    line()
+    line(extra=20)
+    line()
+    case.add(model.word(1, 2 << 10, 0))
+    case.add([model.word(0, 5, 5)] * 6)
+    line()
+    case.add(model.word(1, 3 << 10, 7))
+    line()
+    case.add(model.register_write(40, [1, 2, 3]))
+    case.add(model.register_read(33))
+    line()
+    case.add(model.register_write(model.WIDTH_MAX, [64, 0, 0])[:2])
+    line()
+    case.add(model.register_write(model.HEIGHT_MAX, [3500]) + [model.word(0, 9, 9)] * 3)
+    line()
+    case.calibrate(2040, [(0, 4095)] * 16)
+    line()
+    line(words=50)
+    case.reads(model.WIDTH_MAX)
+    line()
+    case.idle(300)
+    case.reads(model.INPUT_ERRORS, model.LINE_COUNT, model.HEIGHT_MAX)
+    case.end()
+    return case
+
+
+# Random prof_valid gaps inside line and configuration frames, with noise on the data
+# pins while prof_valid is low.
+def case_gaps():
+    case = Case("gaps", 15)
+    rng = case.rng
+    pairs = [IDENTITY] * 1024
+    for start in range(0, 1024, 255):
+        chunk = pairs[start:start + 255]
+        case.add(model.calibration_load(start, chunk)[0])
+        for o, g in chunk:
+            if rng.random() < 0.1:
+                case.idle(rng.randint(1, 5), noise=True)
+            case.add(model.word(0, o, g))
+    case.write(model.LINE_LENGTH, 1024)
+    for t in range(6):
+        conductors = []
+        c = 2
+        while c < 1000:
+            width = rng.randint(1, 8)
+            conductors.append((c, c + width - 1))
+            c += width + rng.randint(2, 12)
+        case.line(case.profile(conductors, 1024), gap_chance=0.15)
+        if rng.random() < 0.5:
+            case.idle(rng.randint(0, 30), noise=True)
+    case.idle(300)
+    case.reads(model.LINE_COUNT, model.INPUT_ERRORS, model.MAX_LINE_CYCLES)
+    case.end()
+    return case
+
+
+# Conductors cut by the first and the last column: cut flags, no width test on cut
+# edges, and no run that spans from one line into the next.
+def case_cut():
+    case = Case("cut", 16)
+    case.identity(256)
+    case.write(model.LINE_LENGTH, 256)
+    case.write(model.WIDTH_MIN, 40, 96)
+    lines = [
+        [(0, 1), (40, 43), (250, 255)],
+        [(0, 20), (100, 103), (240, 255)],
+        [(3, 5), (60, 61), (120, 130)],
+        [(0, 255)],
+        [(0, 0), (128, 131), (255, 255)],
+        [(5, 8), (200, 255)],
+        [(0, 60), (70, 73)],
+    ]
+    for conductors in lines:
+        case.line(case.profile(conductors, 256))
+    case.line(case.profile([(10, 13), (90, 140)], 256), words=60)
+    case.line(case.profile([(0, 3), (250, 255)], 256))
+    case.idle(200)
+    case.reads(model.INPUT_ERRORS, model.LINE_COUNT)
+    case.end()
+    return case
+
+
+# The claim rule: a previous run continued by one run and overlapped by another gives
+# a split child; a previous run merged by one run and overlapped by a later one gives
+# a split child, never a continue of a closed number. Merges beyond the window of
+# four, in steps. After a soft reset, the largest new-track case that fits a line: 512
+# runs left of previous entries that all close, and 128 runs each bridging four
+# previous runs.
+def case_split_merge():
+    case = Case("split_merge", 17)
+    case.drops = {1}
+    case.identity(2048)
+    case.write(model.LINE_LENGTH, 256)
+    sequence = [
+        # numbers 0 to 6 in column order
+        [(10, 20), (26, 30), (40, 45), (50, 60), (80, 100), (120, 124), (140, 146)],
+        # 10-13 continues 0, and 18-28 over 0 and 1 takes 1; 40-52 merges 3 into 2,
+        # and 57-60 over the merged 3 alone is a split child; 80-86 continues 4 and
+        # 92-100 over it is a split child; 6 closes
+        [(10, 13), (18, 28), (40, 52), (57, 60), (80, 86), (92, 100), (118, 126), (160, 163)],
+        # 57-84 over 7 and 4 continues 4 and merges the higher 7, and 87-88 over
+        # 4 alone is a split child; 40-44 and 48-52 split 2, and 8 closes
+        [(10, 13), (18, 28), (40, 44), (48, 52), (57, 84), (87, 88), (118, 126), (160, 163)],
+        # one run over seven entries, beyond the window
+        [(8, 130), (158, 165)],
+        # many narrow runs under one
+        pitch(6, 30, 5, 2),
+        # one run over all thirty, merged in steps
+        [(0, 200)],
+        pitch(6, 30, 5, 2),
+        [(4, 40), (46, 90), (95, 160)],
+        pitch(2, 50, 5, 2),
+        # lowest number in the middle of a group beyond the window
+        [(0, 60), (65, 66), (70, 250)],
+        pitch(1, 62, 4, 2),
+        [(0, 250)],
+        [],
+        [(10, 12)],
+        # number 0 freed, then taken by a run at the right end, so that a run over
+        # the whole group continues 0 from the window and merges the carried 1 into it
+        pitch(30, 8, 6, 2) + [(200, 203)],
+        pitch(30, 8, 6, 2) + [(200, 203), (220, 223)],
+        [(25, 230)],
+    ]
+    for conductors in sequence:
+        case.line(case.profile(conductors, 256))
+        case.idle(200)
+    case.idle(500)
+    case.reads(model.LINE_COUNT, model.MAX_LINE_CYCLES)
+    case.idle(100)
+    case.add(model.soft_reset())
+    case.reads(model.LINE_LENGTH)
+    case.write(model.LINE_LENGTH, 2048)
+    # worst case: previous entries right, current runs left
+    case.line(case.profile(pitch(1537, 170, 3, 1), 2048))
+    case.line(case.profile(pitch(0, 512, 3, 1), 2048))
+    case.idle(3000)
+    case.reads(model.MAX_LINE_CYCLES)
+    # 128 runs each bridging four previous runs
+    case.line(case.profile(pitch(0, 512, 4, 2), 2048))
+    case.line(case.profile(pitch(0, 128, 16, 14), 2048))
+    case.idle(3000)
+    case.reads(model.MAX_LINE_CYCLES, model.DROP_VIOLATION, model.DROP_TRACK, model.DROP_REPLY)
+    case.end()
+    return case
+
+
+# 512-run lines: all open, all continue, 682 runs with 170 beyond the limit, new
+# tracks opening left of closing ones and numbers above 511; then short lines after a
+# dense line, so that lines are discarded as overruns.
+def case_tracks():
+    case = Case("tracks", 18)
+    case.identity(2048)
+    dense = pitch(0, 512, 3, 1)
+    mixed = pitch(0, 256, 3, 1) + pitch(1152, 128, 3, 1) + pitch(1537, 128, 4, 2)
+    for conductors, pause in ((dense, 1500), (dense, 300), (mixed, 800), (mixed, 300),
+                              (pitch(0, 511, 3, 1) + [(2040, 2040)], 1500),
+                              (pitch(0, 682, 3, 1), 300), (pitch(1, 400, 5, 2), 1500)):
+        case.line(case.profile(conductors))
+        case.idle(pause)
+    # a long tracker line, one run over 400 entries folded one a cycle, then
+    # 256-column lines that come faster than it is tracked
+    case.line(case.profile([(0, 2047)]))
+    case.write(model.LINE_LENGTH, 256)
+    for t in range(6):
+        case.line(case.profile(pitch(2, 40, 6, 2), 256))
+    case.idle(600)
+    for t in range(2):
+        case.line(case.profile(pitch(2 + t, 40, 6, 2), 256))
+    case.idle(400)
+    case.reads(model.OVERRUNS, model.LINE_COUNT, model.RUN_OVERFLOW, model.MAX_LINE_CYCLES)
+    case.end()
+    return case
+
+
+# A dense first line full of violations, and host_ready held low in mid-traffic, so
+# that records drop by class; the drop counters must match the records missing in each
+# class.
+def case_backpressure():
+    case = Case("backpressure", 19)
+    case.drops = {0}
+    case.identity(1536)
+    case.write(model.LINE_LENGTH, 1536)
+    case.write(model.WIDTH_MAX, 8)
+    case.line(case.profile(pitch(0, 512, 3, 1), 1536))
+    case.idle(4000)
+    case.reads(model.DROP_VIOLATION, model.DROP_TRACK)
+    case.write(model.WIDTH_MAX, 40)
+    case.add((model.OP_READY, 0))
+    for t in range(5):
+        case.line(case.profile(pitch(t % 2, 300, 5, 2 + t % 2), 1536))
+    case.add((model.OP_READY, 1))
+    case.idle(6000)
+    case.reads(model.DROP_VIOLATION, model.DROP_TRACK, model.DROP_REPLY, model.LINE_COUNT)
+    case.end()
+    return case
+
+
+# Conductors at an angle to the line, whose along-line width grows by the inverse
+# cosine and fails WIDTH_MAX where a straight one of the same true width passes.
+def case_angle():
+    case = Case("angle", 20)
+    case.identity(256)
+    case.write(model.LINE_LENGTH, 256)
+    case.write(model.WIDTH_MAX, 80)
+    for t in range(10):
+        conductors = [(10, 13), (40 + t, 43 + t), (80 + t, 84 + t), (130 + 2 * t, 137 + 2 * t)]
+        case.line(case.profile(conductors, 256))
+    case.idle(200)
+    case.reads(model.LINE_COUNT)
+    case.end()
+    return case
+
+
+# The shortest and longest lines, the length register's clamps and ignored bit 0, and
+# a full 2,048-column line of copper at 4,095 (23-bit sum, count 2,048).
+def case_lengths():
+    case = Case("lengths", 21)
+    case.identity(2048)
+    case.line(case.profile(pitch(7, 170, 12, 4), 2048))
+    full = case.profile([(0, 2047)], 2048, height=4095, noise=0)
+    case.line(full)
+    case.write(model.HEIGHT_MIN, 4095, 4094)
+    case.line(full)
+    case.write(model.HEIGHT_MIN, 0, 4095)
+    case.write(model.LINE_LENGTH, 256)
+    case.line(case.profile(pitch(7, 21, 12, 4), 256))
+    case.line(full[:256])
+    case.write(model.LINE_LENGTH, 100)
+    case.line(case.profile(pitch(7, 21, 12, 4), 256))
+    case.write(model.LINE_LENGTH, 1001)
+    case.line(case.profile(pitch(7, 83, 12, 4), 1000))
+    case.write(model.LINE_LENGTH, 5000)
+    case.line(case.profile(pitch(7, 170, 12, 4), 2048))
+    case.idle(300)
+    case.reads(model.LINE_COUNT, model.INPUT_ERRORS, model.MAX_LINE_CYCLES, model.LINE_LENGTH)
+    case.end()
+    return case
+
+
+CASES = [case_workload, case_resets, case_config, case_frames, case_gaps, case_cut,
+         case_split_merge, case_tracks, case_backpressure, case_angle, case_lengths]
+
+
+def build(function, out_dir, verbose=False):
+    case = function()
+    epochs = model.simulate(case.ops)
+    figure = model.tracker_figure(epochs) if case.figure else None
+    slots = 0
+    for op in case.ops:
+        if op[0] == model.OP_WORD:
+            slots += 1
+        elif op[0] == model.OP_IDLE:
+            slots += op[1]
+        elif op[0] == model.OP_RESET:
+            slots += op[1] + 2
+        elif op[0] == model.OP_PROF_RESET:
+            slots += op[1] + model.PROF_RESET_SLOTS
+    duration_us = slots * model.PROF_NS / 1000.0
+    watchdog_us = int(math.ceil(duration_us * 1.5 + 60))
+    command = "%s %s" % (COMMAND, case.name)
+    model.write_hex(os.path.join(out_dir, case.name + ".stim.hex"),
+                    model.stimulus_words(case.ops, watchdog_us), 8, command)
+    model.write_hex(os.path.join(out_dir, case.name + ".exp.hex"),
+                    model.expected_words(epochs, figure), 10, command)
+    for number, epoch in enumerate(epochs):
+        if epoch.drops_possible and number not in case.drops:
+            raise model.ModelError("%s: drops possible in epoch %d at %s %s" % (
+                case.name, number, epoch.risk_at[0], model.describe(epoch.risk_at[1])))
+    summary = summarize(case, epochs, duration_us, figure)
+    if verbose:
+        for number, epoch in enumerate(epochs):
+            print("  epoch %d%s" % (number, "  drops possible at %s %s" % (
+                epoch.risk_at[0], model.describe(epoch.risk_at[1])) if epoch.drops_possible else ""))
+            for line in epoch.lines:
+                print("    line %d runs %s cycles %s accepted %s overflow %d" % (
+                    line.number, len(line.runs), line.cycles, line.accepted, line.overflow))
+            for record, mode, boundary, _ in epoch.replies:
+                print("    %s mode %d after %d" % (model.describe(record), mode, boundary))
+    return summary
+
+
+def summarize(case, epochs, duration_us, figure):
+    kinds = [0] * 8
+    records = 0
+    lines = 0
+    cycles = 0
+    for epoch in epochs:
+        for record, _ in epoch.records:
+            kinds[record >> 29] += 1
+            records += 1
+        lines += len(epoch.lines)
+        cycles = max([cycles] + [line.cycles for line in epoch.lines if line.cycles is not None])
+    drops = any(epoch.drops_possible for epoch in epochs)
+    text = "%-13s %7.1f us  lines %3d  records %5d  (viol %d open %d close %d split %d merge %d)  max cycles %d%s%s" % (
+        case.name, duration_us, lines, records, kinds[0], kinds[1], kinds[2], kinds[3], kinds[4], cycles,
+        "  drops possible" if drops else "", "  FIGURE %d" % figure if figure is not None else "")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description="writes the stimulus and expected files of each run")
+    parser.add_argument("names", nargs="*", help="runs to write, all by default")
+    parser.add_argument("-o", "--out", default=HERE)
+    parser.add_argument("-v", "--verbose", action="store_true")
+    args = parser.parse_args()
+    chosen = [f for f in CASES if not args.names or f.__name__[5:] in args.names]
+    for function in chosen:
+        print(build(function, args.out, args.verbose))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
