@@ -1,0 +1,277 @@
+module aoi_seg_lane #(
+  parameter bit ODD = 1'b0
+) (
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  input  logic        rst_core_hw_n,
+  input  logic        sram_off,
+  input  logic        slot_data,
+  input  logic        slot_start,
+  input  logic        slot_end,
+  input  logic        slot_cal,
+  input  logic        slot_write,
+  input  logic        slot_read,
+  input  logic [10:0] slot_index,
+  input  logic [4:0]  slot_addr,
+  input  logic [11:0] slot_a,
+  input  logic [11:0] slot_b,
+  output logic [11:0] height_now,
+  output logic [11:0] height_kept,
+  input  logic [11:0] other_now,
+  input  logic [11:0] other_kept,
+  output logic        column_valid,
+  output logic [11:0] column_height,
+  output logic        column_top,
+  output logic        column_above,
+  output logic        out_start,
+  output logic        out_end,
+  output logic        out_write,
+  output logic        out_read,
+  output logic [4:0]  out_addr,
+  output logic [23:0] out_wdata
+);
+
+  localparam int STAGES = 7;
+
+  // slot control and tokens, one entry per stage
+  logic [4:0]        data_q;
+  logic [STAGES-1:0] start_q;
+  logic [STAGES-1:0] end_q;
+  logic [STAGES-1:0] write_q;
+  logic [STAGES-1:0] read_q;
+  logic [4:0]        addr_q  [STAGES];
+  logic [23:0]       wdata_q [STAGES];
+
+  logic        bank_read_q;
+  logic        bank_write_q;
+  logic        bank_hi_q;
+  logic [8:0]  bank_addr_q;
+  logic [31:0] bank_wdata_q;
+  logic [31:0] rdata_lo;
+  logic [31:0] rdata_hi;
+  logic        select_hi_q;
+  logic [11:0] sample_q [3];
+  logic [23:0] calibration_q;
+
+  logic signed [13:0] offset_sum;
+  logic [12:0] offset_height;
+  logic [18:0] product_lo_q;
+  logic [18:0] product_hi_q;
+  logic        negative_q;
+  logic [24:0] product;
+  logic [13:0] scaled;
+  logic [11:0] height_q;
+
+  logic [11:0] kept_q;
+  logic        kept_valid_q;
+  logic [11:0] smooth_left;
+  logic [11:0] smooth_center;
+  logic [11:0] smooth_right;
+  logic        smooth_valid;
+  logic [13:0] smooth_sum;
+  logic [11:0] smooth_q;
+  logic        smooth_valid_q;
+
+  logic [11:0] thr_low_q;
+  logic [11:0] thr_high_q;
+  logic [12:0] half_sum;
+
+  // control pipeline
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      data_q  <= '0;
+      start_q <= '0;
+      end_q   <= '0;
+      write_q <= '0;
+      read_q  <= '0;
+      for (int i = 0; i < STAGES; i++) begin
+        addr_q[i]  <= '0;
+        wdata_q[i] <= '0;
+      end
+    end else begin
+      data_q     <= {data_q[3:0], slot_data};
+      start_q    <= {start_q[STAGES-2:0], slot_start};
+      end_q      <= {end_q[STAGES-2:0], slot_end};
+      write_q    <= {write_q[STAGES-2:0], slot_write};
+      read_q     <= {read_q[STAGES-2:0], slot_read};
+      addr_q[0]  <= slot_addr;
+      wdata_q[0] <= slot_write ? {slot_b, slot_a} : 24'd0;
+      for (int i = 1; i < STAGES; i++) begin
+        addr_q[i]  <= addr_q[i-1];
+        wdata_q[i] <= wdata_q[i-1];
+      end
+    end
+  end
+
+  // bank address register
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      bank_read_q  <= 1'b0;
+      bank_write_q <= 1'b0;
+      bank_hi_q    <= 1'b0;
+      bank_addr_q  <= '0;
+      bank_wdata_q <= '0;
+      sample_q[0]  <= '0;
+    end else begin
+      bank_read_q  <= slot_data;
+      bank_write_q <= slot_cal & (slot_index[0] == ODD);
+      if (slot_data) begin
+        bank_hi_q   <= slot_index[0];
+        bank_addr_q <= slot_index[9:1];
+      end else begin
+        bank_hi_q   <= slot_index[1];
+        bank_addr_q <= slot_index[10:2];
+      end
+      bank_wdata_q <= {8'b0, slot_b, slot_a};
+      sample_q[0]  <= ODD ? slot_b : slot_a;
+    end
+  end
+
+  // calibration banks
+  aoi_sram_1p_512x32 u_bank_lo (
+    .clk     (clk_core),
+    .sram_off(sram_off),
+    .enable  ((bank_read_q | bank_write_q) & ~bank_hi_q),
+    .write   (bank_write_q),
+    .addr    (bank_addr_q),
+    .wdata   (bank_wdata_q),
+    .rdata   (rdata_lo)
+  );
+
+  aoi_sram_1p_512x32 u_bank_hi (
+    .clk     (clk_core),
+    .sram_off(sram_off),
+    .enable  ((bank_read_q | bank_write_q) & bank_hi_q),
+    .write   (bank_write_q),
+    .addr    (bank_addr_q),
+    .wdata   (bank_wdata_q),
+    .rdata   (rdata_hi)
+  );
+
+  // only the bank mux may sit between the macro outputs and this register,
+  // because read data arrive about 7.0 ns after the clock
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      select_hi_q   <= 1'b0;
+      sample_q[1]   <= '0;
+      sample_q[2]   <= '0;
+      calibration_q <= '0;
+    end else begin
+      select_hi_q   <= bank_hi_q;
+      sample_q[1]   <= sample_q[0];
+      sample_q[2]   <= sample_q[1];
+      calibration_q <= select_hi_q ? rdata_hi[23:0] : rdata_lo[23:0];
+    end
+  end
+
+  // offset and first half of the gain
+  assign offset_sum    = $signed({2'b0, sample_q[2]}) + $signed({{2{calibration_q[11]}}, calibration_q[11:0]});
+  assign offset_height = offset_sum[12:0];
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      product_lo_q <= '0;
+      product_hi_q <= '0;
+      negative_q   <= 1'b0;
+    end else begin
+      product_lo_q <= offset_height * calibration_q[17:12];
+      product_hi_q <= offset_height * calibration_q[23:18];
+      negative_q   <= offset_sum[13];
+    end
+  end
+
+  // second half of the gain, scaled and clamped
+  assign product = {6'b0, product_lo_q} + {product_hi_q, 6'b0};
+  assign scaled  = product[24:11];
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      height_q <= '0;
+    end else if (negative_q) begin
+      height_q <= '0;
+    end else if (scaled[13:12] != 2'b0) begin
+      height_q <= 12'd4095;
+    end else begin
+      height_q <= scaled[11:0];
+    end
+  end
+
+  assign height_now  = height_q;
+  assign height_kept = kept_q;
+
+  // smoothing, one word behind in the odd lane
+  always_comb begin
+    if (ODD) begin
+      smooth_left   = other_kept;
+      smooth_center = kept_q;
+      smooth_right  = end_q[4] ? kept_q : other_now;
+      smooth_valid  = kept_valid_q & (data_q[4] | end_q[4]);
+    end else begin
+      smooth_left   = kept_valid_q ? other_kept : height_q;
+      smooth_center = height_q;
+      smooth_right  = other_now;
+      smooth_valid  = data_q[4];
+    end
+  end
+
+  assign smooth_sum = {2'b0, smooth_left} + {1'b0, smooth_center, 1'b0} + {2'b0, smooth_right};
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      kept_q         <= '0;
+      kept_valid_q   <= 1'b0;
+      smooth_q       <= '0;
+      smooth_valid_q <= 1'b0;
+    end else begin
+      if (start_q[4]) begin
+        kept_q       <= '0;
+        kept_valid_q <= 1'b0;
+      end else if (data_q[4]) begin
+        kept_q       <= height_q;
+        kept_valid_q <= 1'b1;
+      end
+      smooth_q       <= smooth_valid ? smooth_sum[13:2] : 12'd0;
+      smooth_valid_q <= smooth_valid;
+    end
+  end
+
+  // threshold copies
+  always_ff @(posedge clk_core or negedge rst_core_hw_n) begin
+    if (!rst_core_hw_n) begin
+      thr_low_q  <= 12'd512;
+      thr_high_q <= 12'd1536;
+    end else if (write_q[5]) begin
+      if (addr_q[5] == 5'd1) begin
+        thr_low_q <= wdata_q[5][11:0];
+      end
+      if (addr_q[5] == 5'd2) begin
+        thr_high_q <= wdata_q[5][11:0];
+      end
+    end
+  end
+
+  // classification
+  assign half_sum = {1'b0, thr_low_q} + {1'b0, thr_high_q};
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      column_valid  <= 1'b0;
+      column_height <= '0;
+      column_top    <= 1'b0;
+      column_above  <= 1'b0;
+    end else begin
+      column_valid  <= smooth_valid_q;
+      column_height <= smooth_q;
+      column_top    <= smooth_valid_q & (smooth_q >= thr_high_q);
+      column_above  <= smooth_valid_q & (smooth_q >= half_sum[12:1]);
+    end
+  end
+
+  assign out_start = start_q[6];
+  assign out_end   = end_q[6];
+  assign out_write = write_q[6];
+  assign out_read  = read_q[6];
+  assign out_addr  = addr_q[6];
+  assign out_wdata = wdata_q[6];
+
+endmodule
