@@ -1,0 +1,29 @@
+# testbench: one build, one run per case, each from the project's root
+BENCH_TOP := tb_svendborg_aoi
+BENCH_RUNS := workload resets config frames gaps cut split_merge tracks backpressure angle lengths
+BENCH_DIR := $(BUILD)/tb
+BENCH_SOURCES := -f tb/rtl.f -f tb/kit.f tb/tb_svendborg_aoi.sv
+BENCH_DEPS := tb/tb_svendborg_aoi.sv tb/rtl.f tb/kit.f $(shell cat tb/rtl.f 2>/dev/null)
+BENCH_PERIOD_NS := 8.695
+
+# the kit's SRAM models take their functional view
+BENCH_DEFINES := +define+FUNCTIONAL
+
+$(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_DEPS)
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) \
+	  $(BENCH_DEFINES) $(BENCH_SOURCES) -Mdir $(@D) > $(@D)/build.log 2>&1
+
+.PHONY: bench bench-build bench-cases
+bench-build: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+
+bench: $(addprefix bench-,$(BENCH_RUNS))
+
+bench-%: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+	@$< +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$*.log 2>&1; \
+	  result=$$(grep -E "^BENCH (PASS|FAIL)" $(BENCH_DIR)/$*.log | tail -1); \
+	  echo "$*: $${result:-no verdict}"; [ "$$result" = "BENCH PASS" ]
+
+# test inputs, written by the reference model
+bench-cases:
+	python3 tests/cases/gen_cases.py
