@@ -38,15 +38,78 @@ module aoi_run_builder (
   output logic [1:0][63:0] list_wdata
 );
 
-  localparam int EDGE_LATENCY = 2;
-  localparam int END_LATENCY = 3;
+  // register stages from the port to the macro write
+  localparam int FALL_LATENCY = 3;
+  localparam int END_LATENCY = 4;
+
+  // bank choice at the header, on the port so that the verdict leaves a cycle later
+  logic       last_bank;
+  logic [1:0] bank_busy;
+  logic       header_bank;
+  logic       header_free;
+
+  always_comb begin
+    header_bank = ~last_bank;
+    header_free = ~bank_busy[header_bank] | (bank_release & (bank_release_id == header_bank));
+  end
+
+  // input slot register
+  logic        slot_valid;
+  logic        slot_start;
+  logic        slot_accept;
+  logic        slot_bank;
+  logic        slot_end;
+  logic        slot_rise0;
+  logic        slot_fall0;
+  logic [14:0] slot_pos0;
+  logic        slot_rise1;
+  logic        slot_fall1;
+  logic [14:0] slot_pos1;
+  logic        slot_top0;
+  logic        slot_top1;
+  logic [11:0] slot_height0;
+  logic [11:0] slot_height1;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      slot_valid <= 1'b0;
+      slot_start <= 1'b0;
+      slot_accept <= 1'b0;
+      slot_bank <= 1'b0;
+      slot_end <= 1'b0;
+      slot_rise0 <= 1'b0;
+      slot_fall0 <= 1'b0;
+      slot_pos0 <= 15'd0;
+      slot_rise1 <= 1'b0;
+      slot_fall1 <= 1'b0;
+      slot_pos1 <= 15'd0;
+      slot_top0 <= 1'b0;
+      slot_top1 <= 1'b0;
+      slot_height0 <= 12'd0;
+      slot_height1 <= 12'd0;
+    end else begin
+      slot_valid <= edge_valid;
+      slot_start <= edge_start;
+      slot_accept <= edge_start & header_free;
+      slot_bank <= header_bank;
+      slot_end <= edge_end;
+      slot_rise0 <= edge_rise0;
+      slot_fall0 <= edge_fall0;
+      slot_pos0 <= edge_pos0;
+      slot_rise1 <= edge_rise1;
+      slot_fall1 <= edge_fall1;
+      slot_pos1 <= edge_pos1;
+      slot_top0 <= edge_top0;
+      slot_top1 <= edge_top1;
+      slot_height0 <= edge_height0;
+      slot_height1 <= edge_height1;
+    end
+  end
 
   // line state
   logic        line_open;
   logic        line_keep;
   logic        line_bank;
-  logic        last_bank;
-  logic [1:0]  bank_busy;
   logic [15:0] line_counter;
   logic [9:0]  slots;
   logic [14:0] end_right;
@@ -71,11 +134,11 @@ module aoi_run_builder (
   logic [11:0] add1;
 
   always_comb begin
-    valid = edge_valid & line_open;
-    rise0 = valid & edge_rise0;
-    fall0 = valid & edge_fall0;
-    rise1 = valid & edge_rise1;
-    fall1 = valid & edge_fall1;
+    valid = slot_valid & line_open;
+    rise0 = valid & slot_rise0;
+    fall0 = valid & slot_fall0;
+    rise1 = valid & slot_rise1;
+    fall1 = valid & slot_fall1;
   end
 
   // crossing 0 and column 2k
@@ -94,14 +157,14 @@ module aoi_run_builder (
     sum_mid = run_sum;
     count_mid = run_count;
     if (rise0) begin
-      left_mid = first_slot ? 15'd0 : edge_pos0;
+      left_mid = first_slot ? 15'd0 : slot_pos0;
       cut_mid = first_slot;
       sum_mid = 23'd0;
       count_mid = 12'd0;
     end
-    add0 = (valid & edge_top0 & in_mid) ? edge_height0 : 12'd0;
+    add0 = (valid & slot_top0 & in_mid) ? slot_height0 : 12'd0;
     sum_mid = sum_mid + {11'd0, add0};
-    count_mid = count_mid + {11'd0, valid & edge_top0 & in_mid};
+    count_mid = count_mid + {11'd0, valid & slot_top0 & in_mid};
   end
 
   // crossing 1 and column 2k+1
@@ -120,37 +183,37 @@ module aoi_run_builder (
     sum_after = sum_mid;
     count_after = count_mid;
     if (rise1) begin
-      left_after = edge_pos1;
+      left_after = slot_pos1;
       cut_after = 1'b0;
       sum_after = 23'd0;
       count_after = 12'd0;
     end
-    add1 = (valid & edge_top1 & in_after) ? edge_height1 : 12'd0;
+    add1 = (valid & slot_top1 & in_after) ? slot_height1 : 12'd0;
     sum_after = sum_after + {11'd0, add1};
-    count_after = count_after + {11'd0, valid & edge_top1 & in_after};
+    count_after = count_after + {11'd0, valid & slot_top1 & in_after};
   end
 
   // run closed by a falling edge
-  logic        edge_done;
-  logic [14:0] edge_left;
-  logic [14:0] edge_right;
-  logic        edge_cut;
-  logic [22:0] edge_sum;
-  logic [11:0] edge_count;
-  logic        edge_keep;
-  logic        edge_over;
+  logic        fall_done;
+  logic [14:0] fall_left;
+  logic [14:0] fall_right;
+  logic        fall_cut;
+  logic [22:0] fall_sum;
+  logic [11:0] fall_count;
+  logic        fall_keep;
+  logic        fall_over;
   logic [9:0]  index_after_edge;
 
   always_comb begin
-    edge_done = close0 | close1;
-    edge_left = close0 ? run_left : left_mid;
-    edge_right = close0 ? edge_pos0 : edge_pos1;
-    edge_cut = close0 ? run_cut : cut_mid;
-    edge_sum = close0 ? run_sum : sum_mid;
-    edge_count = close0 ? run_count : count_mid;
-    edge_keep = line_keep & edge_done & (edge_count != 12'd0) & ~run_index[9];
-    edge_over = line_keep & edge_done & (edge_count != 12'd0) & run_index[9];
-    index_after_edge = run_index + {9'd0, edge_keep};
+    fall_done = close0 | close1;
+    fall_left = close0 ? run_left : left_mid;
+    fall_right = close0 ? slot_pos0 : slot_pos1;
+    fall_cut = close0 ? run_cut : cut_mid;
+    fall_sum = close0 ? run_sum : sum_mid;
+    fall_count = close0 ? run_count : count_mid;
+    fall_keep = line_keep & fall_done & (fall_count != 12'd0) & ~run_index[9];
+    fall_over = line_keep & fall_done & (fall_count != 12'd0) & run_index[9];
+    index_after_edge = run_index + {9'd0, fall_keep};
   end
 
   // run closed by the line end
@@ -163,28 +226,19 @@ module aoi_run_builder (
   logic        cut_left_final;
 
   always_comb begin
-    ending = line_open & (edge_end | edge_start);
+    ending = line_open & (slot_end | slot_start);
     end_done = ending & in_after;
-    end_position = edge_valid ? {slots, 5'b10000} : end_right;
+    end_position = slot_valid ? {slots, 5'b10000} : end_right;
     end_keep = line_keep & end_done & (count_after != 12'd0) & ~index_after_edge[9];
     end_over = line_keep & end_done & (count_after != 12'd0) & index_after_edge[9];
     index_after_end = index_after_edge + {9'd0, end_keep};
     cut_left_final = line_cut;
-    if (edge_keep & (run_index == 10'd0)) begin
-      cut_left_final = edge_cut;
+    if (fall_keep & (run_index == 10'd0)) begin
+      cut_left_final = fall_cut;
     end
     if (end_keep & (index_after_edge == 10'd0)) begin
       cut_left_final = cut_after;
     end
-  end
-
-  // bank choice at the header
-  logic header_bank;
-  logic header_free;
-
-  always_comb begin
-    header_bank = ~last_bank;
-    header_free = ~bank_busy[header_bank] | (bank_release & (bank_release_id == header_bank));
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -209,6 +263,12 @@ module aoi_run_builder (
     end else begin
       stat_accept <= edge_start & header_free;
       stat_overrun <= edge_start & ~header_free;
+      if (edge_start) begin
+        line_counter <= line_counter + 16'd1;
+      end
+      if (edge_start & header_free) begin
+        last_bank <= header_bank;
+      end
 
       // open run and line position
       in_run <= in_after;
@@ -230,10 +290,9 @@ module aoi_run_builder (
       end
 
       // new line
-      if (edge_start) begin
-        line_counter <= line_counter + 16'd1;
+      if (slot_start) begin
         line_open <= 1'b1;
-        line_keep <= header_free;
+        line_keep <= slot_accept;
         slots <= 10'd0;
         end_right <= 15'd0;
         first_slot <= 1'b1;
@@ -242,10 +301,7 @@ module aoi_run_builder (
         in_run <= 1'b0;
         run_sum <= 23'd0;
         run_count <= 12'd0;
-        if (header_free) begin
-          line_bank <= header_bank;
-          last_bank <= header_bank;
-        end
+        line_bank <= slot_bank;
       end
     end
   end
@@ -287,10 +343,10 @@ module aoi_run_builder (
   end
 
   // write pipeline
-  logic        edge_write;
-  logic        edge_write_bank;
-  logic [8:0]  edge_write_index;
-  logic [63:0] edge_write_word;
+  logic        fall_write;
+  logic        fall_write_bank;
+  logic [8:0]  fall_write_index;
+  logic [63:0] fall_write_word;
   logic        end_write;
   logic        end_write_bank;
   logic [8:0]  end_write_index;
@@ -303,10 +359,10 @@ module aoi_run_builder (
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      edge_write <= 1'b0;
-      edge_write_bank <= 1'b0;
-      edge_write_index <= 9'd0;
-      edge_write_word <= 64'd0;
+      fall_write <= 1'b0;
+      fall_write_bank <= 1'b0;
+      fall_write_index <= 9'd0;
+      fall_write_word <= 64'd0;
       end_write <= 1'b0;
       end_write_bank <= 1'b0;
       end_write_index <= 9'd0;
@@ -318,12 +374,12 @@ module aoi_run_builder (
       end_over_late <= 1'b0;
       stat_run_overflow <= 1'b0;
     end else begin
-      edge_write <= edge_keep;
+      fall_write <= fall_keep;
       end_write <= end_keep;
-      if (edge_keep) begin
-        edge_write_bank <= line_bank;
-        edge_write_index <= run_index[8:0];
-        edge_write_word <= {edge_left, edge_right, edge_sum, edge_count[10:0] - 11'd1};
+      if (fall_keep) begin
+        fall_write_bank <= line_bank;
+        fall_write_index <= run_index[8:0];
+        fall_write_word <= {fall_left, fall_right, fall_sum, fall_count[10:0] - 11'd1};
       end
       if (end_keep) begin
         end_write_bank <= line_bank;
@@ -335,60 +391,60 @@ module aoi_run_builder (
       late_write_index <= end_write_index;
       late_write_word <= end_write_word;
       end_over_late <= end_over;
-      stat_run_overflow <= edge_over | end_over_late;
+      stat_run_overflow <= fall_over | end_over_late;
     end
   end
 
   // macro ports, the tracker reads the bank that is never written
-  logic [1:0] write_edge;
+  logic [1:0] write_fall;
   logic [1:0] write_late;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      write_edge[b] = edge_write & (edge_write_bank == b[0]);
+      write_fall[b] = fall_write & (fall_write_bank == b[0]);
       write_late[b] = late_write & (late_write_bank == b[0]);
-      list_write[b] = write_edge[b] | write_late[b];
+      list_write[b] = write_fall[b] | write_late[b];
       list_enable[b] = list_write[b] | (list_read & (list_read_bank == b[0]));
       list_addr[b] = list_read_addr;
       list_wdata[b] = late_write_word;
       if (write_late[b]) begin
         list_addr[b] = late_write_index;
       end
-      if (write_edge[b]) begin
-        list_addr[b] = edge_write_index;
-        list_wdata[b] = edge_write_word;
+      if (write_fall[b]) begin
+        list_addr[b] = fall_write_index;
+        list_wdata[b] = fall_write_word;
       end
     end
   end
 
-  // fixed write latency
-  logic [EDGE_LATENCY-2:0][1:0] edge_history;
-  logic [END_LATENCY-2:0][1:0]  end_history;
-  logic [1:0]                   edge_onehot;
+  // fixed write latency, counted from the pairing stage
+  logic [FALL_LATENCY-3:0][1:0] fall_history;
+  logic [END_LATENCY-3:0][1:0]  end_history;
+  logic [1:0]                   fall_onehot;
   logic [1:0]                   end_onehot;
 
   always_comb begin
-    edge_onehot = {edge_keep & line_bank, edge_keep & ~line_bank};
+    fall_onehot = {fall_keep & line_bank, fall_keep & ~line_bank};
     end_onehot = {end_keep & line_bank, end_keep & ~line_bank};
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      edge_history <= '0;
+      fall_history <= '0;
       end_history <= '0;
     end else begin
-      edge_history[0] <= edge_onehot;
+      fall_history[0] <= fall_onehot;
       end_history[0] <= end_onehot;
-      for (int i = 1; i < EDGE_LATENCY - 1; i++) begin
-        edge_history[i] <= edge_history[i - 1];
+      for (int i = 1; i < FALL_LATENCY - 2; i++) begin
+        fall_history[i] <= fall_history[i - 1];
       end
-      for (int i = 1; i < END_LATENCY - 1; i++) begin
+      for (int i = 1; i < END_LATENCY - 2; i++) begin
         end_history[i] <= end_history[i - 1];
       end
 
       // every write lands a fixed time after its slot
-      assert (list_write == (edge_history[EDGE_LATENCY-2] | end_history[END_LATENCY-2]));
-      assert ((edge_history[EDGE_LATENCY-2] & end_history[END_LATENCY-2]) == 2'b00);
+      assert (list_write == (fall_history[FALL_LATENCY-3] | end_history[END_LATENCY-3]));
+      assert ((fall_history[FALL_LATENCY-3] & end_history[END_LATENCY-3]) == 2'b00);
       assert (!(list_write[list_read_bank] && list_read));
     end
   end

@@ -139,11 +139,11 @@ module aoi_track #(
   logic        runs_done;
   logic [1:0]  cq_total;
 
+  // one-hot source of the head run, registered to keep the select off the decision path
+  logic [2:0] head_from;
+
   always_comb begin
-    head_word = list_reg[track_bank];
-    if (cq_count != 2'd0) begin
-      head_word = cq_word[0];
-    end
+    head_word = ({64{head_from[0]}} & cq_word[0]) | ({64{head_from[1]}} & list_reg[0]) | ({64{head_from[2]}} & list_reg[1]);
     cq_total = cq_count + {1'b0, list_reg_valid};
     runs_done = active & (j == nc);
     head_valid = active & (j != nc) & (cq_total != 2'd0);
@@ -445,6 +445,7 @@ module aoi_track #(
   logic       run_issue;
   logic       run_speculate;
   logic [1:0] cq_left;
+  logic [2:0] run_room;
   logic [2:0] stg_after_best;
 
   always_comb begin
@@ -453,7 +454,8 @@ module aoi_track #(
     stg_after_best = (stg_total > 3'd2) ? stg_total - 3'd2 : 3'd0;
     prev_speculate = active & (rd != list_count) & ({1'b0, stg_after_best} + {2'b00, prev_in_flight} <= 4'd2);
     cq_left = cq_total - {1'b0, decide};
-    run_issue = active & (run_requested != nc) & ({1'b0, cq_left} + {2'b00, run_in_flight} <= 3'd2);
+    run_room = {1'b0, cq_total} + {2'b00, run_in_flight};
+    run_issue = active & (run_requested != nc) & ((run_room <= 3'd2) | (decide & (run_room == 3'd3)));
     run_speculate = active & (run_requested != nc) & ({1'b0, cq_total} - {2'b00, head_valid} + {2'b00, run_in_flight} <= 3'd2);
   end
 
@@ -577,8 +579,12 @@ module aoi_track #(
     if (!rst_core_n) begin
       cq_word <= '0;
       cq_count <= 2'd0;
+      head_from <= 3'b010;
     end else begin
       cq_count <= cq_left;
+      head_from[0] <= cq_left != 2'd0;
+      head_from[1] <= (cq_left == 2'd0) & ~(track_bank ^ done);
+      head_from[2] <= (cq_left == 2'd0) & (track_bank ^ done);
       for (int y = 0; y < CQ; y++) begin
         if (decide) begin
           cq_word[y] <= cq_all[y + 1];
