@@ -1,0 +1,102 @@
+svendborg_aoi_TOP = svendborg_aoi
+svendborg_aoi_RTL ?= rtl/svendborg_aoi.sv rtl/aoi_core.sv rtl/aoi_clkrst.sv rtl/aoi_input.sv rtl/aoi_cdc_fifo.sv \
+  rtl/aoi_config.sv rtl/aoi_seg_lane.sv rtl/aoi_edge.sv rtl/aoi_rules.sv rtl/aoi_outq.sv rtl/aoi_outport.sv \
+  $(wildcard rtl/lib/*.sv) rtl/aoi_tracker.sv flow/svendborg_aoi/analog_pad.v
+svendborg_aoi_FLOW_SDC ?= constraints/svendborg_aoi_flow.sdc
+svendborg_aoi_SYNTH_SDC ?= $(svendborg_aoi_FLOW_SDC)
+svendborg_aoi_SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+svendborg_aoi_EXTRA_LIBS = $(KIT_PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+svendborg_aoi_MACRO_LIBS = $(foreach sram,$(svendborg_aoi_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
+  $(BUILD)/aoi_tracker/aoi_tracker_slow.lib
+# the partition is timed by its view, and the reserved pads have no model
+svendborg_aoi_BLACKBOXES = aoi_tracker sg13g2_IOPadAnalog
+svendborg_aoi_CLOCKS = clk_core clk_prof
+svendborg_aoi_EQ_CONSTANTS = {scan_en: 0, test_mode: 0}
+svendborg_aoi_SCAN_OUTPUTS =
+$(eval $(call synth_level,svendborg_aoi))
+$(BUILD)/svendborg_aoi/synth.v: $(BUILD)/aoi_tracker/aoi_tracker_slow.lib
+
+SVENDBORG = $(BUILD)/svendborg_aoi
+SVENDBORG_CONFIG = flow/svendborg_aoi/config.mk
+SVENDBORG_WORK = $(BUILD)/flow/svendborg_aoi
+SVENDBORG_RESULTS = $(SVENDBORG_WORK)/results/ihp-sg13g2/svendborg_aoi/base
+SVENDBORG_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(SVENDBORG_CONFIG)) WORK_HOME=$(abspath $(SVENDBORG_WORK)) \
+  LEVEL_SDC=$(abspath $(svendborg_aoi_FLOW_SDC)) LEVEL_BUILD=$(abspath $(SVENDBORG)) \
+  PARTITION_VIEWS=$(abspath $(BUILD)/aoi_tracker) NUM_CORES=$(THREADS) $(FLOW_TOOLS)
+SVENDBORG_PARTITION = $(addprefix $(BUILD)/aoi_tracker/,aoi_tracker.lef final.gds placed.def scan_chains.txt \
+  aoi_tracker_slow.lib aoi_tracker_typ.lib aoi_tracker_fast.lib)
+SVENDBORG_LEFS = $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(KIT_PLATFORM)/lef/sg13g2_io.lef $(KIT_PLATFORM)/lef/bondpad_70x70.lef \
+  $(foreach sram,$(svendborg_aoi_SRAMS) RM_IHPSG13_1P_512x64_c2_bm_bist,$(SRAM_DIR)/lef/$(sram).lef) \
+  $(BUILD)/aoi_tracker/aoi_tracker.lef
+
+# written by the partition's placement
+$(BUILD)/aoi_tracker/scan_chains.txt: $(BUILD)/aoi_tracker/placed.def
+
+# core side and die from the synthesized area
+$(SVENDBORG)/die_size.mk: $(SVENDBORG)/synth.v $(BUILD)/aoi_tracker/placed.def scripts/die_size.py
+	python3 scripts/die_size.py --netlist $(SVENDBORG)/synth.v --partition-def $(BUILD)/aoi_tracker/placed.def \
+	  $(foreach lef,$(SVENDBORG_LEFS),--lef $(lef)) --out $@.new
+	mv $@.new $@
+
+# the config's groups up to a stage
+svendborg_aoi_config_before = sed -n '/^\# $(1)$$$$/q;p' $(SVENDBORG_CONFIG)
+
+$(eval $(call content_stamp,$(SVENDBORG)/floorplan.stamp,$(SVENDBORG)/synth.v $(SVENDBORG)/die_size.mk \
+  $(svendborg_aoi_FLOW_SDC) $(SVENDBORG_PARTITION) $(wildcard flow/common/*.tcl) \
+  $(addprefix flow/svendborg_aoi/,floorplan.tcl pad.tcl macro_place.tcl rows.tcl pdn.tcl fastroute.tcl scan_swap.tcl),\
+  $(call svendborg_aoi_config_before,placement)))
+$(eval $(call content_stamp,$(SVENDBORG)/place.stamp,flow/svendborg_aoi/regions.tcl flow/svendborg_aoi/scan.tcl,\
+  $(call svendborg_aoi_config_before,clock tree)))
+$(eval $(call content_stamp,$(SVENDBORG)/route.stamp,flow/svendborg_aoi/antennas.tcl flow/svendborg_aoi/rules.mk,\
+  $(call svendborg_aoi_config_before,finishing)))
+$(eval $(call content_stamp,$(SVENDBORG)/final.stamp,flow/svendborg_aoi/rules.mk,\
+  cat $(SVENDBORG_CONFIG)))
+
+.PHONY: floorplan-svendborg_aoi place-svendborg_aoi route-svendborg_aoi final-svendborg_aoi images-svendborg_aoi
+floorplan-svendborg_aoi: $(SVENDBORG)/floorplan.done
+place-svendborg_aoi: $(SVENDBORG)/placed.def
+route-svendborg_aoi: $(SVENDBORG)/route.done
+final-svendborg_aoi: $(SVENDBORG)/final.gds
+
+$(SVENDBORG)/floorplan.done: $(SVENDBORG)/floorplan.stamp $(SVENDBORG)/synth.v $(SVENDBORG)/die_size.mk $(SVENDBORG_PARTITION)
+	rm -rf $(SVENDBORG_WORK)
+	mkdir -p $(SVENDBORG_RESULTS)
+	cp $(SVENDBORG)/synth.v $(SVENDBORG_RESULTS)/1_2_yosys.v
+	cp $(svendborg_aoi_FLOW_SDC) $(SVENDBORG_RESULTS)/1_2_yosys.sdc
+	$(SVENDBORG_FLOW) do-1_synth do-floorplan > $(SVENDBORG)/floorplan.log 2>&1 || { tail -30 $(SVENDBORG)/floorplan.log; exit 1; }
+	touch $@
+
+$(SVENDBORG)/placed.def: $(SVENDBORG)/place.stamp $(SVENDBORG)/floorplan.done
+	$(SVENDBORG_FLOW) do-place > $(SVENDBORG)/place.log 2>&1 || { tail -30 $(SVENDBORG)/place.log; exit 1; }
+	ODB_FILE=$(SVENDBORG_RESULTS)/3_place.odb DEF_FILE=$@ $(LAYPNR) -exit flow/common/write_def.tcl > $(SVENDBORG)/placed_def.log 2>&1
+
+$(SVENDBORG)/route.done: $(SVENDBORG)/route.stamp $(SVENDBORG)/placed.def
+	$(SVENDBORG_FLOW) do-cts do-route > $(SVENDBORG)/route.log 2>&1 || { tail -30 $(SVENDBORG)/route.log; exit 1; }
+	touch $@
+
+# the flow's GDS with the partition merged, then the kit's seal ring and fill in its top cell
+SVENDBORG_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_DIR)/libs.tech/klayout klayout -n sg13g2 -zz
+SVENDBORG_KIT_SCRIPTS = $(KIT_DIR)/libs.tech/klayout/tech/scripts
+SVENDBORG_FILL_OPTIONS ?=
+$(SVENDBORG)/final.gds: $(SVENDBORG)/final.stamp $(SVENDBORG)/route.done
+	$(SVENDBORG_FLOW) do-finish do-gds > $(SVENDBORG)/final.log 2>&1 || { tail -30 $(SVENDBORG)/final.log; exit 1; }
+	for stem in def v sdc; do cp $(SVENDBORG_RESULTS)/6_final.$$stem $(SVENDBORG)/final.$$stem; done
+	$(SVENDBORG_KLAYOUT) -r $(SVENDBORG_KIT_SCRIPTS)/sealring.py -rd input=$(SVENDBORG_RESULTS)/6_final.gds -rd output=$(SVENDBORG)/sealed.gds \
+	  $$(awk '/^export DIE_AREA/ { print "-rd width=" $$6 " -rd height=" $$7 }' $(SVENDBORG)/die_size.mk) > $(SVENDBORG)/sealring.log 2>&1 \
+	  || { tail -30 $(SVENDBORG)/sealring.log; exit 1; }
+	$(SVENDBORG_KLAYOUT) -r $(SVENDBORG_KIT_SCRIPTS)/filler.py -rd output_file=$@.new $(SVENDBORG_FILL_OPTIONS) $(SVENDBORG)/sealed.gds \
+	  > $(SVENDBORG)/filler.log 2>&1 || { tail -30 $(SVENDBORG)/filler.log; exit 1; }
+	mv $@.new $@
+
+# pictures for the documents, drawn by OpenROAD from the DEF
+doc/images/svendborg_aoi_placed.png: $(SVENDBORG)/placed.def flow/svendborg_aoi/picture.tcl
+doc/images/svendborg_aoi.png: $(SVENDBORG)/final.gds flow/svendborg_aoi/picture.tcl
+doc/images/svendborg_aoi_placed.png doc/images/svendborg_aoi.png:
+	mkdir -p $(@D)
+	PICTURE_LEFS='$(SVENDBORG_LEFS)' PICTURE_DEF=$(if $(findstring placed,$@),$(SVENDBORG)/placed.def,$(SVENDBORG)/final.def) \
+	  PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/svendborg_aoi/picture.tcl > $(SVENDBORG)/picture.log 2>&1 \
+	  || { tail -30 $(SVENDBORG)/picture.log; exit 1; }
+
+images-svendborg_aoi: doc/images/svendborg_aoi_placed.png doc/images/svendborg_aoi.png
