@@ -502,12 +502,16 @@ def check_rows_of_memories(report, design, masters, groups, core):
 
 def check_layers(report, design, settings):
     low, high = settings.get("MIN_ROUTING_LAYER", ""), settings.get("MAX_ROUTING_LAYER", "")
-    used = {layer for _, layer, *_ in design["wires"] if not layer.startswith("via:")}
-    used |= {layer for pin in design["pins"].values() if not pin["special"] and pin["use"] == "SIGNAL" for layer in pin["layers"]}
-    stray = sorted(used - SIGNAL_LAYERS)
+    wires = {layer for _, layer, *_ in design["wires"] if not layer.startswith("via:")}
+    pins = {layer for pin in design["pins"].values() if not pin["special"] and pin["use"] == "SIGNAL" for layer in pin["layers"]}
+    stray = sorted((wires | pins) - SIGNAL_LAYERS)
     good = low in SIGNAL_LAYERS and high == "Metal5" and not stray
-    report.item("layers", good, f"signals from {low or '(unset)'} to {high or '(unset)'}"
-                + (f", {len(design['wires'])} wire segments on {', '.join(sorted(used)) or 'no layer yet'}" if not stray else f", signals on {', '.join(stray)}"))
+    detail = f"the flow routes signals on {low or '(unset)'} to {high or '(unset)'}"
+    if stray:
+        detail += f", and signals lie on {', '.join(stray)}"
+    else:
+        detail += f"; wires on {', '.join(sorted(wires)) or 'no layer yet'}, pins on {', '.join(sorted(pins)) or 'no layer'}"
+    report.item("layers", good, detail)
 
 
 # scan
@@ -773,9 +777,8 @@ def main():
         except Cannot as problem:
             report.cannot("outline", str(problem))
     else:
-        rows = design["rows"]
         dbu = design["dbu"]
-        core = (min(r[2] for r in rows) / dbu, min(r[3] for r in rows) / dbu, max(r[4] for r in rows) / dbu, max(r[5] for r in rows) / dbu) if rows else tuple(v / dbu for v in design["die"])
+        core = area_of(settings["CORE_AREA"], "CORE_AREA") if settings.get("CORE_AREA") else tuple(v / dbu for v in design["die"])
 
     partition_segments = None
     partition = None

@@ -34,8 +34,9 @@ floorplan-check-aoi_tracker: $(BUILD)/aoi_tracker/placed.def
 floorplan-check-svendborg_aoi: $(BUILD)/svendborg_aoi/placed.def $(BUILD)/aoi_tracker/placed.def
 	$(PYTHON) scripts/check_floorplan.py svendborg_aoi --def $< --partition-def $(BUILD)/aoi_tracker/placed.def
 
-# Each case must fail on the items that its expect file names (level first),
-# and the check must reach its closing line, so that a crash is no pass.
+# Each case must fail on the items that its expect file names (level first,
+# then an item a line, with words that its report must hold), and the check
+# must reach its closing line, so that a crash is no pass.
 FLOORPLAN_CASES := $(patsubst %/expect,%,$(wildcard tests/cases/floorplan/*/expect))
 
 floorplan-cases:
@@ -46,14 +47,23 @@ floorplan-cases:
 	    --partition-def $$case/placed.def --pending /dev/null > $$log 2>&1; status=$$?; \
 	  grep -q ' passed, [0-9]* failed' $$log || { cat $$log; echo "FAIL case $$name: the check did not finish"; exit 1; }; \
 	  [ $$status -eq 1 ] || { cat $$log; echo "FAIL case $$name: the check passed (exit $$status)"; exit 1; }; \
-	  for item in $$(tail -n +2 $$case/expect); do \
-	    grep -q "^FAIL $$item:" $$log || { cat $$log; echo "FAIL case $$name: $$item did not fail"; exit 1; }; \
-	  done; \
-	  echo "PASS case $$name: fails on $$(tail -n +2 $$case/expect | paste -sd ' ' -)"; \
+	  tail -n +2 $$case/expect | while read -r item words; do \
+	    grep -q "^FAIL $$item:.*$$words" $$log || { cat $$log; echo "FAIL case $$name: no failure of $$item $$words"; exit 1; }; \
+	  done || exit 1; \
+	  echo "PASS case $$name: fails on $$(tail -n +2 $$case/expect | paste -sd ',' - | sed 's/,/, /g')"; \
 	done
 
 check-floorplan-%: floorplan-check-% floorplan-cases
 	@true
 
+# the partition's netlist after placement and scan, proved against its RTL
+$(BUILD)/aoi_tracker/placed_netlist.v: $(BUILD)/aoi_tracker/placed.def
+	ODB_FILE=$(AOI_TRACKER_RESULTS)/3_place.odb VERILOG_FILE=$@ $(LAYPNR) -exit scripts/write_netlist.tcl > $(BUILD)/aoi_tracker/placed_netlist.log 2>&1 \
+	  || { tail -20 $(BUILD)/aoi_tracker/placed_netlist.log; exit 1; }
+
+.PHONY: equiv-placed-aoi_tracker
+equiv-placed-aoi_tracker: $(BUILD)/aoi_tracker/placed_netlist.v
+	$(MAKE) --no-print-directory eqcheck-aoi_tracker aoi_tracker_EQ_NETLIST=$<
+
 # the test command of .ci/run
-ci: design-svendborg_aoi place-aoi_tracker early check-floorplan-aoi_tracker
+ci: design-svendborg_aoi place-aoi_tracker equiv-placed-aoi_tracker early check-floorplan-aoi_tracker

@@ -1,0 +1,3 @@
+export CORE_AREA = 0 0 100 100
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
