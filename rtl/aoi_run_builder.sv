@@ -117,12 +117,13 @@ module aoi_run_builder (
   logic [9:0]  run_index;
   logic        line_cut;
 
-  // open run
+  // open run, its count kept less one so that the word needs no subtraction
   logic        in_run;
   logic [14:0] run_left;
   logic        run_cut;
   logic [22:0] run_sum;
-  logic [11:0] run_count;
+  logic [10:0] run_count_less;
+  logic        run_has_top;
 
   // slot events
   logic        valid;
@@ -130,8 +131,16 @@ module aoi_run_builder (
   logic        fall0;
   logic        rise1;
   logic        fall1;
+  logic        close0;
+  logic        close1;
+  logic        in_mid;
+  logic        in_after;
+  logic        top_mid;
+  logic        top_after;
   logic [11:0] add0;
   logic [11:0] add1;
+  logic [12:0] add_pair;
+  logic [1:0]  top_pair;
 
   always_comb begin
     valid = slot_valid & line_open;
@@ -139,70 +148,84 @@ module aoi_run_builder (
     fall0 = valid & slot_fall0;
     rise1 = valid & slot_rise1;
     fall1 = valid & slot_fall1;
-  end
-
-  // crossing 0 and column 2k
-  logic        close0;
-  logic        in_mid;
-  logic [14:0] left_mid;
-  logic        cut_mid;
-  logic [22:0] sum_mid;
-  logic [11:0] count_mid;
-
-  always_comb begin
     close0 = fall0 & in_run;
     in_mid = rise0 | (in_run & ~fall0);
-    left_mid = run_left;
-    cut_mid = run_cut;
-    sum_mid = run_sum;
-    count_mid = run_count;
-    if (rise0) begin
-      left_mid = first_slot ? 15'd0 : slot_pos0;
-      cut_mid = first_slot;
-      sum_mid = 23'd0;
-      count_mid = 12'd0;
-    end
-    add0 = (valid & slot_top0 & in_mid) ? slot_height0 : 12'd0;
-    sum_mid = sum_mid + {11'd0, add0};
-    count_mid = count_mid + {11'd0, valid & slot_top0 & in_mid};
+    close1 = fall1 & in_mid;
+    in_after = rise1 | (in_mid & ~fall1);
+    top_mid = valid & slot_top0 & in_mid;
+    top_after = valid & slot_top1 & in_after;
+    add0 = top_mid ? slot_height0 : 12'd0;
+    add1 = top_after ? slot_height1 : 12'd0;
+    add_pair = {1'b0, add0} + {1'b0, add1};
+    top_pair = {1'b0, top_mid} + {1'b0, top_after};
   end
 
-  // crossing 1 and column 2k+1
-  logic        close1;
-  logic        in_after;
+  // run after column 2k, and after column 2k+1
+  logic [14:0] left_mid;
+  logic        cut_mid;
+  logic [22:0] sum_base;
+  logic [10:0] count_base;
+  logic        has_base;
+  logic [22:0] sum_mid;
+  logic [10:0] count_mid;
+  logic        has_mid;
   logic [14:0] left_after;
   logic        cut_after;
   logic [22:0] sum_after;
-  logic [11:0] count_after;
+  logic [10:0] count_after;
+  logic        has_after;
 
   always_comb begin
-    close1 = fall1 & in_mid;
-    in_after = rise1 | (in_mid & ~fall1);
+    left_mid = run_left;
+    cut_mid = run_cut;
+    sum_base = run_sum;
+    count_base = run_count_less;
+    has_base = run_has_top;
+    if (rise0) begin
+      left_mid = first_slot ? 15'd0 : slot_pos0;
+      cut_mid = first_slot;
+      sum_base = 23'd0;
+      count_base = 11'h7ff;
+      has_base = 1'b0;
+    end
+    sum_mid = sum_base + {11'd0, add0};
+    count_mid = count_base + {10'd0, top_mid};
+    has_mid = has_base | top_mid;
+
     left_after = left_mid;
     cut_after = cut_mid;
-    sum_after = sum_mid;
-    count_after = count_mid;
+    sum_after = sum_base + {10'd0, add_pair};
+    count_after = count_base + {9'd0, top_pair};
+    has_after = has_mid | top_after;
     if (rise1) begin
       left_after = slot_pos1;
       cut_after = 1'b0;
-      sum_after = 23'd0;
-      count_after = 12'd0;
+      sum_after = {11'd0, add1};
+      count_after = {10'd0, top_after} - 11'd1;
+      has_after = top_after;
     end
-    add1 = (valid & slot_top1 & in_after) ? slot_height1 : 12'd0;
-    sum_after = sum_after + {11'd0, add1};
-    count_after = count_after + {11'd0, valid & slot_top1 & in_after};
   end
 
-  // run closed by a falling edge
+  // run closed by a falling edge, and by the line end
   logic        fall_done;
   logic [14:0] fall_left;
   logic [14:0] fall_right;
   logic        fall_cut;
   logic [22:0] fall_sum;
-  logic [11:0] fall_count;
+  logic [10:0] fall_count;
+  logic        fall_has;
   logic        fall_keep;
   logic        fall_over;
-  logic [9:0]  index_after_edge;
+  logic        ending;
+  logic        end_done;
+  logic [14:0] end_position;
+  logic        end_keep;
+  logic        end_over;
+  logic        index_full;
+  logic        index_last;
+  logic [9:0]  index_after_fall;
+  logic [9:0]  index_after_end;
+  logic        cut_left_final;
 
   always_comb begin
     fall_done = close0 | close1;
@@ -210,33 +233,26 @@ module aoi_run_builder (
     fall_right = close0 ? slot_pos0 : slot_pos1;
     fall_cut = close0 ? run_cut : cut_mid;
     fall_sum = close0 ? run_sum : sum_mid;
-    fall_count = close0 ? run_count : count_mid;
-    fall_keep = line_keep & fall_done & (fall_count != 12'd0) & ~run_index[9];
-    fall_over = line_keep & fall_done & (fall_count != 12'd0) & run_index[9];
-    index_after_edge = run_index + {9'd0, fall_keep};
-  end
+    fall_count = close0 ? run_count_less : count_mid;
+    fall_has = close0 ? run_has_top : has_mid;
+    index_full = run_index[9];
+    index_last = run_index == 10'd511;
+    fall_keep = line_keep & fall_done & fall_has & ~index_full;
+    fall_over = line_keep & fall_done & fall_has & index_full;
 
-  // run closed by the line end
-  logic        ending;
-  logic        end_done;
-  logic [14:0] end_position;
-  logic        end_keep;
-  logic        end_over;
-  logic [9:0]  index_after_end;
-  logic        cut_left_final;
-
-  always_comb begin
     ending = line_open & (slot_end | slot_start);
     end_done = ending & in_after;
     end_position = slot_valid ? {slots, 5'b10000} : end_right;
-    end_keep = line_keep & end_done & (count_after != 12'd0) & ~index_after_edge[9];
-    end_over = line_keep & end_done & (count_after != 12'd0) & index_after_edge[9];
-    index_after_end = index_after_edge + {9'd0, end_keep};
+    end_keep = line_keep & end_done & has_after & ~index_full & ~(index_last & fall_keep);
+    end_over = line_keep & end_done & has_after & (index_full | (index_last & fall_keep));
+
+    index_after_fall = run_index + {9'd0, fall_keep};
+    index_after_end = run_index + {8'd0, {1'b0, fall_keep} + {1'b0, end_keep}};
     cut_left_final = line_cut;
     if (fall_keep & (run_index == 10'd0)) begin
       cut_left_final = fall_cut;
     end
-    if (end_keep & (index_after_edge == 10'd0)) begin
+    if (end_keep & (index_after_fall == 10'd0)) begin
       cut_left_final = cut_after;
     end
   end
@@ -257,7 +273,8 @@ module aoi_run_builder (
       run_left <= 15'd0;
       run_cut <= 1'b0;
       run_sum <= 23'd0;
-      run_count <= 12'd0;
+      run_count_less <= 11'h7ff;
+      run_has_top <= 1'b0;
       stat_accept <= 1'b0;
       stat_overrun <= 1'b0;
     end else begin
@@ -275,7 +292,8 @@ module aoi_run_builder (
       run_left <= left_after;
       run_cut <= cut_after;
       run_sum <= sum_after;
-      run_count <= count_after;
+      run_count_less <= count_after;
+      run_has_top <= has_after;
       run_index <= index_after_end;
       line_cut <= cut_left_final;
       if (valid) begin
@@ -293,6 +311,7 @@ module aoi_run_builder (
       if (slot_start) begin
         line_open <= 1'b1;
         line_keep <= slot_accept;
+        line_bank <= slot_bank;
         slots <= 10'd0;
         end_right <= 15'd0;
         first_slot <= 1'b1;
@@ -300,8 +319,8 @@ module aoi_run_builder (
         line_cut <= 1'b0;
         in_run <= 1'b0;
         run_sum <= 23'd0;
-        run_count <= 12'd0;
-        line_bank <= slot_bank;
+        run_count_less <= 11'h7ff;
+        run_has_top <= 1'b0;
       end
     end
   end
@@ -343,6 +362,9 @@ module aoi_run_builder (
   end
 
   // write pipeline
+  // A run cut by the line end is written one cycle after a run closed by a
+  // falling edge, because both can complete in the last slot of a line and the
+  // macro has one port. Its overflow pulse is delayed to match.
   logic        fall_write;
   logic        fall_write_bank;
   logic [8:0]  fall_write_index;
@@ -379,12 +401,12 @@ module aoi_run_builder (
       if (fall_keep) begin
         fall_write_bank <= line_bank;
         fall_write_index <= run_index[8:0];
-        fall_write_word <= {fall_left, fall_right, fall_sum, fall_count[10:0] - 11'd1};
+        fall_write_word <= {fall_left, fall_right, fall_sum, fall_count};
       end
       if (end_keep) begin
         end_write_bank <= line_bank;
-        end_write_index <= index_after_edge[8:0];
-        end_write_word <= {left_after, end_position, sum_after, count_after[10:0] - 11'd1};
+        end_write_index <= index_after_fall[8:0];
+        end_write_word <= {left_after, end_position, sum_after, count_after};
       end
       late_write <= end_write;
       late_write_bank <= end_write_bank;

@@ -50,9 +50,9 @@ module aoi_track #(
   output logic [10:0]      trk_cycles
 );
 
-  localparam int STAGE = 4;
-  localparam int CQ = 3;
-  localparam int CW = $clog2(W + 1);
+  localparam int STAGE_DEPTH = 4;
+  localparam int CQ_DEPTH = 3;
+  localparam int COUNT_WIDTH = $clog2(W + 1);
 
   localparam logic [1:0] DEC_OPEN = 2'd0;
   localparam logic [1:0] DEC_SPLIT = 2'd1;
@@ -81,23 +81,21 @@ module aoi_track #(
   // run queue
   logic [1:0][63:0] list_reg;
   logic             list_reg_valid;
-  logic [CQ-1:0][63:0] cq_word;
+  logic [CQ_DEPTH-1:0][63:0] cq_word;
   logic [1:0]       cq_count;
 
   // staging
   logic [1:0][31:0] state_reg;
   logic [1:0]       state_reg_count;
-  logic [STAGE-1:0][9:0]  staged_track;
-  logic [STAGE-1:0][10:0] staged_lw;
-  logic [STAGE-1:0][10:0] staged_rw;
-  logic [STAGE-1:0][10:0] staged_lw_prior;
-  logic [STAGE-1:0]       staged_lw_zero;
-  logic [STAGE-1:0][10:0] staged_width;
+  logic [STAGE_DEPTH-1:0][9:0]  staged_track;
+  logic [STAGE_DEPTH-1:0][10:0] staged_rw;
+  logic [STAGE_DEPTH-1:0][10:0] staged_lw_prior;
+  logic [STAGE_DEPTH-1:0]       staged_lw_zero;
+  logic [STAGE_DEPTH-1:0][10:0] staged_width;
   logic [2:0]             staged_count;
 
   // window
   logic [W-1:0][9:0]  win_track;
-  logic [W-1:0][10:0] win_lw;
   logic [W-1:0][10:0] win_rw;
   logic [W-1:0][10:0] win_lw_prior;
   logic [W-1:0]       win_lw_zero;
@@ -105,7 +103,7 @@ module aoi_track #(
   logic [W-1:0]       win_claimed;
   logic [W-1:0]       win_merged;
   logic [W-1:0][9:0]  win_into;
-  logic [CW-1:0]      win_count;
+  logic [COUNT_WIDTH-1:0]      win_count;
 
   // carry
   logic       cmin_valid;
@@ -179,6 +177,7 @@ module aoi_track #(
   end
 
   // track number order
+  logic [W-1:0][W-1:0] lower;
   logic [W-1:0][W-1:0] below;
   logic [W-1:0]        below_cmin;
   logic [W-1:0]        below_omin;
@@ -186,7 +185,12 @@ module aoi_track #(
   always_comb begin
     for (int i = 0; i < W; i++) begin
       for (int k = 0; k < W; k++) begin
-        below[i][k] = win_track[i] < win_track[k];
+        lower[i][k] = (k > i) & (win_track[i] < win_track[k]);
+      end
+    end
+    for (int i = 0; i < W; i++) begin
+      for (int k = 0; k < W; k++) begin
+        below[i][k] = (k > i) ? lower[i][k] : ~lower[k][i];
       end
       below_cmin[i] = win_track[i] < cmin;
       below_omin[i] = win_track[i] < omin;
@@ -228,7 +232,7 @@ module aoi_track #(
     all_read = (rd == list_count) & (prev_in_flight == 2'd0) & (stg_total == 3'd0);
     covers = (|beyond) | all_read;
     decide = head_valid & covers;
-    fold = head_valid & ~covers & (win_count == CW'(W)) & ~(|finished);
+    fold = head_valid & ~covers & (win_count == COUNT_WIDTH'(W)) & ~(|finished);
     fold_claimed = win_claimed[0];
     fold_merged = win_merged[0];
   end
@@ -352,10 +356,10 @@ module aoi_track #(
 
   // window after departures and refill
   logic [W-1:0]       remove;
-  logic [CW-1:0]      removed;
-  logic [CW-1:0]      kept;
+  logic [COUNT_WIDTH-1:0]      removed;
+  logic [COUNT_WIDTH-1:0]      kept;
   logic [2:0]         refill;
-  logic [CW-1:0]      win_count_next;
+  logic [COUNT_WIDTH-1:0]      win_count_next;
   logic [2:0]         stg_left;
 
   always_comb begin
@@ -370,7 +374,7 @@ module aoi_track #(
     removed = '0;
     for (int i = 0; i < W; i++) begin
       if (remove[i]) begin
-        removed = CW'(i + 1);
+        removed = COUNT_WIDTH'(i + 1);
       end
     end
     kept = win_count - removed;
@@ -381,7 +385,7 @@ module aoi_track #(
     if (3'(W) - 3'(kept) < refill) begin
       refill = 3'(W) - 3'(kept);
     end
-    win_count_next = kept + CW'(refill);
+    win_count_next = kept + COUNT_WIDTH'(refill);
     stg_left = stg_total - refill;
   end
 
@@ -404,32 +408,28 @@ module aoi_track #(
     end
   end
 
-  logic [STAGE+1:0][9:0]  stg_track;
-  logic [STAGE+1:0][10:0] stg_lw;
-  logic [STAGE+1:0][10:0] stg_rw;
-  logic [STAGE+1:0][10:0] stg_lw_prior;
-  logic [STAGE+1:0]       stg_lw_zero;
-  logic [STAGE+1:0][10:0] stg_width;
+  logic [STAGE_DEPTH+1:0][9:0]  stg_track;
+  logic [STAGE_DEPTH+1:0][10:0] stg_rw;
+  logic [STAGE_DEPTH+1:0][10:0] stg_lw_prior;
+  logic [STAGE_DEPTH+1:0]       stg_lw_zero;
+  logic [STAGE_DEPTH+1:0][10:0] stg_width;
 
   always_comb begin
-    for (int x = 0; x < STAGE + 2; x++) begin
-      if (x < STAGE && x < staged_count) begin
+    for (int x = 0; x < STAGE_DEPTH + 2; x++) begin
+      if (x < STAGE_DEPTH && x < staged_count) begin
         stg_track[x] = staged_track[x];
-        stg_lw[x] = staged_lw[x];
         stg_rw[x] = staged_rw[x];
         stg_lw_prior[x] = staged_lw_prior[x];
         stg_lw_zero[x] = staged_lw_zero[x];
         stg_width[x] = staged_width[x];
       end else if (x == int'(staged_count)) begin
         stg_track[x] = arrived_track[0];
-        stg_lw[x] = arrived_lw[0];
         stg_rw[x] = arrived_rw[0];
         stg_lw_prior[x] = arrived_lw_prior[0];
         stg_lw_zero[x] = arrived_lw_zero[0];
         stg_width[x] = arrived_width[0];
       end else begin
         stg_track[x] = arrived_track[1];
-        stg_lw[x] = arrived_lw[1];
         stg_rw[x] = arrived_rw[1];
         stg_lw_prior[x] = arrived_lw_prior[1];
         stg_lw_zero[x] = arrived_lw_zero[1];
@@ -447,10 +447,12 @@ module aoi_track #(
   logic [1:0] cq_left;
   logic [2:0] run_room;
   logic [2:0] stg_after_best;
+  logic [3:0] prev_need;
 
   always_comb begin
     prev_issue_count = (list_count - rd == 10'd1) ? 2'd1 : 2'd2;
-    prev_issue = active & (rd != list_count) & ({1'b0, stg_left} + {2'b00, prev_in_flight} <= 4'd2);
+    prev_need = {1'b0, stg_total} + {2'b00, prev_in_flight};
+    prev_issue = active & (rd != list_count) & ((prev_need <= 4'd2) | ((prev_need == 4'd3) & (refill != 3'd0)) | ((prev_need == 4'd4) & (refill == 3'd2)));
     stg_after_best = (stg_total > 3'd2) ? stg_total - 3'd2 : 3'd0;
     prev_speculate = active & (rd != list_count) & ({1'b0, stg_after_best} + {2'b00, prev_in_flight} <= 4'd2);
     cq_left = cq_total - {1'b0, decide};
@@ -564,12 +566,12 @@ module aoi_track #(
   end
 
   // run queue
-  logic [CQ:0][63:0] cq_all;
+  logic [CQ_DEPTH:0][63:0] cq_all;
 
   always_comb begin
-    for (int x = 0; x <= CQ; x++) begin
+    for (int x = 0; x <= CQ_DEPTH; x++) begin
       cq_all[x] = list_reg[track_bank];
-      if (x < CQ && x < cq_count) begin
+      if (x < CQ_DEPTH && x < cq_count) begin
         cq_all[x] = cq_word[x];
       end
     end
@@ -585,7 +587,7 @@ module aoi_track #(
       head_from[0] <= cq_left != 2'd0;
       head_from[1] <= (cq_left == 2'd0) & ~(track_bank ^ done);
       head_from[2] <= (cq_left == 2'd0) & (track_bank ^ done);
-      for (int y = 0; y < CQ; y++) begin
+      for (int y = 0; y < CQ_DEPTH; y++) begin
         if (decide) begin
           cq_word[y] <= cq_all[y + 1];
         end else begin
@@ -599,7 +601,6 @@ module aoi_track #(
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       staged_track <= '0;
-      staged_lw <= '0;
       staged_rw <= '0;
       staged_lw_prior <= '0;
       staged_lw_zero <= '0;
@@ -607,11 +608,10 @@ module aoi_track #(
       staged_count <= 3'd0;
     end else begin
       staged_count <= stg_left;
-      for (int y = 0; y < STAGE; y++) begin
+      for (int y = 0; y < STAGE_DEPTH; y++) begin
         for (int r = 0; r <= 2; r++) begin
           if (refill == 3'(r)) begin
             staged_track[y] <= stg_track[y + r];
-            staged_lw[y] <= stg_lw[y + r];
             staged_rw[y] <= stg_rw[y + r];
             staged_lw_prior[y] <= stg_lw_prior[y + r];
             staged_lw_zero[y] <= stg_lw_zero[y + r];
@@ -624,7 +624,6 @@ module aoi_track #(
 
   // window shift and refill
   logic [W+1:0][9:0]  pool_track;
-  logic [W+1:0][10:0] pool_lw;
   logic [W+1:0][10:0] pool_rw;
   logic [W+1:0][10:0] pool_lw_prior;
   logic [W+1:0]       pool_lw_zero;
@@ -640,7 +639,6 @@ module aoi_track #(
       pool_into[x] = 10'd0;
       if (x < W && x < win_count) begin
         pool_track[x] = win_track[x];
-        pool_lw[x] = win_lw[x];
         pool_rw[x] = win_rw[x];
         pool_lw_prior[x] = win_lw_prior[x];
         pool_lw_zero[x] = win_lw_zero[x];
@@ -655,14 +653,12 @@ module aoi_track #(
         end
       end else if (x == int'(win_count)) begin
         pool_track[x] = stg_track[0];
-        pool_lw[x] = stg_lw[0];
         pool_rw[x] = stg_rw[0];
         pool_lw_prior[x] = stg_lw_prior[0];
         pool_lw_zero[x] = stg_lw_zero[0];
         pool_width[x] = stg_width[0];
       end else begin
         pool_track[x] = stg_track[1];
-        pool_lw[x] = stg_lw[1];
         pool_rw[x] = stg_rw[1];
         pool_lw_prior[x] = stg_lw_prior[1];
         pool_lw_zero[x] = stg_lw_zero[1];
@@ -674,7 +670,6 @@ module aoi_track #(
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       win_track <= '0;
-      win_lw <= '0;
       win_rw <= '0;
       win_lw_prior <= '0;
       win_lw_zero <= '0;
@@ -687,9 +682,8 @@ module aoi_track #(
       win_count <= win_count_next;
       for (int i = 0; i < W; i++) begin
         for (int k = 0; k <= W; k++) begin
-          if (removed == CW'(k) && i + k < W + 2) begin
+          if (removed == COUNT_WIDTH'(k) && i + k < W + 2) begin
             win_track[i] <= pool_track[i + k];
-            win_lw[i] <= pool_lw[i + k];
             win_rw[i] <= pool_rw[i + k];
             win_lw_prior[i] <= pool_lw_prior[i + k];
             win_lw_zero[i] <= pool_lw_zero[i + k];
