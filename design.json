@@ -38,7 +38,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/aoi_model.py",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "aoi_tracker"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/svendborg_aoi/config.mk", "sdc": ["constraints/svendborg_aoi_flow.sdc"]},
   "goal": {"figure": "bench_line_cycles", "claimed": null},

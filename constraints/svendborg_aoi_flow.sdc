@@ -12,6 +12,13 @@ create_generated_clock -name clk_out -source [get_ports clk_core] -divide_by 2 [
 set_clock_uncertainty -setup 0.26 [get_clocks clk_out]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_out]
 
+# While the clocks are ideal, clk_out would lose the divider and the pad that
+# its data also pass. Their slow-corner delay (clk-to-q 0.45 ns, and 4.2 ns for
+# the 30 mA pad into 10 pF) stands in until the tree is built.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set_clock_latency 4.65 [get_clocks clk_out]
+}
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
