@@ -58,6 +58,8 @@ module aoi_edge (
     logic [11:0] height1;
     logic [11:0] divisor0;
     logic [11:0] divisor1;
+    logic [13:0] triple0;
+    logic [13:0] triple1;
     logic [11:0] remainder0;
     logic [11:0] remainder1;
     logic [4:0]  quotient0;
@@ -97,6 +99,27 @@ module aoi_edge (
       return {1'b0, partial[11:0]};
     end else begin
       return {1'b1, trial[11:0]};
+    end
+  endfunction
+
+  // two quotient bits a cycle from three trial subtractions side by side,
+  // so a cycle holds one subtraction and a select
+  function automatic logic [13:0] divide_pair(input logic [13:0] partial, input logic [11:0] divisor,
+                                              input logic [13:0] triple);
+    logic [14:0] trial1;
+    logic [14:0] trial2;
+    logic [14:0] trial3;
+    trial1 = {1'b0, partial} - {3'b0, divisor};
+    trial2 = {1'b0, partial} - {2'b0, divisor, 1'b0};
+    trial3 = {1'b0, partial} - {1'b0, triple};
+    if (!trial3[14]) begin
+      return {2'd3, trial3[11:0]};
+    end else if (!trial2[14]) begin
+      return {2'd2, trial2[11:0]};
+    end else if (!trial1[14]) begin
+      return {2'd1, trial1[11:0]};
+    end else begin
+      return {2'd0, partial[11:0]};
     end
   endfunction
 
@@ -194,29 +217,33 @@ module aoi_edge (
     end
   end
 
-  // quotient bits 4 and 3, then 2 and 1
+  // quotient bits 4 and 3 from 2n, where 3d can never fit
   always_comb begin
-    logic [12:0] step0;
-    logic [12:0] step1;
+    logic [13:0] pair0;
+    logic [13:0] pair1;
     stage_d[0] = first;
-    for (int i = 1; i < STAGES; i++) begin
-      stage_d[i] = stage_q[i-1];
-      if (i == 1) begin
-        step0 = divide_step({1'b0, stage_q[0].remainder0}, stage_q[0].divisor0);
-        step1 = divide_step({1'b0, stage_q[0].remainder1}, stage_q[0].divisor1);
-      end else begin
-        step0 = divide_step({stage_q[i-1].remainder0, 1'b0}, stage_q[i-1].divisor0);
-        step1 = divide_step({stage_q[i-1].remainder1, 1'b0}, stage_q[i-1].divisor1);
-      end
-      stage_d[i].quotient0 = {stage_q[i-1].quotient0[3:0], step0[12]};
-      stage_d[i].quotient1 = {stage_q[i-1].quotient1[3:0], step1[12]};
-      step0 = divide_step({step0[11:0], 1'b0}, stage_q[i-1].divisor0);
-      step1 = divide_step({step1[11:0], 1'b0}, stage_q[i-1].divisor1);
-      stage_d[i].quotient0  = {stage_d[i].quotient0[3:0], step0[12]};
-      stage_d[i].quotient1  = {stage_d[i].quotient1[3:0], step1[12]};
-      stage_d[i].remainder0 = step0[11:0];
-      stage_d[i].remainder1 = step1[11:0];
-    end
+    stage_d[1] = stage_q[0];
+    pair0 = divide_pair({1'b0, stage_q[0].remainder0, 1'b0}, stage_q[0].divisor0, 14'h3fff);
+    pair1 = divide_pair({1'b0, stage_q[0].remainder1, 1'b0}, stage_q[0].divisor1, 14'h3fff);
+    stage_d[1].quotient0  = {3'b0, pair0[13:12]};
+    stage_d[1].quotient1  = {3'b0, pair1[13:12]};
+    stage_d[1].remainder0 = pair0[11:0];
+    stage_d[1].remainder1 = pair1[11:0];
+    stage_d[1].triple0    = {2'b0, stage_q[0].divisor0} + {1'b0, stage_q[0].divisor0, 1'b0};
+    stage_d[1].triple1    = {2'b0, stage_q[0].divisor1} + {1'b0, stage_q[0].divisor1, 1'b0};
+  end
+
+  // quotient bits 2 and 1
+  always_comb begin
+    logic [13:0] pair0;
+    logic [13:0] pair1;
+    stage_d[2] = stage_q[1];
+    pair0 = divide_pair({stage_q[1].remainder0, 2'b0}, stage_q[1].divisor0, stage_q[1].triple0);
+    pair1 = divide_pair({stage_q[1].remainder1, 2'b0}, stage_q[1].divisor1, stage_q[1].triple1);
+    stage_d[2].quotient0  = {1'b0, stage_q[1].quotient0[1:0], pair0[13:12]};
+    stage_d[2].quotient1  = {1'b0, stage_q[1].quotient1[1:0], pair1[13:12]};
+    stage_d[2].remainder0 = pair0[11:0];
+    stage_d[2].remainder1 = pair1[11:0];
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin

@@ -30,9 +30,7 @@ module aoi_input (
     FRAME_DONE
   } frame_t;
 
-  // the soft reset pulse waits until every slot read before the command has
-  // left the edge bus, 12 cycles later, so register writes ahead of it are kept
-  localparam logic [4:0] SOFT_LOAD = 5'd16;
+  localparam logic [2:0] SOFT_LOAD = 3'd5;
 
   logic        capture_sol_q;
   logic        capture_valid_q;
@@ -62,8 +60,11 @@ module aoi_input (
   logic [11:0] base_d;
   logic [10:0] line_words_q;
   logic [10:0] line_words_d;
-  logic [4:0]  soft_count_q;
-  logic [4:0]  soft_count_d;
+  logic [2:0]  soft_count_q;
+  logic [2:0]  soft_count_d;
+  logic [3:0]  config_age_q;
+  logic        settled;
+  logic        soft_header;
 
   logic        data_d;
   logic        start_d;
@@ -124,7 +125,13 @@ module aoi_input (
   assign head_a     = head[11:0];
 
   // a header waits in the FIFO until the soft reset is over
-  assign hold = soft_count_q >= 5'd2;
+  assign hold = soft_count_q != 3'd0;
+
+  // a soft reset command waits in the FIFO until the last register write or
+  // calibration load has left the front end, 12 cycles after its read,
+  // because the reset clears every slot still in flight
+  assign settled     = config_age_q >= 4'd10;
+  assign soft_header = head_a[11:8] == 4'b0111;
 
   assign register_index = {4'b0, base_q[4:0]} + {1'b0, count_q[7:0]};
   assign column         = {1'b0, base_q} + {5'b0, count_q[7:0]};
@@ -139,7 +146,7 @@ module aoi_input (
     total_d       = total_q;
     base_d        = base_q;
     line_words_d  = line_words_q;
-    soft_count_d  = soft_count_q - {4'b0, soft_count_q != 5'd0};
+    soft_count_d  = soft_count_q - {2'b0, hold};
     data_d        = 1'b0;
     start_d       = 1'b0;
     end_d         = 1'b0;
@@ -165,7 +172,7 @@ module aoi_input (
         error_pulse_d = 1'b1;
         error_d       = 1'b1;
         frame_d       = FRAME_DONE;
-      end else begin
+      end else if (settled || !soft_header) begin
         pop     = 1'b1;
         count_d = '0;
         total_d = head_a[7:0];
@@ -285,6 +292,17 @@ module aoi_input (
     end
   end
 
+  // age of the last write or load slot
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      config_age_q <= 4'hf;
+    end else if (write_d || cal_d) begin
+      config_age_q <= '0;
+    end else if (config_age_q != 4'hf) begin
+      config_age_q <= config_age_q + 1'b1;
+    end
+  end
+
   // slot register
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -325,7 +343,7 @@ module aoi_input (
     end else begin
       line_words_q <= line_words_d;
       soft_count_q <= soft_count_d;
-      soft_reset   <= soft_count_q >= 5'd4 && soft_count_q <= 5'd7;
+      soft_reset   <= soft_count_d >= 3'd2;
     end
   end
 
