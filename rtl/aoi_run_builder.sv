@@ -42,7 +42,7 @@ module aoi_run_builder (
   localparam int FALL_LATENCY = 3;
   localparam int END_LATENCY = 4;
 
-  // bank choice at the header, on the port so that the verdict leaves a cycle later
+  // bank choice, taken on the port so that the header's verdict follows it by one cycle
   logic       last_bank;
   logic [1:0] bank_busy;
   logic       header_bank;
@@ -417,7 +417,7 @@ module aoi_run_builder (
     end
   end
 
-  // macro ports, the tracker reads the bank that is never written
+  // macro ports, tracker reads go to the bank that is not being written
   logic [1:0] write_fall;
   logic [1:0] write_late;
 
