@@ -456,6 +456,10 @@ Partition ports
 
 The partition ``aoi_tracker`` holds the run builder, the tracker and their four memories. All its ports are on ``clk_core``. It takes no configuration register, so the ``cfg_*`` group of the plan is empty.
 
+The edge bus carries one slot a cycle. Slot k of a line carries column 2k-1 in position 0 and column 2k in position 1, so that every crossing in a slot is known once data word k has been read, and a run's falling edge always leaves a fixed number of cycles after the word that completes it. Slot 0 has no column in position 0, and the line's last slot, which comes with ``edge_end``, carries column L-1 in position 0 and nothing in position 1. Within a slot the run builder takes crossing 0, column 0, crossing 1, column 1, in that order. A line that starts on copper gives a rise in position 1 of slot 0 at 0. A run still open at the last column is closed by a fall in position 1 of the last slot at 16 (L-1), and the run builder marks a rise at slot 0 position 1 with position 0 and a fall that comes with ``edge_end`` as cut. An empty line gives ``edge_start`` and then ``edge_end`` alone.
+
+``trk_line_end`` can come in the same cycle as the line's last ``run_valid`` and last track records. Those are recorded first, then the line end and line statistics records.
+
 .. list-table::
    :header-rows: 1
 
@@ -474,7 +478,7 @@ The partition ``aoi_tracker`` holds the run builder, the tracker and their four 
    * - ``edge_valid``
      - in
      - 1
-     - the slot carries columns 2k and 2k+1
+     - the slot carries columns 2k-1 and 2k (those that exist)
    * - ``edge_start``
      - in
      - 1
@@ -486,7 +490,7 @@ The partition ``aoi_tracker`` holds the run builder, the tracker and their four 
    * - ``edge_rise0``, ``edge_fall0``
      - in
      - 1
-     - a crossing between columns 2k-1 and 2k, or at column 0 for a line that starts on copper
+     - a crossing between columns 2k-2 and 2k-1
    * - ``edge_pos0``
      - in
      - 15
@@ -494,7 +498,7 @@ The partition ``aoi_tracker`` holds the run builder, the tracker and their four 
    * - ``edge_rise1``, ``edge_fall1``
      - in
      - 1
-     - a crossing between columns 2k and 2k+1
+     - a crossing between columns 2k-1 and 2k, the start on copper at column 0, or the cut close at column L-1
    * - ``edge_pos1``
      - in
      - 15
@@ -502,7 +506,7 @@ The partition ``aoi_tracker`` holds the run builder, the tracker and their four 
    * - ``edge_top0``, ``edge_top1``
      - in
      - 1
-     - column 2k or 2k+1 is a top column
+     - column 2k-1 or 2k is a top column
    * - ``edge_height0``, ``edge_height1``
      - in
      - 12

@@ -58,19 +58,28 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   dict lappend lanes $lane $inst
 }
 
-# lane logic area sets the channel between the two bank rows
-set lane_area 0.0
+# The lanes' share of the registers, applied to all standard cells, sets the
+# channel between the two bank rows; synthesis names registers only.
+set lane_flops 0
+set flops 0
+set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE"} {
     continue
   }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {![$master isSequential]} {
+    continue
+  }
+  incr flops
   foreach lane [dict keys $lanes] {
     if {[string match "$lane.*" [$inst getName]]} {
-      set lane_area [expr {$lane_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+      incr lane_flops
     }
   }
 }
+set lane_area [expr {$cell_area * $lane_flops / max(1, $flops)}]
 lassign [size_of [lindex $banks 0]] bank_w bank_h
 set block_w [expr {2 * $bank_w + $channel}]
 set lane_channel [expr {max(2 * $channel, $lane_area / (0.5 * $block_w))}]

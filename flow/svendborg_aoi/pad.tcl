@@ -74,3 +74,14 @@ connect_by_abutment
 place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]] {*}[concat $pads_west $pads_south $pads_east $pads_north]
 remove_io_rows
 
+
+# The reserved pads have no port, so each gets a net of its own to its bond
+# pad, which the router would else take for a short between the two.
+set block [ord::get_db_block]
+foreach name [concat $pads_east $pads_north] {
+  if {[string match u_pad_reserved_* $name]} {
+    set net [odb::dbNet_create $block [string range $name [string length u_pad_] end]]
+    [[$block findInst $name] findITerm pad] connect $net
+    [[$block findInst IO_BOND_$name] findITerm pad] connect $net
+  }
+}

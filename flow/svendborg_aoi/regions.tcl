@@ -56,22 +56,32 @@ proc pad_fence {name pad insts} {
 }
 
 proc is_flop {inst} {
-  return [[$inst getMaster] isSequential]
+  set master [$inst getMaster]
+  return [expr {[$master getType] eq "CORE" && [$master isSequential]}]
 }
 
-# the instance that drives a net, seen through buffers
+# the instance that drives a net, seen through buffers and the scan output muxes
 proc driver_of {net} {
-  for {set depth 0} {$depth < 4} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [is_flop $driver]} {
+    return $driver
+  }
+  set master [[$driver getMaster] getName]
+  if {[string match sg13g2_buf_* $master]} {
+    return [driver_of [[$driver findITerm A] getNet]]
+  }
+  if {[string match sg13g2_mux2_* $master]} {
+    foreach pin {A0 A1} {
+      set found [driver_of [[$driver findITerm $pin] getNet]]
+      if {$found ne "" && [is_flop $found]} {
+        return $found
       }
     }
-    if {$driver eq "" || [is_flop $driver] || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      return $driver
-    }
-    set net [[$driver findITerm A] getNet]
   }
   return $driver
 }
@@ -120,31 +130,43 @@ foreach pad [concat [port_pads out_*] [port_pads clk_out]] {
 }
 pad_fence launch u_pad_clk_out [lsort -unique $launch]
 
-# configuration and the core reset synchronizer under the north pads, between
-# the calibration banks and the notch
-set banks {}
-foreach inst [$block getInsts] {
-  if {[string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
-    lappend banks $inst
-  }
-}
-set guide_x0 0
-set guide_y0 [$core yMax]
-foreach bank $banks {
-  set box [$bank getBBox]
-  set guide_x0 [expr {max($guide_x0, [$box xMax])}]
-  set guide_y0 [expr {min($guide_y0, [$box yMin])}]
-}
-lassign $::env(NOTCH_AREA) notch_x0
-set guide_x0 [expr {$guide_x0 + round($::env(MACRO_CHANNEL) * $dbu)}]
-set guide_x1 [expr {round(($notch_x0 - 40.0) * $dbu)}]
-set north {}
-foreach inst [$block getInsts] {
-  foreach pattern $::env(NORTH_CELLS) {
-    if {[string match $pattern [$inst getName]]} {
-      lappend north $inst
-      break
+proc matching {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
     }
   }
+  return $found
 }
-make_region north INCLUSIVE [list $guide_x0 $guide_y0 $guide_x1 [$core yMax]] $north
+
+# Guides: the configuration and the core reset synchronizer between the
+# calibration banks and the notch, under the north pads; the record path
+# east, between the partition and the notch.
+set banks_east 0
+set partition_top 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "BLOCK"} {
+    continue
+  }
+  if {[string match RM_IHPSG13_1P_* [$master getName]]} {
+    set banks_east [expr {max($banks_east, [[$inst getBBox] xMax])}]
+  } elseif {![string match RM_IHPSG13_* [$master getName]]} {
+    set partition_top [[$inst getBBox] yMax]
+  }
+}
+lassign $::env(NOTCH_AREA) notch_x0 notch_y0
+set channel [expr {round($::env(MACRO_CHANNEL) * $dbu)}]
+set notch_x [expr {round($notch_x0 * $dbu)}]
+set notch_y [expr {round($notch_y0 * $dbu)}]
+make_region north INCLUSIVE [list [expr {$banks_east + $channel}] [expr {$notch_y - $channel}] \
+  [expr {$notch_x - $channel}] [$core yMax]] [matching $::env(NORTH_CELLS)]
+make_region east INCLUSIVE [list [expr {$notch_x - 5 * $channel}] [expr {$partition_top + $channel}] \
+  [$core xMax] [expr {$notch_y - $channel}]] [matching $::env(EAST_CELLS)]
