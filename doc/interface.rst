@@ -562,7 +562,7 @@ The edge bus carries one slot a cycle. Slot k of a line carries column 2k-1 in p
    * - ``trk_dec_type``
      - out
      - 2
-     - 0 open, 1 split, 2 merge
+     - 0 open, 1 split, 2 merge, 3 close (the second record of a cycle after the line's last decision)
    * - ``trk_dec_track``, ``trk_dec_other``
      - out
      - 10
@@ -570,7 +570,7 @@ The edge bus carries one slot a cycle. Slot k of a line carries column 2k-1 in p
    * - ``trk_dec_left``
      - out
      - 11
-     - open only: the run's left column
+     - open: the run's left column, close: the track's last width in whole columns
    * - ``trk_line``
      - out
      - 16

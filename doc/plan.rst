@@ -130,9 +130,9 @@ In each cycle, all on the state at the start of the cycle:
    b. Fold, if the window does not cover C[j], holds W entries, and none of them is finished. Every window entry then overlaps C[j], and the head entry h leaves the window. Its own pending record, if it is merged, leaves on the head port, which is otherwise idle in this cycle. If h is neither claimed nor merged, it joins the carry: it becomes ``cmin`` if that is empty, and otherwise the higher of h and ``cmin`` gives the record merge (higher, into lower) on the decision port and the lower stays as ``cmin``. In every case ``omin`` takes h's number into account.
    c. Otherwise the decision waits.
 
-   If j = nc, the decision port instead takes the second pending entry of the finished prefix, with the claimed entries before it, so that the line's remaining records leave at two a cycle.
+   If j = nc, the decision port instead takes the second pending entry of the finished prefix, with the claimed entries before it (or drops the rest of the prefix where there is no second pending entry), so that the line's remaining records leave at two a cycle. A close on the decision port has ``trk_dec_type`` 3.
 3. Refill. After the cycle's departures, up to two entries move from STG into WIN while it has room.
-4. Reads. A previous-list read of two entries (one if only one remains) is issued when rd < np and STG and the reads in flight hold at most two entries. A run-list read is issued when runs remain and CQ and its reads in flight hold at most two runs.
+4. Reads. A previous-list read of two entries (one if only one remains) is issued when rd < np and STG, after this cycle's refill, and the reads in flight hold at most two entries. A run-list read is issued when runs remain and CQ, after this cycle's decision, and its reads in flight hold at most two runs. A read issued in cycle c is in flight in cycle c+1 and in STG or CQ in cycle c+2.
 
 The line is done at the start of the first cycle in which j = nc, rd = np, and no previous entry is in flight, in STG, in WIN or in the carry. The number of cycles before it is the line's cycle count, reported in the line statistics record. The tracker then releases the bank, reports ``trk_line_end``, and the numbers that closed or merged during the line return to the free map, which becomes the complement of the numbers in the list just written. The tracker starts the next accepted line when its last run has been written, and not before the cycle after it reported the previous line's end.
 

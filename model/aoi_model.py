@@ -74,6 +74,7 @@ CLOSE_TO_WRITTEN = (8, 36)
 TRACKER_RESTART = (1, 8)
 READ_TO_REPLY = (2, 30)
 QUEUE_MARGIN = 24
+OUTSTANDING_MARGIN = 40
 BUFFER_MARGIN = 2
 
 # stimulus ops
@@ -957,6 +958,13 @@ def finish_epoch(epoch):
     if epoch.cause == CAUSE_SOFT and (not epoch.reads or epoch.reads[0].lines_before):
         # the testbench takes the first reply after a soft reset as the start of the new epoch
         raise ModelError("a soft reset must be followed by a register read before any line")
+    for number, read in enumerate(epoch.reads):
+        # the host keeps at most four reads outstanding
+        issued = cycles(read.time_ns)
+        waiting = [r for r in epoch.reads[:number]
+                   if r.done_time is None or r.done_time + OUTSTANDING_MARGIN > issued]
+        if len(waiting) >= 4:
+            raise ModelError("read of register %d leaves five reads outstanding" % read.index)
     epoch.replies = [(rec_reply(r.index, r.value), r.mode, r.boundary,
                       DROP_COUNTER_CLASS.get(r.index, 0)) for r in epoch.reads]
 

@@ -145,6 +145,7 @@ module tb_svendborg_aoi;
   endfunction
 
   task automatic load_files();
+    trace = $test$plusargs("trace");
     int count;
     int rec_count;
     int rep_count;
@@ -342,8 +343,13 @@ module tb_svendborg_aoi;
     next_rep = index + 1;
   endtask
 
+  bit trace = 1'b0;
+
   task automatic take(input logic [31:0] record);
     received++;
+    if (trace) begin
+      $display("%0t ps: record %08h", $time, record);
+    end
     if (record[31:29] == 3'd7) begin
       take_reply(record);
     end else begin

@@ -47,7 +47,7 @@ class Case:
         if index <= model.LINE_LENGTH < index + len(values):
             self.length = max(256, min(2048, values[model.LINE_LENGTH - index] & ~1))
 
-    def reads(self, *indexes, pause=40):
+    def reads(self, *indexes, pause=100):
         # the host keeps at most four reads outstanding
         for start in range(0, len(indexes), 4):
             for index in indexes[start:start + 4]:
@@ -141,7 +141,7 @@ def case_workload():
                 offset -= 4096
             samples.append(max(0, min(4095, -(-height * 2048 // gain) - offset)))
         case.line(samples)
-    case.idle(300)
+    case.idle(1000)
     case.reads(model.LINE_COUNT, model.INPUT_ERRORS, model.OVERRUNS, model.RUN_OVERFLOW)
     case.reads(model.MAX_LINE_CYCLES, model.DROP_VIOLATION, model.DROP_TRACK, model.DROP_REPLY)
     case.end()
