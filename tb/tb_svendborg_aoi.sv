@@ -126,6 +126,7 @@ module tb_svendborg_aoi;
   int          line_cycles = 0;
   bit          stats_seen = 1'b0;
   bit          driving_done = 1'b0;
+  bit          trace = 1'b0;
 
   bit failed = 1'b0;
 
@@ -145,12 +146,12 @@ module tb_svendborg_aoi;
   endfunction
 
   task automatic load_files();
-    trace = $test$plusargs("trace");
     int count;
     int rec_count;
     int rep_count;
     logic [39:0] entry;
     bit done;
+    trace = $test$plusargs("trace");
     void'($value$plusargs("test=%s", test_name));
     for (int i = 0; i < STIM_DEPTH; i++) begin
       stim[i] = 32'd0;
@@ -342,8 +343,6 @@ module tb_svendborg_aoi;
     end
     next_rep = index + 1;
   endtask
-
-  bit trace = 1'b0;
 
   task automatic take(input logic [31:0] record);
     received++;
