@@ -1,0 +1,66 @@
+# Settings are grouped by stage in flow order; the level's rules redo a stage
+# when its group or an earlier one changes.
+FLOW_LEVEL_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export FLOW_COMMON = $(abspath $(FLOW_LEVEL_DIR)/../common)
+REPO_DIR := $(abspath $(FLOW_LEVEL_DIR)/../..)
+
+export DESIGN_NAME = aoi_tracker
+export DESIGN_NICKNAME = aoi_tracker
+export PLATFORM = ihp-sg13g2
+
+LEVEL_BUILD ?= $(REPO_DIR)/build/aoi_tracker
+export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth.v
+export LEVEL_SDC ?= $(REPO_DIR)/constraints/aoi_tracker_flow.sdc
+export SDC_FILE = $(LEVEL_SDC)
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export CORNERS = slow fast
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export TRACK_PITCH_X = 0.48
+export TRACK_PITCH_Y = 0.42
+
+# floorplan
+export RUN_LIST_MASTER = RM_IHPSG13_1P_512x64_c2_bm_bist
+export RUN_LIST_INSTANCES = u_list*
+export TRACK_STATE_MASTER = RM_IHPSG13_2P_512x32_c2_bm_bist
+export TRACK_STATE_INSTANCES = u_state*
+export MACRO_HALO = 20
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export MACRO_CHANNEL = 40
+export WINDOW_UTILIZATION = 0.6
+export PRE_FLOORPLAN_TCL = $(FLOW_LEVEL_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_LEVEL_DIR)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_LEVEL_DIR)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_LEVEL_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_LEVEL_DIR)/pdn.tcl
+
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+export SCAN_OUT = scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export SCAN_REPORT = $(LEVEL_BUILD)/scan_chains.txt
+export PRE_IO_PLACEMENT_TCL = $(FLOW_LEVEL_DIR)/pins.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_COMMON)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# finishing
