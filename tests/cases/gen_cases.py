@@ -83,13 +83,25 @@ def pitch(first, count, step, width=1, start=0):
     return [(start + first + k * step, start + first + k * step + width - 1) for k in range(count)]
 
 
+def inverse(heights, pairs):
+    """Samples that calibrate to at least the given heights."""
+    samples = []
+    for column, height in enumerate(heights):
+        offset, gain = pairs[column]
+        if offset >= 2048:
+            offset -= 4096
+        samples.append(max(0, min(4095, -(-height * 2048 // gain) - offset)))
+    return samples
+
+
 # runs
 
 
-# Sustained workload at the sensor's full rate: twelve 2,048-column lines of about 480
-# runs, with a dense bus whose traces drop out, bridge and jog, and a sparse field
-# whose conductors split, merge, open, close and run at an angle. Gives FIGURE
-# line_cycles and the power activity.
+# Sustained workload at the sensor's full rate: fourteen 2,048-column lines, a word every
+# clk_prof cycle inside each frame. The first two are the costliest tracker case found
+# (852 cycles); the others have about 480 runs, with a dense bus whose traces drop out,
+# bridge, jog and lose height, and a sparse field whose conductors split, merge, open,
+# close and run at an angle. Gives FIGURE line_cycles and the power activity.
 def case_workload():
     case = Case("workload", 11)
     case.figure = True
@@ -99,9 +111,16 @@ def case_workload():
     case.write(model.THR_LOW, 600, 1700)
     bus = 490
     field_start = 4 * bus + 6
-    for t in range(12):
-        if t == 1:
-            # limits from the second line on, so that the first line's opens come alone
+    for t in range(14):
+        if t < 2:
+            # the costliest tracker case found, first after reset so that the
+            # numbers rise from left to right: runs of four columns at a pitch of
+            # six over one-column runs at a pitch of three
+            conductors = pitch(0, 512, 3, 1) if t == 0 else pitch(4, 341, 6, 4)
+            case.line(inverse(case.profile(conductors, 2048, height=4000, noise=0), pairs))
+            continue
+        if t == 2:
+            # limits from here on; the first lines' opens and merges come alone
             case.write(model.WIDTH_MIN, 24, 90, 2300, 3900, 20)
         conductors = []
         for k in range(bus):
@@ -134,14 +153,8 @@ def case_workload():
                     conductors.append((base + 2, base + 4))
             else:
                 conductors.append((base, base + 2 + phase % 3))
-        samples = []
-        for column, height in enumerate(case.profile(conductors, 2048)):
-            offset, gain = pairs[column]
-            if offset >= 2048:
-                offset -= 4096
-            samples.append(max(0, min(4095, -(-height * 2048 // gain) - offset)))
-        case.line(samples)
-    case.idle(1000)
+        case.line(inverse(case.profile(conductors, 2048), pairs))
+    case.idle(800)
     case.reads(model.LINE_COUNT, model.INPUT_ERRORS, model.OVERRUNS, model.RUN_OVERFLOW)
     case.reads(model.MAX_LINE_CYCLES, model.DROP_VIOLATION, model.DROP_TRACK, model.DROP_REPLY)
     case.end()
