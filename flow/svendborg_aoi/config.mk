@@ -33,7 +33,7 @@ export DONT_BUFFER_PORTS = 1
 export FOOTPRINT_TCL = $(FLOW_LEVEL_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_LEVEL_DIR)/fastroute.tcl
-export CORE_RING_WIDTH = 10.0
+export CORE_RING_WIDTH = 15.0
 export CORE_RING_SPACING = 2.0
 export CORE_RING_OFFSET = 4.0
 export MACRO_PLACEMENT_TCL = $(FLOW_LEVEL_DIR)/macro_place.tcl
@@ -41,8 +41,8 @@ export MACRO_PLACE_HALO = 10 10
 export MACRO_CHANNEL = 40
 export TAPCELL_TCL = $(FLOW_LEVEL_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_LEVEL_DIR)/pdn.tcl
-export MESH_WIDTH = 6.0
-export MESH_PITCH = 60.0
+export MESH_WIDTH = 10.0
+export MESH_PITCH = 40.0
 
 export SCAN_ENABLE = scan_en_c
 export POST_FLOORPLAN_TCL = $(FLOW_LEVEL_DIR)/scan_swap.tcl
@@ -72,7 +72,7 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL_DIR)/antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL_DIR)/pre_route.tcl
 export ANTENNA_CELL = sg13g2_antennanp
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 

@@ -1,5 +1,4 @@
-# Metal2 and Metal3 carry the pin access, so they are reserved most
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# the top is sparse but for the channels at the macros, so only a light reserve
+set_global_routing_layer_adjustment Metal2-Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -76,11 +76,13 @@ remove_io_rows
 
 
 # The reserved pads have no port, so each gets a net of its own to its bond
-# pad, which the router would else take for a short between the two.
+# pad, which the router would else take for a short between the two. The
+# pins abut, so the net is special and left out of routing.
 set block [ord::get_db_block]
 foreach name [concat $pads_east $pads_north] {
   if {[string match u_pad_reserved_* $name]} {
     set net [odb::dbNet_create $block [string range $name [string length u_pad_] end]]
+    $net setSpecial
     [[$block findInst $name] findITerm pad] connect $net
     [[$block findInst IO_BOND_$name] findITerm pad] connect $net
   }

@@ -49,7 +49,7 @@ $(eval $(call content_stamp,$(SVENDBORG)/floorplan.stamp,$(SVENDBORG)/synth.v $(
   $(call svendborg_aoi_config_before,placement)))
 $(eval $(call content_stamp,$(SVENDBORG)/place.stamp,flow/svendborg_aoi/regions.tcl flow/svendborg_aoi/scan.tcl,\
   $(call svendborg_aoi_config_before,clock tree)))
-$(eval $(call content_stamp,$(SVENDBORG)/route.stamp,flow/svendborg_aoi/antennas.tcl flow/svendborg_aoi/rules.mk,\
+$(eval $(call content_stamp,$(SVENDBORG)/route.stamp,flow/svendborg_aoi/pre_route.tcl flow/svendborg_aoi/antennas.tcl flow/svendborg_aoi/rules.mk,\
   $(call svendborg_aoi_config_before,finishing)))
 $(eval $(call content_stamp,$(SVENDBORG)/final.stamp,flow/svendborg_aoi/rules.mk,\
   cat $(SVENDBORG_CONFIG)))
@@ -88,6 +88,24 @@ $(SVENDBORG)/final.gds: $(SVENDBORG)/final.stamp $(SVENDBORG)/route.done
 	  || { tail -30 $(SVENDBORG)/sealring.log; exit 1; }
 	$(SVENDBORG_KLAYOUT) -r $(SVENDBORG_KIT_SCRIPTS)/filler.py -rd output_file=$@.new $(SVENDBORG_FILL_OPTIONS) $(SVENDBORG)/sealed.gds \
 	  > $(SVENDBORG)/filler.log 2>&1 || { tail -30 $(SVENDBORG)/filler.log; exit 1; }
+	mv $@.new $@
+
+# static IR drop of the routed top, fed at the supply pads, in each mode; the
+# top's share of the drop is 2% of each rail
+SVENDBORG_IR_LIMIT = 2.0
+SVENDBORG_TYP_LIBS = $(KIT_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_PLATFORM)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach sram,$(svendborg_aoi_SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) $(BUILD)/aoi_tracker/aoi_tracker_typ.lib
+
+.PHONY: ir-svendborg_aoi
+ir-svendborg_aoi: $(SVENDBORG)/ir/func.log $(SVENDBORG)/ir/shift.log
+
+$(SVENDBORG)/ir/%.log: $(SVENDBORG)/route.done flow/svendborg_aoi/ir.tcl
+	mkdir -p $(@D)
+	IR_MODE=$* IR_DIR=$(@D) IR_SDC=$(SVENDBORG_RESULTS)/5_route.sdc ODB_FILE=$(SVENDBORG_RESULTS)/5_route.odb \
+	  IR_LIBS='$(SVENDBORG_TYP_LIBS)' NOTCH_AREA="$$(sed -n 's/^export NOTCH_AREA = //p' $(SVENDBORG)/die_size.mk)" \
+	  $(LAYPNR) -exit flow/svendborg_aoi/ir.tcl > $@.new 2>&1 || { tail -30 $@.new; exit 1; }
+	awk '/Percentage drop/ { n++; print FILENAME ": " $$0; if ($$4 + 0 > $(SVENDBORG_IR_LIMIT)) bad = 1 } \
+	  END { exit (n == 2 && !bad) ? 0 : 1 }' $@.new
 	mv $@.new $@
 
 # pictures for the documents, drawn by OpenROAD from the DEF

@@ -1,0 +1,2 @@
+source $::env(FASTROUTE_TCL)
+source $::env(DESIGN_DIR)/antennas.tcl
