@@ -49,7 +49,6 @@ module aoi_edge (
     logic [9:0]  pair;
     logic        rise0;
     logic        fall0;
-    logic        cut0;
     logic        rise1;
     logic        fall1;
     logic        top0;
@@ -75,18 +74,13 @@ module aoi_edge (
   logic [12:0] half_sum;
   logic [11:0] half;
 
-  logic        even_kept_valid_q;
   logic [11:0] even_kept_height_q;
-  logic        even_kept_top_q;
   logic        even_kept_above_q;
-  logic        odd_kept_valid_q;
-  logic [11:0] odd_kept_height_q;
-  logic        odd_kept_above_q;
+  logic [11:0] even_kept_distance_q;
   logic [9:0]  pair_q;
   logic        emit;
 
-  logic [10:0] base0;
-  logic [10:0] base1;
+  logic [9:0]  pair_next;
   logic [4:0]  final0;
   logic [4:0]  final1;
 
@@ -141,35 +135,25 @@ module aoi_edge (
   assign half_sum = {1'b0, thr_low_q} + {1'b0, thr_high_q};
   assign half     = half_sum[12:1];
 
-  // a pair goes out when the odd lane delivers its second column, which
-  // needs the next word or the line end for smoothing
-  assign emit = odd_valid & even_kept_valid_q;
+  // the lanes give columns 2k-1 and 2k of slot k in the same cycle
+  assign emit = even_valid | odd_valid;
 
+  // pair_q holds k-1 and starts at all ones, so that the start on copper
+  // in slot 0 wraps to column 0
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      even_kept_valid_q  <= 1'b0;
-      even_kept_height_q <= '0;
-      even_kept_top_q    <= 1'b0;
-      even_kept_above_q  <= 1'b0;
-      odd_kept_valid_q   <= 1'b0;
-      odd_kept_height_q  <= '0;
-      odd_kept_above_q   <= 1'b0;
-      pair_q             <= '0;
+      even_kept_height_q   <= '0;
+      even_kept_above_q    <= 1'b0;
+      even_kept_distance_q <= '0;
+      pair_q               <= '1;
     end else begin
-      if (in_start || in_end) begin
-        even_kept_valid_q <= 1'b0;
-        odd_kept_valid_q  <= 1'b0;
-      end else if (even_valid) begin
-        even_kept_valid_q  <= 1'b1;
-        even_kept_height_q <= even_height;
-        even_kept_top_q    <= even_top;
-        even_kept_above_q  <= even_above;
-        odd_kept_valid_q   <= odd_valid;
-        odd_kept_height_q  <= odd_height;
-        odd_kept_above_q   <= odd_above;
+      if (even_valid) begin
+        even_kept_height_q   <= even_height;
+        even_kept_above_q    <= even_above;
+        even_kept_distance_q <= even_above ? even_height - half : half - even_height;
       end
       if (in_start) begin
-        pair_q <= '0;
+        pair_q <= '1;
       end else if (emit) begin
         pair_q <= pair_q + 1'b1;
       end
@@ -178,42 +162,47 @@ module aoi_edge (
 
   // crossing detection and divider operands
   always_comb begin
-    first            = '0;
-    first.valid      = emit;
-    first.start      = in_start;
-    first.last       = in_end;
-    first.write      = in_write;
-    first.read       = in_read;
-    first.addr       = in_addr;
-    first.wdata      = in_wdata;
-    first.pair       = pair_q;
-    if (emit) begin
-      first.top0    = even_kept_top_q;
-      first.top1    = odd_top;
-      first.height0 = even_kept_height_q;
-      first.height1 = odd_height;
-      if (odd_kept_valid_q) begin
-        first.rise0 = ~odd_kept_above_q & even_kept_above_q;
-        first.fall0 = odd_kept_above_q & ~even_kept_above_q;
-      end else begin
-        first.cut0  = even_kept_above_q;
-      end
-      first.rise1 = ~even_kept_above_q & odd_above;
-      first.fall1 = even_kept_above_q & ~odd_above;
-    end
-    if (first.rise0) begin
-      first.remainder0 = half - odd_kept_height_q;
-      first.divisor0   = even_kept_height_q - odd_kept_height_q;
+    first         = '0;
+    first.valid   = emit;
+    first.start   = in_start;
+    first.last    = in_end;
+    first.write   = in_write;
+    first.read    = in_read;
+    first.addr    = in_addr;
+    first.wdata   = in_wdata;
+    first.pair    = pair_q;
+    first.top0    = odd_top;
+    first.top1    = even_top;
+    first.height0 = odd_height;
+    first.height1 = even_height;
+    first.rise0   = odd_valid & ~even_kept_above_q & odd_above;
+    first.fall0   = odd_valid & even_kept_above_q & ~odd_above;
+    // the lanes hold above low on a missing column, so the same compare
+    // gives the start on copper in slot 0 and the cut close in the end slot
+    first.rise1   = ~odd_above & even_above;
+    first.fall1   = odd_above & ~even_above;
+    // operands chosen by the registered above flags, which agree with the
+    // crossing's direction wherever there is one and keep the select short
+    first.remainder0 = even_kept_distance_q;
+    if (even_kept_above_q) begin
+      first.divisor0 = even_kept_height_q - odd_height;
     end else begin
-      first.remainder0 = odd_kept_height_q - half;
-      first.divisor0   = odd_kept_height_q - even_kept_height_q;
+      first.divisor0 = odd_height - even_kept_height_q;
     end
-    if (first.rise1) begin
-      first.remainder1 = half - even_kept_height_q;
-      first.divisor1   = odd_height - even_kept_height_q;
+    if (odd_above) begin
+      first.remainder1 = odd_height - half;
+      first.divisor1   = odd_height - even_height;
     end else begin
-      first.remainder1 = even_kept_height_q - half;
-      first.divisor1   = even_kept_height_q - odd_height;
+      first.remainder1 = half - odd_height;
+      first.divisor1   = even_height - odd_height;
+    end
+    // quotient 16 puts the start on column 0, quotient 0 the close on L-1
+    if (!odd_valid) begin
+      first.remainder1 = 12'd1;
+      first.divisor1   = 12'd1;
+    end else if (!even_valid) begin
+      first.remainder1 = 12'd0;
+      first.divisor1   = 12'd1;
     end
   end
 
@@ -262,12 +251,11 @@ module aoi_edge (
   always_comb begin
     logic [12:0] step0;
     logic [12:0] step1;
-    step0  = divide_step({stage_q[STAGES-1].remainder0, 1'b0}, stage_q[STAGES-1].divisor0);
-    step1  = divide_step({stage_q[STAGES-1].remainder1, 1'b0}, stage_q[STAGES-1].divisor1);
-    final0 = {stage_q[STAGES-1].quotient0[3:0], step0[12]};
-    final1 = {stage_q[STAGES-1].quotient1[3:0], step1[12]};
-    base0  = {stage_q[STAGES-1].pair, 1'b0} - 11'd1;
-    base1  = {stage_q[STAGES-1].pair, 1'b0};
+    step0     = divide_step({stage_q[STAGES-1].remainder0, 1'b0}, stage_q[STAGES-1].divisor0);
+    step1     = divide_step({stage_q[STAGES-1].remainder1, 1'b0}, stage_q[STAGES-1].divisor1);
+    final0    = {stage_q[STAGES-1].quotient0[3:0], step0[12]};
+    final1    = {stage_q[STAGES-1].quotient1[3:0], step1[12]};
+    pair_next = stage_q[STAGES-1].pair + 1'b1;
   end
 
   // edge and token bus
@@ -294,7 +282,7 @@ module aoi_edge (
       edge_valid   <= stage_q[STAGES-1].valid;
       edge_start   <= stage_q[STAGES-1].start;
       edge_end     <= stage_q[STAGES-1].last;
-      edge_rise0   <= stage_q[STAGES-1].rise0 | stage_q[STAGES-1].cut0;
+      edge_rise0   <= stage_q[STAGES-1].rise0;
       edge_fall0   <= stage_q[STAGES-1].fall0;
       edge_rise1   <= stage_q[STAGES-1].rise1;
       edge_fall1   <= stage_q[STAGES-1].fall1;
@@ -303,12 +291,12 @@ module aoi_edge (
       edge_height0 <= stage_q[STAGES-1].height0;
       edge_height1 <= stage_q[STAGES-1].height1;
       if (stage_q[STAGES-1].rise0 || stage_q[STAGES-1].fall0) begin
-        edge_pos0 <= {base0 + {10'b0, final0[4]}, final0[3:0]};
+        edge_pos0 <= {stage_q[STAGES-1].pair, final0};
       end else begin
         edge_pos0 <= '0;
       end
       if (stage_q[STAGES-1].rise1 || stage_q[STAGES-1].fall1) begin
-        edge_pos1 <= {base1 + {10'b0, final1[4]}, final1[3:0]};
+        edge_pos1 <= final1[4] ? {pair_next, 5'd0} : {stage_q[STAGES-1].pair, 1'b1, final1[3:0]};
       end else begin
         edge_pos1 <= '0;
       end
