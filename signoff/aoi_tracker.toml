@@ -73,12 +73,12 @@ output_ns = [0.0, 5.5]
 
 [[timing.port]]
 name = "scan_in*"
-modes = ["shift"]
+modes = ["func", "shift"]
 input_ns = [0.1, 3.0]
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["shift"]
+modes = ["func", "shift"]
 output_ns = [0.0, 5.5]
 
 # scan
