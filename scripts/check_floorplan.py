@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed level and its flow settings to the floorplan and scan targets of the plan."""
+"""Floorplan and scan targets of a placed level and of its flow settings."""
 import argparse
 import os
 import re
@@ -18,6 +18,10 @@ KIT_LEFS = [
 ]
 
 # targets
+# Utilization is held to 52% +- 3 points at placement. The tree and the
+# repairs after it add 15 to 20% of cell area, about 3 points here, so a
+# placement above 55% leaves the routed core too full, and one below 49%
+# means an outline sized from stale figures.
 UTILIZATION = (52.0, 3.0)
 CHANNEL_UM = 40.0
 GRID_UM = 0.005
@@ -128,7 +132,7 @@ def section(text, name):
 
 
 def statements(block):
-    return [part for part in re.split(r"(?m)^\s*-\s+", block)[1:]]
+    return re.split(r"(?m)^\s*-\s+", block)[1:]
 
 
 def routing_shapes(text, special):
