@@ -373,6 +373,7 @@ def track_line(previous, runs, free, line):
     numbers = []
     written = []
     events = []
+    departed = 0
     cycle = 0
     while True:
         while prev_flight and prev_flight[0][0] == cycle:
@@ -486,6 +487,7 @@ def track_line(previous, runs, free, line):
             events.append((cycle, rec_violation(int(run.width_fail), int(run.height_fail),
                                                 int(run.gap_fail), numbers[decided], run.lw, line),
                            decided))
+        departed += pop
         del win[:pop]
 
         # refill
@@ -504,6 +506,8 @@ def track_line(previous, runs, free, line):
             run_flight.append((cycle + 2, issued))
             issued += 1
         cycle += 1
+    if departed != np_ or len(set(numbers)) != nc:
+        raise ModelError("tracker lost an entry or gave a number twice in line %d" % line)
     return events, cycle, numbers, written
 
 
