@@ -39,8 +39,7 @@ module aoi_run_builder (
 );
 
   // register stages from the port to the macro write
-  localparam int FALL_LATENCY = 3;
-  localparam int END_LATENCY = 4;
+  localparam int WRITE_LATENCY = 3;
 
   // bank choice, taken on the port so that the header's verdict follows it by one cycle
   logic       last_bank;
@@ -111,8 +110,6 @@ module aoi_run_builder (
   logic        line_keep;
   logic        line_bank;
   logic [15:0] line_counter;
-  logic [9:0]  slots;
-  logic [14:0] end_right;
   logic        first_slot;
   logic [9:0]  run_index;
   logic        line_cut;
@@ -160,7 +157,9 @@ module aoi_run_builder (
     top_pair = {1'b0, top_mid} + {1'b0, top_after};
   end
 
-  // run after column 2k, and after column 2k+1
+  // run after column 2k-1, and after column 2k
+  // Only a rise in position 1 of the line's first slot is a cut start, because
+  // that slot has no column in position 0.
   logic [14:0] left_mid;
   logic        cut_mid;
   logic [22:0] sum_base;
@@ -182,8 +181,8 @@ module aoi_run_builder (
     count_base = run_count_less;
     has_base = run_has_top;
     if (rise0) begin
-      left_mid = first_slot ? 15'd0 : slot_pos0;
-      cut_mid = first_slot;
+      left_mid = slot_pos0;
+      cut_mid = 1'b0;
       sum_base = 23'd0;
       count_base = 11'h7ff;
       has_base = 1'b0;
@@ -199,62 +198,51 @@ module aoi_run_builder (
     has_after = has_mid | top_after;
     if (rise1) begin
       left_after = slot_pos1;
-      cut_after = 1'b0;
+      cut_after = first_slot;
       sum_after = {11'd0, add1};
       count_after = {10'd0, top_after} - 11'd1;
       has_after = top_after;
     end
   end
 
-  // run closed by a falling edge, and by the line end
+  // run closed by a fall, at most one a slot
+  // The edge unit closes a run still open at the last column with a fall in
+  // position 1 of the slot that carries edge_end, so line-end cuts take the
+  // same path and latency as every other fall.
   logic        fall_done;
   logic [14:0] fall_left;
   logic [14:0] fall_right;
-  logic        fall_cut;
+  logic        fall_cut_left;
+  logic        fall_cut_right;
   logic [22:0] fall_sum;
   logic [10:0] fall_count;
   logic        fall_has;
   logic        fall_keep;
   logic        fall_over;
   logic        ending;
-  logic        end_done;
-  logic [14:0] end_position;
-  logic        end_keep;
-  logic        end_over;
-  logic        index_full;
-  logic        index_last;
-  logic [9:0]  index_after_fall;
-  logic [9:0]  index_after_end;
-  logic        cut_left_final;
+  logic [9:0]  index_next;
+  logic        cut_left_next;
+  logic        cut_right_next;
 
   always_comb begin
     fall_done = close0 | close1;
     fall_left = close0 ? run_left : left_mid;
     fall_right = close0 ? slot_pos0 : slot_pos1;
-    fall_cut = close0 ? run_cut : cut_mid;
+    fall_cut_left = close0 ? run_cut : cut_mid;
+    fall_cut_right = close1 & slot_end;
     fall_sum = close0 ? run_sum : sum_mid;
     fall_count = close0 ? run_count_less : count_mid;
     fall_has = close0 ? run_has_top : has_mid;
-    index_full = run_index[9];
-    index_last = run_index == 10'd511;
-    fall_keep = line_keep & fall_done & fall_has & ~index_full;
-    fall_over = line_keep & fall_done & fall_has & index_full;
+    fall_keep = line_keep & fall_done & fall_has & ~run_index[9];
+    fall_over = line_keep & fall_done & fall_has & run_index[9];
 
     ending = line_open & (slot_end | slot_start);
-    end_done = ending & in_after;
-    end_position = slot_valid ? {slots, 5'b10000} : end_right;
-    end_keep = line_keep & end_done & has_after & ~index_full & ~(index_last & fall_keep);
-    end_over = line_keep & end_done & has_after & (index_full | (index_last & fall_keep));
-
-    index_after_fall = run_index + {9'd0, fall_keep};
-    index_after_end = run_index + {8'd0, {1'b0, fall_keep} + {1'b0, end_keep}};
-    cut_left_final = line_cut;
+    index_next = run_index + {9'd0, fall_keep};
+    cut_left_next = line_cut;
     if (fall_keep & (run_index == 10'd0)) begin
-      cut_left_final = fall_cut;
+      cut_left_next = fall_cut_left;
     end
-    if (end_keep & (index_after_fall == 10'd0)) begin
-      cut_left_final = cut_after;
-    end
+    cut_right_next = fall_keep & fall_cut_right;
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -264,8 +252,6 @@ module aoi_run_builder (
       line_bank <= 1'b0;
       last_bank <= 1'b1;
       line_counter <= 16'd0;
-      slots <= 10'd0;
-      end_right <= 15'd0;
       first_slot <= 1'b0;
       run_index <= 10'd0;
       line_cut <= 1'b0;
@@ -294,12 +280,10 @@ module aoi_run_builder (
       run_sum <= sum_after;
       run_count_less <= count_after;
       run_has_top <= has_after;
-      run_index <= index_after_end;
-      line_cut <= cut_left_final;
+      run_index <= index_next;
+      line_cut <= cut_left_next;
       if (valid) begin
         first_slot <= 1'b0;
-        slots <= slots + 10'd1;
-        end_right <= {slots, 5'b10000};
       end
 
       if (ending) begin
@@ -312,8 +296,6 @@ module aoi_run_builder (
         line_open <= 1'b1;
         line_keep <= slot_accept;
         line_bank <= slot_bank;
-        slots <= 10'd0;
-        end_right <= 15'd0;
         first_slot <= 1'b1;
         run_index <= 10'd0;
         line_cut <= 1'b0;
@@ -350,9 +332,9 @@ module aoi_run_builder (
         bank_full[bank_release_id] <= 1'b0;
       end
       if (ending & line_keep) begin
-        bank_runs[line_bank] <= index_after_end;
-        bank_cut_left[line_bank] <= cut_left_final;
-        bank_cut_right[line_bank] <= end_keep;
+        bank_runs[line_bank] <= index_next;
+        bank_cut_left[line_bank] <= cut_left_next;
+        bank_cut_right[line_bank] <= cut_right_next;
       end
       if (edge_start & header_free) begin
         bank_busy[header_bank] <= 1'b1;
@@ -361,113 +343,64 @@ module aoi_run_builder (
     end
   end
 
-  // write pipeline
-  // A run cut by the line end is written one cycle after a run closed by a
-  // falling edge, because both can complete in the last slot of a line and the
-  // macro has one port. Its overflow pulse is delayed to match.
-  logic        fall_write;
-  logic        fall_write_bank;
-  logic [8:0]  fall_write_index;
-  logic [63:0] fall_write_word;
-  logic        end_write;
-  logic        end_write_bank;
-  logic [8:0]  end_write_index;
-  logic [63:0] end_write_word;
-  logic        late_write;
-  logic        late_write_bank;
-  logic [8:0]  late_write_index;
-  logic [63:0] late_write_word;
-  logic        end_over_late;
+  // write register
+  logic        write_pending;
+  logic        write_bank;
+  logic [8:0]  write_index;
+  logic [63:0] write_word;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      fall_write <= 1'b0;
-      fall_write_bank <= 1'b0;
-      fall_write_index <= 9'd0;
-      fall_write_word <= 64'd0;
-      end_write <= 1'b0;
-      end_write_bank <= 1'b0;
-      end_write_index <= 9'd0;
-      end_write_word <= 64'd0;
-      late_write <= 1'b0;
-      late_write_bank <= 1'b0;
-      late_write_index <= 9'd0;
-      late_write_word <= 64'd0;
-      end_over_late <= 1'b0;
+      write_pending <= 1'b0;
+      write_bank <= 1'b0;
+      write_index <= 9'd0;
+      write_word <= 64'd0;
       stat_run_overflow <= 1'b0;
     end else begin
-      fall_write <= fall_keep;
-      end_write <= end_keep;
+      write_pending <= fall_keep;
       if (fall_keep) begin
-        fall_write_bank <= line_bank;
-        fall_write_index <= run_index[8:0];
-        fall_write_word <= {fall_left, fall_right, fall_sum, fall_count};
+        write_bank <= line_bank;
+        write_index <= run_index[8:0];
+        write_word <= {fall_left, fall_right, fall_sum, fall_count};
       end
-      if (end_keep) begin
-        end_write_bank <= line_bank;
-        end_write_index <= index_after_fall[8:0];
-        end_write_word <= {left_after, end_position, sum_after, count_after};
-      end
-      late_write <= end_write;
-      late_write_bank <= end_write_bank;
-      late_write_index <= end_write_index;
-      late_write_word <= end_write_word;
-      end_over_late <= end_over;
-      stat_run_overflow <= fall_over | end_over_late;
+      stat_run_overflow <= fall_over;
     end
   end
 
   // macro ports, tracker reads go to the bank that is not being written
-  logic [1:0] write_fall;
-  logic [1:0] write_late;
-
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      write_fall[b] = fall_write & (fall_write_bank == b[0]);
-      write_late[b] = late_write & (late_write_bank == b[0]);
-      list_write[b] = write_fall[b] | write_late[b];
+      list_write[b] = write_pending & (write_bank == b[0]);
       list_enable[b] = list_write[b] | (list_read & (list_read_bank == b[0]));
-      list_addr[b] = list_read_addr;
-      list_wdata[b] = late_write_word;
-      if (write_late[b]) begin
-        list_addr[b] = late_write_index;
-      end
-      if (write_fall[b]) begin
-        list_addr[b] = fall_write_index;
-        list_wdata[b] = fall_write_word;
-      end
+      list_addr[b] = list_write[b] ? write_index : list_read_addr;
+      list_wdata[b] = write_word;
     end
   end
 
   // fixed write latency, counted from the pairing stage
-  logic [FALL_LATENCY-3:0][1:0] fall_history;
-  logic [END_LATENCY-3:0][1:0]  end_history;
-  logic [1:0]                   fall_onehot;
-  logic [1:0]                   end_onehot;
+  logic [WRITE_LATENCY-3:0][1:0] write_history;
+  logic [1:0]                    keep_onehot;
 
   always_comb begin
-    fall_onehot = {fall_keep & line_bank, fall_keep & ~line_bank};
-    end_onehot = {end_keep & line_bank, end_keep & ~line_bank};
+    keep_onehot = {fall_keep & line_bank, fall_keep & ~line_bank};
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      fall_history <= '0;
-      end_history <= '0;
+      write_history <= '0;
     end else begin
-      fall_history[0] <= fall_onehot;
-      end_history[0] <= end_onehot;
-      for (int i = 1; i < FALL_LATENCY - 2; i++) begin
-        fall_history[i] <= fall_history[i - 1];
-      end
-      for (int i = 1; i < END_LATENCY - 2; i++) begin
-        end_history[i] <= end_history[i - 1];
+      write_history[0] <= keep_onehot;
+      for (int i = 1; i < WRITE_LATENCY - 2; i++) begin
+        write_history[i] <= write_history[i - 1];
       end
 
       // every write lands a fixed time after its slot
-      assert (list_write == (fall_history[FALL_LATENCY-3] | end_history[END_LATENCY-3]));
-      assert ((fall_history[FALL_LATENCY-3] & end_history[END_LATENCY-3]) == 2'b00);
+      assert (list_write == write_history[WRITE_LATENCY-3]);
       assert (!(list_write[list_read_bank] && list_read));
+
+      // one fall a slot, and no run left open by the line end
+      assert (!(close0 && close1));
+      assert (!(line_open && slot_end && in_after));
     end
   end
 
