@@ -308,13 +308,23 @@ module aoi_run_builder (
   end
 
   // bank state and the figures kept beside each macro
-  logic finish_pending;
-  logic finish_bank;
+  // A bank reads as empty in its release cycle already. The release is
+  // registered, and a tracker that finishes a line in the cycle after it
+  // started would otherwise take the bank it has just released a second time.
+  logic [1:0] bank_filled;
+  logic       finish_pending;
+  logic       finish_bank;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_full[b] = bank_filled[b] & ~(bank_release & (bank_release_id == b[0]));
+    end
+  end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       bank_busy <= 2'b00;
-      bank_full <= 2'b00;
+      bank_filled <= 2'b00;
       bank_runs <= '0;
       bank_cut_left <= 2'b00;
       bank_cut_right <= 2'b00;
@@ -325,11 +335,11 @@ module aoi_run_builder (
       finish_pending <= ending & line_keep;
       finish_bank <= line_bank;
       if (finish_pending) begin
-        bank_full[finish_bank] <= 1'b1;
+        bank_filled[finish_bank] <= 1'b1;
       end
       if (bank_release) begin
         bank_busy[bank_release_id] <= 1'b0;
-        bank_full[bank_release_id] <= 1'b0;
+        bank_filled[bank_release_id] <= 1'b0;
       end
       if (ending & line_keep) begin
         bank_runs[line_bank] <= index_next;
