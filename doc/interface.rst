@@ -456,7 +456,7 @@ Partition ports
 
 The partition ``aoi_tracker`` holds the run builder, the tracker and their four memories. All its ports are on ``clk_core``. It takes no configuration register, so the ``cfg_*`` group of the plan is empty.
 
-The edge bus carries one slot a cycle. Slot k of a line carries column 2k-1 in position 0 and column 2k in position 1, so that every crossing in a slot is known once data word k has been read, and a run's falling edge always leaves a fixed number of cycles after the word that completes it. Slot 0 has no column in position 0, and the line's last slot, which comes with ``edge_end``, carries column L-1 in position 0 and nothing in position 1. Within a slot the run builder takes crossing 0, column 0, crossing 1, column 1, in that order. A line that starts on copper gives a rise in position 1 of slot 0 at 0. A run still open at the last column is closed by a fall in position 1 of the last slot at 16 (L-1), and the run builder marks a rise at slot 0 position 1 with position 0 and a fall that comes with ``edge_end`` as cut. An empty line gives ``edge_start`` and then ``edge_end`` alone.
+The edge bus carries one slot a cycle. Slot k of a line carries column 2k-1 in position 0 and column 2k in position 1, so that every crossing in a slot is known once data word k has been read, and a run's falling edge always leaves a fixed number of cycles after the word that completes it. Slot 0 has no column in position 0, and the line's last slot, which comes with ``edge_end``, carries column L-1 in position 0 and nothing in position 1. Within a slot the run builder takes crossing 0, column 0, crossing 1, column 1, in that order. A line that starts on copper gives a rise in position 1 of slot 0 at 0. A run still open at the last column is closed by a fall in position 1 of the last slot at 16 (L-1), and the run builder marks as cut a rise in position 1 of slot 0 and a fall in position 1 of the slot that comes with ``edge_end``. An empty line gives ``edge_start`` and then ``edge_end`` alone.
 
 ``trk_line_end`` can come in the same cycle as the line's last ``run_valid`` and last track records. Those are recorded first, then the line end and line statistics records.
 
