@@ -51,6 +51,17 @@ foreach inst [$block getInsts] {
   dict lappend sources [dict get $supply_pads $master] $point
 }
 
+# The pads' own current comes from the I/O supply and is left out. The
+# partition's view has no power, so it draws its own run's total.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match PAD* [$master getType]]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power 0.0
+  } elseif {[$master getType] eq "BLOCK" && ![string match RM_IHPSG13_* [$master getName]]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power $::env(PARTITION_POWER)
+  }
+}
+
 foreach net {VDD VSS} volts {1.2 0.0} {
   set file $::env(IR_DIR)/$net.vsrc
   set channel [open $file w]

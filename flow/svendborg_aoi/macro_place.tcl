@@ -104,10 +104,15 @@ set part_x [expr {$core_x0 + 0.55 * $spare}]
 set part_y [expr {$core_y0 + 1.5 * $channel}]
 place_at $partition $part_x $part_y R0
 
-# output queue: east, under the notch, pins down towards the rule checker
+# output queue: east, a channel above the partition's east end and under the
+# notch, pins down towards the rule checker in the channel east of the partition
 set queue [lindex $queues 0]
 lassign [size_of $queue] queue_w queue_h
-place_at $queue [expr {$core_x1 - $channel - $queue_w}] [expr {$notch_y0 - $ring_band - $channel - $queue_h}] R0
+set queue_y [expr {$part_y + $part_h + $channel}]
+if {$queue_y + $queue_h > $notch_y0 - $ring_band} {
+  error "the output queue reaches the ring along the notch"
+}
+place_at $queue [expr {$core_x1 - $channel - $queue_w}] $queue_y R0
 
 # routing blockage over the partition up to Metal5, clear of its pins
 set master [$partition getMaster]

@@ -70,20 +70,11 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 }
 connect_by_abutment
 
-# bond pads outside each pad cell, which carry the chip's ports
-place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]] {*}[concat $pads_west $pads_south $pads_east $pads_north]
+# Bond pads outside each pad cell carry the chip's ports. The reserved pads
+# are not bonded in this revision and get none, since their open pad pins
+# would abut a bond pad of no net.
+set bonded [lsearch -all -inline -not [concat $pads_west $pads_south $pads_east $pads_north] u_pad_reserved_*]
+place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]] {*}$bonded
 remove_io_rows
 
 
-# The reserved pads have no port, so each gets a net of its own to its bond
-# pad, which the router would else take for a short between the two. The
-# pins abut, so the net is special and left out of routing.
-set block [ord::get_db_block]
-foreach name [concat $pads_east $pads_north] {
-  if {[string match u_pad_reserved_* $name]} {
-    set net [odb::dbNet_create $block [string range $name [string length u_pad_] end]]
-    $net setSpecial
-    [[$block findInst $name] findITerm pad] connect $net
-    [[$block findInst IO_BOND_$name] findITerm pad] connect $net
-  }
-}

@@ -16,17 +16,23 @@ proc cell_area {insts} {
   return $area
 }
 
-proc make_region {name type box insts} {
+proc make_region {name type boxes insts} {
+  if {[llength $insts] == 0} {
+    return
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType $type
-  odb::dbBox_create $region {*}$box
+  set area 0.0
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+    set area [expr {$area + double([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}]
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst $insts {
     $group addInst $inst
   }
-  set area [expr {double([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}]
   puts [format "region %s: %d cells, %.0f of %.0f um2" $name [llength $insts] \
     [expr {[cell_area $insts] / $dbu / $dbu}] [expr {$area / $dbu / $dbu}]]
 }
@@ -52,7 +58,7 @@ proc pad_fence {name pad insts} {
   set half [expr {round(sqrt($reach * $reach - $dx * $dx))}]
   set y0 [expr {max([$core yMin], $pad_y - $half)}]
   set y1 [expr {min([$core yMax], $pad_y + $half)}]
-  make_region $name EXCLUSIVE [list $x0 $y0 $x1 $y1] $insts
+  make_region $name EXCLUSIVE [list [list $x0 $y0 $x1 $y1]] $insts
 }
 
 proc is_flop {inst} {
@@ -146,27 +152,15 @@ proc matching {patterns} {
   return $found
 }
 
-# Guides: the configuration and the core reset synchronizer between the
-# calibration banks and the notch, under the north pads; the record path
-# east, between the partition and the notch.
+# guide: the configuration and the core reset synchronizer between the
+# calibration banks and the notch, under the north pads
 set banks_east 0
-set partition_top 0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "BLOCK"} {
-    continue
-  }
-  if {[string match RM_IHPSG13_1P_* [$master getName]]} {
+  if {[string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
     set banks_east [expr {max($banks_east, [[$inst getBBox] xMax])}]
-  } elseif {![string match RM_IHPSG13_* [$master getName]]} {
-    set partition_top [[$inst getBBox] yMax]
   }
 }
 lassign $::env(NOTCH_AREA) notch_x0 notch_y0
 set channel [expr {round($::env(MACRO_CHANNEL) * $dbu)}]
-set notch_x [expr {round($notch_x0 * $dbu)}]
-set notch_y [expr {round($notch_y0 * $dbu)}]
-make_region north INCLUSIVE [list [expr {$banks_east + $channel}] [expr {$notch_y - $channel}] \
-  [expr {$notch_x - $channel}] [$core yMax]] [matching $::env(NORTH_CELLS)]
-make_region east INCLUSIVE [list [expr {$notch_x - 5 * $channel}] [expr {$partition_top + $channel}] \
-  [$core xMax] [expr {$notch_y - $channel}]] [matching $::env(EAST_CELLS)]
+make_region north INCLUSIVE [list [list [expr {$banks_east + $channel}] [expr {round($notch_y0 * $dbu) - $channel}] \
+  [expr {round($notch_x0 * $dbu) - $channel}] [$core yMax]]] [matching $::env(NORTH_CELLS)]

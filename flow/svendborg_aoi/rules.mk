@@ -54,6 +54,9 @@ $(eval $(call content_stamp,$(SVENDBORG)/route.stamp,flow/svendborg_aoi/pre_rout
 $(eval $(call content_stamp,$(SVENDBORG)/final.stamp,flow/svendborg_aoi/rules.mk,\
   cat $(SVENDBORG_CONFIG)))
 
+# the stamps hash what earlier rules make
+$(SVENDBORG)/floorplan.stamp: $(SVENDBORG)/synth.v $(SVENDBORG)/die_size.mk
+
 .PHONY: floorplan-svendborg_aoi place-svendborg_aoi route-svendborg_aoi final-svendborg_aoi images-svendborg_aoi
 floorplan-svendborg_aoi: $(SVENDBORG)/floorplan.done
 place-svendborg_aoi: $(SVENDBORG)/placed.def
@@ -99,9 +102,14 @@ SVENDBORG_TYP_LIBS = $(KIT_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_
 .PHONY: ir-svendborg_aoi
 ir-svendborg_aoi: $(SVENDBORG)/ir/func.log $(SVENDBORG)/ir/shift.log
 
+# the partition's power from its own final report
+SVENDBORG_PARTITION_REPORT = $(BUILD)/flow/aoi_tracker/reports/ihp-sg13g2/aoi_tracker/base/6_finish.rpt
+
 $(SVENDBORG)/ir/%.log: $(SVENDBORG)/route.done flow/svendborg_aoi/ir.tcl
 	mkdir -p $(@D)
-	IR_MODE=$* IR_DIR=$(@D) IR_SDC=$(SVENDBORG_RESULTS)/5_route.sdc ODB_FILE=$(SVENDBORG_RESULTS)/5_route.odb \
+	PARTITION_POWER=$$(awk '/report_power/ { found = 1 } found && /^Total/ { print $$5; exit }' $(SVENDBORG_PARTITION_REPORT)) \
+	  && test -n "$$PARTITION_POWER" && export PARTITION_POWER \
+	  && IR_MODE=$* IR_DIR=$(@D) IR_SDC=$(SVENDBORG_RESULTS)/5_route.sdc ODB_FILE=$(SVENDBORG_RESULTS)/5_route.odb \
 	  IR_LIBS='$(SVENDBORG_TYP_LIBS)' NOTCH_AREA="$$(sed -n 's/^export NOTCH_AREA = //p' $(SVENDBORG)/die_size.mk)" \
 	  $(LAYPNR) -exit flow/svendborg_aoi/ir.tcl > $@.new 2>&1 || { tail -30 $@.new; exit 1; }
 	awk '/Percentage drop/ { n++; print FILENAME ": " $$0; if ($$4 + 0 > $(SVENDBORG_IR_LIMIT)) bad = 1 } \
