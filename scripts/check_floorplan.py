@@ -71,7 +71,7 @@ def make_settings(paths, known):
             if how == "+=":
                 values[name] = (values.get(name, "") + " " + value).strip()
             elif how == "?=" or weak:
-                values.setdefault(name, value)
+                values.setdefault(name, os.environ.get(name, value))
             else:
                 values[name] = value
 
@@ -337,9 +337,10 @@ def check_outline(report, design, settings, masters):
     notch = area_of(settings.get("NOTCH_AREA"), "NOTCH_AREA")
     width, height = core[2] - core[0], core[3] - core[1]
     expected = (core[2] - width / 3, core[3] - height / 3, core[2], core[3])
-    row = 3.78
-    square = abs(width - height) <= 2 * row
-    fits = all(abs(a - b) <= row for a, b in zip(notch, expected))
+    # the flow snaps the core's height to three rows
+    step = 3 * 3.78
+    square = abs(width - height) <= step
+    fits = all(abs(a - b) <= step for a, b in zip(notch, expected))
     report.item("outline", square and fits,
                 f"core {width:.1f} x {height:.1f} um, notch {notch[2] - notch[0]:.1f} x {notch[3] - notch[1]:.1f} um at its northeast corner"
                 + ("" if fits else f", expected {expected}") + ("" if square else ", core not square"))
@@ -659,7 +660,7 @@ def check_scan(report, design, masters, level, partition_segments=None):
         pad_of = {}
         for net, connections in design["nets"].items():
             for instance, pin in connections:
-                if pin == "pad" and instance != "PIN":
+                if pin == "pad" and netlist.master(instance).startswith("sg13g2_IOPad"):
                     pad_of[ports.get(net, net)] = instance
         starts = {i: netlist.net_of.get((pad_of.get(f"prof_a[{i}]"), "p2c")) for i in range(CHAINS)}
         out_pads = {pad_of.get(f"out_data[{i}]"): i for i in range(CHAINS)}

@@ -65,5 +65,9 @@ $(BUILD)/aoi_tracker/placed_netlist.v: $(BUILD)/aoi_tracker/placed.def
 equiv-placed-aoi_tracker: $(BUILD)/aoi_tracker/placed_netlist.v
 	$(MAKE) --no-print-directory eqcheck-aoi_tracker aoi_tracker_EQ_NETLIST=$<
 
-# the test command of .ci/run
-ci: design-svendborg_aoi place-aoi_tracker equiv-placed-aoi_tracker early check-floorplan-aoi_tracker
+# The test command of .ci/run. Make takes the prerequisites in order, so each
+# level's netlist is built ahead of the stages that hash it.
+ci: design-svendborg_aoi \
+  synth-aoi_tracker place-aoi_tracker floorplan-check-aoi_tracker equiv-placed-aoi_tracker early-aoi_tracker \
+  synth-svendborg_aoi early-svendborg_aoi $(BUILD)/svendborg_aoi/die_size.mk place-svendborg_aoi floorplan-check-svendborg_aoi \
+  floorplan-cases
