@@ -117,8 +117,10 @@ def main():
 
     total = top_cells + top_srams + part_cells + part_srams
     side = math.sqrt(total / (UTILIZATION * 8.0 / 9.0))
-    core_w = snap_up(side, 3 * SITE_X)
+    # rows in thirds of the height and sites in thirds of the width, so that the notch lies on both grids,
+    # with the width within a site step of the height
     core_h = snap_up(side, 3 * ROW_Y)
+    core_w = snap_up(core_h, 3 * SITE_X)
 
     margin = SEAL_OFFSET + BOND_PAD + PAD_DEPTH + RING_BAND
     pad_limited = PADS_PER_SIDE * PAD_WIDTH + 2 * (SEAL_OFFSET + BOND_PAD + PAD_DEPTH)

@@ -9,8 +9,9 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 lassign $::env(NOTCH_AREA) notch_x0 notch_y0
 set ring_band [expr {$::env(CORE_RING_OFFSET) + 2 * $::env(CORE_RING_WIDTH) + $::env(CORE_RING_SPACING)}]
 
+# up, so that no channel to a macro placed before comes out narrower
 proc snap {value origin step} {
-  return [expr {$origin + round(($value - $origin) / $step) * $step}]
+  return [expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}]
 }
 
 # on the site and row grid of the core
