@@ -94,3 +94,10 @@ set_false_path -hold -through $read_pointer -to $read_pointer_sync
 # the write pointer has passed the synchronizer, so one core cycle bounds it.
 set_max_delay 8.0 -ignore_clock_latency -through $fifo_words -to [get_clocks clk_core]
 set_false_path -hold -through $fifo_words -to [get_clocks clk_core]
+
+# scan entry into the partition
+# scan_en, low here, keeps the partition's scan inputs from every register
+# inside it, which its timing views cannot show. Paths into them, some from
+# lockup latches on the profile clock's branch, are bounded instead of timed.
+set_max_delay 8.0 -ignore_clock_latency -to [get_pins u_core.u_tracker/scan_in*]
+set_false_path -hold -to [get_pins u_core.u_tracker/scan_in*]

@@ -115,7 +115,19 @@ scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "test pins, held by case analysis in every mode and changed only with the clocks stopped"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_core.u_tracker.scan_in"]
+modes = ["func"]
+reason = "scan path into the partition from lockup latches of the profile clock's branch; scan_en, low in function mode, keeps it from every register inside"
+
 # scan
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clock branches"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
