@@ -94,7 +94,7 @@ foreach lane [dict keys $lanes] {
   lassign [dict get $lanes $lane] upper lower
   place_at $upper $column_x $upper_y R0
   place_at $lower $column_x $lower_y MX
-  set column_x [expr {$column_x + $bank_w + $channel}]
+  set column_x [expr {[[$upper getBBox] xMax] / double($dbu) + $channel}]
 }
 
 # partition: south, input unit to its west, output channel to its east, pad channel below
@@ -109,7 +109,7 @@ place_at $partition $part_x $part_y R0
 # notch, pins down towards the rule checker in the channel east of the partition
 set queue [lindex $queues 0]
 lassign [size_of $queue] queue_w queue_h
-set queue_y [expr {$part_y + $part_h + $channel}]
+set queue_y [expr {[[$partition getBBox] yMax] / double($dbu) + $channel}]
 if {$queue_y + $queue_h > $notch_y0 - $ring_band} {
   error "the output queue reaches the ring along the notch"
 }

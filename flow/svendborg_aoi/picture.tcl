@@ -4,4 +4,4 @@ foreach lef $::env(PICTURE_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # the cells and macros under the grid
-save_image -width 1100 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $::env(PICTURE_OUT)
+save_image -width 800 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $::env(PICTURE_OUT)

@@ -71,8 +71,18 @@ $(SVENDBORG)/floorplan.done: $(SVENDBORG)/floorplan.stamp $(SVENDBORG)/synth.v $
 	$(SVENDBORG_FLOW) do-1_synth do-floorplan > $(SVENDBORG)/floorplan.log 2>&1 || { tail -30 $(SVENDBORG)/floorplan.log; exit 1; }
 	touch $@
 
-$(SVENDBORG)/placed.def: $(SVENDBORG)/place.stamp $(SVENDBORG)/floorplan.done
+# placed, then held to its checks: endpoints, macros, supplies and the notch
+SVENDBORG_SLOW_LIBS = $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach sram,$(svendborg_aoi_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(BUILD)/aoi_tracker/aoi_tracker_slow.lib
+
+$(SVENDBORG)/placed.def: $(SVENDBORG)/place.stamp $(SVENDBORG)/floorplan.done flow/svendborg_aoi/check_placed.tcl
 	$(SVENDBORG_FLOW) do-place > $(SVENDBORG)/place.log 2>&1 || { tail -30 $(SVENDBORG)/place.log; exit 1; }
+	CHECK_LIBS='$(SVENDBORG_SLOW_LIBS)' CHECK_SDC=$(SVENDBORG_RESULTS)/3_place.sdc CHECK_DIR=$(SVENDBORG) \
+	  ODB_FILE=$(SVENDBORG_RESULTS)/3_place.odb MACRO_CHANNEL=$$(sed -n 's/^export MACRO_CHANNEL = //p' $(SVENDBORG_CONFIG)) \
+	  NOTCH_AREA="$$(sed -n 's/^export NOTCH_AREA = //p' $(SVENDBORG)/die_size.mk)" \
+	  $(LAYPNR) -exit flow/svendborg_aoi/check_placed.tcl > $(SVENDBORG)/placed_check.log 2>&1 \
+	  || { grep '^check' $(SVENDBORG)/placed_check.log; exit 1; }
+	grep '^check' $(SVENDBORG)/placed_check.log
 	ODB_FILE=$(SVENDBORG_RESULTS)/3_place.odb DEF_FILE=$@ $(LAYPNR) -exit flow/common/write_def.tcl > $(SVENDBORG)/placed_def.log 2>&1
 
 $(SVENDBORG)/route.done: $(SVENDBORG)/route.stamp $(SVENDBORG)/placed.def
