@@ -2,7 +2,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= $(THREADS)
 PYTHON ?= python3
 
-.PHONY: signoff-aoi_tracker signoff-svendborg_aoi early-aoi_tracker early-svendborg_aoi early
+.PHONY: signoff-aoi_tracker signoff-svendborg_aoi early
 .PHONY: design-svendborg_aoi mutants-svendborg_aoi floorplan-cases ci
 
 # whole runs, the partition first since the top's levels check reads its run
@@ -12,7 +12,8 @@ signoff-aoi_tracker:
 signoff-svendborg_aoi:
 	$(SIGNOFF) run signoff/svendborg_aoi.toml -j $(SIGNOFF_CORES)
 
-# constraints and their limits on the synthesized netlists
+# constraints and their limits on the synthesized netlists (a phony target
+# would skip this pattern)
 early-%: $(BUILD)/%/synth.v
 	$(SIGNOFF) run signoff/$*.toml --early $< -j $(SIGNOFF_CORES)
 
@@ -26,7 +27,7 @@ mutants-svendborg_aoi:
 	$(SIGNOFF) run signoff/svendborg_aoi.toml --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/svendborg_aoi.mutants
 
 # floorplan and scan targets on the placed layouts
-.PHONY: floorplan-check-aoi_tracker floorplan-check-svendborg_aoi check-floorplan-aoi_tracker check-floorplan-svendborg_aoi
+.PHONY: floorplan-check-aoi_tracker floorplan-check-svendborg_aoi
 
 floorplan-check-aoi_tracker: $(BUILD)/aoi_tracker/placed.def
 	$(PYTHON) scripts/check_floorplan.py aoi_tracker --def $<
@@ -66,8 +67,9 @@ equiv-placed-aoi_tracker: $(BUILD)/aoi_tracker/placed_netlist.v
 	$(MAKE) --no-print-directory eqcheck-aoi_tracker aoi_tracker_EQ_NETLIST=$<
 
 # The test command of .ci/run. Make takes the prerequisites in order, so each
-# level's netlist is built ahead of the stages that hash it.
+# level's netlist and the partition's views are built ahead of the stages
+# that hash them.
 ci: design-svendborg_aoi \
   synth-aoi_tracker place-aoi_tracker floorplan-check-aoi_tracker equiv-placed-aoi_tracker early-aoi_tracker \
-  synth-svendborg_aoi early-svendborg_aoi $(BUILD)/svendborg_aoi/die_size.mk place-svendborg_aoi floorplan-check-svendborg_aoi \
-  floorplan-cases
+  final-aoi_tracker synth-svendborg_aoi early-svendborg_aoi $(BUILD)/svendborg_aoi/die_size.mk place-svendborg_aoi \
+  floorplan-check-svendborg_aoi floorplan-cases
