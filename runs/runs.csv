@@ -7,3 +7,5 @@ top_placement_partition_views,2026-12-21,svendborg_aoi,placement,-5.41,-1370.96,
 top_placement_record_path_free,2026-12-21,svendborg_aoi,placement,0.00,0.00,,,,393932,c20230f
 top_route_reserve,2026-12-21,svendborg_aoi,global route,,,,94,,,c20230f
 top_final_dev,2026-12-21,svendborg_aoi,final,0.00,0.00,0.064,0,0,410798,a32fa6e
+stitched_checks,2026-12-21,aoi_tracker,final,0.866,0.000,0.055,,,433410,0386bf4
+stitched_checks,2026-12-21,svendborg_aoi,placement,,,,,,,e960cc2
