@@ -31,9 +31,11 @@ set_input_transition 0.5 [all_inputs]
 set_load 10.0 [get_ports {clk_out out_valid out_data[*] status[*]}]
 
 # scan inputs and outputs, against the scan clock at its pin
+# The tester changes its inputs 5 to 8 ns after each clock edge, so that the
+# first register of a chain holds its data past the tree's insertion delay.
 set scan_inputs [get_ports {prof_a[0] prof_a[1] prof_a[2] prof_a[3]}]
 set_input_delay -clock clk_scan -max 8.0 $scan_inputs
-set_input_delay -clock clk_scan -min 1.0 $scan_inputs
+set_input_delay -clock clk_scan -min 5.0 $scan_inputs
 
 set scan_outputs [get_ports {out_data[0] out_data[1] out_data[2] out_data[3]}]
 set_output_delay -clock clk_scan -max 8.0 $scan_outputs
@@ -42,7 +44,7 @@ set_output_delay -clock clk_scan -min -1.0 $scan_outputs
 # other tester pins, held or strobed at the same points
 set held_inputs [get_ports {prof_sol prof_valid prof_a[4] prof_a[5] prof_a[6] prof_a[7] prof_a[8] prof_a[9] prof_a[10] prof_a[11] prof_b[*]}]
 set_input_delay -clock clk_scan -max 8.0 $held_inputs
-set_input_delay -clock clk_scan -min 1.0 $held_inputs
+set_input_delay -clock clk_scan -min 5.0 $held_inputs
 
 set strobed_outputs [get_ports {clk_out out_valid out_data[4] out_data[5] out_data[6] out_data[7] out_data[8] out_data[9] out_data[10] out_data[11] out_data[12] out_data[13] out_data[14] out_data[15]}]
 set_output_delay -clock clk_scan -max 8.0 $strobed_outputs

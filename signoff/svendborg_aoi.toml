@@ -47,7 +47,8 @@ gds = "build/aoi_tracker/final.gds"
 lib = { slow = "build/aoi_tracker/aoi_tracker_slow.lib", typical = "build/aoi_tracker/aoi_tracker_typ.lib", fast = "build/aoi_tracker/aoi_tracker_fast.lib" }
 
 # ports beyond the specification's: status in every mode, and the tester's
-# budgets in shift, against the scan clock at its pin
+# budgets in shift, against the scan clock at its pin (inputs change 5 to 8 ns
+# after its edge)
 
 [[timing.port]]
 name = "status*"
@@ -56,7 +57,7 @@ load_ff = 10000
 [[timing.port]]
 name = "prof_*"
 modes = ["shift"]
-input_ns = [1.0, 8.0]
+input_ns = [5.0, 8.0]
 
 [[timing.port]]
 name = "out_*"
