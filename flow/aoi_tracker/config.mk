@@ -55,6 +55,7 @@ export SCAN_REPORT = $(LEVEL_BUILD)/scan_chains.txt
 export PRE_IO_PLACEMENT_TCL = $(FLOW_LEVEL_DIR)/pins.tcl
 
 # clock tree
+export CTS_ARGS = -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
