@@ -217,9 +217,9 @@ Clocks and resets
 
 ``rst_n`` asserts both domains at once and each domain leaves reset two of its own clock edges after ``rst_n`` rises. The profile domain leaves reset only while ``clk_prof`` runs, so the core can leave reset first. While the profile domain is in reset the crossing FIFO reports empty to the core. After either domain leaves reset the core discards profile words until a word with ``prof_sol`` high, so the first frame that is accepted is the first one that starts after both domains are out of reset.
 
-A soft reset (configuration opcode 3) resets the core datapath, the tracker, the record path and the output queue, and clears the counters and the sticky status flags. It keeps the configuration registers, the calibration banks and both crossing FIFO pointers. It takes effect when the command's header leaves the crossing FIFO and lasts four core cycles. During the soft reset and afterwards the core keeps reading the FIFO and discards every word until it reads a new word with ``prof_sol`` high, so a command is never replayed and no old word reaches the datapath. ``out_valid`` is low during any core reset, and a record that was half sent is not completed.
+A soft reset (configuration opcode 3) resets the core datapath, the tracker, the record path and the output queue, and clears the counters and the sticky status flags. It keeps the configuration registers, the calibration banks and both crossing FIFO pointers. It takes effect when the command's header leaves the crossing FIFO and lasts four core cycles. During the soft reset and afterwards the core keeps reading the FIFO and discards every word that is not a header, so a command is never replayed and no old word reaches the datapath. A header that arrives during the soft reset waits in the FIFO until the reset ends and is then taken, so a frame sent right after the command is accepted. ``out_valid`` is low during any core reset, and a record that was half sent is not completed.
 
-When the profile domain alone is held in reset (``clk_prof`` stopped while ``rst_n`` is low, then ``rst_n`` released), the core works on from its state, sees an empty FIFO, and accepts the next frame that starts after the profile domain has left reset. A frame that was cut by the reset is closed in the core by the next header as a short frame.
+The profile domain has no reset of its own. When ``rst_n`` is released while ``clk_prof`` is stopped, the core leaves reset first and runs with an empty FIFO, and the profile domain leaves reset two ``clk_prof`` edges after the clock starts. The first frame accepted is then the first that starts after both domains are out of reset.
 
 Frames
 ------
@@ -405,7 +405,7 @@ The violation record names the run's track, its left edge rounded down to a whol
 Output port
 -----------
 
-``clk_out`` toggles on every rising edge of ``clk_core`` once the core is out of reset. Each record leaves as two beats on consecutive ``clk_out`` cycles, high half first, with ``out_valid`` high on both. ``out_data`` holds the last beat and ``out_valid`` is low between records. A record starts only while the synchronized ``host_ready`` is high, and once started it is always completed, so a record is never split across a stop. ``host_ready`` goes through a two-stage synchronizer, so the port can start one more record up to three ``clk_out`` cycles after ``host_ready`` falls. The port can send one record every two ``clk_out`` cycles, 28.75 M records/s.
+``clk_out`` toggles on every rising edge of ``clk_core`` once the core is out of the chip reset, and keeps running through a soft reset. Each record leaves as two beats on consecutive ``clk_out`` cycles, high half first, with ``out_valid`` high on both. Records can follow back to back with ``out_valid`` high throughout, so the host frames them by counting beats from a rising ``out_valid``. ``out_data`` holds the last beat while ``out_valid`` is low. A record starts only while the synchronized ``host_ready`` is high, and once started it is always completed, so a record is never split across a stop. ``host_ready`` goes through a two-stage synchronizer, so the port can start one more record up to three ``clk_out`` cycles after ``host_ready`` falls. The port can send one record every two ``clk_out`` cycles, 28.75 M records/s.
 
 Output queue and drops
 ----------------------
@@ -428,7 +428,7 @@ Records wait in a 512-entry queue. A record is dropped instead of written when t
      - type 7
      - 512 entries used
 
-In a cycle the tracker can give two track records and the rule checker one violation record, while the queue takes one record a cycle. A buffer of eight records in front of the queue takes them, in the order: the record of the window head (close or merge), the record of the decision (open, split or merge), the violation record. Where the buffer is full, a record is dropped and counted in its class as above. Records that are not dropped leave in the order given here and in the plan's Tracker section.
+In a cycle the tracker gives at most one track record and the rule checker at most one violation record, while the queue takes one record a cycle. A buffer of eight records in front of the queue takes them in that order. A violation record enters the buffer only while it has at least three free entries, and is otherwise dropped and counted in ``DROP_VIOLATION``. Track, line-end and line-statistics records always enter, and read replies enter only while the buffer is empty, so none of them is lost before the queue, where the class thresholds above apply. Records that are not dropped leave in the order given here and in the plan's Tracker section.
 
 Ordering and shared resources
 -----------------------------
@@ -562,7 +562,7 @@ The edge bus carries one slot a cycle. Slot k of a line carries column 2k-1 in p
    * - ``trk_dec_type``
      - out
      - 2
-     - 0 open, 1 split, 2 merge, 3 close (the second record of a cycle after the line's last decision)
+     - 0 open, 1 split, 2 merge
    * - ``trk_dec_track``, ``trk_dec_other``
      - out
      - 10
@@ -570,7 +570,7 @@ The edge bus carries one slot a cycle. Slot k of a line carries column 2k-1 in p
    * - ``trk_dec_left``
      - out
      - 11
-     - open: the run's left column, close: the track's last width in whole columns
+     - open only: the run's left column
    * - ``trk_line``
      - out
      - 16

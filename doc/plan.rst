@@ -75,16 +75,18 @@ Classification. With T\ :sub:`low` = ``THR_LOW`` and T\ :sub:`high` = ``THR_HIGH
 
 Runs. A run is a maximal range of columns a to b with y\ :sub:`c` >= M for every c in it. Its edges, in 1/16 column, are
 
-- left: 0 if a = 0 (cut), else 16 (a-1) + floor(16 (M - y\ :sub:`a-1`) / (y\ :sub:`a` - y\ :sub:`a-1`)), which lies in 16 (a-1) + 1 to 16 a;
+- left: 0 if a = 0 (cut), else 16 (a-1) + floor(16 (M - y\ :sub:`a-1`) / (y\ :sub:`a` - y\ :sub:`a-1`)), which lies in 16 (a-1) to 16 a;
 - right: 16 (L-1) if b = L-1 (cut), else 16 b + floor(16 (y\ :sub:`b` - M) / (y\ :sub:`b` - y\ :sub:`b+1`)), which lies in 16 b to 16 b + 15.
 
 Its height sum is the sum of y\ :sub:`c` over its top columns, and its count the number of its top columns. A run with no top column is discarded, since it never reached the conductor level. At most 512 runs a line are kept; later ones are discarded and counted in ``RUN_OVERFLOW``. Width and gap are measured along the profile line, so a conductor that crosses the line at an angle reads wider by the inverse cosine of that angle, and two conductors parallel to the line are never neighbors in one line.
 
-Rules. For each run in column order, with width w = right - left and gap = left - (right of the run before it in the line):
+Rules. For each kept run in column order, with width w = right - left and gap = left - (right of the kept run before it in the line):
 
 - width fails if w < ``WIDTH_MIN`` or w > ``WIDTH_MAX``, tested only when neither edge is cut;
 - height fails if sum < ``HEIGHT_MIN`` x count or sum > ``HEIGHT_MAX`` x count, which compares the mean height with the limits without a divider;
-- gap fails if gap < ``GAP_MIN``, tested for every run but the first of its line.
+- gap fails if gap < ``GAP_MIN``, tested for every kept run but the first of its line.
+
+The cut flags belong to the stored runs: a run is cut on the left when it starts at column 0 and on the right when it ends at column L-1, and a discarded run passes its flag to no other run.
 
 A run with any failure gives one violation record. The limits used for a line are those written before its header in the stream.
 
@@ -120,7 +122,7 @@ In each cycle, all on the state at the start of the cycle:
 1. Head port. Among the finished prefix of WIN, every claimed entry ahead of the first pending one is dropped with no record, and the first pending entry leaves with its record: close (track, width = right - left) if unclaimed, merge (track, into) if merged. If the prefix holds no pending entry, all of it is dropped.
 2. Decision port. If j < nc and C[j] is in CQ:
 
-   a. Decide, if the window covers C[j], that is, if WIN holds an entry with left > C[j].rw, or if all np entries have been requested and none is in flight or in STG. O is the set of window entries that overlap C[j], and U those of O that are neither claimed nor merged. Let the candidates be the numbers of U and carry ``cmin``.
+   a. Decide, if the window covers C[j], that is, if WIN holds an entry with left > C[j].rw, or if all np entries have been requested and none is in flight or in STG. O is the set of window entries that overlap C[j], and U those of O that are neither claimed nor merged. Let the candidates be the numbers of U and carry ``cmin``. Note that the covering entry must itself be in the window, so a run that overlaps W entries needs a fold for the last of them.
 
       - With candidates, C[j] continues the lowest candidate t. Every entry of U is claimed, and every entry of U other than t is marked merged into t. If ``cmin`` is not empty and not t, the decision gives the record merge (``cmin``, into t).
       - Without candidates but with an overlap (O or the carry), C[j] opens the lowest free number n as a split child, with the record split (n, parent = the lowest number in O and ``omin``).
@@ -130,13 +132,13 @@ In each cycle, all on the state at the start of the cycle:
    b. Fold, if the window does not cover C[j], holds W entries, and none of them is finished. Every window entry then overlaps C[j], and the head entry h leaves the window. Its own pending record, if it is merged, leaves on the head port, which is otherwise idle in this cycle. If h is neither claimed nor merged, it joins the carry: it becomes ``cmin`` if that is empty, and otherwise the higher of h and ``cmin`` gives the record merge (higher, into lower) on the decision port and the lower stays as ``cmin``. In every case ``omin`` takes h's number into account.
    c. Otherwise the decision waits.
 
-   If j = nc, the decision port instead takes the second pending entry of the finished prefix, with the claimed entries before it (or drops the rest of the prefix where there is no second pending entry), so that the line's remaining records leave at two a cycle. A close on the decision port has ``trk_dec_type`` 3.
+   The tracker gives at most one track record a cycle: a decision that would give a record waits in a cycle in which the head port gives one. A fold never gives two, since a merged head entry gives its record on the head port and does not join the carry.
 3. Refill. After the cycle's departures, up to two entries move from STG into WIN while it has room.
 4. Reads. A previous-list read of two entries (one if only one remains) is issued when rd < np and STG, after this cycle's refill, and the reads in flight hold at most two entries. A run-list read is issued when runs remain and CQ, after this cycle's decision, and its reads in flight hold at most two runs. A read issued in cycle c is in flight in cycle c+1 and in STG or CQ in cycle c+2.
 
 The line is done at the start of the first cycle in which j = nc, rd = np, and no previous entry is in flight, in STG, in WIN or in the carry. The number of cycles before it is the line's cycle count, reported in the line statistics record. The tracker then releases the bank, reports ``trk_line_end``, and the numbers that closed or merged during the line return to the free map, which becomes the complement of the numbers in the list just written. The tracker starts the next accepted line when its last run has been written, and not before the cycle after it reported the previous line's end.
 
-In a cycle, the records leave in the order head port, decision port, violation of the decided run. A previous entry is claimed as soon as a current run continues it or merges it, so a later run that overlaps only claimed entries opens a split child, and a number that closed or merged is never continued.
+In a cycle, the records leave in the order track record, then the violation record of the run decided in that cycle. A previous entry is claimed as soon as a current run continues it or merges it, so a later run that overlaps only claimed entries opens a split child, and a number that closed or merged is never continued.
 
 Worst case for a 512-run line after a 512-run line. The first decision comes three cycles after the start, since both lists take two cycles to read and a cycle to enter the window. After that the decision port decides one run a cycle while the window covers it, and the head port closes one entry a cycle beside it, so 512 runs take 512 decision cycles. Folds add one cycle for each overlap of a run beyond the window. The entries that only the line's end finishes leave at two a cycle. The case that costs most is 512 runs that all lie left of 512 previous entries that all close (the largest new-track case of the design review), which takes 3 + 512 + 256 = 771 cycles. The figure for each case that the testbench runs is given by the model, and the largest, ``FIGURE line_cycles``, is held to 1,024 by the specification's goal.
 
