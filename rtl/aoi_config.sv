@@ -1,0 +1,366 @@
+module aoi_config (
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  input  logic        rst_core_hw_n,
+  input  logic        tok_valid,
+  input  logic [1:0]  tok_kind,
+  input  logic [4:0]  tok_addr,
+  input  logic [23:0] tok_wdata,
+  input  logic        in_error,
+  input  logic        stat_accept,
+  input  logic        stat_overrun,
+  input  logic        stat_run_overflow,
+  input  logic        trk_line_end,
+  input  logic [10:0] trk_cycles,
+  input  logic        line_done,
+  input  logic        buffer_drop_violation,
+  input  logic [2:0]  buffer_drop_track,
+  input  logic        queue_drop_violation,
+  input  logic        queue_drop_track,
+  input  logic        queue_drop_reply,
+  input  logic        reply_take,
+  input  logic [2:0]  counter_select,
+  output logic [14:0] limit_width_min,
+  output logic [14:0] limit_width_max,
+  output logic [11:0] limit_height_min,
+  output logic [11:0] limit_height_max,
+  output logic [14:0] limit_gap_min,
+  output logic        reply_valid,
+  output logic [31:0] reply_record,
+  output logic [15:0] counter_value,
+  output logic [17:0] drop_fields,
+  output logic [3:0]  status
+);
+
+  localparam int LIMIT_BITS = 69;
+  localparam int REPLY_DEPTH = 4;
+
+  logic        line_token;
+  logic        write_token;
+  logic        read_token;
+
+  logic [11:0] line_length_q;
+  logic [11:0] thr_low_q;
+  logic [11:0] thr_high_q;
+  logic [14:0] width_min_q;
+  logic [14:0] width_max_q;
+  logic [11:0] height_min_q;
+  logic [11:0] height_max_q;
+  logic [14:0] gap_min_q;
+  logic [23:0] even_length;
+  logic [11:0] clamped_length;
+
+  logic [LIMIT_BITS-1:0] limit_current;
+  logic [LIMIT_BITS-1:0] limit_head_q;
+  logic [LIMIT_BITS-1:0] limit_tail_q;
+  logic                  limit_head_valid_q;
+  logic                  limit_tail_valid_q;
+  logic [LIMIT_BITS-1:0] limit_head_next;
+  logic [LIMIT_BITS-1:0] limit_tail_next;
+  logic                  limit_head_valid_next;
+  logic                  limit_tail_valid_next;
+
+  logic [2:0]  open_lines_q;
+  logic [2:0]  open_lines_next;
+  logic [4:0]  reply_index_q [REPLY_DEPTH];
+  logic [23:0] reply_value_q [REPLY_DEPTH];
+  logic [2:0]  reply_wait_q [REPLY_DEPTH];
+  logic [2:0]  reply_count_q;
+  logic [4:0]  reply_index_next [REPLY_DEPTH];
+  logic [23:0] reply_value_next [REPLY_DEPTH];
+  logic [2:0]  reply_wait_next [REPLY_DEPTH];
+  logic [2:0]  reply_count_next;
+  logic [23:0] read_value;
+  logic        reply_drop;
+
+  logic [15:0] line_count_q;
+  logic [15:0] input_errors_q;
+  logic [15:0] drop_violation_q;
+  logic [15:0] drop_track_q;
+  logic [15:0] drop_reply_q;
+  logic [15:0] overruns_q;
+  logic [15:0] run_overflow_q;
+  logic [10:0] max_line_cycles_q;
+  logic        in_error_q;
+  logic        overrun_q;
+  logic        run_overflow_pulse_q;
+  logic        line_end_q;
+  logic [10:0] line_cycles_q;
+  logic        buffer_violation_q;
+  logic [2:0]  buffer_track_q;
+  logic        reply_drop_q;
+  logic        any_drop;
+  logic [3:0]  status_q;
+
+  function automatic logic [15:0] saturate_add(input logic [15:0] value, input logic [2:0] step);
+    logic [16:0] total;
+    total = {1'b0, value} + {14'd0, step};
+    return total[16] ? 16'hffff : total[15:0];
+  endfunction
+
+  assign line_token  = tok_valid && tok_kind == 2'd0;
+  assign write_token = tok_valid && tok_kind == 2'd1;
+  assign read_token  = tok_valid && tok_kind == 2'd2;
+
+  // line length clamp
+  assign even_length = {tok_wdata[23:1], 1'b0};
+
+  always_comb begin
+    if (even_length > 24'd2048) begin
+      clamped_length = 12'd2048;
+    end else if (even_length < 24'd256) begin
+      clamped_length = 12'd256;
+    end else begin
+      clamped_length = even_length[11:0];
+    end
+  end
+
+  // master copies, kept through a soft reset
+  always_ff @(posedge clk_core or negedge rst_core_hw_n) begin
+    if (!rst_core_hw_n) begin
+      line_length_q <= 12'd2048;
+      thr_low_q     <= 12'd512;
+      thr_high_q    <= 12'd1536;
+      width_min_q   <= 15'd0;
+      width_max_q   <= 15'd32767;
+      height_min_q  <= 12'd0;
+      height_max_q  <= 12'd4095;
+      gap_min_q     <= 15'd0;
+    end else if (write_token) begin
+      case (tok_addr)
+        5'd0: line_length_q <= clamped_length;
+        5'd1: thr_low_q <= tok_wdata[11:0];
+        5'd2: thr_high_q <= tok_wdata[11:0];
+        5'd3: width_min_q <= tok_wdata[14:0];
+        5'd4: width_max_q <= tok_wdata[14:0];
+        5'd5: height_min_q <= tok_wdata[11:0];
+        5'd6: height_max_q <= tok_wdata[11:0];
+        5'd7: gap_min_q <= tok_wdata[14:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // rule limits per line
+  // The set is copied in the accept cycle, one after the line token. No write
+  // token fits between the two, so the copy equals one taken at the token.
+  // The line end pops it unregistered, a cycle ahead of the tests.
+  assign limit_current = {width_min_q, width_max_q, height_min_q, height_max_q, gap_min_q};
+
+  always_comb begin
+    limit_head_next       = limit_head_q;
+    limit_tail_next       = limit_tail_q;
+    limit_head_valid_next = limit_head_valid_q;
+    limit_tail_valid_next = limit_tail_valid_q;
+    if (trk_line_end) begin
+      limit_head_next       = limit_tail_q;
+      limit_head_valid_next = limit_tail_valid_q;
+      limit_tail_valid_next = 1'b0;
+    end
+    if (stat_accept) begin
+      if (!limit_head_valid_next) begin
+        limit_head_next       = limit_current;
+        limit_head_valid_next = 1'b1;
+      end else begin
+        limit_tail_next       = limit_current;
+        limit_tail_valid_next = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      limit_head_valid_q <= 1'b0;
+      limit_tail_valid_q <= 1'b0;
+    end else begin
+      limit_head_valid_q <= limit_head_valid_next;
+      limit_tail_valid_q <= limit_tail_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    limit_head_q <= limit_head_next;
+    limit_tail_q <= limit_tail_next;
+  end
+
+  assign {limit_width_min, limit_width_max, limit_height_min, limit_height_max, limit_gap_min} = limit_head_q;
+
+  // configuration value at the read token
+  always_comb begin
+    case (tok_addr)
+      5'd0: read_value = {12'd0, line_length_q};
+      5'd1: read_value = {12'd0, thr_low_q};
+      5'd2: read_value = {12'd0, thr_high_q};
+      5'd3: read_value = {9'd0, width_min_q};
+      5'd4: read_value = {9'd0, width_max_q};
+      5'd5: read_value = {12'd0, height_min_q};
+      5'd6: read_value = {12'd0, height_max_q};
+      5'd7: read_value = {9'd0, gap_min_q};
+      default: read_value = 24'd0;
+    endcase
+  end
+
+  // accepted lines whose records are not all out
+  assign open_lines_next = open_lines_q + {2'd0, stat_accept} - {2'd0, line_done};
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      open_lines_q <= 3'd0;
+    end else begin
+      open_lines_q <= open_lines_next;
+    end
+  end
+
+  // outstanding reads
+  // Each read waits for the lines that were open when it arrived. The count
+  // taken at arrival already holds this cycle's accept and line end.
+  always_comb begin
+    for (int i = 0; i < REPLY_DEPTH; i++) begin
+      reply_index_next[i] = reply_index_q[i];
+      reply_value_next[i] = reply_value_q[i];
+      reply_wait_next[i]  = reply_wait_q[i];
+      if (line_done && reply_wait_q[i] != 3'd0) begin
+        reply_wait_next[i] = reply_wait_q[i] - 3'd1;
+      end
+    end
+    reply_count_next = reply_count_q;
+    reply_drop       = 1'b0;
+
+    if (reply_take) begin
+      for (int i = 0; i < REPLY_DEPTH - 1; i++) begin
+        reply_index_next[i] = reply_index_next[i+1];
+        reply_value_next[i] = reply_value_next[i+1];
+        reply_wait_next[i]  = reply_wait_next[i+1];
+      end
+      reply_count_next = reply_count_q - 3'd1;
+    end
+
+    // a fifth read is lost even if a reply leaves in its cycle
+    if (read_token) begin
+      if (reply_count_q == 3'(REPLY_DEPTH)) begin
+        reply_drop = 1'b1;
+      end else begin
+        reply_index_next[reply_count_next[1:0]] = tok_addr;
+        reply_value_next[reply_count_next[1:0]] = read_value;
+        reply_wait_next[reply_count_next[1:0]]  = open_lines_next;
+        reply_count_next = reply_count_next + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      reply_count_q <= 3'd0;
+    end else begin
+      reply_count_q <= reply_count_next;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    reply_index_q <= reply_index_next;
+    reply_value_q <= reply_value_next;
+    reply_wait_q  <= reply_wait_next;
+  end
+
+  assign reply_valid  = reply_count_q != 3'd0 && reply_wait_q[0] == 3'd0;
+  assign reply_record = {3'd7, reply_index_q[0], reply_value_q[0]};
+
+  // counter steps
+  // Buffer drops are counted a cycle late. They are of records behind every
+  // record in the buffer, so no counter field of an earlier record misses them.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      in_error_q           <= 1'b0;
+      overrun_q            <= 1'b0;
+      run_overflow_pulse_q <= 1'b0;
+      line_end_q           <= 1'b0;
+      buffer_violation_q   <= 1'b0;
+      buffer_track_q       <= 3'd0;
+      reply_drop_q         <= 1'b0;
+    end else begin
+      in_error_q           <= in_error;
+      overrun_q            <= stat_overrun;
+      run_overflow_pulse_q <= stat_run_overflow;
+      line_end_q           <= trk_line_end;
+      buffer_violation_q   <= buffer_drop_violation;
+      buffer_track_q       <= buffer_drop_track;
+      reply_drop_q         <= reply_drop;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    line_cycles_q <= trk_cycles;
+  end
+
+  // counters
+  // Queue drops must show in the next record's fields, so they only pick
+  // between two sums that start from registers.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      line_count_q      <= 16'd0;
+      input_errors_q    <= 16'd0;
+      drop_violation_q  <= 16'd0;
+      drop_track_q      <= 16'd0;
+      drop_reply_q      <= 16'd0;
+      overruns_q        <= 16'd0;
+      run_overflow_q    <= 16'd0;
+      max_line_cycles_q <= 11'd0;
+    end else begin
+      if (line_token) begin
+        line_count_q <= line_count_q + 16'd1;
+      end
+      input_errors_q   <= saturate_add(input_errors_q, {2'd0, in_error_q});
+      drop_violation_q <= queue_drop_violation ?
+          saturate_add(drop_violation_q, {2'd0, buffer_violation_q} + 3'd1) :
+          saturate_add(drop_violation_q, {2'd0, buffer_violation_q});
+      drop_track_q     <= queue_drop_track ?
+          saturate_add(drop_track_q, buffer_track_q + 3'd1) :
+          saturate_add(drop_track_q, buffer_track_q);
+      drop_reply_q     <= queue_drop_reply ?
+          saturate_add(drop_reply_q, {2'd0, reply_drop_q} + 3'd1) :
+          saturate_add(drop_reply_q, {2'd0, reply_drop_q});
+      overruns_q       <= saturate_add(overruns_q, {2'd0, overrun_q});
+      run_overflow_q   <= saturate_add(run_overflow_q, {2'd0, run_overflow_pulse_q});
+      if (line_end_q && line_cycles_q > max_line_cycles_q) begin
+        max_line_cycles_q <= line_cycles_q;
+      end
+    end
+  end
+
+  // read-only registers 16 to 23
+  always_comb begin
+    case (counter_select)
+      3'd0: counter_value = line_count_q;
+      3'd1: counter_value = input_errors_q;
+      3'd2: counter_value = drop_violation_q;
+      3'd3: counter_value = drop_track_q;
+      3'd4: counter_value = drop_reply_q;
+      3'd5: counter_value = overruns_q;
+      3'd6: counter_value = run_overflow_q;
+      default: counter_value = {5'd0, max_line_cycles_q};
+    endcase
+  end
+
+  assign drop_fields = {drop_violation_q[5:0], drop_track_q[5:0], drop_reply_q[5:0]};
+
+  // status pins
+  assign any_drop = buffer_violation_q || buffer_track_q != 3'd0 || reply_drop_q || queue_drop_violation || queue_drop_track || queue_drop_reply;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      status_q <= 4'd0;
+    end else begin
+      status_q[0] <= 1'b1;
+      status_q[1] <= status_q[1] | in_error_q;
+      status_q[2] <= status_q[2] | any_drop;
+      status_q[3] <= status_q[3] | overrun_q;
+    end
+  end
+
+  assign status = status_q;
+
+  // at most two accepted lines wait for their limits
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) !(stat_accept && limit_tail_valid_q && !trk_line_end));
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) !(line_done && open_lines_q == 3'd0));
+
+endmodule

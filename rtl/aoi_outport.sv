@@ -1,0 +1,67 @@
+module aoi_outport (
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  input  logic        out_launch,
+  input  logic        host_ready,
+  input  logic        head_valid,
+  input  logic [31:0] head_data,
+  output logic        head_pop,
+  output logic        out_valid,
+  output logic [15:0] out_data
+);
+
+  logic        ready;
+  logic        second_beat_q;
+  logic [15:0] low_half_q;
+  logic        out_valid_q;
+  logic [15:0] out_data_q;
+
+  aoi_sync #(
+    .WIDTH      (1),
+    .RESET_VALUE(1'b0)
+  ) u_ready_sync (
+    .clk     (clk_core),
+    .rst_n   (rst_core_n),
+    .async_in(host_ready),
+    .sync_out(ready)
+  );
+
+  // a record starts only on a launch edge with the host ready
+  assign head_pop = out_launch && !second_beat_q && ready && head_valid;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      second_beat_q <= 1'b0;
+    end else if (out_launch) begin
+      second_beat_q <= head_pop;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (head_pop) begin
+      low_half_q <= head_data[15:0];
+    end
+  end
+
+  // pad registers
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      out_valid_q <= 1'b0;
+      out_data_q  <= 16'd0;
+    end else if (out_launch) begin
+      if (second_beat_q) begin
+        out_valid_q <= 1'b1;
+        out_data_q  <= low_half_q;
+      end else if (head_pop) begin
+        out_valid_q <= 1'b1;
+        out_data_q  <= head_data[31:16];
+      end else begin
+        out_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  assign out_valid = out_valid_q;
+  assign out_data  = out_data_q;
+
+endmodule
