@@ -413,20 +413,7 @@ def track_line(previous, runs, free, line):
                 break
 
         # decision port
-        if j == nc:
-            if head_record is not None:
-                second = finished
-                for i in range(pop, finished):
-                    entry = win[i]
-                    if entry.pending():
-                        if entry.merged:
-                            decision_record = rec_merge(entry.track, entry.into, line)
-                        else:
-                            decision_record = rec_close(entry.track, entry.right - entry.left, line)
-                        second = i + 1
-                        break
-                pop = second
-        elif current is not None:
+        if current is not None:
             covers = (any(e.left > current.rw for e in win)
                       or (rd == np_ and not prev_flight and not stg))
             if covers:
@@ -435,30 +422,35 @@ def track_line(previous, runs, free, line):
                 candidates = [e.track for e in unclaimed]
                 if carry is not None and carry.cmin is not None:
                     candidates.append(carry.cmin)
-                if candidates:
-                    number = min(candidates)
-                    for e in unclaimed:
-                        e.claimed = True
-                        if e.track != number:
-                            e.merged = True
-                            e.into = number
-                    if carry is not None and carry.cmin is not None and carry.cmin != number:
-                        decision_record = rec_merge(carry.cmin, number, line)
-                elif overlap or carry is not None:
-                    number = free.allocate()
-                    parents = [e.track for e in overlap]
-                    if carry is not None:
-                        parents.append(carry.omin)
-                    decision_record = rec_split(number, min(parents), line)
-                else:
-                    number = free.allocate()
-                    decision_record = rec_open(number, current.lw, line)
-                numbers.append(number)
-                written.append((number, current.lw, current.rw))
-                decided = j
-                j += 1
-                cq.pop(0)
-                carry = None
+                gives_record = (not candidates or (carry is not None and carry.cmin is not None
+                                                   and carry.cmin != min(candidates)))
+                # one track record a cycle, so a decision with a record waits
+                # while the head port gives one
+                if not (gives_record and head_record is not None):
+                    if candidates:
+                        number = min(candidates)
+                        for e in unclaimed:
+                            e.claimed = True
+                            if e.track != number:
+                                e.merged = True
+                                e.into = number
+                        if carry is not None and carry.cmin is not None and carry.cmin != number:
+                            decision_record = rec_merge(carry.cmin, number, line)
+                    elif overlap or carry is not None:
+                        number = free.allocate()
+                        parents = [e.track for e in overlap]
+                        if carry is not None:
+                            parents.append(carry.omin)
+                        decision_record = rec_split(number, min(parents), line)
+                    else:
+                        number = free.allocate()
+                        decision_record = rec_open(number, current.lw, line)
+                    numbers.append(number)
+                    written.append((number, current.lw, current.rw))
+                    decided = j
+                    j += 1
+                    cq.pop(0)
+                    carry = None
             elif len(win) == WINDOW and finished == 0:
                 head = win[0]
                 pop = 1
@@ -835,20 +827,23 @@ class Chip:
                 level = ready[ready_index][1]
                 ready_index += 1
             while position < len(arrivals) and arrivals[position][0] <= cycle:
-                if len(buffer) >= BUFFER_DEPTH - BUFFER_MARGIN and not risk:
+                # a violation enters only while three entries are free
+                if (arrivals[position][1] == CLASS_VIOLATION
+                        and len(buffer) >= BUFFER_DEPTH - 3 - BUFFER_MARGIN and not risk):
                     risk = True
                     epoch.risk_at = ("buffer", arrivals[position][2])
                 buffer.append(position)
                 position += 1
-            while reply_position < len(replies) and replies[reply_position][0] <= cycle:
-                queue.append(-1 - reply_position)
+            if not buffer and reply_position < len(replies) and replies[reply_position][0] <= cycle:
+                buffer.append(-1 - reply_position)
                 reply_position += 1
             if buffer:
                 slot = buffer.pop(0)
-                _, cls, record = arrivals[slot]
-                if len(queue) >= DROP_LEVEL[cls] - QUEUE_MARGIN and not risk:
-                    risk = True
-                    epoch.risk_at = ("queue", record)
+                if slot >= 0:
+                    _, cls, record = arrivals[slot]
+                    if len(queue) >= DROP_LEVEL[cls] - QUEUE_MARGIN and not risk:
+                        risk = True
+                        epoch.risk_at = ("queue", record)
                 queue.append(slot)
             if level and queue and cycle >= port_free:
                 slot = queue.pop(0)

@@ -262,7 +262,7 @@ def case_frames():
     case = Case("frames", 14)
     case.identity(512)
     case.write(model.LINE_LENGTH, 512)
-    conductors = pitch(3, 12, 8, 4) + [(120, 124), (180, 185), (300, 305), (480, 485)]
+    conductors = pitch(3, 12, 8, 4) + [(120, 122), (180, 182), (300, 302), (480, 482)]
 
     def line(**options):
         case.line(case.profile(conductors, 512), **options)
