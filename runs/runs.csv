@@ -9,3 +9,4 @@ top_route_reserve,2026-12-21,svendborg_aoi,global route,,,,94,,,c20230f
 top_final_dev,2026-12-21,svendborg_aoi,final,0.00,0.00,0.064,0,0,410798,a32fa6e
 stitched_checks,2026-12-21,aoi_tracker,final,0.866,0.000,0.055,,,433410,0386bf4
 stitched_checks,2026-12-21,svendborg_aoi,placement,,,,,,,e960cc2
+ci_clean_clone,2026-12-21,svendborg_aoi,placement,,,,,,,6cee822

@@ -23,7 +23,8 @@ early: early-aoi_tracker early-svendborg_aoi
 design-svendborg_aoi:
 	$(SIGNOFF) run signoff/svendborg_aoi.toml --only lock,design,bench --out $(BUILD)/signoff/svendborg_aoi.design
 
-mutants-svendborg_aoi:
+# the mutants need every run of the bench to pass first
+mutants-svendborg_aoi: design-svendborg_aoi
 	$(SIGNOFF) run signoff/svendborg_aoi.toml --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/svendborg_aoi.mutants
 
 # floorplan and scan targets on the placed layouts
@@ -69,7 +70,7 @@ equiv-placed-aoi_tracker: $(BUILD)/aoi_tracker/placed_netlist.v
 # The test command of .ci/run. Make takes the prerequisites in order, so each
 # level's netlist and the partition's views are built ahead of the stages
 # that hash them.
-ci: design-svendborg_aoi \
+ci: design-svendborg_aoi mutants-svendborg_aoi \
   synth-aoi_tracker place-aoi_tracker floorplan-check-aoi_tracker equiv-placed-aoi_tracker early-aoi_tracker \
   final-aoi_tracker synth-svendborg_aoi early-svendborg_aoi $(BUILD)/svendborg_aoi/die_size.mk place-svendborg_aoi \
   floorplan-check-svendborg_aoi floorplan-cases
