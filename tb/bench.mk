@@ -9,9 +9,11 @@ BENCH_PERIOD_NS := 8.695
 # the kit's SRAM models take their functional view
 BENCH_DEFINES := +define+FUNCTIONAL
 
+# The kit's pad models declare the pad pin inout, which Verilator refuses to
+# tie to the chip's input ports unless ASSIGNIN is waived.
 $(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_DEPS)
 	@mkdir -p $(@D)
-	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) \
+	verilator --binary --timing -Wno-fatal -Wno-ASSIGNIN -j $(THREADS) --top-module $(BENCH_TOP) \
 	  $(BENCH_DEFINES) $(BENCH_SOURCES) -Mdir $(@D) > $(@D)/build.log 2>&1
 
 .PHONY: bench bench-build bench-cases
