@@ -2,9 +2,10 @@
 SIM_DIR := $(BUILD)/tb/sim
 SIM_THREADS ?= 4
 
+SIM_RUNS := $(patsubst tests/cases/%.stim.hex,%,$(wildcard tests/cases/*.stim.hex))
+
 .PHONY: sim
-sim:
-	@status=0; for run in $(BENCH_RUNS); do $(MAKE) --no-print-directory sim-$$run || status=1; done; exit $$status
+sim: $(addprefix sim-,$(SIM_RUNS))
 
 sim-%:
 	@mkdir -p $(SIM_DIR)
