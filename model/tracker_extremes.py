@@ -37,7 +37,7 @@ CASES = [
     ("512 runs left of 170 that close", pitch(1537, 170, 3), pitch(0, 512, 3)),
     ("128 runs each bridging four", pitch(0, 512, 4, 2), pitch(0, 128, 16, 14)),
     ("512 runs at pitch 4 over 512 at pitch 3", pitch(0, 512, 3), pitch(0, 512, 4, 2)),
-    ("341 runs of 4 columns at pitch 6 over 512 at pitch 3", pitch(0, 512, 3), pitch(4, 341, 6, 4)),
+    ("341 runs of 4 columns at pitch 6 over 512 at pitch 3", pitch(1, 512, 3), pitch(0, 341, 6, 4)),
 ]
 
 

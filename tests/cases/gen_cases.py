@@ -99,7 +99,7 @@ def inverse(heights, pairs):
 
 # Sustained workload at the sensor's full rate: fourteen 2,048-column lines, a word every
 # clk_prof cycle inside each frame. The first two are the costliest tracker case found
-# (852 cycles); the others have about 480 runs, with a dense bus whose traces drop out,
+# (855 cycles); the others have about 480 runs, with a dense bus whose traces drop out,
 # bridge, jog and lose height, and a sparse field whose conductors split, merge, open,
 # close and run at an angle. Gives FIGURE line_cycles and the power activity.
 def case_workload():
@@ -116,7 +116,7 @@ def case_workload():
             # the costliest tracker case found, first after reset so that the
             # numbers rise from left to right: runs of four columns at a pitch of
             # six over one-column runs at a pitch of three
-            conductors = pitch(0, 512, 3, 1) if t == 0 else pitch(4, 341, 6, 4)
+            conductors = pitch(1, 512, 3, 1) if t == 0 else pitch(0, 341, 6, 4)
             case.line(inverse(case.profile(conductors, 2048, height=4000, noise=0), pairs))
             continue
         if t == 2:
