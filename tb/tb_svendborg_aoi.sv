@@ -383,6 +383,28 @@ module tb_svendborg_aoi;
     end
   end
 
+  // clk_out runs at half the core clock once the core is out of reset
+  realtime last_out_edge = 0.0;
+  int out_edges = 0;
+  always @(posedge clk_out) begin
+    if (!rst_n) begin
+      out_edges = 0;
+    end else begin
+      if (out_edges > 1 && capture_on && !failed) begin
+        if ($realtime - last_out_edge > 2.0 * core_period + 0.01 ||
+            $realtime - last_out_edge < 2.0 * core_period - 0.01) begin
+          fail($sformatf("clk_out period %0.3f ns", $realtime - last_out_edge));
+        end
+      end
+      out_edges++;
+      last_out_edge = $realtime;
+    end
+  end
+
+  always @(negedge rst_n) begin
+    out_edges = 0;
+  end
+
   // out_valid is low during any core reset
   int reset_edges = 0;
   always @(posedge clk_core) begin
