@@ -266,8 +266,9 @@ module aoi_config (
   assign reply_record = {3'd7, reply_index_q[0], reply_value_q[0]};
 
   // counter steps
-  // Buffer drops are counted a cycle late. They are of records behind every
-  // record in the buffer, so no counter field of an earlier record misses them.
+  // Buffer drops are counted a cycle late. The buffer refuses a record only
+  // with six or more waiting, so a record behind it that carries counter
+  // fields leaves well after the count.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       in_error_q           <= 1'b0;

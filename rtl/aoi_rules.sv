@@ -43,8 +43,9 @@ module aoi_rules (
 );
 
   localparam int STAGES = 3;
-  localparam int SLOTS = 6;
+  localparam int SLOTS = 5;
   localparam int DEPTH = 8;
+  localparam logic [3:0] VIOLATION_ROOM = 4'd5;
 
   typedef enum logic [2:0] {
     TYPE_VIOLATION = 3'd0,
@@ -59,12 +60,11 @@ module aoi_rules (
 
   logic [31:0] head_record;
   logic [31:0] dec_record;
+  logic [31:0] track_record;
   logic [31:0] end_record;
 
-  logic        head_valid_q [STAGES];
-  logic [31:0] head_record_q [STAGES];
-  logic        dec_valid_q [STAGES];
-  logic [31:0] dec_record_q [STAGES];
+  logic        track_valid_q [STAGES];
+  logic [31:0] track_record_q [STAGES];
   logic        end_valid_q [STAGES];
   logic [31:0] end_record_q [STAGES];
   logic [10:0] end_cycles_q [STAGES];
@@ -108,6 +108,7 @@ module aoi_rules (
 
   logic        violation_valid_q;
   logic [31:0] violation_record_q;
+  logic        violation_refused;
 
   logic [SLOTS-1:0] slot_valid;
   logic [31:0]      slot_record [SLOTS];
@@ -137,38 +138,35 @@ module aoi_rules (
     endcase
   end
 
-  assign end_record = {TYPE_LINE_END, trk_line, trk_runs, 3'd0};
+  // the tracker gives one track record a cycle at most
+  assign track_record = trk_head_valid ? head_record : dec_record;
+  assign end_record   = {TYPE_LINE_END, trk_line, trk_runs, 3'd0};
 
   // event delay, as long as the rule tests
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       for (int i = 0; i < STAGES; i++) begin
-        head_valid_q[i] <= 1'b0;
-        dec_valid_q[i]  <= 1'b0;
-        end_valid_q[i]  <= 1'b0;
+        track_valid_q[i] <= 1'b0;
+        end_valid_q[i]   <= 1'b0;
       end
     end else begin
-      head_valid_q[0] <= trk_head_valid;
-      dec_valid_q[0]  <= trk_dec_valid;
-      end_valid_q[0]  <= trk_line_end;
+      track_valid_q[0] <= trk_head_valid | trk_dec_valid;
+      end_valid_q[0]   <= trk_line_end;
       for (int i = 1; i < STAGES; i++) begin
-        head_valid_q[i] <= head_valid_q[i-1];
-        dec_valid_q[i]  <= dec_valid_q[i-1];
-        end_valid_q[i]  <= end_valid_q[i-1];
+        track_valid_q[i] <= track_valid_q[i-1];
+        end_valid_q[i]   <= end_valid_q[i-1];
       end
     end
   end
 
   always_ff @(posedge clk_core) begin
-    head_record_q[0] <= head_record;
-    dec_record_q[0]  <= dec_record;
-    end_record_q[0]  <= end_record;
-    end_cycles_q[0]  <= trk_cycles;
+    track_record_q[0] <= track_record;
+    end_record_q[0]   <= end_record;
+    end_cycles_q[0]   <= trk_cycles;
     for (int i = 1; i < STAGES; i++) begin
-      head_record_q[i] <= head_record_q[i-1];
-      dec_record_q[i]  <= dec_record_q[i-1];
-      end_record_q[i]  <= end_record_q[i-1];
-      end_cycles_q[i]  <= end_cycles_q[i-1];
+      track_record_q[i] <= track_record_q[i-1];
+      end_record_q[i]   <= end_record_q[i-1];
+      end_cycles_q[i]   <= end_cycles_q[i-1];
     end
   end
 
@@ -193,8 +191,10 @@ module aoi_rules (
   end
 
   // local copy of the line's limits
-  // The copy trails the queue head by a cycle. The head is popped on the raw
-  // line end, a cycle ahead of the test stage, so every run meets its own set.
+  // The copy trails the queue head by a cycle, and the head is popped on the
+  // raw line end. A last run that shares the line end's cycle is tested a
+  // cycle later, still against the old set, and the next line's first run
+  // comes a cycle later still.
   always_ff @(posedge clk_core) begin
     width_min_q  <= limit_width_min;
     width_max_q  <= limit_width_max;
@@ -251,13 +251,21 @@ module aoi_rules (
   end
 
   // records of one cycle in order
-  assign slot_valid = {reply_valid, end_valid_q[STAGES-1], end_valid_q[STAGES-1], violation_valid_q, dec_valid_q[STAGES-1], head_valid_q[STAGES-1]};
-  assign slot_record[0] = head_record_q[STAGES-1];
-  assign slot_record[1] = dec_record_q[STAGES-1];
-  assign slot_record[2] = violation_record_q;
-  assign slot_record[3] = end_record_q[STAGES-1];
-  assign slot_record[4] = {TYPE_STATS, end_cycles_q[STAGES-1], 18'd0};
-  assign slot_record[5] = reply_record;
+  // A violation needs three free entries at the start of the cycle and a
+  // reply an empty buffer. Line end and statistics then always find room
+  // behind the cycle's track and violation records.
+  assign violation_refused = violation_valid_q && count_q > VIOLATION_ROOM;
+
+  assign slot_valid = {reply_valid && count_q == 4'd0,
+                       end_valid_q[STAGES-1],
+                       end_valid_q[STAGES-1],
+                       violation_valid_q && !violation_refused,
+                       track_valid_q[STAGES-1]};
+  assign slot_record[0] = track_record_q[STAGES-1];
+  assign slot_record[1] = violation_record_q;
+  assign slot_record[2] = end_record_q[STAGES-1];
+  assign slot_record[3] = {TYPE_STATS, end_cycles_q[STAGES-1], 18'd0};
+  assign slot_record[4] = reply_record;
 
   // buffer space and placement
   // The entry that leaves in this cycle can be written again at its end.
@@ -275,13 +283,14 @@ module aoi_rules (
     end
   end
 
-  // a reply that does not fit waits at the configuration unit
-  assign reply_take            = slot_write[5];
-  assign buffer_drop_violation = slot_valid[2] && !slot_write[2];
+  // a reply waits at the configuration unit until the buffer is empty
+  // Track records are lost only if line ends come faster than the buffer
+  // drains, and are then counted in their class.
+  assign reply_take            = slot_write[4];
+  assign buffer_drop_violation = violation_refused || (slot_valid[1] && !slot_write[1]);
   assign buffer_drop_track     = {2'd0, slot_valid[0] && !slot_write[0]}
-                               + {2'd0, slot_valid[1] && !slot_write[1]}
-                               + {2'd0, slot_valid[3] && !slot_write[3]}
-                               + {2'd0, slot_valid[4] && !slot_write[4]};
+                               + {2'd0, slot_valid[2] && !slot_write[2]}
+                               + {2'd0, slot_valid[3] && !slot_write[3]};
   assign line_done             = end_valid_q[STAGES-1];
 
   always_comb begin
@@ -329,8 +338,7 @@ module aoi_rules (
 
   assign rec_valid = pop;
 
-  // the limits are popped on the line end, so no run may share its cycle
-  assert property (@(posedge clk_core) disable iff (!rst_core_n) !(run_valid && trk_line_end));
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) !(trk_head_valid && trk_dec_valid));
   assert property (@(posedge clk_core) disable iff (!rst_core_n) !(trk_dec_valid && trk_dec_type == 2'd3));
 
 endmodule
