@@ -142,9 +142,9 @@ module aoi_config (
   end
 
   // rule limits per line
-  // The set is copied in the accept cycle, one after the line token. No write
+  // the set is copied in the accept cycle, one after the line token. no write
   // token fits between the two, so the copy equals one taken at the token.
-  // The line end pops it unregistered, a cycle ahead of the tests.
+  // the line end pops it unregistered, a cycle ahead of the tests.
   assign limit_current = {width_min_q, width_max_q, height_min_q, height_max_q, gap_min_q};
 
   always_comb begin
@@ -212,7 +212,7 @@ module aoi_config (
   end
 
   // outstanding reads
-  // Each read waits for the lines that were open when it arrived. The count
+  // each read waits for the lines that were open when it arrived. the count
   // taken at arrival already holds this cycle's accept and line end.
   always_comb begin
     for (int i = 0; i < REPLY_DEPTH; i++) begin
@@ -266,7 +266,7 @@ module aoi_config (
   assign reply_record = {3'd7, reply_index_q[0], reply_value_q[0]};
 
   // counter steps
-  // Buffer drops are counted a cycle late. The buffer refuses a record only
+  // buffer drops are counted a cycle late. the buffer refuses a record only
   // with six or more waiting, so a record behind it that carries counter
   // fields leaves well after the count.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -294,7 +294,7 @@ module aoi_config (
   end
 
   // counters
-  // Queue drops must show in the next record's fields, so they only pick
+  // queue drops must show in the next record's fields, so they only pick
   // between two sums that start from registers.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin

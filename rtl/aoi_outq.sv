@@ -57,7 +57,7 @@ module aoi_outq (
   assign drop_track     = rec_valid && !accept && !is_violation && !is_reply;
 
   // entries used
-  // A record counts from its accept until it starts on the port, so the write
+  // a record counts from its accept until it starts on the port, so the write
   // in flight and the prefetched head are held in the count.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -86,7 +86,7 @@ module aoi_outq (
   end
 
   // read port
-  // A read starts only on an entry written at an earlier edge, because the
+  // a read starts only on an entry written at an earlier edge, because the
   // macro has no collision logic.
   assign read_issue = written_pointer_q != read_pointer_q && !head_valid_q && !read_pending_q && !capture_valid_q;
 

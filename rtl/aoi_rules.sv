@@ -191,8 +191,8 @@ module aoi_rules (
   end
 
   // local copy of the line's limits
-  // The copy trails the queue head by a cycle, and the head is popped on the
-  // raw line end. A last run that shares the line end's cycle is tested a
+  // the copy trails the queue head by a cycle, and the head is popped on the
+  // raw line end. a last run that shares the line end's cycle is tested a
   // cycle later, still against the old set, and the next line's first run
   // comes a cycle later still.
   always_ff @(posedge clk_core) begin
@@ -251,8 +251,8 @@ module aoi_rules (
   end
 
   // records of one cycle in order
-  // A violation needs three free entries at the start of the cycle and a
-  // reply an empty buffer. Line end and statistics then always find room
+  // a violation needs three free entries at the start of the cycle and a
+  // reply an empty buffer. line end and statistics then always find room
   // behind the cycle's track and violation records.
   assign violation_refused = violation_valid_q && count_q > VIOLATION_ROOM;
 
@@ -268,7 +268,7 @@ module aoi_rules (
   assign slot_record[4] = reply_record;
 
   // buffer space and placement
-  // The entry that leaves in this cycle can be written again at its end.
+  // the entry that leaves in this cycle can be written again at its end.
   assign pop           = count_q != 4'd0;
   assign space         = 4'(DEPTH) - count_q + {3'd0, pop};
   assign write_pointer = read_pointer_q + count_q[2:0];
@@ -284,7 +284,7 @@ module aoi_rules (
   end
 
   // a reply waits at the configuration unit until the buffer is empty
-  // Track records are lost only if line ends come faster than the buffer
+  // track records are lost only if line ends come faster than the buffer
   // drains, and are then counted in their class.
   assign reply_take            = slot_write[4];
   assign buffer_drop_violation = violation_refused || (slot_valid[1] && !slot_write[1]);
@@ -321,7 +321,7 @@ module aoi_rules (
   end
 
   // counter fields at the queue
-  // Line statistics and counter replies take the counters as the record
+  // line statistics and counter replies take the counters as the record
   // leaves, so they hold every drop of the records ahead of it.
   assign head_entry     = entry_q[read_pointer_q];
   assign counter_select = head_entry[26:24];
