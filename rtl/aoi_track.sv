@@ -57,8 +57,6 @@ module aoi_track #(
   localparam logic [1:0] DEC_OPEN = 2'd0;
   localparam logic [1:0] DEC_SPLIT = 2'd1;
   localparam logic [1:0] DEC_MERGE = 2'd2;
-  // the line's last closes also leave on the decision port, with the width on trk_dec_left
-  localparam logic [1:0] DEC_CLOSE = 2'd3;
 
   // line control
   logic        active;
@@ -199,27 +197,22 @@ module aoi_track #(
 
   // departures at the finished prefix
   logic [W-1:0] head_select;
-  logic [W-1:0] end_select;
   logic [W-1:0] head_remove;
-  logic [W-1:0] end_remove;
   logic         seen_head;
-  logic         seen_end;
 
   always_comb begin
     seen_head = 1'b0;
-    seen_end = 1'b0;
     for (int i = 0; i < W; i++) begin
       head_select[i] = ready_pending[i] & ~seen_head;
-      end_select[i] = ready_pending[i] & seen_head & ~seen_end;
       head_remove[i] = finished[i] & ~seen_head;
-      end_remove[i] = finished[i] & ~seen_end;
-      seen_end = seen_end | end_select[i];
       seen_head = seen_head | head_select[i];
     end
   end
 
   // cover, decide and fold
   logic covers;
+  logic head_record;
+  logic has_candidate;
   logic decide;
   logic fold;
   logic fold_claimed;
@@ -231,7 +224,12 @@ module aoi_track #(
     stg_total = staged_count + {1'b0, state_reg_count};
     all_read = (rd == list_count) & (prev_in_flight == 2'd0) & (stg_total == 3'd0);
     covers = (|beyond) | all_read;
-    decide = head_valid & covers;
+    head_record = |(win_valid & pending & ~reach_right);
+    has_candidate = (|unclaimed) | cmin_valid;
+
+    // an open or split waits while the head port gives a record, to keep one track record a cycle
+    // a carry merge needs no such test, since no window entry is finished while the carry holds a number
+    decide = head_valid & covers & (has_candidate | ~head_record);
     fold = head_valid & ~covers & (win_count == COUNT_WIDTH'(W)) & ~(|finished);
     fold_claimed = win_claimed[0];
     fold_merged = win_merged[0];
@@ -240,7 +238,6 @@ module aoi_track #(
   // continue candidate and split parent
   logic [W-1:0] cont_select;
   logic         cont_cmin;
-  logic         has_candidate;
   logic [9:0]   cont_track;
   logic [W-1:0] parent_select;
   logic         parent_omin;
@@ -270,7 +267,6 @@ module aoi_track #(
       cont_track = cont_track | (cont_select[i] ? win_track[i] : 10'd0);
       parent_track = parent_track | (parent_select[i] ? win_track[i] : 10'd0);
     end
-    has_candidate = (|unclaimed) | cmin_valid;
     any_overlap = (|overlap) | carry_overlap;
     allocate = decide & ~has_candidate;
     decided_track = has_candidate ? cont_track : free_number;
@@ -287,32 +283,18 @@ module aoi_track #(
   logic [9:0]  dec_out_track;
   logic [9:0]  dec_out_other;
   logic [10:0] dec_out_left;
-  logic        end_merge;
-  logic [9:0]  end_track;
-  logic [9:0]  end_into;
-  logic [10:0] end_width;
 
   always_comb begin
     head_out_merge = 1'b0;
     head_out_track = 10'd0;
     head_out_into = 10'd0;
     head_out_width = 11'd0;
-    end_merge = 1'b0;
-    end_track = 10'd0;
-    end_into = 10'd0;
-    end_width = 11'd0;
     for (int i = 0; i < W; i++) begin
       if (head_select[i]) begin
         head_out_merge = win_merged[i];
         head_out_track = win_track[i];
         head_out_into = win_into[i];
         head_out_width = win_width[i];
-      end
-      if (end_select[i]) begin
-        end_merge = win_merged[i];
-        end_track = win_track[i];
-        end_into = win_into[i];
-        end_width = win_width[i];
       end
     end
     head_out_valid = |head_select;
@@ -345,13 +327,6 @@ module aoi_track #(
       dec_out_track = below_cmin[0] ? cmin : win_track[0];
       dec_out_other = below_cmin[0] ? win_track[0] : cmin;
     end
-    if (runs_done) begin
-      dec_out_valid = |end_select;
-      dec_out_type = end_merge ? DEC_MERGE : DEC_CLOSE;
-      dec_out_track = end_track;
-      dec_out_other = end_into;
-      dec_out_left = end_width;
-    end
   end
 
   // window after departures and refill
@@ -364,9 +339,6 @@ module aoi_track #(
 
   always_comb begin
     remove = head_remove;
-    if (runs_done) begin
-      remove = end_remove;
-    end
     if (fold) begin
       remove = '0;
       remove[0] = 1'b1;
@@ -720,6 +692,11 @@ module aoi_track #(
             cmin <= win_track[0];
           end
         end
+      end
+
+      // the carry never meets a finished entry
+      if (head_valid & cmin_valid) begin
+        assert (!head_record);
       end
     end
   end
