@@ -140,7 +140,36 @@ The line is done at the start of the first cycle in which j = nc, rd = np, and n
 
 In a cycle, the records leave in the order track record, then the violation record of the run decided in that cycle. A previous entry is claimed as soon as a current run continues it or merges it, so a later run that overlaps only claimed entries opens a split child, and a number that closed or merged is never continued.
 
-Worst case for a 512-run line after a 512-run line. The first decision comes three cycles after the start, since both lists take two cycles to read and a cycle to enter the window. After that the decision port decides one run a cycle while the window covers it, and the head port closes one entry a cycle beside it, so 512 runs take 512 decision cycles. Folds add one cycle for each overlap of a run beyond the window. The entries that only the line's end finishes leave at two a cycle. The case that costs most is 512 runs that all lie left of 512 previous entries that all close (the largest new-track case of the design review), which takes 3 + 512 + 256 = 771 cycles. The figure for each case that the testbench runs is given by the model, and the largest, ``FIGURE line_cycles``, is held to 1,024 by the specification's goal.
+Worst case for a 512-run line after a 512-run line. The first decision comes three cycles after the start, since both lists take two cycles to read and a cycle to enter the window. After that the tracker decides at most one run a cycle and gives at most one track record a cycle, so a line takes at least 3 cycles plus the larger of its decisions (with their folds and waits) and its track records. While the runs of one line mostly continue those of the previous one, records are few and the decisions set the count: 512 runs after the same 512 take 516 cycles. The count grows with the records. Where every run of both lines is new or ends, a line gives 1,024 track records and takes 3 + 512 + 512 = 1,027 cycles, 3 cycles over the goal.
+
+That case needs 1,024 distinct runs in two lines of 2,048 columns, that is single-column runs two columns apart in both lines. The three-tap smoothing turns rectangular conductors two columns apart into a flat profile, so with conductors of any height and the reset thresholds the densest pitch is three columns. The model's table of extreme line pairs (``model/tracker_extremes.py``) gives the following counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Previous line
+     - Current line
+     - Cycles
+   * - 512 runs
+     - the same 512 runs
+     - 516
+   * - 512 runs at a 3-column pitch
+     - one run over all of them
+     - 517
+   * - 512 runs
+     - 256 runs, each over two of them
+     - 515
+   * - 341 runs that all close
+     - 341 new runs left of them
+     - 685
+   * - 512 runs at a 3-column pitch
+     - 512 runs at a 4-column pitch
+     - 643
+   * - 512 runs at a 3-column pitch
+     - 341 runs of 4 columns at a 6-column pitch
+     - 855
+
+Profiles held within a few codes of the half level, with ``THR_LOW`` equal to ``THR_HIGH``, can still give runs two columns apart, and two such lines that share no conductor exceed 1,024 cycles by up to 3. Such a line still ends within the 1,178-cycle line period, so no overrun follows at full-length lines. The workload's largest count, ``FIGURE line_cycles``, is held to 1,024 by the specification's goal.
 
 Track numbers are 10 bits with a 1,024-number free map. At a line's start at most 512 numbers are in use (the previous list), and the line allocates at most 512, so a number is always free. A number is never reused in the line in which it ended.
 

@@ -15,6 +15,16 @@ sdc = ["constraints/svendborg_aoi_func.sdc"]
 name = "shift"
 sdc = ["constraints/svendborg_aoi_shift.sdc"]
 
+# the kit's cells with its pads and bond pads, which the layout holds
+
+[platform]
+lef = [
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+]
+
 # the kit's corners, with the pads' views
 
 [[corner]]
