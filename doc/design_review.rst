@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work began, by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through it and reported the faults that a case could show. A second reading of the plan found six more cases (S1 to S6). The table keeps each failing case, its severity, the fix taken into the plan or the reason for none, and the testbench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed against the statement of work before design work began, by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through it and reported the faults that a case could show. A second reading of the plan found six more cases (S1 to S6). The plan as changed during implementation (the edge slots, the tracker machine with its two record ports, the record buffer) was then reviewed again in the same way, by a reviewer given only the requirements and the plan, which gave D1 to D9. The table keeps each failing case, its severity, the fix taken into the plan or the reason for none, and the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,48 @@ The plan was reviewed against the statement of work before design work began, by
      - medium
      - The count is stored less one in 11 bits, and the cut flags are kept per bank beside the run count.
      - ``lengths`` (a full line of copper)
+   * - D1
+     - A line of 200 runs followed by an empty line closed two entries a cycle at its end, and the eight-record buffer dropped 93 close records while the queue held fewer than 110 entries.
+     - high
+     - The tracker gives at most one track record a cycle, an open or split waiting while the head port closes, and violation records enter the buffer only with three entries free. Track, line-end and statistics records are never dropped before the queue's class thresholds.
+     - ``tracks``, ``backpressure``, ``workload`` (record streams against the model)
+   * - D2
+     - Previous runs that all lie left of the current ones make the decisions wait while the head port closes one a cycle, 1,023 cycles for 512 after 512, and the plan's worst case of 771 was wrong. A run that overlaps exactly four entries needs a fold, since the covering entry must be in the window.
+     - medium
+     - The worst case is rederived in the plan from the model's table of extreme line pairs (855 cycles at most with rectangular conductors). Two lines of 512 single-column runs two columns apart that share no conductor take 1,027 cycles, 3 over the goal, and stay listed as a miss. The fold rule is kept and stated.
+     - ``workload`` (``FIGURE line_cycles``), ``split_merge``; open item in the README
+   * - D3
+     - The output registers run on ``clk_core`` with a phase enable, so the timer checks hold at the ``clk_out`` edge that they do not launch on, and with the -1.0 ns minimum output delay every ``out_*`` port failed hold by about 1 ns.
+     - medium
+     - A hold multicycle from the output registers to the ``out_*`` ports, with its reason, backed by an RTL assertion that the registers change only after ``out_launch``.
+     - sign-off slack and port checks in ``func`` at the fast corner
+   * - D4
+     - A frame sent right after a soft-reset command reaches the FIFO head inside the four reset cycles, and a core that discards every word until a header could lose it.
+     - medium
+     - A header that arrives during the soft reset waits in the FIFO and is taken when the reset ends.
+     - ``resets`` (a register write right after the command)
+   * - D5
+     - The text held the profile domain in reset alone with ``rst_n`` low, but ``rst_n`` resets the core too.
+     - medium
+     - The profile domain has no reset of its own. The text now gives the release order only: the core first, the profile domain two ``clk_prof`` edges after the clock starts.
+     - ``resets`` (release with ``clk_prof`` stopped)
+   * - D6
+     - "One record every two ``clk_out`` cycles" and "``out_valid`` low between records" gave two readings at the pins.
+     - medium
+     - Records may follow back to back with ``out_valid`` high, and the host frames them by counting beats. ``clk_out`` keeps running through a soft reset.
+     - ``workload`` (back-to-back records), ``resets``
+   * - D7
+     - A rising crossing just above the column start gives a left edge of 16 (a-1), which for a = 1 equals the cut value 0, and cut flags taken from a discarded first run would mark the wrong run.
+     - low
+     - The edge range is corrected, and the cut flags belong to the stored first and last runs, never derived from the edge value.
+     - ``cut``
+   * - D8
+     - A bump with no top column between two conductors made the gap test depend on whether it counted as the left neighbor.
+     - low
+     - Gap is measured to the previous kept run.
+     - ``cut``, ``config``
+   * - D9
+     - A sensor pause after a run's last column, or a short frame's last run, delays the run-list write without bound after its last column.
+     - low
+     - None: the plan measures the 20 cycles from the word that completes the falling edge with its smoothing neighbor, and that latency is constant (12 cycles to the edge bus, 14 to the run list). A pause only delays that word.
+     - run builder latency assertion, ``gaps``
