@@ -197,6 +197,7 @@ def case_resets():
     traffic(4, 2)
     case.idle(20)
     case.add(model.soft_reset())
+    case.write(model.THR_HIGH, 1700)
     case.reads(model.THR_HIGH, model.LINE_COUNT)
     case.write(model.WIDTH_MAX, 32767)
     traffic(3, 3)
@@ -345,6 +346,19 @@ def case_cut():
         case.line(case.profile(conductors, 256))
     case.line(case.profile([(10, 13), (90, 140)], 256), words=60)
     case.line(case.profile([(0, 3), (250, 255)], 256))
+
+    # a run from column 1 whose left edge computes to 0 is not cut, and keeps
+    # its width test
+    samples = case.profile([(1, 6), (60, 63)], 256, noise=0)
+    samples[0] = 250
+    case.line(samples)
+
+    # bumps that never reach the top level: at either end they pass no cut
+    # flag on, and between conductors they are no neighbour for the gap test
+    case.write(model.GAP_MIN, 100)
+    bumps = [(0, 2, 1400), (5, 12), (100, 103), (107, 109, 1400), (113, 116), (240, 247), (253, 255, 1400)]
+    case.line(case.profile(bumps, 256, noise=0))
+    case.line(case.profile(bumps, 256, noise=0))
     case.idle(200)
     case.reads(model.INPUT_ERRORS, model.LINE_COUNT)
     case.end()
@@ -392,6 +406,10 @@ def case_split_merge():
         pitch(30, 8, 6, 2) + [(200, 203)],
         pitch(30, 8, 6, 2) + [(200, 203), (220, 223)],
         [(25, 230)],
+        # a run over exactly four entries needs a fold, since the entry that
+        # covers it must be in the window too
+        pitch(10, 4, 6, 2) + [(40, 42)],
+        [(9, 31), (40, 42)],
     ]
     for conductors in sequence:
         case.line(case.profile(conductors, 256))
@@ -426,7 +444,8 @@ def case_tracks():
     mixed = pitch(0, 256, 3, 1) + pitch(1152, 128, 3, 1) + pitch(1537, 128, 4, 2)
     for conductors, pause in ((dense, 1500), (dense, 300), (mixed, 800), (mixed, 300),
                               (pitch(0, 511, 3, 1) + [(2040, 2040)], 1500),
-                              (pitch(0, 682, 3, 1), 300), (pitch(1, 400, 5, 2), 1500)):
+                              (pitch(0, 682, 3, 1), 300), (pitch(3, 200, 10, 3), 300),
+                              ([], 800), (pitch(1, 400, 5, 2), 1500)):
         case.line(case.profile(conductors))
         case.idle(pause)
     # a long tracker line, one run over 400 entries folded one a cycle, then
