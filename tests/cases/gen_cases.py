@@ -475,10 +475,12 @@ def case_backpressure():
     case.line(case.profile(pitch(0, 512, 3, 1), 1536))
     case.idle(4000)
     case.reads(model.DROP_VIOLATION, model.DROP_TRACK)
-    case.write(model.WIDTH_MAX, 40)
+    case.write(model.WIDTH_MAX, 20)
     case.add((model.OP_READY, 0))
-    for t in range(5):
-        case.line(case.profile(pitch(t % 2, 300, 5, 2 + t % 2), 1536))
+    # lines that share no conductor with the one before, so that every run
+    # opens and every entry closes while the host takes nothing
+    for t in range(4):
+        case.line(case.profile(pitch(3 * (t % 2), 255, 6, 1), 1536))
     case.add((model.OP_READY, 1))
     case.idle(6000)
     case.reads(model.DROP_VIOLATION, model.DROP_TRACK, model.DROP_REPLY, model.LINE_COUNT)
