@@ -66,8 +66,8 @@ DROP_COUNTER_CLASS = {
     DROP_REPLY: CLASS_REPLY,
 }
 
-# assumed timing bounds, in core cycles unless named _NS; a decision that
-# depends on them is taken only when it holds across the whole range
+# assumed timing bounds in core cycles (in ns where named _NS). A decision
+# that depends on them is taken only when it holds across the whole range.
 FIFO_NS = (12.0, 70.0)
 HEADER_TO_BANK = (6, 30)
 CLOSE_TO_WRITTEN = (8, 36)

@@ -97,11 +97,12 @@ def inverse(heights, pairs):
 # runs
 
 
-# Sustained workload at the sensor's full rate: fourteen 2,048-column lines, a word every
-# clk_prof cycle inside each frame. The first two are the costliest tracker case found
-# (855 cycles); the others have about 480 runs, with a dense bus whose traces drop out,
-# bridge, jog and lose height, and a sparse field whose conductors split, merge, open,
-# close and run at an angle. Gives FIGURE line_cycles and the power activity.
+# sustained workload at the sensor's full rate, a word every clk_prof cycle inside
+# each frame, over fourteen 2,048-column lines. The first two are the costliest
+# tracker case found (855 cycles). The others hold about 480 runs in a dense bus whose
+# traces drop out, bridge, jog and lose height, and in a sparse field whose conductors
+# split, merge, open, close and run at an angle. The run gives FIGURE line_cycles and
+# the power activity.
 def case_workload():
     case = Case("workload", 11)
     case.figure = True
@@ -114,13 +115,13 @@ def case_workload():
     for t in range(14):
         if t < 2:
             # the costliest tracker case found, first after reset so that the
-            # numbers rise from left to right: runs of four columns at a pitch of
-            # six over one-column runs at a pitch of three
+            # numbers rise from left to right, has runs of four columns at a pitch
+            # of six over one-column runs at a pitch of three
             conductors = pitch(1, 512, 3, 1) if t == 0 else pitch(0, 341, 6, 4)
             case.line(inverse(case.profile(conductors, 2048, height=4000, noise=0), pairs))
             continue
         if t == 2:
-            # limits from here on; the first lines' opens and merges come alone
+            # limits from here on, so the first lines' opens and merges come alone
             case.write(model.WIDTH_MIN, 24, 90, 2300, 3900, 20)
         conductors = []
         for k in range(bus):
@@ -161,10 +162,10 @@ def case_workload():
     return case
 
 
-# Each reset alone in mid-traffic, each followed by an access in the first cycle after
-# it ends: rst_n in the middle of a line frame, a soft reset command while lines are
-# tracked and records queued, and the profile domain held in reset with clk_prof
-# stopped while the core runs.
+# each reset alone in mid-traffic, with an access in the first cycle after it ends.
+# rst_n comes in the middle of a line frame, the soft reset command while lines are
+# tracked and records queued, and rst_n again while clk_prof is stopped, so that the
+# core runs before the profile domain leaves reset.
 def case_resets():
     case = Case("resets", 12)
     case.identity(512)
@@ -212,7 +213,7 @@ def case_resets():
     return case
 
 
-# Register writes of limits and thresholds, calibration loads and register reads
+# register writes of limits and thresholds, calibration loads and register reads
 # between lines in mid-traffic. A change between lines N and N+1 acts from line N+1
 # while line N is still tracked.
 def case_config():
@@ -257,8 +258,8 @@ def case_config():
     return case
 
 
-# Short, long and bad frames in mid-traffic, each followed by a complete line that
-# must come out whole, and INPUT_ERRORS read back.
+# short, long and bad frames in mid-traffic, each followed by a complete line that
+# must come out whole, and INPUT_ERRORS read back
 def case_frames():
     case = Case("frames", 14)
     case.identity(512)
@@ -296,8 +297,8 @@ def case_frames():
     return case
 
 
-# Random prof_valid gaps inside line and configuration frames, with noise on the data
-# pins while prof_valid is low.
+# random prof_valid gaps inside line and configuration frames, with noise on the data
+# pins while prof_valid is low
 def case_gaps():
     case = Case("gaps", 15)
     rng = case.rng
@@ -326,8 +327,8 @@ def case_gaps():
     return case
 
 
-# Conductors cut by the first and the last column: cut flags, no width test on cut
-# edges, and no run that spans from one line into the next.
+# conductors cut by the first and the last column, with their cut flags, no width test
+# on cut edges and no run that spans from one line into the next
 def case_cut():
     case = Case("cut", 16)
     case.identity(256)
@@ -353,8 +354,8 @@ def case_cut():
     samples[0] = 250
     case.line(samples)
 
-    # bumps that never reach the top level: at either end they pass no cut
-    # flag on, and between conductors they are no neighbour for the gap test
+    # bumps that never reach the top level pass no cut flag on at either end,
+    # and between conductors they are no neighbour for the gap test
     case.write(model.GAP_MIN, 100)
     bumps = [(0, 2, 1400), (5, 12), (100, 103), (107, 109, 1400), (113, 116), (240, 247), (253, 255, 1400)]
     case.line(case.profile(bumps, 256, noise=0))
@@ -365,12 +366,12 @@ def case_cut():
     return case
 
 
-# The claim rule: a previous run continued by one run and overlapped by another gives
-# a split child; a previous run merged by one run and overlapped by a later one gives
-# a split child, never a continue of a closed number. Merges beyond the window of
-# four, in steps. After a soft reset, the largest new-track case that fits a line: 512
-# runs left of previous entries that all close, and 128 runs each bridging four
-# previous runs.
+# the claim rule. A previous run continued by one run and overlapped by another gives
+# a split child, and so does a previous run merged by one run and overlapped by a
+# later one, never a continue of a closed number. Merges beyond the window of four go
+# in steps. After a soft reset come the largest new-track case that fits a line (512
+# runs left of previous entries that all close) and 128 runs each bridging four
+# previous runs, both with drops at the queue.
 def case_split_merge():
     case = Case("split_merge", 17)
     case.drops = {1}
@@ -379,12 +380,12 @@ def case_split_merge():
     sequence = [
         # numbers 0 to 6 in column order
         [(10, 20), (26, 30), (40, 45), (50, 60), (80, 100), (120, 124), (140, 146)],
-        # 10-13 continues 0, and 18-28 over 0 and 1 takes 1; 40-52 merges 3 into 2,
-        # and 57-60 over the merged 3 alone is a split child; 80-86 continues 4 and
-        # 92-100 over it is a split child; 6 closes
+        # 10-13 continues 0 and 18-28 over 0 and 1 takes 1. 40-52 merges 3 into 2,
+        # and 57-60 over the merged 3 alone is a split child. 80-86 continues 4,
+        # 92-100 over it is a split child, and 6 closes.
         [(10, 13), (18, 28), (40, 52), (57, 60), (80, 86), (92, 100), (118, 126), (160, 163)],
         # 57-84 over 7 and 4 continues 4 and merges the higher 7, and 87-88 over
-        # 4 alone is a split child; 40-44 and 48-52 split 2, and 8 closes
+        # 4 alone is a split child. 40-44 and 48-52 split 2, and 8 closes.
         [(10, 13), (18, 28), (40, 44), (48, 52), (57, 84), (87, 88), (118, 126), (160, 163)],
         # one run over seven entries, beyond the window
         [(8, 130), (158, 165)],
@@ -420,7 +421,7 @@ def case_split_merge():
     case.add(model.soft_reset())
     case.reads(model.LINE_LENGTH)
     case.write(model.LINE_LENGTH, 2048)
-    # worst case: previous entries right, current runs left
+    # previous entries right of every current run, all closing
     case.line(case.profile(pitch(1537, 170, 3, 1), 2048))
     case.line(case.profile(pitch(0, 512, 3, 1), 2048))
     case.idle(3000)
@@ -434,9 +435,10 @@ def case_split_merge():
     return case
 
 
-# 512-run lines: all open, all continue, 682 runs with 170 beyond the limit, new
-# tracks opening left of closing ones and numbers above 511; then short lines after a
-# dense line, so that lines are discarded as overruns.
+# 512-run lines that all open, all continue, and 682 runs with 170 beyond the limit,
+# new tracks opening left of closing ones, numbers above 511 and an empty line after
+# 200 runs. Then short lines after a dense line, so that lines are discarded as
+# overruns.
 def case_tracks():
     case = Case("tracks", 18)
     case.identity(2048)
@@ -463,8 +465,8 @@ def case_tracks():
     return case
 
 
-# A dense first line full of violations, and host_ready held low in mid-traffic, so
-# that records drop by class; the drop counters must match the records missing in each
+# a dense first line full of violations, then host_ready held low in mid-traffic, so
+# that records drop by class. The drop counters must match the records missing in each
 # class.
 def case_backpressure():
     case = Case("backpressure", 19)
@@ -488,8 +490,8 @@ def case_backpressure():
     return case
 
 
-# Conductors at an angle to the line, whose along-line width grows by the inverse
-# cosine and fails WIDTH_MAX where a straight one of the same true width passes.
+# conductors at an angle to the line, whose along-line width grows by the inverse
+# cosine and fails WIDTH_MAX where a straight one of the same true width passes
 def case_angle():
     case = Case("angle", 20)
     case.identity(256)
@@ -504,8 +506,8 @@ def case_angle():
     return case
 
 
-# The shortest and longest lines, the length register's clamps and ignored bit 0, and
-# a full 2,048-column line of copper at 4,095 (23-bit sum, count 2,048).
+# the shortest and longest lines, the length register's clamps and ignored bit 0, and
+# a full 2,048-column line of copper at 4,095 (23-bit sum, count 2,048)
 def case_lengths():
     case = Case("lengths", 21)
     case.identity(2048)
