@@ -599,6 +599,7 @@ def main():
     parser.add_argument("-v", "--verbose", action="store_true")
     args = parser.parse_args()
     chosen = [f for f in CASES if not args.names or f.__name__[5:] in args.names]
+    os.makedirs(args.out, exist_ok=True)
     for function in chosen:
         print(build(function, args.out, args.verbose))
     return 0
