@@ -10,3 +10,10 @@ top_final_dev,2026-12-21,svendborg_aoi,final,0.00,0.00,0.064,0,0,410798,a32fa6e
 stitched_checks,2026-12-21,aoi_tracker,final,0.866,0.000,0.055,,,433410,0386bf4
 stitched_checks,2026-12-21,svendborg_aoi,placement,,,,,,,e960cc2
 ci_clean_clone,2026-12-21,svendborg_aoi,placement,,,,,,,6cee822
+aoi_tracker_outline_window_270,2026-12-21,aoi_tracker,global placement (stopped),,,,,,396858,a7bce79
+aoi_tracker_outline_chain_end_latch,2026-12-21,aoi_tracker,placement,-1.920,-7.690,,,,417541,a7bce79
+aoi_tracker_outline_chain_end_flop,2026-12-21,aoi_tracker,final,1.296,0.000,0.066,0,0,433413,a7bce79
+aoi_tracker_clock_tree_unbounded,2026-12-21,aoi_tracker,final,1.205,0.000,0.059,0,0,409330,a7bce79
+aoi_tracker_clock_tree_skew_0.15,2026-12-21,aoi_tracker,final,0.637,0.000,0.071,0,0,426143,5e26ff3
+aoi_tracker_density_0.6,2026-12-21,aoi_tracker,final,0.861,0.000,0.062,0,0,424889,5e26ff3
+aoi_tracker_density_0.7,2026-12-21,aoi_tracker,final,0.626,0.000,0.080,0,0,417076,ade7bf8
