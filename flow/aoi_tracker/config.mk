@@ -1,5 +1,5 @@
-# Settings are grouped by stage in flow order; the level's rules redo a stage
-# when its group or an earlier one changes.
+# Settings are grouped by stage in flow order. A change to a group redoes its
+# stage and every later one.
 FLOW_LEVEL_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 export FLOW_COMMON = $(abspath $(FLOW_LEVEL_DIR)/../common)
 REPO_DIR := $(abspath $(FLOW_LEVEL_DIR)/../..)

@@ -9,7 +9,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Metal1 rails and TopMetal1 straps, whose shapes are the partition's supply
-# pins; the top joins them from TopMetal2
+# pins, which the top joins from TopMetal2
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6

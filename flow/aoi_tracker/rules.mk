@@ -79,8 +79,8 @@ $(AOI_TRACKER)/aoi_tracker.lef: $(AOI_TRACKER)/final.gds
 	VIEW_LIBS='$(aoi_tracker_view_libs_typ)' VIEW_LEF=$@ ODB_FILE=$(AOI_TRACKER_RESULTS)/6_final.odb \
 	  $(LAYPNR) -exit flow/aoi_tracker/views.tcl > $(AOI_TRACKER)/view_lef.log 2>&1 || { tail -30 $(AOI_TRACKER)/view_lef.log; exit 1; }
 
-# pictures for the documents, drawn by OpenROAD from the DEF; a palette of
-# 32 colours keeps each file near 100 kB
+# pictures for the documents, drawn by OpenROAD from the DEF and cut to a
+# palette of 32 colours, which keeps each file near 150 kB
 aoi_tracker_picture_lefs = $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(foreach sram,$(aoi_tracker_SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 

@@ -1,4 +1,4 @@
-# shared by the scan steps; settings come from the level's config
+# settings of the scan steps, from the level's config
 proc scan_setting { name default } {
   if { [info exists ::env($name)] && $::env($name) ne "" } {
     return $::env($name)
