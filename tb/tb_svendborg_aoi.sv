@@ -481,6 +481,10 @@ module tb_svendborg_aoi;
           prof_sol = 1'b0;
           rst_n = 1'b0;
           switch_epoch(CAUSE_HARD);
+          // a count of zero gives a 2 ns pulse, shorter than a core cycle
+          if (entry[23:0] == 24'd0) begin
+            #2;
+          end
           repeat (int'(entry[23:0])) begin
             next_slot();
           end

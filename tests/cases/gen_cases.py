@@ -155,6 +155,10 @@ def case_workload():
             else:
                 conductors.append((base, base + 2 + phase % 3))
         case.line(inverse(case.profile(conductors, 2048), pairs))
+        if t in (5, 9):
+            # reads between lines, whose replies wait for the line just sent
+            for index in range(model.THR_LOW, model.THR_LOW + (1 if t == 5 else 4)):
+                case.add(model.register_read(index))
     case.idle(800)
     case.reads(model.LINE_COUNT, model.INPUT_ERRORS, model.OVERRUNS, model.RUN_OVERFLOW)
     case.reads(model.MAX_LINE_CYCLES, model.DROP_VIOLATION, model.DROP_TRACK, model.DROP_REPLY)
@@ -164,8 +168,8 @@ def case_workload():
 
 # each reset alone in mid-traffic, with an access in the first cycle after it ends.
 # rst_n comes in the middle of a line frame, the soft reset command while lines are
-# tracked and records queued, and rst_n again while clk_prof is stopped, so that the
-# core runs before the profile domain leaves reset.
+# tracked and records queued, rst_n again while clk_prof is stopped, so that the core
+# runs before the profile domain leaves reset, and last a 2 ns rst_n pulse.
 def case_resets():
     case = Case("resets", 12)
     case.identity(512)
@@ -207,6 +211,13 @@ def case_resets():
     case.reads(model.LINE_LENGTH, model.THR_HIGH)
     case.write(model.LINE_LENGTH, 512)
     traffic(3, 4)
+
+    # a 2 ns rst_n pulse, shorter than a core cycle, in the middle of a frame
+    cut_line(50)
+    case.add((model.OP_RESET, 0))
+    case.reads(model.LINE_LENGTH)
+    case.write(model.LINE_LENGTH, 512)
+    traffic(2, 1)
     case.idle(400)
     case.reads(model.LINE_COUNT, model.INPUT_ERRORS, model.MAX_LINE_CYCLES, model.WIDTH_MAX)
     case.end()
@@ -251,6 +262,25 @@ def case_config():
     line()
     case.write(model.LINE_LENGTH, 512)
     line()
+
+    # limits set to the exact width, mean height and gap of identical runs, so
+    # that a one-unit error in either direction gives a violation
+    for first, count, step, width, height in ((5, 50, 9, 2, 3000), (5, 60, 7, 1, 3500),
+                                              (6, 40, 11, 3, 2600), (7, 35, 13, 4, 3900)):
+        conductors = pitch(first, count, step, width)
+        while True:
+            samples = case.profile([c + (height,) for c in conductors], 512, noise=0)
+            runs, _ = model.process_line(samples, [IDENTITY] * 512, dict(model.RW_RESET))
+            if runs[0].total % runs[0].count == 0:
+                break
+            height += 1
+        run = runs[0]
+        mean = run.total // run.count
+        gap = runs[1].left - run.right
+        case.write(model.WIDTH_MIN, run.right - run.left, 32767, mean, 4095, gap)
+        case.line(samples)
+        case.write(model.WIDTH_MIN, 0, run.right - run.left, 0, mean, 0)
+        case.line(samples)
     case.idle(300)
     case.reads(model.LINE_LENGTH, model.WIDTH_MIN, model.WIDTH_MAX, model.LINE_COUNT)
     case.reads(model.INPUT_ERRORS, model.MAX_LINE_CYCLES, model.RUN_OVERFLOW, 24)
@@ -453,9 +483,14 @@ def case_tracks():
     # a long tracker line, one run over 400 entries folded one a cycle, then
     # 256-column lines that come faster than it is tracked
     case.line(case.profile([(0, 2047)]))
+    # two reads wait for the long line, and the next one for the line after it too
+    case.add(model.register_read(model.WIDTH_MIN))
+    case.add(model.register_read(model.WIDTH_MAX))
     case.write(model.LINE_LENGTH, 256)
     for t in range(6):
         case.line(case.profile(pitch(2, 40, 6, 2), 256))
+        if t == 0:
+            case.add(model.register_read(model.LINE_LENGTH))
     case.idle(600)
     for t in range(2):
         case.line(case.profile(pitch(2 + t, 40, 6, 2), 256))
