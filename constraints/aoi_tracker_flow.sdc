@@ -9,9 +9,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# design rules
+# design rules, with slews at the kit's own Liberty limits
 set_max_fanout 8 [current_design]
-set_max_transition 2.5 [current_design]
 
 # drivers and loads of the chip top
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]

@@ -26,8 +26,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # design rules
+# Slews are held to the kit's own Liberty limits. A limit on the design
+# would also bind the pads' board side and the bond pads, which have none.
 set_max_fanout 8 [current_design]
-set_max_transition 2.5 [current_design]
 
 # board
 set_input_transition 0.5 [all_inputs]

@@ -34,8 +34,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sg13g2_IOPadAnalog]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sg13g2_IOPadAnalog]
 
 # design rules
+# Slews are held to the kit's own Liberty limits. A limit on the design
+# would also bind the pads' board side and the bond pads, which have none.
 set_max_fanout 8 [current_design]
-set_max_transition 2.5 [current_design]
 
 # board
 set_input_transition 0.5 [all_inputs]
@@ -101,3 +102,13 @@ set_false_path -hold -through $fifo_words -to [get_clocks clk_core]
 # lockup latches on the profile clock's branch, are bounded instead of timed.
 set_max_delay 8.0 -ignore_clock_latency -to [get_pins u_core.u_tracker/scan_in*]
 set_false_path -hold -to [get_pins u_core.u_tracker/scan_in*]
+
+# scan inputs of the flops, none before the scan swap
+set scan_data [get_pins -quiet */SCD]
+if {[llength $scan_data]} {
+  # scan_en is low, so no flop reads its scan input, but the cells' checks on
+  # it stand whatever scan_en does. Paths into scan inputs, some between the
+  # two clocks' branches through lockup latches, are bounded instead of timed.
+  set_max_delay 8.0 -ignore_clock_latency -to $scan_data
+  set_false_path -hold -to $scan_data
+}

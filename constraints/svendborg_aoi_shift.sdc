@@ -23,8 +23,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sg13g2_IOPadAnalog]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sg13g2_IOPadAnalog]
 
 # design rules
+# Slews are held to the kit's own Liberty limits. A limit on the design
+# would also bind the pads' board side and the bond pads, which have none.
 set_max_fanout 8 [current_design]
-set_max_transition 2.5 [current_design]
 
 # tester
 set_input_transition 0.5 [all_inputs]
