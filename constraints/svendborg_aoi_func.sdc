@@ -52,16 +52,16 @@ set record_outputs [get_ports {out_valid out_data[*]}]
 set_output_delay -clock clk_out -max 7.0 $record_outputs
 set_output_delay -clock clk_out -min -1.0 $record_outputs
 
-# The pad registers load only on the core edge at which clk_out falls, so the
-# edge that raises clk_out launches nothing and hold is checked against the
-# next launch instead. A soft reset can clear them on any edge, and the host
-# drops the record that it cuts.
+# The pad registers load only on the core edge at which clk_out falls, as an
+# assertion in the output port holds them to, so the edge that raises clk_out
+# launches nothing and hold is checked against the next launch instead. A soft
+# reset can clear them on any edge, and the host drops the record that it cuts.
 set_multicycle_path -hold 1 -from [get_clocks clk_core] -to $record_outputs
 
 # asynchronous inputs
 # rst_n clears every register at once through the reset synchronizers, and its
 # release is timed from their last stage, so only the assertion is bounded,
-# to two core cycles.
+# to 15 ns, under two core cycles.
 set_max_delay 15.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
