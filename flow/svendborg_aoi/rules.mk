@@ -103,9 +103,9 @@ $(SVENDBORG)/final.gds: $(SVENDBORG)/final.stamp $(SVENDBORG)/route.done
 	  || { tail -30 $(SVENDBORG)/sealring.log; exit 1; }
 	$(SVENDBORG_KLAYOUT) -r flow/svendborg_aoi/fill_feol.py -rd input=$(SVENDBORG)/sealed.gds -rd output=$(SVENDBORG)/feol_filled.gds \
 	  > $(SVENDBORG)/fill_feol.log 2>&1 || { tail -30 $(SVENDBORG)/fill_feol.log; exit 1; }
-	$(SVENDBORG_KLAYOUT) -r $(SVENDBORG_KIT_SCRIPTS)/filler.py -rd output_file=$@.new -rd no_activ $(SVENDBORG)/feol_filled.gds \
-	  > $(SVENDBORG)/filler.log 2>&1 || { tail -30 $(SVENDBORG)/filler.log; exit 1; }
-	mv $@.new $@
+	$(SVENDBORG_KLAYOUT) -r $(SVENDBORG_KIT_SCRIPTS)/filler.py -rd output_file=$(SVENDBORG)/metal_filled.gds -rd no_activ \
+	  $(SVENDBORG)/feol_filled.gds > $(SVENDBORG)/filler.log 2>&1 || { tail -30 $(SVENDBORG)/filler.log; exit 1; }
+	mv $(SVENDBORG)/metal_filled.gds $@
 
 # static IR drop of the routed top, fed at the supply pads, in each mode; the
 # top's share of the drop is 2% of each rail
