@@ -18,3 +18,4 @@ aoi_tracker_clock_tree_skew_0.15,2026-12-21,aoi_tracker,final,0.637,0.000,0.071,
 aoi_tracker_density_0.6,2026-12-21,aoi_tracker,final,0.861,0.000,0.062,0,0,424889,5e26ff3
 aoi_tracker_density_0.7,2026-12-21,aoi_tracker,final,0.626,0.000,0.080,0,0,417076,ade7bf8
 top_first_timing,2026-12-21,svendborg_aoi,final,0.627,0.000,0.069,,,,67eac10
+ci_clean_clone_3,2026-12-21,svendborg_aoi,placement,,,,,,,67eac10
