@@ -83,11 +83,6 @@ output_ns = [0.0, 5.5]
 
 # scan
 
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches at the end of each scan chain, where it leaves the partition's clock tree"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
