@@ -19,3 +19,4 @@ aoi_tracker_density_0.6,2026-12-21,aoi_tracker,final,0.861,0.000,0.062,0,0,42488
 aoi_tracker_density_0.7,2026-12-21,aoi_tracker,final,0.626,0.000,0.080,0,0,417076,ade7bf8
 top_first_timing,2026-12-21,svendborg_aoi,final,0.627,0.000,0.069,,,,67eac10
 ci_clean_clone_3,2026-12-21,svendborg_aoi,placement,,,,,,,67eac10
+partition_groups,2026-12-21,aoi_tracker,final,0.771,0.000,0.053,,,422920,3723e38
