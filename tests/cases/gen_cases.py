@@ -467,19 +467,28 @@ def case_split_merge():
 
 # 512-run lines that all open, all continue, and 682 runs with 170 beyond the limit,
 # new tracks opening left of closing ones, numbers above 511 and an empty line after
-# 200 runs. Then short lines after a dense line, so that lines are discarded as
-# overruns.
+# 200 runs. Reads wait behind a slow line, the last of them also behind a short line
+# with no track record. Three lines of one-column runs take the free-number search
+# into a part-used word above a run of busy words. Then short lines after a dense
+# line, so that lines are discarded as overruns.
 def case_tracks():
     case = Case("tracks", 18)
     case.identity(2048)
     dense = pitch(0, 512, 3, 1)
     mixed = pitch(0, 256, 3, 1) + pitch(1152, 128, 3, 1) + pitch(1537, 128, 4, 2)
-    for conductors, pause in ((dense, 1500), (dense, 300), (mixed, 800), (mixed, 300),
-                              (pitch(0, 511, 3, 1) + [(2040, 2040)], 1500),
-                              (pitch(0, 682, 3, 1), 300), (pitch(3, 200, 10, 3), 300),
-                              ([], 800), (pitch(1, 400, 5, 2), 1500)):
-        case.line(case.profile(conductors))
-        case.idle(pause)
+
+    def lines(*pairs):
+        for conductors, pause in pairs:
+            case.line(case.profile(conductors))
+            case.idle(pause)
+
+    lines((dense, 1500), (dense, 300))
+    reads_behind(case)
+    lines((dense, 1500), (mixed, 800), (mixed, 300), (pitch(0, 511, 3, 1) + [(2040, 2040)], 1500),
+          (pitch(0, 682, 3, 1), 300), (pitch(3, 200, 10, 3), 300), ([], 800))
+    free_search(case)
+    lines((pitch(1, 400, 5, 2), 1500))
+
     # a long tracker line, one run over 400 entries folded one a cycle, then
     # 256-column lines that come faster than it is tracked
     case.line(case.profile([(0, 2047)]))
@@ -498,6 +507,51 @@ def case_tracks():
     case.reads(model.OVERRUNS, model.LINE_COUNT, model.RUN_OVERFLOW, model.MAX_LINE_CYCLES)
     case.end()
     return case
+
+
+def reads_behind(case):
+    """Reads queued behind different lines."""
+    # the first line closes 432 entries, so its tracker pass outlasts the short
+    # line's frame. The third read arrives with both lines open and must still
+    # wait for the short line after the first two have left, although the short
+    # line gives nothing but its line end and statistics.
+    runs = pitch(0, 80, 3, 1)
+    case.line(case.profile(runs))
+    case.add(model.register_read(model.WIDTH_MIN))
+    case.add(model.register_read(model.WIDTH_MAX))
+    case.write(model.LINE_LENGTH, 256)
+    case.line(case.profile(runs, 256))
+    case.add(model.register_read(model.LINE_LENGTH))
+    case.write(model.LINE_LENGTH, 2048)
+    case.idle(1500)
+
+
+def free_search(case):
+    """Lines whose track numbers leave 704 to 724 busy and 725 free."""
+    # with both thresholds at 1000, a column at 2000 between columns at 0
+    # smooths to exactly the half level, so its run has both edges on the
+    # column and its entry spans that column alone. Runs one column apart in
+    # successive lines then never overlap.
+    case.write(model.THR_LOW, 1000, 1000)
+
+    def spikes(columns):
+        samples = [0] * 2048
+        for column in columns:
+            samples[column] = 2000
+        return samples
+
+    # 0 to 511 open, then 299 to 511 close while 512 to 724 open beside them,
+    # then 298 and 512 to 724 close while 299 to 511 and 725 open
+    kept = [3 * k + 3 for k in range(512)]
+    case.line(spikes(kept))
+    case.idle(1500)
+    case.line(spikes(kept[:299] + [3 * k + 4 for k in range(299, 512)]))
+    case.idle(1500)
+    case.line(spikes(kept[:298] + [3 * k + 5 for k in range(298, 512)]))
+    case.idle(1500)
+    case.line([0] * 2048)
+    case.idle(800)
+    case.write(model.THR_LOW, 512, 1536)
 
 
 # a dense first line full of violations, then host_ready held low in mid-traffic, so
