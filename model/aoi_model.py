@@ -78,7 +78,7 @@ OUTSTANDING_MARGIN = 40
 BUFFER_MARGIN = 2
 
 # stimulus ops
-OP_WORD, OP_IDLE, OP_READY, OP_RESET, OP_PROF_RESET, OP_END, OP_HEADER, OP_REPEAT = range(8)
+OP_WORD, OP_IDLE, OP_READY, OP_RESET, OP_PROF_RESET, OP_END, OP_HEADER, OP_REPEAT, OP_SHIFT = range(9)
 
 # expected-file entry kinds
 EXP_RECORD, EXP_REPLY, EXP_BOUNDARY, EXP_EPOCH, EXP_STATUS, EXP_FIGURE, EXP_HEADER, EXP_END = range(8)
@@ -91,6 +91,12 @@ CAUSE_START, CAUSE_HARD, CAUSE_SOFT, CAUSE_PROF = range(4)
 
 # slots taken by a profile-domain reset beyond its stopped time
 PROF_RESET_SLOTS = 12
+
+# scan shift stretch: clk_core period, idle cycles after its words, and the
+# rst_n pulse that ends it, in clk_prof slots
+SHIFT_NS = 20.0
+SHIFT_TAIL = 60
+SHIFT_RESET = 10
 
 
 class ModelError(Exception):
@@ -209,6 +215,15 @@ def soft_reset():
 
 def idle(count, noise=False):
     return (OP_IDLE, count, noise)
+
+
+def shift(words):
+    """Words driven in scan shift, which ends in a chip reset."""
+    return (OP_SHIFT, list(words))
+
+
+def shift_slots(op):
+    return -(-int((len(op[1]) + SHIFT_TAIL) * SHIFT_NS) // int(PROF_NS)) + SHIFT_RESET + 2
 
 
 # processing of one line
@@ -708,6 +723,11 @@ class Chip:
             elif code == OP_PROF_RESET:
                 self.hard_reset(CAUSE_PROF)
                 self.time_ns += PROF_NS * (op[1] + PROF_RESET_SLOTS)
+            elif code == OP_SHIFT:
+                # the banks are held off and every register is reset after
+                # the stretch, so its words leave nothing behind
+                self.hard_reset()
+                self.time_ns += PROF_NS * shift_slots(op)
             elif code == OP_END:
                 break
             else:
@@ -1007,6 +1027,9 @@ def stimulus_words(stimulus, watchdog_us):
             words.append((OP_RESET << 28) | op[1])
         elif code == OP_PROF_RESET:
             words.append((OP_PROF_RESET << 28) | op[1])
+        elif code == OP_SHIFT:
+            words.append((OP_SHIFT << 28) | len(op[1]))
+            words.extend((w[1] << 24) | (w[3] << 12) | w[2] for w in op[1])
         elif code == OP_END:
             break
     words.append(OP_END << 28)
@@ -1016,12 +1039,21 @@ def stimulus_words(stimulus, watchdog_us):
 def parse_stimulus(words):
     stimulus = []
     repeat = 1
+    shifted = 0
     for value in words:
         code = value >> 28
+        if shifted:
+            stimulus[-1][1].append((OP_WORD, value >> 24 & 1, value & 0xFFF, value >> 12 & 0xFFF))
+            shifted -= 1
+            continue
         if code == OP_HEADER:
             continue
         if code == OP_REPEAT:
             repeat = value & 0xFFFFFF
+            continue
+        if code == OP_SHIFT:
+            stimulus.append(shift([]))
+            shifted = value & 0xFFFFFF
             continue
         if code == OP_WORD:
             stimulus.extend([(OP_WORD, value >> 24 & 1, value & 0xFFF, value >> 12 & 0xFFF)] * repeat)

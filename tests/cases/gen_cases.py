@@ -621,8 +621,43 @@ def case_lengths():
     return case
 
 
+# for the scan bench (tb/tb_shift.sv): a line calibrated before a stretch of scan
+# shift, in which a calibration load writes other values to every column it uses
+# and a register write changes the thresholds, must give the same records after the
+# chip reset that ends the stretch. Its one-column conductors fall in each of the
+# four banks.
+def case_shift():
+    case = Case("shift", 22)
+    rng = case.rng
+    pairs = [(rng.randint(-40, 40) & 0xFFF, rng.randint(1800, 2300)) for _ in range(256)]
+    case.calibrate(0, pairs)
+
+    def setup():
+        case.write(model.LINE_LENGTH, 256)
+        case.write(model.WIDTH_MAX, 100, 0, 4095, 30)
+
+    setup()
+    conductors = pitch(20, 16, 5, 1) + [(110, 117), (130, 131), (136, 139), (170, 200), (230, 233)]
+    samples = inverse(case.profile(conductors, 256), pairs)
+    case.line(samples)
+    case.idle(600)
+    case.reads(model.GAP_MIN, model.LINE_COUNT)
+    case.idle(200)
+    blank = (-2048 & 0xFFF, 0)
+    words = (model.calibration_load(0, [blank] * 255) + model.calibration_load(255, [blank])
+             + model.register_write(model.THR_LOW, [3000, 3500]))
+    case.add(model.shift(words))
+    case.reads(model.GAP_MIN, model.THR_LOW, model.LINE_COUNT)
+    setup()
+    case.line(samples)
+    case.idle(600)
+    case.reads(model.LINE_COUNT, model.INPUT_ERRORS)
+    case.end()
+    return case
+
+
 CASES = [case_workload, case_resets, case_config, case_frames, case_gaps, case_cut,
-         case_split_merge, case_tracks, case_backpressure, case_angle, case_lengths]
+         case_split_merge, case_tracks, case_backpressure, case_angle, case_lengths, case_shift]
 
 
 def build(function, out_dir, verbose=False):
@@ -639,6 +674,8 @@ def build(function, out_dir, verbose=False):
             slots += op[1] + 2
         elif op[0] == model.OP_PROF_RESET:
             slots += op[1] + model.PROF_RESET_SLOTS
+        elif op[0] == model.OP_SHIFT:
+            slots += model.shift_slots(op)
     duration_us = slots * model.PROF_NS / 1000.0
     watchdog_us = int(math.ceil(duration_us * 1.5 + 60))
     command = "%s %s" % (COMMAND, case.name)
