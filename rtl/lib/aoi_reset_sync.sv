@@ -18,7 +18,13 @@ module aoi_reset_sync (
     end
   end
 
-  // scan takes the reset straight from the pad
-  assign rst_n = test_mode ? async_rst_n : stage2_q;
+  // scan takes the reset straight from the pad. a kit mux, since the
+  // hazard-free mux that synthesis builds would pass the raw reset in function mode
+  sg13g2_mux2_2 u_bypass (
+    .A0(stage2_q),
+    .A1(async_rst_n),
+    .S (test_mode),
+    .X (rst_n)
+  );
 
 endmodule
