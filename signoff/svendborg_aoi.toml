@@ -135,6 +135,12 @@ reason = "scan path into the partition from lockup latches of the profile clock'
 
 # scan
 
+# scan shift holds the SRAMs off, which the main bench (test_mode low) cannot drive
+[[extra_bench]]
+top = "tb_shift"
+files = ["tb/tb_shift.sv"]
+plusargs = ["+test=shift"]
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
