@@ -147,6 +147,6 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clock branches"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_core.u_tracker/scan_in*" = 0 }
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan, chains stitched after global placement, and a mux ahead of out_data[3:0] selected by test_mode"
+reason = "scan flops are swapped in after the floorplan, chains stitched after global placement, and a mux ahead of out_data[3:0] selected by test_mode; the stitch rewires the partition's scan inputs, which no register inside reads while scan_en is low"
