@@ -10,6 +10,14 @@ include flow/aoi_tracker/rules.mk
 include flow/svendborg_aoi/rules.mk
 include tb/bench.mk
 include signoff/signoff.mk
+-include scripts/checks.mk
 
 .PHONY: all
 all: final-aoi_tracker final-svendborg_aoi
+
+# the release: every level to GDS, the sign-off command at each level, the
+# partition first, then the project's own checks; -k so that one miss does
+# not hide the others
+.PHONY: signoff
+signoff:
+	$(MAKE) -k final-aoi_tracker signoff-aoi_tracker final-svendborg_aoi signoff-svendborg_aoi own-checks
