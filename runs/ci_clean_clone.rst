@@ -5,7 +5,7 @@ CI in a clean clone
 
 The first run skipped the partition's early check without a word: a target that is declared phony takes no pattern rule, so ``early-aoi_tracker`` had nothing to do. The early and floorplan targets are no longer phony. The top's synthesis then stopped on its content stamp, which hashes the partition's slow view before any rule has built it. CI now builds the partition through its views ahead of the top's synthesis. The install step had also reinstalled ``python3`` and removed a package of the image, so it now installs only ``make`` and ``gawk``.
 
-In the second run every stage ran, in 5 min 55 s on 8 threads. Only the bench failed, in six of its eleven runs, on RTL that was still being written. In the third, on the finished RTL, the bench passed and the mutants ran (3 min 15 s of the 6 min 58 s). They caught 22 of 30 in the whole design against the 85% bar, and 21 on a repeat, since a mutant still undecided after about a minute counts as a survivor. That miss stands in the pending list, so CI reports it as open.
+In the second run every stage ran, in 5 min 55 s on 8 threads. Only the bench failed, in six of its eleven runs, on RTL that was still being written. In the third, on the finished RTL, the bench passed and the mutants ran (3 min 15 s of the 6 min 58 s). They caught 22 of 30 in the whole design against the 85% bar, and 21 on a repeat, since a mutant still undecided after about a minute counts as a survivor. That miss stood in the pending list, so CI reported it as open. In a fourth run, with the scan-shift bench counted beside the main one, they caught 26 of 30 and passed, and the pending row went; every stage of CI then passed, in 6 min 39 s.
 
 .. code-block:: text
 

@@ -21,3 +21,4 @@ top_first_timing,2026-12-21,svendborg_aoi,final,0.627,0.000,0.069,,,,67eac10
 ci_clean_clone_3,2026-12-21,svendborg_aoi,placement,,,,,,,67eac10
 partition_groups,2026-12-21,aoi_tracker,final,0.771,0.000,0.053,,,422920,3723e38
 top_logic_layout,2026-12-21,svendborg_aoi,final,,,,,,411570,e685046
+ci_clean_clone_4,2026-12-21,svendborg_aoi,placement,,,,,,,8dbb4bb
