@@ -1,2 +1,5 @@
-read_db $::env(ODB_FILE)
+foreach lef $::env(NETLIST_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
 write_verilog $::env(VERILOG_FILE)

@@ -59,9 +59,12 @@ check-floorplan-%: floorplan-check-% floorplan-cases
 	@true
 
 # the partition's netlist after placement and scan, proved against its RTL
+PLACED_NETLIST_LEFS = $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach sram,$(aoi_tracker_SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+
 $(BUILD)/aoi_tracker/placed_netlist.v: $(BUILD)/aoi_tracker/placed.def
-	ODB_FILE=$(AOI_TRACKER_RESULTS)/3_place.odb VERILOG_FILE=$@ $(LAYPNR) -exit scripts/write_netlist.tcl > $(BUILD)/aoi_tracker/placed_netlist.log 2>&1 \
-	  || { tail -20 $(BUILD)/aoi_tracker/placed_netlist.log; exit 1; }
+	NETLIST_LEFS='$(PLACED_NETLIST_LEFS)' DEF_FILE=$< VERILOG_FILE=$@ openroad -no_splash -exit scripts/write_netlist.tcl \
+	  > $(BUILD)/aoi_tracker/placed_netlist.log 2>&1 || { tail -20 $(BUILD)/aoi_tracker/placed_netlist.log; exit 1; }
 
 .PHONY: equiv-placed-aoi_tracker
 equiv-placed-aoi_tracker: $(BUILD)/aoi_tracker/placed_netlist.v
