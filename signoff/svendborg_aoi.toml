@@ -1,6 +1,8 @@
 include = "signoff/svendborg_aoi.limits.toml"
 design = "design.json"
-patience = 2
+# the mutants' proofs of redundant tracker and port logic take longer than a
+# minute each at this size, and an undecided proof counts as a survivor
+patience = 4
 
 [files]
 synth = "build/svendborg_aoi/synth.v"
