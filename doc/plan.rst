@@ -104,7 +104,7 @@ The track state holds two lists of up to 512 entries in column order, one for th
 
 For a run C of the line being tracked, lw = floor(left / 16) and rw = ceil(right / 16). A previous entry P overlaps C if P.left <= C.rw and C.lw <= P.right.
 
-The tracker is a cycle-by-cycle machine with a window of W previous entries (W = 4). The reference model implements the same machine, and the tracker's cycle count for a line is the number of cycles that it takes.
+The tracker is a cycle-by-cycle machine with a window of W previous entries (W = 3, see Size). The reference model implements the same machine, and the tracker's cycle count for a line is the number of cycles that it takes.
 
 State at the start of a cycle:
 

@@ -1,5 +1,5 @@
 module aoi_track #(
-  parameter int W = 4
+  parameter int W = 3
 ) (
   input  logic             clk_core,
   input  logic             rst_core_n,

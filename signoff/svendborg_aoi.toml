@@ -1,8 +1,6 @@
 include = "signoff/svendborg_aoi.limits.toml"
 design = "design.json"
-# the mutants' proofs of redundant tracker and port logic take longer than a
-# minute each at this size, and an undecided proof counts as a survivor
-patience = 4
+patience = 2
 
 [files]
 synth = "build/svendborg_aoi/synth.v"

@@ -398,7 +398,7 @@ def case_cut():
 
 # the claim rule. A previous run continued by one run and overlapped by another gives
 # a split child, and so does a previous run merged by one run and overlapped by a
-# later one, never a continue of a closed number. Merges beyond the window of four go
+# later one, never a continue of a closed number. Merges beyond the window go
 # in steps. After a soft reset come the largest new-track case that fits a line (512
 # runs left of previous entries that all close) and 128 runs each bridging four
 # previous runs, both with drops at the queue.
