@@ -173,6 +173,34 @@ Profiles held within a few codes of the half level, with ``THR_LOW`` equal to ``
 
 Track numbers are 10 bits with a 1,024-number free map. At a line's start at most 512 numbers are in use (the previous list), and the line allocates at most 512, so a number is always free. A number is never reused in the line in which it ended.
 
+Size
+----
+
+The statement of work estimates about 31,000 standard cells. The first synthesis of the whole RTL, with the window at the planned four entries and registers kept by name, gave 19,674 cells in the partition and 17,546 in the top, 37,220 in all, before scan. Nearly half of the partition's 3,674 registers are the two 1,024-bit track-number maps, which the plan's numbering rule needs.
+
+The window size W is the plan's sizing parameter. A trial synthesis of the partition alone at each size (the same generic flow for all, so the counts compare with each other but not with the figures above) and the model's extreme line pairs give the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - W
+     - Partition cells
+     - Worst tracker count found
+   * - 2
+     - 16,908
+     - 1,026 (512 runs that continue 512)
+   * - 3
+     - about 17,750
+     - 898
+   * - 4
+     - 18,587
+     - 855
+   * - 6
+     - 20,518
+     - 685
+
+A window of two misses the 1,024-cycle budget on ordinary lines, because a decision then finds the covering entry in the window only every other cycle. A window of three is the nearest size to the estimate that keeps the budget, so W = 3. The design is still about 17% over the estimate at any window size, and no function was cut or added to approach it.
+
 Front pipeline latency
 ----------------------
 

@@ -46,7 +46,36 @@ At 0.7 the channel is 393 um instead of 452 um and the die 57 um lower. Placemen
      - 0, 0
      - 0, 0
 
+Sign-off of the chosen layout
+-----------------------------
+
+The layout at 0.7 was built again on the flow constraints of commit 67eac10, which leave slew limits to the kit's Liberty, and a whole sign-off run judged it.
+
+.. code-block:: text
+
+   figures: synth_cells=19670 die_area_um2=1.3659e+06 cell_area_um2=4.2292e+05 power_mw=40.224 period_ns=8.695
+     setup_slack_ns=0.77062 hold_slack_ns=0.052945
+   SIGNOFF FAIL aoi_tracker (not signed off): 27 passed; failed: mutants, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - standard cells, cell area
+     - 23,929, 422,924 um2
+   * - setup slack, slow corner (ns)
+     - +0.771
+   * - hold slack, fast corner (ns)
+     - +0.053
+   * - mean clock arrival, slow corner (ns)
+     - 0.89
+   * - static drop
+     - 0.12% (1.4 mV)
+   * - router violations, DRC and LVS
+     - 0, pass, pass
+
 Not checked
 -----------
 
-Density above 0.7 was not tried. The drop on the grid waits for the workload, whose bench does not build on the RTL of the day.
+Density above 0.7 was not tried. The mutants check fails on the bench (24 of 30 caught), and the record check waits for a row of the partition in the sign-off record. The deck's density rules were not run at this level.

@@ -22,3 +22,4 @@ ci_clean_clone_3,2026-12-21,svendborg_aoi,placement,,,,,,,67eac10
 partition_groups,2026-12-21,aoi_tracker,final,0.771,0.000,0.053,,,422920,3723e38
 top_logic_layout,2026-12-21,svendborg_aoi,final,,,,,,411570,e685046
 ci_clean_clone_4,2026-12-21,svendborg_aoi,placement,,,,,,,8dbb4bb
+aoi_tracker_final_signoff,2026-12-21,aoi_tracker,final,0.771,0.000,0.053,0,0,422924,3069097
