@@ -53,3 +53,55 @@ reset-state:
 	$(call reset_state,$(RESET_NETLISTS),$(OWN_DIR)/reset_state)
 
 own-checks: reset-state
+
+# flat timing, one mode and corner a session
+
+STA ?= sta
+FLAT_MODES = func shift
+FLAT_CORNERS = slow fast
+FLAT_NETLISTS ?= $(BUILD)/svendborg_aoi/final.v $(BUILD)/aoi_tracker/final.v
+TOP_PARASITICS ?= $(BUILD)/signoff/svendborg_aoi/parasitics
+PARTITION_PARASITICS ?= $(BUILD)/signoff/aoi_tracker/parasitics
+
+FLAT_CORNER_slow = slow_1p08V_125C
+FLAT_CORNER_fast = fast_1p32V_m40C
+FLAT_LIBS_slow = $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach sram,$(CHIP_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+FLAT_LIBS_fast = $(KIT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT_REF)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(foreach sram,$(CHIP_SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+
+# $(1) mode, $(2) corner, $(3) SDC, $(4) report
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_NETLISTS='$(FLAT_NETLISTS)' \
+  FLAT_TOP=svendborg_aoi FLAT_PARTITION=$(PARTITION_INSTANCE) FLAT_FORWARDED=clk_out \
+  FLAT_SPEF=$(TOP_PARASITICS)/$(FLAT_CORNER_$(2)).spef FLAT_PARTITION_SPEF=$(PARTITION_PARASITICS)/$(FLAT_CORNER_$(2)).spef \
+  FLAT_REPORT=$(4).new FLAT_SDC_OUT=$(basename $(4)).sdc \
+  $(STA) -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(basename $(4)).log 2>&1 \
+  || { tail -20 $(basename $(4)).log; false; }
+
+FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(OWN_DIR)/flat/$(mode)_$(corner).rpt))
+
+define flat_rule
+$(OWN_DIR)/flat/$(1)_$(2).rpt: $(FLAT_NETLISTS) constraints/svendborg_aoi_$(1).sdc scripts/flat_timing.tcl \
+  $(TOP_PARASITICS)/$(FLAT_CORNER_$(2)).spef $(PARTITION_PARASITICS)/$(FLAT_CORNER_$(2)).spef
+	@mkdir -p $$(@D)
+	$$(call flat_session,$(1),$(2),constraints/svendborg_aoi_$(1).sdc,$$@)
+	mv $$@.new $$@
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,$(mode),$(corner)))))
+
+.PHONY: flat-timing
+flat-timing: $(FLAT_REPORTS)
+	$(PYTHON) scripts/flat_timing.py $(FLAT_REPORTS)
+
+own-checks: flat-timing
+
+# clock insertion from the pads and skew at the port registers, from the
+# flat sessions; the scan clock comes from the clk_core pad
+CLOCK_INSERTION_LIMITS ?= clk_core=3.5 clk_prof=3.5 clk_scan=3.5
+PORT_SKEW_LIMIT ?= 1.43
+
+.PHONY: clock-tree
+clock-tree: $(FLAT_REPORTS)
+	$(PYTHON) scripts/clock_tree.py $(FLAT_REPORTS) --insertion $(CLOCK_INSERTION_LIMITS) --skew $(PORT_SKEW_LIMIT)
+
+own-checks: clock-tree
