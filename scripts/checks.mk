@@ -105,3 +105,41 @@ clock-tree: $(FLAT_REPORTS)
 	$(PYTHON) scripts/clock_tree.py $(FLAT_REPORTS) --insertion $(CLOCK_INSERTION_LIMITS) --skew $(PORT_SKEW_LIMIT)
 
 own-checks: clock-tree
+
+# IR drop in scan shift, at the typical corner with the shift simulation's
+# activity; the partition's total feeds its block at the top
+
+OPENROAD ?= openroad
+IR_THREADS ?= 4
+IR_LIMIT_svendborg_aoi ?= 2.0
+IR_LIMIT_aoi_tracker ?= 1.0
+IR_TYP_LIBS = $(KIT_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach sram,$(CHIP_SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+IR_LEFS_aoi_tracker = $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach sram,$(aoi_tracker_SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+IR_LEFS_svendborg_aoi = $(SVENDBORG_LEFS)
+IR_LIBS_aoi_tracker = $(IR_TYP_LIBS)
+IR_LIBS_svendborg_aoi = $(IR_TYP_LIBS) $(BUILD)/aoi_tracker/aoi_tracker_typ.lib
+IR_SPEF_aoi_tracker = $(PARTITION_PARASITICS)/typ_1p20V_25C.spef
+IR_SPEF_svendborg_aoi = $(TOP_PARASITICS)/typ_1p20V_25C.spef
+IR_PARTITION_POWER = $(OWN_DIR)/ir_aoi_tracker/power.txt
+
+# $(1) level, $(2) folder, $(3) activity, $(4) hardened blocks with their watts
+ir_shift = IR_LEFS='$(IR_LEFS_$(1))' IR_LIBS='$(IR_LIBS_$(1))' IR_DEF=$(BUILD)/$(1)/final.def \
+  IR_SDC=constraints/$(1)_shift.sdc IR_SPEF=$(IR_SPEF_$(1)) IR_VCD=$(3) IR_SCOPE=tb_scan/dut IR_BLOCKS="$(4)" \
+  IR_VOLTS=1.2 IR_DIR=$(2) IR_POWER_OUT=$(2)/power.txt \
+  $(OPENROAD) -no_splash -no_init -threads $(IR_THREADS) -exit scripts/ir_shift.tcl > $(2)/ir.log 2>&1; \
+  $(PYTHON) scripts/ir_shift.py --log $(2)/ir.log --level $(1) --limit $(IR_LIMIT_$(1))
+
+.PHONY: ir-shift-aoi_tracker ir-shift-svendborg_aoi
+ir-shift-aoi_tracker: scan-shift-aoi_tracker
+	@mkdir -p $(OWN_DIR)/ir_aoi_tracker
+	@rm -f $(IR_PARTITION_POWER)
+	$(call ir_shift,aoi_tracker,$(OWN_DIR)/ir_aoi_tracker,$(OWN_DIR)/scan_aoi_tracker/shift.vcd,)
+
+ir-shift-svendborg_aoi: scan-shift-svendborg_aoi ir-shift-aoi_tracker
+	@mkdir -p $(OWN_DIR)/ir_svendborg_aoi
+	@test -s $(IR_PARTITION_POWER) || { echo "FAIL ir svendborg_aoi: no shift power of the partition"; false; }
+	$(call ir_shift,svendborg_aoi,$(OWN_DIR)/ir_svendborg_aoi,$(OWN_DIR)/scan_svendborg_aoi/shift.vcd,$(PARTITION_INSTANCE) $$(cat $(IR_PARTITION_POWER)))
+
+own-checks: ir-shift-aoi_tracker ir-shift-svendborg_aoi
