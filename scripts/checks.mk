@@ -143,3 +143,21 @@ ir-shift-svendborg_aoi: scan-shift-svendborg_aoi ir-shift-aoi_tracker
 	$(call ir_shift,svendborg_aoi,$(OWN_DIR)/ir_svendborg_aoi,$(OWN_DIR)/scan_svendborg_aoi/shift.vcd,$(PARTITION_INSTANCE) $$(cat $(IR_PARTITION_POWER)))
 
 own-checks: ir-shift-aoi_tracker ir-shift-svendborg_aoi
+
+# board timing sheet, from the function and shift sessions at both corners
+
+TIMING_SHEET ?= doc/timing_sheet.rst
+SHEET_INTERFACE ?= doc/interface.rst
+
+# $(1) pad list, $(2) sheet
+timing_sheet = $(PYTHON) scripts/timing_sheet.py \
+  --slow $(OWN_DIR)/flat/func_slow.rpt $(OWN_DIR)/flat/shift_slow.rpt --fast $(OWN_DIR)/flat/func_fast.rpt $(OWN_DIR)/flat/shift_fast.rpt \
+  --interface $(1) --netlist $(BUILD)/svendborg_aoi/final.v --def $(BUILD)/svendborg_aoi/final.def \
+  --scan-pins $(foreach k,0 1 2 3,'prof_a[$(k)]' 'out_data[$(k)]') \
+  --command "make timing-sheet" --out $(2)
+
+.PHONY: timing-sheet
+timing-sheet: $(FLAT_REPORTS)
+	$(call timing_sheet,$(SHEET_INTERFACE),$(TIMING_SHEET))
+
+own-checks: timing-sheet
