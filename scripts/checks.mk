@@ -11,7 +11,7 @@ KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: own-checks
+.PHONY: own-checks own-checks-faults
 
 # scan shift
 
@@ -161,3 +161,62 @@ timing-sheet: $(FLAT_REPORTS)
 	$(call timing_sheet,$(SHEET_INTERFACE),$(TIMING_SHEET))
 
 own-checks: timing-sheet
+
+# Each check must fail once on a bad input. A fault passes when its check
+# exits non-zero and prints the words given, so that a crash or a missing
+# file does not count as the failure that was planted.
+FAULT_DIR := $(OWN_DIR)/faults
+
+# $(1) fault, $(2) command, $(3) words the check must print
+expect_failure = mkdir -p $(FAULT_DIR) && log=$(FAULT_DIR)/$(1).log; \
+  if ( $(2) ) > $$log 2>&1; then cat $$log; echo "FAIL fault $(1): the check passed"; exit 1; fi; \
+  grep -q -- '$(3)' $$log || { tail -20 $$log; echo "FAIL fault $(1): no '$(3)' in its output"; exit 1; }; \
+  echo "PASS fault $(1): $$(grep -m 1 -- '$(3)' $$log)"
+
+FAULT_CHAIN = $(FAULT_DIR)/aoi_tracker_cut.v
+FAULT_RESET = $(FAULT_DIR)/svendborg_aoi_free_divider.v
+FAULT_SDC = $(FAULT_DIR)/svendborg_aoi_shift_4ns.sdc
+FAULT_PADS = $(FAULT_DIR)/interface_swapped.rst
+
+.PHONY: fault-scan-shift fault-reset-state fault-flat-timing fault-clock-tree fault-ir-shift fault-timing-sheet
+own-checks-faults: fault-scan-shift fault-reset-state fault-flat-timing fault-clock-tree fault-ir-shift fault-timing-sheet
+
+# the partition with chain 2 cut at its 400th flop
+fault-scan-shift:
+	@mkdir -p $(FAULT_DIR)/scan
+	$(PYTHON) scripts/bad_inputs.py cut-chain --netlist $(BUILD)/aoi_tracker/final.v --chains $(SCAN_aoi_tracker_CHAINS) \
+	  --chain 2 --flop 400 --out $(FAULT_CHAIN)
+	@$(call expect_failure,scan-shift,$(call scan_shift,aoi_tracker,$(FAULT_CHAIN),$(FAULT_DIR)/scan),FAIL chain 2)
+
+# the chip with the clk_out divider out of reset
+fault-reset-state:
+	@mkdir -p $(FAULT_DIR)/reset
+	$(PYTHON) scripts/bad_inputs.py free-reset --netlist $(BUILD)/svendborg_aoi/final.v --instance u_core.u_clkrst.divider_q \
+	  --out $(FAULT_RESET)
+	@$(call expect_failure,reset-state,$(call reset_state,$(FAULT_RESET) $(BUILD)/aoi_tracker/final.v,$(FAULT_DIR)/reset),FAIL clk_out)
+
+# the scan clock at 4 ns, and a report cut short
+fault-flat-timing: $(OWN_DIR)/flat/func_slow.rpt
+	$(PYTHON) scripts/bad_inputs.py tighten-clock --sdc constraints/svendborg_aoi_shift.sdc --clock clk_scan --period 4.0 --out $(FAULT_SDC)
+	@$(call expect_failure,flat-timing,$(call flat_session,shift,slow,$(FAULT_SDC),$(FAULT_DIR)/shift_4ns.rpt) \
+	  && mv $(FAULT_DIR)/shift_4ns.rpt.new $(FAULT_DIR)/shift_4ns.rpt \
+	  && $(PYTHON) scripts/flat_timing.py $(FAULT_DIR)/shift_4ns.rpt,FAIL setup/shift/slow)
+	head -n 2000 $< > $(FAULT_DIR)/func_cut.rpt
+	cp $(<:.rpt=.log) $(FAULT_DIR)/func_cut.log
+	@$(call expect_failure,flat-timing-cut,$(PYTHON) scripts/flat_timing.py $(FAULT_DIR)/func_cut.rpt,is cut short)
+
+# limits that no layout meets
+fault-clock-tree: $(FLAT_REPORTS)
+	@$(call expect_failure,clock-insertion,$(PYTHON) scripts/clock_tree.py $(FLAT_REPORTS) --insertion clk_core=1.0 --skew $(PORT_SKEW_LIMIT),FAIL insertion clk_core)
+	@$(call expect_failure,clock-skew,$(PYTHON) scripts/clock_tree.py $(FLAT_REPORTS) --insertion $(CLOCK_INSERTION_LIMITS) --skew 0.001,FAIL skew)
+
+# a limit of 0.01%, and no activity
+fault-ir-shift:
+	@$(call expect_failure,ir-limit,$(PYTHON) scripts/ir_shift.py --log $(OWN_DIR)/ir_aoi_tracker/ir.log --level aoi_tracker --limit 0.01,FAIL ir aoi_tracker/VDD)
+	@mkdir -p $(FAULT_DIR)/ir
+	@$(call expect_failure,ir-no-activity,$(call ir_shift,aoi_tracker,$(FAULT_DIR)/ir,$(FAULT_DIR)/no_such.vcd,),is cut short or unread)
+
+# two pads swapped in the pad list
+fault-timing-sheet: $(FLAT_REPORTS)
+	$(PYTHON) scripts/bad_inputs.py swap-pads --interface $(SHEET_INTERFACE) --ports 'prof_a[0]' 'prof_a[1]' --out $(FAULT_PADS)
+	@$(call expect_failure,timing-sheet,$(call timing_sheet,$(FAULT_PADS),$(FAULT_DIR)/timing_sheet.rst),disagrees with the final layout)
