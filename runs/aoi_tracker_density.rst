@@ -49,31 +49,43 @@ At 0.7 the channel is 393 um instead of 452 um and the die 57 um lower. Placemen
 Sign-off of the chosen layout
 -----------------------------
 
-The layout at 0.7 was built again on the flow constraints of commit 67eac10, which leave slew limits to the kit's Liberty, and a whole sign-off run judged it.
+The layout at 0.7 was built again on the flow constraints of commit 67eac10, which leave slew limits to the kit's Liberty, and once more when the tracker's window went to three entries (commit d7874d7). A whole sign-off run judged each. The flow needed no change for the new RTL: the channel follows its cell area.
 
 .. code-block:: text
 
-   figures: synth_cells=19670 die_area_um2=1.3659e+06 cell_area_um2=4.2292e+05 power_mw=40.224 period_ns=8.695
-     setup_slack_ns=0.77062 hold_slack_ns=0.052945
+   figures: bench_line_cycles=856 synth_cells=18682 die_area_um2=1.3483e+06 cell_area_um2=4.069e+05
+     power_mw=38.682 period_ns=8.695 setup_slack_ns=0.46194 hold_slack_ns=0.075258
    SIGNOFF FAIL aoi_tracker (not signed off): 27 passed; failed: mutants, record
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - standard cells, cell area
-     - 23,929, 422,924 um2
+     - Window of four (4902be6)
+     - Window of three (d7874d7)
+   * - die (um)
+     - 1550.9 x 880.7
+     - 1550.9 x 869.4
+   * - standard cells, cell area (um2)
+     - 23,929, 422,924
+     - 22,798, 406,903
    * - setup slack, slow corner (ns)
      - +0.771
+     - +0.462
    * - hold slack, fast corner (ns)
      - +0.053
+     - +0.075
    * - mean clock arrival, slow corner (ns)
      - 0.89
+     - 0.88
    * - static drop
      - 0.12% (1.4 mV)
+     - 0.11% (1.3 mV)
    * - router violations, DRC and LVS
      - 0, pass, pass
+     - 0, pass, pass
+
+With the window of three the worst path runs from ``u_track.free_number[6]`` through the free map's priority search to ``u_track.free_number[2]``, 22 cells deep.
 
 Not checked
 -----------

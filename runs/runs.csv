@@ -23,3 +23,9 @@ partition_groups,2026-12-21,aoi_tracker,final,0.771,0.000,0.053,,,422920,3723e38
 top_logic_layout,2026-12-21,svendborg_aoi,final,,,,,,411570,e685046
 ci_clean_clone_4,2026-12-21,svendborg_aoi,placement,,,,,,,8dbb4bb
 aoi_tracker_final_signoff,2026-12-21,aoi_tracker,final,0.771,0.000,0.053,0,0,422924,3069097
+own_scan_shift,2026-12-21,aoi_tracker,final,,,,,,,7fc2e0c
+own_scan_shift,2026-12-21,svendborg_aoi,final,,,,,,,7fc2e0c
+own_flat_timing,2026-12-21,svendborg_aoi,final,-0.941,-1.769,-0.159,,,,7fc2e0c
+own_ir_shift,2026-12-21,aoi_tracker,final,,,,,,,7fc2e0c
+own_ir_shift,2026-12-21,svendborg_aoi,final,,,,,,,7fc2e0c
+aoi_tracker_final_window_three,2026-12-21,aoi_tracker,final,0.462,0.000,0.075,0,0,406903,3069097
