@@ -1,7 +1,7 @@
 Flat timing and clocks of the chip
 ==================================
 
-The project's own flat timing linked the top's final netlist with the partition's for ``u_core.u_tracker`` in OpenSTA, read each level's extracted parasitics (the partition's with ``-path``) and the sign-off SDCs of both modes, with the clocks propagated, one mode and corner a session. The partition's parasitics came from its whole sign-off run on its layout of 09:48, which was still running. The top had no whole run, so its parasitics were extracted by the sign-off command alone (``--only parasitics``) into ``build/own_checks/signoff_top`` and given as ``TOP_PARASITICS``. The top's layout of 09:18 was routed against the partition's earlier views, so the wires at the boundary end on the previous pin positions.
+The project's own flat timing linked the top's final netlist with the partition's for ``u_core.u_tracker`` in OpenSTA, read each level's extracted parasitics (the partition's with ``-path``) and the sign-off SDCs of both modes, with the clocks propagated, one mode and corner a session. The partition's parasitics came from its whole sign-off run on its layout of 09:48. The top had no whole run, so its parasitics were extracted by the sign-off command alone (``--only parasitics``) into ``build/own_checks/signoff_top`` and given as ``TOP_PARASITICS``. The top's layout of 09:18 was routed against the partition's earlier views, so the wires at the boundary end on the previous pin positions.
 
 Results
 -------
