@@ -2,6 +2,7 @@
 include tools/checks.mk
 
 OWN_DIR := $(BUILD)/own_checks
+OWN_TIMEOUT ?= 1800
 PARTITION_INSTANCE := u_core.u_tracker
 
 KIT_REF := $(KIT_DIR)/libs.ref
@@ -75,7 +76,7 @@ flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_LIBS='$(FLAT_L
   FLAT_TOP=svendborg_aoi FLAT_PARTITION=$(PARTITION_INSTANCE) FLAT_FORWARDED=clk_out \
   FLAT_SPEF=$(TOP_PARASITICS)/$(FLAT_CORNER_$(2)).spef FLAT_PARTITION_SPEF=$(PARTITION_PARASITICS)/$(FLAT_CORNER_$(2)).spef \
   FLAT_REPORT=$(4).new FLAT_SDC_OUT=$(basename $(4)).sdc \
-  $(STA) -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(basename $(4)).log 2>&1 \
+  timeout $(OWN_TIMEOUT) $(STA) -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(basename $(4)).log 2>&1 \
   || { tail -20 $(basename $(4)).log; false; }
 
 FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(OWN_DIR)/flat/$(mode)_$(corner).rpt))
@@ -128,7 +129,7 @@ IR_PARTITION_POWER = $(OWN_DIR)/ir_aoi_tracker/power.txt
 ir_shift = IR_LEFS='$(IR_LEFS_$(1))' IR_LIBS='$(IR_LIBS_$(1))' IR_DEF=$(BUILD)/$(1)/final.def \
   IR_SDC=constraints/$(1)_shift.sdc IR_SPEF=$(IR_SPEF_$(1)) IR_VCD=$(3) IR_SCOPE=tb_scan/dut IR_BLOCKS="$(4)" \
   IR_VOLTS=1.2 IR_DIR=$(2) IR_POWER_OUT=$(2)/power.txt \
-  $(OPENROAD) -no_splash -no_init -threads $(IR_THREADS) -exit scripts/ir_shift.tcl > $(2)/ir.log 2>&1; \
+  timeout $(OWN_TIMEOUT) $(OPENROAD) -no_splash -no_init -threads $(IR_THREADS) -exit scripts/ir_shift.tcl > $(2)/ir.log 2>&1; \
   $(PYTHON) scripts/ir_shift.py --log $(2)/ir.log --level $(1) --limit $(IR_LIMIT_$(1))
 
 .PHONY: ir-shift-aoi_tracker ir-shift-svendborg_aoi
