@@ -112,3 +112,11 @@ if {[llength $scan_data]} {
   set_max_delay 8.0 -ignore_clock_latency -to $scan_data
   set_false_path -hold -to $scan_data
 }
+
+# the same inside the partition where its netlist is linked flat, as in the
+# project's own flat timing; its timing views have no such pins
+set partition_scan_data [get_pins -quiet u_core.u_tracker/*/SCD]
+if {[llength $partition_scan_data]} {
+  set_max_delay 8.0 -ignore_clock_latency -to $partition_scan_data
+  set_false_path -hold -to $partition_scan_data
+}
