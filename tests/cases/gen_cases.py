@@ -401,7 +401,8 @@ def case_cut():
 # later one, never a continue of a closed number. Merges beyond the window go
 # in steps. After a soft reset come the largest new-track case that fits a line (512
 # runs left of previous entries that all close) and 128 runs each bridging four
-# previous runs, both with drops at the queue.
+# previous runs, both with drops at the queue, and last the free-number search
+# into the last map word.
 def case_split_merge():
     case = Case("split_merge", 17)
     case.drops = {1}
@@ -461,8 +462,45 @@ def case_split_merge():
     case.line(case.profile(pitch(0, 128, 16, 14), 2048))
     case.idle(3000)
     case.reads(model.MAX_LINE_CYCLES, model.DROP_VIOLATION, model.DROP_TRACK, model.DROP_REPLY)
+    top_word(case)
+    case.reads(model.DROP_VIOLATION, model.DROP_TRACK, model.DROP_REPLY)
     case.end()
     return case
+
+
+def spikes(columns):
+    # with both thresholds at 1000, a column at 2000 between columns at 0
+    # smooths to exactly the half level, so its run has both edges on the
+    # column and its entry spans that column alone. Runs one column apart in
+    # successive lines then never overlap.
+    samples = [0] * 2048
+    for column in columns:
+        samples[column] = 2000
+    return samples
+
+
+def top_word(case):
+    """Lines whose free-number search enters the last word at 1016."""
+    # The search reaches the last map word only after the 504 free numbers
+    # below 992 are taken, so the line that does it also closes 512 entries
+    # and drops records. The empty line after it reports every number again
+    # in its close records, with the queue drained.
+    case.write(model.THR_LOW, 1000, 1000)
+    lines = [
+        [],
+        # 0 to 511, then all close while 512 to 1023 open
+        [3 * k + 3 for k in range(512)],
+        [3 * k + 4 for k in range(512)],
+        # 1016 to 1023 close and 0 to 7 open right of the rest
+        [3 * k + 4 for k in range(504)] + [3 * k + 5 for k in range(504, 512)],
+        # 8 to 511, then 1016 to 1023 with 992 to 1015 busy
+        [3 * k + 3 for k in range(512)],
+        [],
+    ]
+    for columns in lines:
+        case.line(spikes(columns))
+        case.idle(1500)
+    case.write(model.THR_LOW, 512, 1536)
 
 
 # 512-run lines that all open, all continue, and 682 runs with 170 beyond the limit,
@@ -528,17 +566,7 @@ def reads_behind(case):
 
 def free_search(case):
     """Lines whose track numbers leave 704 to 724 busy and 725 free."""
-    # with both thresholds at 1000, a column at 2000 between columns at 0
-    # smooths to exactly the half level, so its run has both edges on the
-    # column and its entry spans that column alone. Runs one column apart in
-    # successive lines then never overlap.
     case.write(model.THR_LOW, 1000, 1000)
-
-    def spikes(columns):
-        samples = [0] * 2048
-        for column in columns:
-            samples[column] = 2000
-        return samples
 
     # 0 to 511 open, then 299 to 511 close while 512 to 724 open beside them,
     # then 298 and 512 to 724 close while 299 to 511 and 725 open
@@ -580,7 +608,8 @@ def case_backpressure():
 
 
 # conductors at an angle to the line, whose along-line width grows by the inverse
-# cosine and fails WIDTH_MAX where a straight one of the same true width passes
+# cosine and fails WIDTH_MAX where a straight one of the same true width passes.
+# Then one run over three tracks numbered right to left.
 def case_angle():
     case = Case("angle", 20)
     case.identity(256)
@@ -589,17 +618,29 @@ def case_angle():
     for t in range(10):
         conductors = [(10, 13), (40 + t, 43 + t), (80 + t, 84 + t), (130 + 2 * t, 137 + 2 * t)]
         case.line(case.profile(conductors, 256))
+
+    # tracks opened right to left, so that one run over the three finds the
+    # lowest number at the window's right end
+    group = []
+    for first in (230, 200, 170):
+        group.append((first, first + 4))
+        case.line(case.profile(conductors + group, 256))
+    case.line(case.profile(conductors + [(170, 234)], 256))
     case.idle(200)
     case.reads(model.LINE_COUNT)
     case.end()
     return case
 
 
-# the shortest and longest lines, the length register's clamps and ignored bit 0, and
-# a full 2,048-column line of copper at 4,095 (23-bit sum, count 2,048)
+# the shortest and longest lines, the length register's clamps and ignored bit 0, a
+# full 2,048-column line of copper at 4,095 (23-bit sum, count 2,048), and the close
+# of a track over 512 columns wide
 def case_lengths():
     case = Case("lengths", 21)
     case.identity(2048)
+    # a conductor 701 whole columns wide that closes, with bit 9 of its width set
+    case.line(case.profile([(100, 799), (900, 903)], 2048))
+    case.line(case.profile([(900, 903)], 2048))
     case.line(case.profile(pitch(7, 170, 12, 4), 2048))
     full = case.profile([(0, 2047)], 2048, height=4095, noise=0)
     case.line(full)
