@@ -22,10 +22,11 @@ EQCHECK_WALL_S ?= 3600
 FORCE:
 
 # A stamp is rewritten only when the hashes of its inputs or its settings
-# change, so targets behind it follow content and not dates.
+# change, so targets behind it follow content and not dates. Inputs that are
+# built themselves are made before they are hashed.
 # $(1) stamp, $(2) input files, $(3) shell command that prints the settings
 define content_stamp
-$(1): FORCE
+$(1): $(2) FORCE
 	@mkdir -p $$(@D)
 	@{ $(3); sha256sum $(2); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$$@ changed"; fi
