@@ -37,7 +37,7 @@ route-aoi_tracker: $(AOI_TRACKER)/route.done
 final-aoi_tracker: $(AOI_TRACKER)/final.gds $(AOI_TRACKER)/aoi_tracker.lef \
   $(foreach corner,slow typ fast,$(AOI_TRACKER)/aoi_tracker_$(corner).lib)
 
-$(AOI_TRACKER)/floorplan.done: $(AOI_TRACKER)/floorplan.stamp $(AOI_TRACKER)/synth.v
+$(AOI_TRACKER)/floorplan.done: $(AOI_TRACKER)/floorplan.stamp
 	rm -rf $(AOI_TRACKER_WORK)
 	mkdir -p $(AOI_TRACKER_RESULTS)
 	cp $(AOI_TRACKER)/synth.v $(AOI_TRACKER_RESULTS)/1_2_yosys.v
