@@ -51,7 +51,7 @@ $(eval $(call content_stamp,$(SVENDBORG)/place.stamp,flow/svendborg_aoi/regions.
   $(call svendborg_aoi_config_before,clock tree)))
 $(eval $(call content_stamp,$(SVENDBORG)/route.stamp,flow/svendborg_aoi/pre_route.tcl flow/svendborg_aoi/antennas.tcl flow/svendborg_aoi/rules.mk,\
   $(call svendborg_aoi_config_before,finishing)))
-$(eval $(call content_stamp,$(SVENDBORG)/final.stamp,flow/svendborg_aoi/rules.mk flow/svendborg_aoi/fill_feol.py flow/svendborg_aoi/fill_metal.py,\
+$(eval $(call content_stamp,$(SVENDBORG)/final.stamp,flow/svendborg_aoi/rules.mk flow/svendborg_aoi/fill.py,\
   cat $(SVENDBORG_CONFIG)))
 
 # the stamps hash what earlier rules make
@@ -89,11 +89,8 @@ $(SVENDBORG)/route.done: $(SVENDBORG)/route.stamp $(SVENDBORG)/placed.def
 	$(SVENDBORG_FLOW) do-cts do-route > $(SVENDBORG)/route.log 2>&1 || { tail -30 $(SVENDBORG)/route.log; exit 1; }
 	touch $@
 
-# The flow's GDS with the partition merged, then in its top cell the kit's
-# seal ring, Activ and GatPoly fill on the free ground, metal fill at the
-# least spaces and the kit's TopMetal fill. The kit's own Activ fill works on
-# the flat die and had not ended after 38 minutes, and its metal fill left
-# windows over the partition under 25%.
+# the flow's GDS with the partition merged, then in its top cell the kit's
+# seal ring, the own fill up to Metal5 and the kit's TopMetal fill
 SVENDBORG_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_DIR)/libs.tech/klayout klayout -n sg13g2 -zz
 SVENDBORG_KIT_SCRIPTS = $(KIT_DIR)/libs.tech/klayout/tech/scripts
 $(SVENDBORG)/final.gds: $(SVENDBORG)/final.stamp $(SVENDBORG)/route.done
@@ -102,12 +99,10 @@ $(SVENDBORG)/final.gds: $(SVENDBORG)/final.stamp $(SVENDBORG)/route.done
 	$(SVENDBORG_KLAYOUT) -r $(SVENDBORG_KIT_SCRIPTS)/sealring.py -rd input=$(SVENDBORG_RESULTS)/6_final.gds -rd output=$(SVENDBORG)/sealed.gds \
 	  $$(awk '/^export DIE_AREA/ { print "-rd width=" $$6 " -rd height=" $$7 }' $(SVENDBORG)/die_size.mk) > $(SVENDBORG)/sealring.log 2>&1 \
 	  || { tail -30 $(SVENDBORG)/sealring.log; exit 1; }
-	$(SVENDBORG_KLAYOUT) -r flow/svendborg_aoi/fill_feol.py -rd input=$(SVENDBORG)/sealed.gds -rd output=$(SVENDBORG)/feol_filled.gds \
-	  > $(SVENDBORG)/fill_feol.log 2>&1 || { tail -30 $(SVENDBORG)/fill_feol.log; exit 1; }
-	$(SVENDBORG_KLAYOUT) -r flow/svendborg_aoi/fill_metal.py -rd input=$(SVENDBORG)/feol_filled.gds -rd output=$(SVENDBORG)/metal_filled.gds \
-	  > $(SVENDBORG)/fill_metal.log 2>&1 || { tail -30 $(SVENDBORG)/fill_metal.log; exit 1; }
+	$(SVENDBORG_KLAYOUT) -r flow/svendborg_aoi/fill.py -rd input=$(SVENDBORG)/sealed.gds -rd output=$(SVENDBORG)/filled.gds \
+	  > $(SVENDBORG)/fill.log 2>&1 || { tail -30 $(SVENDBORG)/fill.log; exit 1; }
 	$(SVENDBORG_KLAYOUT) -r $(SVENDBORG_KIT_SCRIPTS)/filler.py -rd output_file=$(SVENDBORG)/top_filled.gds -rd no_activ -rd no_metal \
-	  $(SVENDBORG)/metal_filled.gds > $(SVENDBORG)/filler.log 2>&1 || { tail -30 $(SVENDBORG)/filler.log; exit 1; }
+	  $(SVENDBORG)/filled.gds > $(SVENDBORG)/filler.log 2>&1 || { tail -30 $(SVENDBORG)/filler.log; exit 1; }
 	mv $(SVENDBORG)/top_filled.gds $@
 
 # static IR drop of the routed top, fed at the supply pads, in each mode; the
