@@ -119,6 +119,40 @@ proc scan::bands { chain_count } {
   return $members
 }
 
+# A synchronizer's first stage may pass its chain only to its own second
+# stage: a lockup latch or a flop of another clock after it would be a second
+# load on a metastable node. Each first stage joins its partner's chain.
+proc scan::partner_name { name } {
+  return [string map {stage1_q stage2_q} $name]
+}
+
+proc scan::pair_first_stages { chains } {
+  set patterns [scan_setting SCAN_NO_END {*stage1_q*}]
+  set chain_of {}
+  for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
+    foreach member [lindex $chains $chain] {
+      if { [lindex $member 0] eq "flop" } {
+        dict set chain_of [[lindex $member 1] getName] $chain
+      }
+    }
+  }
+  set paired [lrepeat [llength $chains] {}]
+  for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
+    foreach member [lindex $chains $chain] {
+      set target $chain
+      if { [ends_badly $member $patterns] } {
+        set partner [partner_name [[lindex $member 1] getName]]
+        if { ![dict exists $chain_of $partner] } {
+          error "scan: no second stage $partner"
+        }
+        set target [dict get $chain_of $partner]
+      }
+      lset paired $target [concat [lindex $paired $target] [list $member]]
+    }
+  }
+  return $paired
+}
+
 # snake through strips from west to east, up and down in turn
 proc scan::order { members } {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -134,8 +168,26 @@ proc scan::order { members } {
     lappend ordered [lindex $item 2]
   }
 
-  # no chain may end on a synchronizer's first stage
+  # each first stage right ahead of its second stage
   set patterns [scan_setting SCAN_NO_END {*stage1_q*}]
+  set firsts {}
+  set rest {}
+  foreach member $ordered {
+    if { [ends_badly $member $patterns] } {
+      dict set firsts [partner_name [[lindex $member 1] getName]] $member
+    } else {
+      lappend rest $member
+    }
+  }
+  set ordered {}
+  foreach member $rest {
+    if { [lindex $member 0] eq "flop" && [dict exists $firsts [[lindex $member 1] getName]] } {
+      lappend ordered [dict get $firsts [[lindex $member 1] getName]]
+    }
+    lappend ordered $member
+  }
+
+  # no chain may end on a synchronizer's first stage
   set good [expr { [llength $ordered] - 1 }]
   while { $good >= 0 && [ends_badly [lindex $ordered $good] $patterns] } {
     incr good -1
@@ -206,7 +258,7 @@ proc scan::stitch { } {
   set chain_outs $::env(SCAN_OUT)
   set report {}
   set chain 0
-  foreach members [bands [llength $chain_ins]] {
+  foreach members [pair_first_stages [bands [llength $chain_ins]]] {
     if { [llength $members] == 0 } {
       error "scan: chain $chain is empty"
     }
