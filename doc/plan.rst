@@ -304,7 +304,7 @@ The data flow runs up the west side, across the middle and out at the east.
 - The rule checker, output queue and output port sit in the east part below the notch, with the ``clk_out`` divider and the output registers within 200 um of the ``clk_out`` pad.
 - Configuration, the reset synchronizers and the ``clk_core`` entry sit near the north pads.
 
-The partition is 784.48 + 40 + 685.49 um of macros and channel wide, plus 20 um halos, so about 1.55 mm. Its run lists stand in its west column and its track-state macros in its east column, the upper row with pins down and the lower row mirrored with pins up, around a horizontal central channel whose middle holds the window logic. Two rows of at most 219.77 um with their halos leave about 270 um of channel in a height of 0.75 mm. Every SRAM has its pins on one edge, which faces the logic, and macros keep channels of at least 40 um. The partition routes on Metal1 to Metal5, with Metal5 straps over its own SRAMs, and top-level signals go around it through the channels at its south and east sides.
+The partition is 784.48 + 40 + 685.49 um of macros and channel wide, plus 20 um halos, so about 1.55 mm. Its run lists stand in its west column and its track-state macros in its east column, the upper row with pins down and the lower row mirrored with pins up, around a horizontal central channel whose middle holds the window logic. The height follows from the central channel, which must hold the partition's cells at 70% row density. The first estimate of 0.75 mm left 270 um of channel, in which global placement needed 101% of the rows, so the flow sizes the channel from the synthesized cell area, which gives 1,550.9 by 869.4 um. Every SRAM has its pins on one edge, which faces the logic, and macros keep channels of at least 40 um. The partition routes on Metal1 to Metal5, with Metal5 straps over its own SRAMs, and top-level signals go around it through the channels at its south and east sides.
 
 Power grid and IR drop
 ----------------------
