@@ -30,3 +30,4 @@ own_ir_shift,2026-12-21,aoi_tracker,final,,,,,,,7fc2e0c
 own_ir_shift,2026-12-21,svendborg_aoi,final,,,,,,,7fc2e0c
 aoi_tracker_final_window_three,2026-12-21,aoi_tracker,final,0.462,0.000,0.075,0,0,406903,3069097
 aoi_tracker_fill,2026-12-21,aoi_tracker,final,,,,,,406903,3069097
+tracker_window,2026-12-21,aoi_tracker,synthesis,,,,,,,d7874d7
