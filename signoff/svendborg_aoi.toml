@@ -126,13 +126,6 @@ scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "test pins, held by case analysis in every mode and changed only with the clocks stopped"
 
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-to = ["u_core.u_tracker.scan_in"]
-modes = ["func"]
-reason = "scan path into the partition from lockup latches of the profile clock's branch; scan_en, low in function mode, keeps it from every register inside"
-
 # scan
 
 # scan shift holds the SRAMs off, which the main bench (test_mode low) cannot drive
