@@ -15,9 +15,9 @@ The kit's metal fill keeps 1.5 to 2 um from every wire. Over the partition and t
 .. code-block:: text
 
    M2Fil.h window (400, 800): 19.603%    (kit's metal fill)
-   Activ      Density % = 36.82%  [Min = 35.00%,  Max = 55.00%]
-   GatPoly    Density % = 15.96%  [Min = 15.00%]
-   Metal2     Density % = 41.03%  [Min = 35.00%,  Max = 60.00%]
+   Activ      Density % = 36.69%  [Min = 35.00%,  Max = 55.00%]
+   GatPoly    Density % = 15.83%  [Min = 15.00%]
+   Metal2     Density % = 41.10%  [Min = 35.00%,  Max = 60.00%]
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ The kit's metal fill keeps 1.5 to 2 um from every wire. Over the partition and t
      - 19.6
    * - own front end and metal, kit's TopMetal
      - none
-     - 36.8 / 16.0
+     - 36.7 / 15.8
      - 27 (by window sums)
 
-The rest of the decks (spacing of the fill to everything but its own layer, DRC and LVS as a whole) was not run here.
+The kit's tables for the Activ, GatPoly, metal and TopMetal fill and for the seal ring pass on the same GDS (``run_drc.py --table``, 754 s). GatPoly stands 0.8 points above its limit and Activ 1.7, so a smaller free ground in a later layout can break them. DRC and LVS as a whole were not run here.
