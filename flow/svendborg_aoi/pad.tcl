@@ -75,6 +75,34 @@ connect_by_abutment
 # would abut a bond pad of no net.
 set bonded [lsearch -all -inline -not [concat $pads_west $pads_south $pads_east $pads_north] u_pad_reserved_*]
 place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]] {*}$bonded
+
+# The bond pads give the ports TopMetal2 pins; signals stay on Metal5 and
+# below, so each signal port takes the same rectangle of its bond pad on Metal5.
+set block [ord::get_db_block]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set rects {}
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+        lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[llength $rects] == 0} {
+      continue
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set pin [odb::dbBPin_create $bterm]
+    foreach rect $rects {
+      odb::dbBox_create $pin $metal5 {*}$rect
+    }
+    $pin setPlacementStatus $status
+  }
+}
 remove_io_rows
 
 
