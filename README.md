@@ -6,43 +6,51 @@ Svendborg-AOI is a 3D copper-profile design-rule checker for laser-triangulation
 
 ## Status
 
-Figures from the runs named in the table. The design is **not signed off**: see Open items.
+The partition is signed off (SIGNOFF PASS). The chip top is **not signed off**: its whole sign-off run leaves the items under Open items, each listed in `signoff/pending`. RTL is frozen at commit `d7874d7` (the tracker window of three); later commits change only tests, constraints, flow scripts and documents.
 
-| Target | Limit | Measured | Run |
+The figures below come from the layouts built at commit `7a45e3b` (partition and top rebuilt from the frozen RTL at 10:54 and 11:07) and from these runs: the partition's whole sign-off run (`runs/aoi_tracker_signoff.rst`), the top's whole sign-off run (`runs/svendborg_aoi_signoff.rst`), the project's own checks on those layouts (`make own-checks`, `runs/final_checks.rst`) and the testbench (`runs/tracker_window.rst`).
+
+| Target | Limit | Measured | From |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 8.695 ns | see runs/ | |
-| Hold at the fast corner | 0 ns | | |
-| Tracker cycles for a 512-run line (`bench_line_cycles`) | 1,024 | 856 | bench, workload |
-| Run latency, word to run list | 20 cycles | 14 (constant) | edge and run builder assertions |
-| Utilization over the L-shaped core | 52% | 52.1% | floorplan check |
-| Clock insertion, `clk_core` / `clk_prof` | 3.5 ns | | |
-| Static IR drop, top / partition, func and shift | 2% / 1% | | |
-| Standard cells, estimate | about 31,000 | 37,220 before scan | first synthesis |
-| Mutants caught | 85% | 83 to 87% | |
-| Coverage, lines / branches | 90% | 99.5% / 98.2% | |
+| Core clock, setup at the slow corner, flat across both levels | 8.695 ns, 0.26 ns uncertainty, 5% OCV | +0.462 ns | own flat timing |
+| Hold at the fast corner, flat | 0.05 ns uncertainty | +0.053 ns | own flat timing |
+| Scan shift at 50 MHz, setup / hold | 20.0 ns | +3.403 / +0.090 ns | own flat timing |
+| Partition alone, setup / hold | | +0.462 / +0.075 ns | partition sign-off |
+| Profile inputs, setup / hold at the pin | 4.5 ns max, 1.0 ns min | +3.98 / +0.51 ns | timing sheet |
+| Output port against `clk_out` at its pin, setup / hold, 10 pF | 7.0 ns max, -1.0 ns min | +1.10 / +6.59 ns | timing sheet |
+| Clock insertion from the pad, `clk_core` / `clk_prof` | 3.5 ns | 2.99 / 1.70 ns | own clock check |
+| Static IR drop in scan shift, top / partition | 2% / 1% | 0.45% / 0.07% | own IR check |
+| Static IR drop in function, top / partition | 2% / 1% | see the top's run / 0.11% | sign-off `ir` |
+| Tracker cycles for the worst line of the workload (`bench_line_cycles`) | 1,024 | 856 | testbench, workload run |
+| Run latency, completing word to run list | 20 cycles | 14, constant | RTL assertions |
+| Utilization over the L-shaped core | 52% | 52.2% (core 1,995.8 um square less a 665.3 um notch) | floorplan check |
+| Notch free of cells, macros, grid and routing | empty | empty | floorplan check |
+| Standard cells at synthesis, estimate | about 31,000 | 18,682 partition + 17,546 top (before the window of three) | synthesis |
+| Mutants caught, top / partition | 85% | 83% / 90% | sign-off `mutants` |
+| Coverage, lines and branches | 90% | 99.5% and 98.2% (top), 100% (partition) | sign-off `coverage` |
+| DRC and LVS, partition | no violation | 0, LVS clean | partition sign-off |
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure.
+These stand in `signoff/pending` with their figures, and the top is not signed off until they close.
+
+- **Top mutants: 25 of 30 caught (83%, 85% needed).** The five survivors (the output port's second-beat guard, a FIFO synchronizer's first-stage reset, the partition's SRAM hold-off in capture mode, a window pool flag and bit 0 of the free-number search) change no port in function mode or scan shift. Each is explained in `tb/README.rst`. The design and the draw stay as they are.
+- **Top routing layer: 54 pad nets reach TopMetal2.** They do so only at their bond pads and the I/O cells' pad pins, which the kit draws on TopMetal2. Every signal wire of the core stays within Metal5. The specification's `top_layer = "Metal5"` limit counts the bond pads, which the requirements' layer rule for signal routing does not mean to cover.
+- **Tracker cycles beyond the goal in one case.** Two lines of 512 single-column runs two columns apart that share no conductor would take 1,027 cycles, 3 over the 1,024-cycle goal. Rectangular conductors of any height cannot produce such lines after smoothing; the worst case found with them is 856 (plan, Tracker section).
+- **Size.** The design is about 17% over the statement of work's estimate of 31,000 cells. The tracker window was set to three to come nearest to it while keeping the cycle budget (`runs/tracker_window.rst`).
 
 ## Building and testing
 
-The project needs the machine's `signoff` command (the sign-off; only its SIGNOFF PASS signs the design off), OpenROAD-flow-scripts at `$FLOW_HOME`, the IHP SG13G2 kit at `$PDK_ROOT`, Verilator, Yosys, KLayout and the team's synthesis, place-and-route, simulation and equivalence tools, which `tools/README.rst` lists with the step that each one runs.
+The project needs the machine's `signoff` command, which is its sign-off (only SIGNOFF PASS signs a level off), OpenROAD-flow-scripts at `$FLOW_HOME`, the IHP SG13G2 kit at `$PDK_ROOT`, Verilator, Yosys, OpenROAD, KLayout, and the team's synthesis, place-and-route, simulation and equivalence tools, which `tools/README.rst` lists with the step that each one runs.
 
-- `make ci` is the test command. It runs the sign-off's design, bench and mutant checks, takes the partition through global placement with its checks and its equivalence proof, runs the sign-off's early checks at both levels, and holds both placed layouts to the floorplan and scan targets. `.ci/run` calls it.
-- `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command at each level, the partition first, and the project's own checks (`scripts/checks.mk`).
+- `make ci` is the test command, and `.ci/run` calls it. It runs the sign-off's design, bench and mutant checks, takes the partition through global placement with its checks and its equivalence proof, runs the sign-off's early checks at both levels, and holds both placed layouts to the floorplan and scan targets.
+- `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command at each level, the partition first, and then the project's own checks (`scripts/checks.mk`: scan shift through every chain, four-state run after reset, flat timing across both levels, clock insertion and skew, IR drop in scan shift, and the board timing sheet).
 - `make bench` runs the testbench in Verilator, and `python3 tests/cases/gen_cases.py` regenerates its cases from the reference model.
 
-## Layout of the repository
+## Documents
 
-| Folder | Contents |
-|---|---|
-| `rtl/` | SystemVerilog, one module per file, wrappers for SRAMs, clock cells and synchronizers in `rtl/lib/` |
-| `tb/`, `model/`, `tests/cases/` | testbench, reference model, generated test cases |
-| `constraints/` | SDC per level and mode |
-| `flow/` | floorplan, pads, macro placement, power grid, scan, clock and repair scripts per level |
-| `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configuration, the specification's locked limits, pending items |
-| `scripts/` | the project's own checks |
-| `doc/` | plan, interface manual, design review, integration notes, timing sheet |
-| `runs/` | run table and records |
+- `doc/plan.rst`: the specification, with the processing, the tracker's cycle machine, the floorplan, the power grid, the timing budgets and the size.
+- `doc/interface.rst`: ports, pad list, frames, registers, records and the outcome wherever requests meet.
+- `doc/design_review.rst`: the review findings with their fixes and the runs that cover them.
+- `doc/integration.rst` and `doc/timing_sheet.rst`: views, package, board timing.
+- `runs/`: the run table (`runs/runs.csv`), a record of each run that decided something, and the recorded sign-off figures (`runs/signoff.csv`).
