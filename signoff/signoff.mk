@@ -23,9 +23,9 @@ early: early-aoi_tracker early-svendborg_aoi
 design-svendborg_aoi:
 	$(SIGNOFF) run signoff/svendborg_aoi.toml --only lock,design,bench --out $(BUILD)/signoff/svendborg_aoi.design
 
-# the mutants need every run of the bench to pass first
+# coverage and the mutants need every run of the bench to pass first
 mutants-svendborg_aoi: design-svendborg_aoi
-	$(SIGNOFF) run signoff/svendborg_aoi.toml --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/svendborg_aoi.mutants
+	$(SIGNOFF) run signoff/svendborg_aoi.toml --only coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/svendborg_aoi.mutants
 
 # floorplan and scan targets on the placed layouts
 .PHONY: floorplan-check-aoi_tracker floorplan-check-svendborg_aoi
