@@ -33,5 +33,5 @@ aoi_tracker_fill,2026-12-21,aoi_tracker,final,,,,,,406903,3069097
 tracker_window,2026-12-21,aoi_tracker,synthesis,,,,,,,d7874d7
 top_full_work_tree,2026-12-21,svendborg_aoi,final,0.00,0.00,0.065,232,0,408695,56fe8c2
 top_fill_own,2026-12-21,svendborg_aoi,gds,,,,,0,,cb6c14a
-top_full_frozen_rtl,2026-12-21,svendborg_aoi,final,0.00,0.00,0.069,129,0,413297,cb6c14a
+top_full_frozen_rtl,2026-12-21,svendborg_aoi,final,0.00,0.00,0.069,129,0,413297,a4ffe4f
 aoi_tracker_signoff,2026-12-21,aoi_tracker,sign-off,0.462,0.000,0.075,0,0,406903,3a302b1

@@ -1,7 +1,7 @@
 Chip top from the work tree's RTL to GDS
 ========================================
 
-The make targets ran on the chip top's own RTL (synthesized with the flow SDC) and on the partition's LEF, timing views, placed DEF and GDS. Each change of the partition's views redid the top from the floorplan, since its stamp hashes them. The figures are those of the run on the frozen RTL and the partition's views of 10:54.
+The make targets ran on the chip top's own RTL (synthesized with the flow SDC) and on the partition's LEF, timing views, placed DEF and GDS. Each change of the partition's views redid the top from the floorplan, since its stamp hashes them. The figures are those of the run on the frozen RTL and the partition's views of 10:54, with the signal ports on the bond pads' Metal5.
 
 Results
 -------
@@ -15,10 +15,10 @@ Timing is the flow's, with the SDC that leaves ``scan_en`` and ``test_mode`` fre
    3_global_place:   wns max 0.00 (worst slack 0.61)
    3_detailed_place: wns max 0.00 (worst slack 0.49)
    5_global_route:   wns max 0.00 (worst slack 0.40)
-   finish, extracted: worst slack max 0.211, min 0.069
+   finish, extracted: worst slack max 0.202, min 0.069
    [INFO GRT-9038] Overflow: 129 tracks on 123 gcell edges, 2 edges short of tracks.
    [INFO DRT-0199]   Number of violations = 0.
-   clk_core 0.785 to 2.890 ns, clk_prof 0.568 to 1.629 ns (the partition's tree included)
+   clk_core 0.787 to 2.893 ns, clk_prof 0.570 to 1.631 ns (the partition's tree included)
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +38,7 @@ Timing is the flow's, with the SDC that leaves ``scan_en`` and ``test_mode`` fre
    * - setup / hold worst slack (ns)
      - 0.434 / 0.085
      - 0.086 / 0.065
-     - 0.211 / 0.069
+     - 0.202 / 0.069
    * - clk_core insertion, max (ns)
      - 2.59
      - 2.66
