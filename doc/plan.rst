@@ -293,7 +293,7 @@ The core is a square of side S less its northeast square of side S/3, which is k
      - 9
      - 1.071
 
-At 52% utilization, S = sqrt((A\ :sub:`cells` + 1.071 mm2) / (0.52 x 8/9)). The first estimate of 0.63 to 0.75 mm2 of standard cells gives S of 1.92 to 1.98 mm. The die adds the pad ring (180 um pad cells, bond pads and the seal ring) on each side. The outline is fixed from the measured area at RTL freeze, and the flow derives S and the die from the synthesized area.
+At 52% utilization, S = sqrt((A\ :sub:`cells` + 1.071 mm2) / (0.52 x 8/9)). The first estimate of 0.63 to 0.75 mm2 of standard cells gives S of 1.92 to 1.98 mm. The die adds the pad ring (180 um pad cells, bond pads and the seal ring) on each side. The outline is fixed from the measured area at RTL freeze, and the flow derives S and the die from the synthesized area (``scripts/die_size.py``). At the freeze the top's cells took 0.371 mm2 with scan flops and the placed partition's 0.385 mm2, which with the SRAMs gives S = 1,988.1 um. The flow rounds the core to 1,995.8 um on the site grid, with a notch of 665.3 um, and the placed design fills the L to 52.2%. The die is 2,716 um, set by the core and the ring of pad cells, bond pads and seal ring around it, since 20 pads a side alone would allow 2,240 um.
 
 The data flow runs up the west side, across the middle and out at the east.
 
