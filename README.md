@@ -8,7 +8,7 @@ Svendborg-AOI is a 3D copper-profile design-rule checker for laser-triangulation
 
 The partition is signed off (SIGNOFF PASS). The chip top is **not signed off**: its whole sign-off run leaves the items under Open items, each listed in `signoff/pending`. RTL is frozen at commit `d7874d7` (the tracker window of three); later commits change only tests, constraints, flow scripts and documents.
 
-The figures below come from the layouts built at commit `7a45e3b` (partition and top rebuilt from the frozen RTL at 10:54 and 11:07) and from these runs: the partition's whole sign-off run (`runs/aoi_tracker_signoff.rst`), the top's whole sign-off run (`runs/svendborg_aoi_signoff.rst`), the project's own checks on those layouts (`make own-checks`, `runs/final_checks.rst`) and the testbench (`runs/tracker_window.rst`).
+The figures below come from the final layouts built from the frozen RTL (partition at commit `7a45e3b`, top at `f2f8625`, which ends the signal ports on the bond pads' Metal5) and from these runs: the partition's whole sign-off run (`runs/aoi_tracker_signoff.rst`), the top's whole sign-off run (`runs/svendborg_aoi_signoff.rst`), the project's own checks on those layouts (`make own-checks`, `runs/final_checks.rst`) and the testbench (`runs/tracker_window.rst`).
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
@@ -25,7 +25,7 @@ The figures below come from the layouts built at commit `7a45e3b` (partition and
 | Run latency, completing word to run list | 20 cycles | 14, constant | RTL assertions |
 | Utilization over the L-shaped core | 52% | 52.2% (core 1,995.8 um square less a 665.3 um notch) | floorplan check |
 | Notch free of cells, macros, grid and routing | empty | empty | floorplan check |
-| Standard cells at synthesis, estimate | about 31,000 | 18,682 partition + 17,546 top (before the window of three) | synthesis |
+| Standard cells at synthesis, estimate | about 31,000 | 36,167 (18,682 partition, 17,485 top), 45,338 after routing | synthesis, final layouts |
 | Mutants caught, top / partition | 85% | 83% / 90% | sign-off `mutants` |
 | Coverage, lines and branches | 90% | 99.5% and 98.2% (top), 100% (partition) | sign-off `coverage` |
 | DRC and LVS, partition | no violation | 0, LVS clean | partition sign-off |
