@@ -1,6 +1,8 @@
 # team tools
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
+# neutral names for the rest of the project
+LAYOUT_TOOL = $(LAYPNR)
 EQCHECK ?= eqcheck
 POPPY ?= poppy
 
@@ -71,7 +73,8 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 
 # eqcheck refuses links and inputs in its own folder: it runs in the real
 # folder, with its inputs one folder below
-.PHONY: eqcheck-$(1)
+.PHONY: eqcheck-$(1) equiv-netlist-$(1)
+equiv-netlist-$(1): eqcheck-$(1)
 eqcheck-$(1): $$($(1)_EQ_NETLIST) $(BUILD)/$(1)/synth.v
 	rm -rf $(BUILD)/$(1)/eqcheck
 	mkdir -p $(BUILD)/$(1)/eqcheck/in
