@@ -68,7 +68,7 @@ $(BUILD)/aoi_tracker/placed_netlist.v: $(BUILD)/aoi_tracker/placed.def
 
 .PHONY: equiv-placed-aoi_tracker
 equiv-placed-aoi_tracker: $(BUILD)/aoi_tracker/placed_netlist.v
-	$(MAKE) --no-print-directory eqcheck-aoi_tracker aoi_tracker_EQ_NETLIST=$<
+	$(MAKE) --no-print-directory equiv-netlist-aoi_tracker aoi_tracker_EQ_NETLIST=$<
 
 # The test command of .ci/run. Make takes the prerequisites in order, so each
 # level's netlist and the partition's views are built ahead of the stages

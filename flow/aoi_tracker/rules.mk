@@ -47,7 +47,7 @@ $(AOI_TRACKER)/floorplan.done: $(AOI_TRACKER)/floorplan.stamp
 
 $(AOI_TRACKER)/placed.def: $(AOI_TRACKER)/place.stamp $(AOI_TRACKER)/floorplan.done
 	$(AOI_TRACKER_FLOW) do-place > $(AOI_TRACKER)/place.log 2>&1 || { tail -30 $(AOI_TRACKER)/place.log; exit 1; }
-	ODB_FILE=$(AOI_TRACKER_RESULTS)/3_place.odb DEF_FILE=$@ $(LAYPNR) -exit flow/common/write_def.tcl > $(AOI_TRACKER)/placed_def.log 2>&1
+	ODB_FILE=$(AOI_TRACKER_RESULTS)/3_place.odb DEF_FILE=$@ $(LAYOUT_TOOL) -exit flow/common/write_def.tcl > $(AOI_TRACKER)/placed_def.log 2>&1
 
 $(AOI_TRACKER)/route.done: $(AOI_TRACKER)/route.stamp $(AOI_TRACKER)/placed.def
 	$(AOI_TRACKER_FLOW) do-cts do-route > $(AOI_TRACKER)/route.log 2>&1 || { tail -30 $(AOI_TRACKER)/route.log; exit 1; }
@@ -73,11 +73,11 @@ $(AOI_TRACKER)/views.sdc: $(AOI_TRACKER)/final.gds
 $(AOI_TRACKER)/aoi_tracker_%.lib: $(AOI_TRACKER)/views.sdc
 	VIEW_LIBS='$(aoi_tracker_view_libs_$*)' VIEW_NAME=aoi_tracker_$* VIEW_SDC=$< VIEW_LIB=$@ \
 	  VIEW_SPEF=$(AOI_TRACKER_RESULTS)/6_final.spef ODB_FILE=$(AOI_TRACKER_RESULTS)/6_final.odb \
-	  $(LAYPNR) -exit flow/aoi_tracker/views.tcl > $(AOI_TRACKER)/view_$*.log 2>&1 || { tail -30 $(AOI_TRACKER)/view_$*.log; exit 1; }
+	  $(LAYOUT_TOOL) -exit flow/aoi_tracker/views.tcl > $(AOI_TRACKER)/view_$*.log 2>&1 || { tail -30 $(AOI_TRACKER)/view_$*.log; exit 1; }
 
 $(AOI_TRACKER)/aoi_tracker.lef: $(AOI_TRACKER)/final.gds
 	VIEW_LIBS='$(aoi_tracker_view_libs_typ)' VIEW_LEF=$@ ODB_FILE=$(AOI_TRACKER_RESULTS)/6_final.odb \
-	  $(LAYPNR) -exit flow/aoi_tracker/views.tcl > $(AOI_TRACKER)/view_lef.log 2>&1 || { tail -30 $(AOI_TRACKER)/view_lef.log; exit 1; }
+	  $(LAYOUT_TOOL) -exit flow/aoi_tracker/views.tcl > $(AOI_TRACKER)/view_lef.log 2>&1 || { tail -30 $(AOI_TRACKER)/view_lef.log; exit 1; }
 
 # pictures for the documents, drawn by OpenROAD from the DEF and cut to a
 # palette of 32 colours, which keeps each file near 150 kB

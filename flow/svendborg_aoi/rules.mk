@@ -80,10 +80,10 @@ $(SVENDBORG)/placed.def: $(SVENDBORG)/place.stamp $(SVENDBORG)/floorplan.done fl
 	CHECK_LIBS='$(SVENDBORG_SLOW_LIBS)' CHECK_SDC=$(SVENDBORG_RESULTS)/3_place.sdc CHECK_DIR=$(SVENDBORG) \
 	  ODB_FILE=$(SVENDBORG_RESULTS)/3_place.odb MACRO_CHANNEL=$$(sed -n 's/^export MACRO_CHANNEL = //p' $(SVENDBORG_CONFIG)) \
 	  NOTCH_AREA="$$(sed -n 's/^export NOTCH_AREA = //p' $(SVENDBORG)/die_size.mk)" \
-	  $(LAYPNR) -exit flow/svendborg_aoi/check_placed.tcl > $(SVENDBORG)/placed_check.log 2>&1 \
+	  $(LAYOUT_TOOL) -exit flow/svendborg_aoi/check_placed.tcl > $(SVENDBORG)/placed_check.log 2>&1 \
 	  || { grep '^check' $(SVENDBORG)/placed_check.log; exit 1; }
 	grep '^check' $(SVENDBORG)/placed_check.log
-	ODB_FILE=$(SVENDBORG_RESULTS)/3_place.odb DEF_FILE=$@ $(LAYPNR) -exit flow/common/write_def.tcl > $(SVENDBORG)/placed_def.log 2>&1
+	ODB_FILE=$(SVENDBORG_RESULTS)/3_place.odb DEF_FILE=$@ $(LAYOUT_TOOL) -exit flow/common/write_def.tcl > $(SVENDBORG)/placed_def.log 2>&1
 
 $(SVENDBORG)/route.done: $(SVENDBORG)/route.stamp $(SVENDBORG)/placed.def
 	$(SVENDBORG_FLOW) do-cts do-route > $(SVENDBORG)/route.log 2>&1 || { tail -30 $(SVENDBORG)/route.log; exit 1; }
@@ -123,7 +123,7 @@ $(SVENDBORG)/ir/%.log: $(SVENDBORG)/route.done flow/svendborg_aoi/ir.tcl
 	  && test -n "$$PARTITION_POWER" && export PARTITION_POWER \
 	  && IR_MODE=$* IR_DIR=$(@D) IR_SDC=$(SVENDBORG_RESULTS)/5_route.sdc ODB_FILE=$(SVENDBORG_RESULTS)/5_route.odb \
 	  IR_LIBS='$(SVENDBORG_TYP_LIBS)' NOTCH_AREA="$$(sed -n 's/^export NOTCH_AREA = //p' $(SVENDBORG)/die_size.mk)" \
-	  $(LAYPNR) -exit flow/svendborg_aoi/ir.tcl > $@.new 2>&1 || { tail -30 $@.new; exit 1; }
+	  $(LAYOUT_TOOL) -exit flow/svendborg_aoi/ir.tcl > $@.new 2>&1 || { tail -30 $@.new; exit 1; }
 	awk '/Percentage drop/ { n++; print FILENAME ": " $$0; if ($$4 + 0 > $(SVENDBORG_IR_LIMIT)) bad = 1 } \
 	  END { exit (n == 2 && !bad) ? 0 : 1 }' $@.new
 	mv $@.new $@
