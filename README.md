@@ -32,9 +32,9 @@ The figures below come from the final layouts built from the frozen RTL (partiti
 
 ## Open items
 
-These stand in `signoff/pending` with their figures, and the top is not signed off until they close.
+The first stands in `signoff/pending` with its figure, and the top is not signed off until it closes. The others are weaknesses of the design, stated here and in the plan.
 
-- **Top mutants: 25 of 30 caught (83%, 85% needed).** The five survivors (the output port's second-beat guard, a FIFO synchronizer's first-stage reset, the partition's SRAM hold-off in capture mode, a window pool flag and bit 0 of the free-number search) change no port in function mode or scan shift. Each is explained in `tb/README.rst`. The design and the draw stay as they are.
+- **Top mutants: 25 of 30 caught (83%, 85% needed).** The five survivors (the output port's second-beat guard, a FIFO synchronizer's first-stage reset, the partition's SRAM hold-off in scan shift, a window pool flag and bit 0 of the free-number search) change no port in function mode or scan shift. Each is explained in `tb/README.rst`. The design and the draw stay as they are.
 - **Tracker cycles beyond the goal in one case.** Two lines of 512 single-column runs two columns apart that share no conductor would take 1,027 cycles, 3 over the 1,024-cycle goal. Rectangular conductors of any height cannot produce such lines after smoothing; the worst case found with them is 856 (plan, Tracker section).
 - **Size.** The design is about 17% over the statement of work's estimate of 31,000 cells. The tracker window was set to three to come nearest to it while keeping the cycle budget (`runs/tracker_window.rst`).
 
