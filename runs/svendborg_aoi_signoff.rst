@@ -7,11 +7,15 @@ A first whole run, on the layout of 11:07, was stopped in its decks because the 
 
 .. code-block:: text
 
-   PASS  crossings    9 of 9 items passed
-   PASS  slack        45 of 45 items passed
-   PASS  routing      5 of 5 items passed
-   OPEN  mutants      1 of 2 items passed
+   PASS  crossings    9 of 9 items passed, 46 s
+   PASS  slack        45 of 45 items passed, 203 s
+   PASS  routing      5 of 5 items passed, 564 s
+   OPEN  mutants      1 of 2 items passed, 793 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   PASS  ir           2 of 2 items passed, 794 s
+   PASS  rtl          7 of 7 items passed, 2118 s
+           note: not a full proof: 84 of 12945 compare points rest on 20000 random cycles
+   PASS  lvs          26 of 26 items passed, 2876 s
 
 .. list-table::
    :header-rows: 1
@@ -31,3 +35,5 @@ A first whole run, on the layout of 11:07, was stopped in its decks because the 
    * - mutants
      - OPEN, 25 of 30
      - OPEN, 25 of 30
+
+In the final run every group but the mutants passed, among them lock, design, size, structure, bench, placement, crossings, equivalence, antenna, grid, parasitics, electrical, slack, coverage, corners, exceptions, constraints, clocks, sdc, macros, gate-level simulation, power, routing, IR drop, rtl and LVS. The DRC group, which at this level includes the density rules, was still running after 50 minutes when this record was written, so its result and the run's verdict are not given here. The flow's own run of the kit's density deck on this GDS passed (Activ 36.7%, GatPoly 15.8%, Metal1 to Metal5 at 44 to 53%), and the partition's DRC passed in its own run.

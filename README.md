@@ -6,7 +6,7 @@ Svendborg-AOI is a 3D copper-profile design-rule checker for laser-triangulation
 
 ## Status
 
-The partition is signed off (SIGNOFF PASS). The chip top is **not signed off**: its whole sign-off run leaves the items under Open items, each listed in `signoff/pending`. RTL is frozen at commit `d7874d7` (the tracker window of three); later commits change only tests, constraints, flow scripts and documents.
+The partition is signed off (SIGNOFF PASS). The chip top is **not signed off**. Its whole sign-off run passed every group but the mutants, which stand open in `signoff/pending`, and the DRC group, which was still running when this README was written (`runs/svendborg_aoi_signoff.rst`). RTL is frozen at commit `d7874d7` (the tracker window of three); later commits change only tests, constraints, flow scripts and documents.
 
 The figures below come from the final layouts built from the frozen RTL (partition at commit `7a45e3b`, top at `f2f8625`, which ends the signal ports on the bond pads' Metal5) and from these runs: the partition's whole sign-off run (`runs/aoi_tracker_signoff.rst`), the top's whole sign-off run (`runs/svendborg_aoi_signoff.rst`), the project's own checks on those layouts (`make own-checks`, `runs/final_checks.rst`) and the testbench (`runs/tracker_window.rst`).
 
@@ -29,6 +29,8 @@ The figures below come from the final layouts built from the frozen RTL (partiti
 | Mutants caught, top / partition | 85% | 83% / 90% | sign-off `mutants` |
 | Coverage, lines and branches | 90% | 99.5% and 98.2% (top), 100% (partition) | sign-off `coverage` |
 | DRC and LVS, partition | no violation | 0, LVS clean | partition sign-off |
+| LVS, top | clean | clean | top sign-off |
+| DRC with density, top | no violation | not finished in the final run; the kit's density deck alone passed | top sign-off, flow |
 
 ## Open items
 
