@@ -12,3 +12,18 @@ aoi_tracker,setup_slack_ns,0.461937
 aoi_tracker,synth_cells,18682
 aoi_tracker,timed_endpoints,22340
 aoi_tracker,wire_length_um,1.46556e+06
+svendborg_aoi,bench_line_cycles,856
+svendborg_aoi,cell_area_um2,413297
+svendborg_aoi,core_area_um2,3.98338e+06
+svendborg_aoi,die_area_um2,7.37666e+06
+svendborg_aoi,excepted_endpoints,13283
+svendborg_aoi,exceptions,27
+svendborg_aoi,hold_slack_ns,0.053361
+svendborg_aoi,max_delays_ns,33
+svendborg_aoi,multicycles,1
+svendborg_aoi,period_ns,8.695
+svendborg_aoi,power_mw,148.299
+svendborg_aoi,setup_slack_ns,0.521049
+svendborg_aoi,synth_cells,17453
+svendborg_aoi,timed_endpoints,21399
+svendborg_aoi,wire_length_um,1.53267e+06
