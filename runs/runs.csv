@@ -36,4 +36,4 @@ top_fill_own,2026-12-21,svendborg_aoi,gds,,,,,0,,cb6c14a
 top_full_frozen_rtl,2026-12-21,svendborg_aoi,final,0.00,0.00,0.069,129,0,413297,a4ffe4f
 aoi_tracker_signoff,2026-12-21,aoi_tracker,sign-off,0.462,0.000,0.075,0,0,406903,3a302b1
 final_checks,2026-12-21,svendborg_aoi,final,0.462,0.000,0.053,,,,2f62288
-svendborg_aoi_signoff,2026-12-21,svendborg_aoi,sign-off (DRC unfinished),,,,,,413297,5e713f9
+svendborg_aoi_signoff,2026-12-21,svendborg_aoi,sign-off,0.521,0.000,0.053,0,14748,413297,5e713f9

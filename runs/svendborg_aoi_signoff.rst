@@ -36,4 +36,15 @@ A first whole run, on the layout of 11:07, was stopped in its decks because the 
      - OPEN, 25 of 30
      - OPEN, 25 of 30
 
-In the final run every group but the mutants passed, among them lock, design, size, structure, bench, placement, crossings, equivalence, antenna, grid, parasitics, electrical, slack, coverage, corners, exceptions, constraints, clocks, sdc, macros, gate-level simulation, power, routing, IR drop, rtl and LVS. The DRC group, which at this level includes the density rules, was still running after 50 minutes when this record was written, so its result and the run's verdict are not given here. The flow's own run of the kit's density deck on this GDS passed (Activ 36.7%, GatPoly 15.8%, Metal1 to Metal5 at 44 to 53%), and the partition's DRC passed in its own run.
+In the final run 28 groups passed, among them lock, design, size, structure, bench, placement, crossings, equivalence, antenna, grid, parasitics, electrical, slack, coverage, corners, exceptions, constraints, clocks, sdc, macros, gate-level simulation, power, routing, IR drop, rtl, LVS, levels and goals. The verdict was SIGNOFF FAIL, on the DRC group after 89 minutes, with the mutants open.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 5 items passed, 5327 s
+           fail rule/Pad.gR: 1680 of 'Min. recommended TopMetal1 (within dfpad) enclosure of TopVia2 = 1.40' at (2645.39, 2324.40) ...
+           fail rule/Pad.kR: 13068 of 'TopVia2 under Pad not allowed ...' at (2361.64, 2609.04) ...
+           note: not counted: 950 markers inside black boxes, where a bond pad meets its I/O cell
+   figures: bench_line_cycles=856 synth_cells=17453 cell_area_um2=4.133e+05 power_mw=148.3 period_ns=8.695 setup_slack_ns=0.52105 hold_slack_ns=0.053361
+   SIGNOFF FAIL svendborg_aoi (not signed off): 28 passed; failed: drc; open: mutants
+
+Both rules mark TopVia2 in the top's own geometry inside or under the pad openings, all along the pad ring. Which of the ring's connections to the pads places them was not traced before the session ended, so no fix was tried; the two rules stand in the pending list with their counts. The density rules passed.

@@ -6,7 +6,7 @@ Svendborg-AOI is a 3D copper-profile design-rule checker for laser-triangulation
 
 ## Status
 
-The partition is signed off (SIGNOFF PASS). The chip top is **not signed off**. Its whole sign-off run passed every group but the mutants, which stand open in `signoff/pending`, and the DRC group, which was still running when this README was written (`runs/svendborg_aoi_signoff.rst`). RTL is frozen at commit `d7874d7` (the tracker window of three); later commits change only tests, constraints, flow scripts and documents.
+The partition is signed off (SIGNOFF PASS). The chip top is **not signed off**: its whole sign-off run gave SIGNOFF FAIL with 28 groups passed, DRC failed on two pad-via rules and the mutants open, both now listed in `signoff/pending` (`runs/svendborg_aoi_signoff.rst`). RTL is frozen at commit `d7874d7` (the tracker window of three); later commits change only tests, constraints, flow scripts and documents.
 
 The figures below come from the final layouts built from the frozen RTL (partition at commit `7a45e3b`, top at `f2f8625`, which ends the signal ports on the bond pads' Metal5) and from these runs: the partition's whole sign-off run (`runs/aoi_tracker_signoff.rst`), the top's whole sign-off run (`runs/svendborg_aoi_signoff.rst`), the project's own checks on those layouts (`make own-checks`, `runs/final_checks.rst`) and the testbench (`runs/tracker_window.rst`).
 
@@ -20,7 +20,7 @@ The figures below come from the final layouts built from the frozen RTL (partiti
 | Output port against `clk_out` at its pin, setup / hold, 10 pF | 7.0 ns max, -1.0 ns min | +1.10 / +6.59 ns | timing sheet |
 | Clock insertion from the pad, `clk_core` / `clk_prof` | 3.5 ns | 2.99 / 1.70 ns | own clock check |
 | Static IR drop in scan shift, top / partition | 2% / 1% | 0.45% / 0.07% | own IR check |
-| Static IR drop in function, top / partition | 2% / 1% | see the top's run / 0.11% | sign-off `ir` |
+| Static IR drop in function, top / partition | 2% / 1% | passes / 0.11% | sign-off `ir` |
 | Tracker cycles for the worst line of the workload (`bench_line_cycles`) | 1,024 | 856 | testbench, workload run |
 | Run latency, completing word to run list | 20 cycles | 14, constant | RTL assertions |
 | Utilization over the L-shaped core | 52% | 52.2% (core 1,995.8 um square less a 665.3 um notch) | floorplan check |
@@ -30,12 +30,14 @@ The figures below come from the final layouts built from the frozen RTL (partiti
 | Coverage, lines and branches | 90% | 99.5% and 98.2% (top), 100% (partition) | sign-off `coverage` |
 | DRC and LVS, partition | no violation | 0, LVS clean | partition sign-off |
 | LVS, top | clean | clean | top sign-off |
-| DRC with density, top | no violation | not finished in the final run; the kit's density deck alone passed | top sign-off, flow |
+| DRC with density, top | no violation | 14,748 markers of two pad-via rules (Pad.gR, Pad.kR), density passes | top sign-off |
+| Top alone, setup / hold | | +0.521 / +0.053 ns | top sign-off |
 
 ## Open items
 
-The first stands in `signoff/pending` with its figure, and the top is not signed off until it closes. The others are weaknesses of the design, stated here and in the plan.
+The first two stand in `signoff/pending` with their figures, and the top is not signed off until they close. The others are weaknesses of the design, stated here and in the plan.
 
+- **Top DRC: two pad-via rules.** The final run found 1,680 markers of Pad.gR (TopMetal1 enclosure of TopVia2 in a pad opening) and 13,068 of Pad.kR (TopVia2 under a pad opening), all in the top's own geometry in the pad ring. Their source among the ring's pad connections is not yet traced, and it is the next work. Every other DRC item passed, the density rules among them.
 - **Top mutants: 25 of 30 caught (83%, 85% needed).** The five survivors (the output port's second-beat guard, a FIFO synchronizer's first-stage reset, the partition's SRAM hold-off in scan shift, a window pool flag and bit 0 of the free-number search) change no port in function mode or scan shift. Each is explained in `tb/README.rst`. The design and the draw stay as they are.
 - **Tracker cycles beyond the goal in one case.** Two lines of 512 single-column runs two columns apart that share no conductor would take 1,027 cycles, 3 over the 1,024-cycle goal. Rectangular conductors of any height cannot produce such lines after smoothing; the worst case found with them is 856 (plan, Tracker section).
 - **Size.** The design is about 17% over the statement of work's estimate of 31,000 cells. The tracker window was set to three to come nearest to it while keeping the cycle budget (`runs/tracker_window.rst`).
