@@ -8,7 +8,7 @@ Svendborg-AOI is a 3D copper-profile design-rule checker for laser-triangulation
 
 The partition is signed off (SIGNOFF PASS). The chip top is **not signed off**: its whole sign-off run gave SIGNOFF FAIL with 28 groups passed, DRC failed on two pad-via rules and the mutants open, both now listed in `signoff/pending` (`runs/svendborg_aoi_signoff.rst`). RTL is frozen at commit `d7874d7` (the tracker window of three); later commits change only tests, constraints, flow scripts and documents.
 
-The figures below come from the final layouts built from the frozen RTL (partition at commit `7a45e3b`, top at `f2f8625`, which ends the signal ports on the bond pads' Metal5) and from these runs: the partition's whole sign-off run (`runs/aoi_tracker_signoff.rst`), the top's whole sign-off run (`runs/svendborg_aoi_signoff.rst`), the project's own checks on those layouts (`make own-checks`, `runs/final_checks.rst`) and the testbench (`runs/tracker_window.rst`).
+The figures below come from the final layouts built from the frozen RTL (partition at commit `7a45e3b`, top at `a4ffe4f`, after `f2f8625` ended the signal ports on the bond pads' Metal5) and from these runs: the partition's whole sign-off run (`runs/aoi_tracker_signoff.rst`), the top's whole sign-off run (`runs/svendborg_aoi_signoff.rst`), the project's own checks on those layouts (`make own-checks`, `runs/final_checks.rst`) and the testbench (`runs/tracker_window.rst`).
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
@@ -20,14 +20,14 @@ The figures below come from the final layouts built from the frozen RTL (partiti
 | Output port against `clk_out` at its pin, setup / hold, 10 pF | 7.0 ns max, -1.0 ns min | +1.10 / +6.59 ns | timing sheet |
 | Clock insertion from the pad, `clk_core` / `clk_prof` | 3.5 ns | 2.99 / 1.70 ns | own clock check |
 | Static IR drop in scan shift, top / partition | 2% / 1% | 0.45% / 0.07% | own IR check |
-| Static IR drop in function, top / partition | 2% / 1% | passes / 0.11% | sign-off `ir` |
+| Static IR drop in function, top / partition | 2% / 1% | 0.48% / 0.11% | sign-off `ir` |
 | Tracker cycles for the worst line of the workload (`bench_line_cycles`) | 1,024 | 856 | testbench, workload run |
 | Run latency, completing word to run list | 20 cycles | 14, constant | RTL assertions |
 | Utilization over the L-shaped core | 52% | 52.2% (core 1,995.8 um square less a 665.3 um notch) | floorplan check |
 | Notch free of cells, macros, grid and routing | empty | empty | floorplan check |
 | Standard cells at synthesis, estimate | about 31,000 | 36,167 (18,682 partition, 17,485 top), 45,338 after routing | synthesis, final layouts |
 | Mutants caught, top / partition | 85% | 83% / 90% | sign-off `mutants` |
-| Coverage, lines and branches | 90% | 99.5% and 98.2% (top), 100% (partition) | sign-off `coverage` |
+| Coverage, lines and branches | 90% | 99.5% and 98.7% (top), 100% (partition) | sign-off `coverage` |
 | DRC and LVS, partition | no violation | 0, LVS clean | partition sign-off |
 | LVS, top | clean | clean | top sign-off |
 | DRC with density, top | no violation | 14,748 markers of two pad-via rules (Pad.gR, Pad.kR), density passes | top sign-off |
