@@ -68,3 +68,9 @@ load_ff = 10000
 [[goal]]
 figure = "bench_line_cycles"
 max = 1024
+
+# outline at RTL freeze: the L-shaped core at 52% utilization (side 1,995.8 um)
+# with the pad ring, bond pads and seal ring around it, a die of 2,716 um
+[[goal]]
+figure = "die_area_um2"
+max = 7.45e6
