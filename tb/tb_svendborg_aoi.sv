@@ -32,6 +32,8 @@ module tb_svendborg_aoi;
   localparam int CAUSE_SOFT = 2;
   localparam int CAUSE_PROF = 3;
 
+  localparam int LINE_BUDGET = 1024;
+
   // chip ports
   logic        clk_core = 1'b0;
   logic        rst_n = 1'b0;
@@ -127,6 +129,11 @@ module tb_svendborg_aoi;
   bit          stats_seen = 1'b0;
   bit          driving_done = 1'b0;
   bit          trace = 1'b0;
+  bit          budget_run = 1'b0;
+  int          budget_lines = 0;
+  int          budget_over = 0;
+  int          budget_largest = 0;
+  int          stats_over = 0;
 
   bit failed = 1'b0;
 
@@ -153,6 +160,7 @@ module tb_svendborg_aoi;
     bit done;
     trace = $test$plusargs("trace");
     void'($value$plusargs("test=%s", test_name));
+    budget_run = test_name == "budget";
     for (int i = 0; i < STIM_DEPTH; i++) begin
       stim[i] = 32'd0;
     end
@@ -274,6 +282,12 @@ module tb_svendborg_aoi;
     int index;
     if (record[31:29] == 3'd6) begin
       stats_seen = 1'b1;
+      if (budget_run) begin
+        $display("line statistics record: %0d tracker cycles", record[28:18]);
+        if (int'(record[28:18]) > LINE_BUDGET) begin
+          stats_over++;
+        end
+      end
       if (int'(record[28:18]) > line_cycles) begin
         line_cycles = int'(record[28:18]);
       end
@@ -418,6 +432,24 @@ module tb_svendborg_aoi;
     end
   end
 
+  // tracker cycle budget of every line
+  // The line statistics record of a line that gives 1,024 track records is
+  // mostly dropped at the queue, so every line's count is taken from the
+  // partition's line-end port as well.
+  always @(posedge clk_core) begin
+    if (budget_run && rst_n && dut.u_core.u_tracker.trk_line_end === 1'b1) begin
+      $display("line %0d: %0d runs, %0d tracker cycles", dut.u_core.u_tracker.trk_line,
+               dut.u_core.u_tracker.trk_runs, dut.u_core.u_tracker.trk_cycles);
+      budget_lines++;
+      if (int'(dut.u_core.u_tracker.trk_cycles) > budget_largest) begin
+        budget_largest = int'(dut.u_core.u_tracker.trk_cycles);
+      end
+      if (int'(dut.u_core.u_tracker.trk_cycles) > LINE_BUDGET) begin
+        budget_over++;
+      end
+    end
+  end
+
   // profile port driver; inputs change 3 ns after the clk_prof edge
   task automatic next_slot();
     @(posedge clk_prof);
@@ -540,6 +572,16 @@ module tb_svendborg_aoi;
     end
     if ((status & status_mask) !== (status_value & status_mask)) begin
       fail($sformatf("status %04b, expected %04b under mask %04b", status, status_value, status_mask));
+    end
+    if (budget_run) begin
+      $display("budget: %0d lines, largest count %0d tracker cycles", budget_lines, budget_largest);
+      if (budget_lines == 0 || !stats_seen) begin
+        fail("no line end seen at the tracker or no line statistics record received");
+      end
+      if (budget_over > 0 || stats_over > 0) begin
+        fail($sformatf("%0d of %0d lines over the budget of %0d tracker cycles (%0d by their statistics record), largest %0d",
+                       budget_over, budget_lines, LINE_BUDGET, stats_over, budget_largest));
+      end
     end
     if (figure_given) begin
       $display("FIGURE line_cycles %0d", line_cycles);

@@ -662,6 +662,38 @@ def case_lengths():
     return case
 
 
+# the tracker's worst case for the 1,024-cycle budget: two lines of 512 one-column
+# runs that share no conductor, so that the second line closes every entry of the
+# first and opens every run of its own. Each line's MAX_LINE_CYCLES is read behind it.
+def case_budget():
+    case = Case("budget", 23)
+    case.drops = {0}
+    rng = case.rng
+    pairs = [(rng.randint(-300, 300) & 0xFFF, 2048) for _ in range(2048)]
+    case.calibrate(0, pairs)
+
+    # Heights held two codes either side of the level, with THR_LOW equal to
+    # THR_HIGH, smooth to exactly the level on each run column and one code
+    # below it beside, so that every entry spans its own column alone and runs
+    # one column apart in successive lines never overlap.
+    level = 2000
+    case.write(model.THR_LOW, level, level)
+
+    def line(columns):
+        heights = [level - 2] * 2048
+        for column in columns:
+            heights[column] = level + 2
+        case.line(inverse(heights, pairs))
+        case.idle(1500)
+        case.reads(model.MAX_LINE_CYCLES)
+
+    line([3 * k + 3 for k in range(512)])
+    line([3 * k + 4 for k in range(512)])
+    case.reads(model.LINE_COUNT, model.DROP_TRACK)
+    case.end()
+    return case
+
+
 # for the scan bench (tb/tb_shift.sv): a line calibrated before a stretch of scan
 # shift, in which a calibration load writes other values to every column it uses
 # and a register write changes the thresholds, must give the same records after the
@@ -698,7 +730,8 @@ def case_shift():
 
 
 CASES = [case_workload, case_resets, case_config, case_frames, case_gaps, case_cut,
-         case_split_merge, case_tracks, case_backpressure, case_angle, case_lengths, case_shift]
+         case_split_merge, case_tracks, case_backpressure, case_angle, case_lengths, case_budget,
+         case_shift]
 
 
 def build(function, out_dir, verbose=False):
