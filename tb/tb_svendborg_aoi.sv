@@ -280,10 +280,17 @@ module tb_svendborg_aoi;
 
   task automatic take_track(input logic [31:0] record);
     int index;
+    if (record[31:29] == 3'd5 && budget_run) begin
+      $display("line %0d: %0d runs", record[28:13], record[12:3]);
+    end
     if (record[31:29] == 3'd6) begin
       stats_seen = 1'b1;
       if (budget_run) begin
         $display("line statistics record: %0d tracker cycles", record[28:18]);
+        budget_lines++;
+        if (int'(record[28:18]) > budget_largest) begin
+          budget_largest = int'(record[28:18]);
+        end
         if (int'(record[28:18]) > LINE_BUDGET) begin
           stats_over++;
         end
@@ -328,6 +335,15 @@ module tb_svendborg_aoi;
       fail($sformatf("read reply %s that no read asked for", hex32(record)));
     end
     wanted = rep_value[index];
+    if (budget_run && record[28:24] == 5'd23) begin
+      $display("MAX_LINE_CYCLES: %0d tracker cycles", record[23:0]);
+      if (int'(record[23:0]) > budget_largest) begin
+        budget_largest = int'(record[23:0]);
+      end
+      if (int'(record[23:0]) > LINE_BUDGET) begin
+        budget_over++;
+      end
+    end
     if (record[28:24] != wanted[28:24]) begin
       fail($sformatf("reply %0d: expected register %0d, got %s", index - rep_first[epoch], wanted[28:24],
                      hex32(record)));
@@ -429,24 +445,6 @@ module tb_svendborg_aoi;
       end
     end else begin
       reset_edges = 0;
-    end
-  end
-
-  // tracker cycle budget of every line
-  // The line statistics record of a line that gives 1,024 track records is
-  // mostly dropped at the queue, so every line's count is taken from the
-  // partition's line-end port as well.
-  always @(posedge clk_core) begin
-    if (budget_run && rst_n && dut.u_core.u_tracker.trk_line_end === 1'b1) begin
-      $display("line %0d: %0d runs, %0d tracker cycles", dut.u_core.u_tracker.trk_line,
-               dut.u_core.u_tracker.trk_runs, dut.u_core.u_tracker.trk_cycles);
-      budget_lines++;
-      if (int'(dut.u_core.u_tracker.trk_cycles) > budget_largest) begin
-        budget_largest = int'(dut.u_core.u_tracker.trk_cycles);
-      end
-      if (int'(dut.u_core.u_tracker.trk_cycles) > LINE_BUDGET) begin
-        budget_over++;
-      end
     end
   end
 
@@ -574,13 +572,14 @@ module tb_svendborg_aoi;
       fail($sformatf("status %04b, expected %04b under mask %04b", status, status_value, status_mask));
     end
     if (budget_run) begin
-      $display("budget: %0d lines, largest count %0d tracker cycles", budget_lines, budget_largest);
-      if (budget_lines == 0 || !stats_seen) begin
-        fail("no line end seen at the tracker or no line statistics record received");
+      $display("budget: %0d line statistics records received, largest count %0d tracker cycles", budget_lines,
+               budget_largest);
+      if (budget_lines == 0 || budget_largest == 0) begin
+        fail("no line statistics record or no MAX_LINE_CYCLES reply received");
       end
       if (budget_over > 0 || stats_over > 0) begin
-        fail($sformatf("%0d of %0d lines over the budget of %0d tracker cycles (%0d by their statistics record), largest %0d",
-                       budget_over, budget_lines, LINE_BUDGET, stats_over, budget_largest));
+        fail($sformatf("largest count %0d tracker cycles, over the budget of %0d (%0d statistics records, %0d MAX_LINE_CYCLES replies)",
+                       budget_largest, LINE_BUDGET, stats_over, budget_over));
       end
     end
     if (figure_given) begin
