@@ -79,7 +79,7 @@ Inputs are captured on the rising edge of ``clk_prof``, valid from 4.5 ns after 
 Pad list
 --------
 
-There are 20 pads per side. The pads are listed per side in the direction of the arrow, position 1 first. Supplies are ``vdd``/``vss`` (core, 1.2 V) and ``iovdd``/``iovss`` (I/O, 3.3 V). The six ``reserved`` pads beside the notch are ``sg13g2_IOPadAnalog`` cells kept for the next revision, with no connection inside the core.
+There are 20 pads per side, and the chip is packaged in an 80-pin QFP with one pin for each pad. Positions count along each side in the direction that the table's heading gives, position 1 first. Package pins are numbered counter-clockwise seen from the top, with pin 1 at the north end of the west side, so West n bonds to pin n, South n to pin 20 + n, East n to pin 40 + n and North n to pin 81 - n. The offset is the distance of the pad's centre from the die corner at which its side's positions begin, in um on the die of 2,716 um square. Bond pads are centred on their pad cells, 105 um inside the die edge.
 
 .. list-table::
    :header-rows: 1
@@ -89,106 +89,190 @@ There are 20 pads per side. The pads are listed per side in the direction of the
      - South (west to east)
      - East (south to north)
      - North (west to east)
+     - Pins (W, S, E, N)
+     - Offset (um)
    * - 1
      - iovdd
      - prof_b[10]
      - out_data[10]
      - iovdd
+     - 1, 21, 41, 80
+     - 372.0
    * - 2
      - iovss
      - prof_b[9]
      - out_data[9]
      - iovss
+     - 2, 22, 42, 79
+     - 476.0
    * - 3
      - prof_a[11]
      - prof_b[8]
      - out_data[8]
      - status[3]
+     - 3, 23, 43, 78
+     - 580.0
    * - 4
      - prof_a[10]
      - prof_b[7]
      - out_valid
      - status[2]
+     - 4, 24, 44, 77
+     - 683.0
    * - 5
      - prof_a[9]
      - vdd
      - clk_out
      - status[1]
+     - 5, 25, 45, 76
+     - 787.0
    * - 6
      - prof_a[8]
      - vss
      - out_data[7]
      - status[0]
+     - 6, 26, 46, 75
+     - 891.0
    * - 7
      - prof_a[7]
      - prof_b[6]
      - out_data[6]
      - vdd
+     - 7, 27, 47, 74
+     - 995.0
    * - 8
      - prof_a[6]
      - prof_b[5]
      - out_data[5]
      - vss
+     - 8, 28, 48, 73
+     - 1098.0 (West 1099.0)
    * - 9
      - prof_a[5]
      - prof_b[4]
      - out_data[4]
      - clk_core
+     - 9, 29, 49, 72
+     - 1202.0
    * - 10
      - prof_a[4]
      - prof_b[3]
      - out_data[3]
      - rst_n
+     - 10, 30, 50, 71
+     - 1306.0
    * - 11
      - vdd
      - prof_b[2]
      - out_data[2]
      - host_ready
+     - 11, 31, 51, 70
+     - 1410.0
    * - 12
      - vss
      - prof_b[1]
      - out_data[1]
      - test_mode
+     - 12, 32, 52, 69
+     - 1514.0
    * - 13
      - prof_a[3]
      - prof_b[0]
      - out_data[0]
      - scan_en
+     - 13, 33, 53, 68
+     - 1617.0 (West 1618.0)
    * - 14
      - prof_a[2]
      - iovdd
      - iovss
      - vdd
+     - 14, 34, 54, 67
+     - 1721.0
    * - 15
      - prof_a[1]
      - iovss
      - iovdd
      - vss
+     - 15, 35, 55, 66
+     - 1825.0
    * - 16
      - prof_a[0]
      - out_data[15]
      - reserved
      - reserved
+     - 16, 36, 56, 65
+     - 1929.0
    * - 17
      - prof_sol
      - out_data[14]
      - reserved
      - reserved
+     - 17, 37, 57, 64
+     - 2033.0
    * - 18
      - clk_prof
      - out_data[13]
      - reserved
      - reserved
+     - 18, 38, 58, 63
+     - 2136.0
    * - 19
      - prof_valid
      - out_data[12]
      - vdd
      - vdd
+     - 19, 39, 59, 62
+     - 2240.0
    * - 20
      - prof_b[11]
      - out_data[11]
      - vss
      - vss
+     - 20, 40, 60, 61
+     - 2344.0
+
+Every pad of a signal or supply uses the cell that its row below gives. Supplies are ``vdd``/``vss`` (core, 1.2 V) and ``iovdd``/``iovss`` (I/O, 3.3 V). The six core pairs feed the core grid, the SRAMs and the core side of the pad cells. The four I/O pairs, one on each side, feed the pad ring's drivers and receivers. The six ``reserved`` pads beside the notch are ``sg13g2_IOPadAnalog`` cells kept for the next revision, with no connection inside the core and no bond pad, so their package pins are not connected in this revision. ``make pad-list`` compares both tables with the pads of the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Pad cell
+     - Dir
+     - Drive
+   * - ``prof_a``, ``prof_b``, ``prof_sol``, ``prof_valid``, ``clk_prof``, ``clk_core``, ``rst_n``, ``host_ready``, ``test_mode``, ``scan_en``
+     - ``sg13g2_IOPadIn``
+     - in
+     - -
+   * - ``out_data``, ``out_valid``, ``clk_out``
+     - ``sg13g2_IOPadOut30mA``
+     - out
+     - 30 mA
+   * - ``status``
+     - ``sg13g2_IOPadOut4mA``
+     - out
+     - 4 mA
+   * - ``vdd``
+     - ``sg13g2_IOPadVdd``
+     - supply
+     - -
+   * - ``vss``
+     - ``sg13g2_IOPadVss``
+     - supply
+     - -
+   * - ``iovdd``
+     - ``sg13g2_IOPadIOVdd``
+     - supply
+     - -
+   * - ``iovss``
+     - ``sg13g2_IOPadIOVss``
+     - supply
+     - -
+   * - ``reserved``
+     - ``sg13g2_IOPadAnalog``
+     - -
+     - -
 
 The profile group runs from west 3 to south 13, with ``clk_prof`` at its middle. The output group runs from south 16 to east 13, with ``clk_out`` at its middle and an I/O supply pair at each end. North 14 to 20 and east 14 to 20 stand beside the notch.
 

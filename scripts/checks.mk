@@ -145,6 +145,40 @@ ir-shift-svendborg_aoi: scan-shift-svendborg_aoi ir-shift-aoi_tracker
 
 own-checks: ir-shift-aoi_tracker ir-shift-svendborg_aoi
 
+# pad list of the interface manual against the final layout's pads
+
+PAD_LEFS = $(KIT_PLATFORM)/lef/sg13g2_io.lef $(KIT_PLATFORM)/lef/bondpad_70x70.lef
+PAD_INTERFACE ?= doc/interface.rst
+
+# $(1) interface manual, $(2) DEF
+pad_list = $(PYTHON) scripts/pad_list.py --interface $(1) --def $(2) --lef $(PAD_LEFS)
+
+.PHONY: pad-list padlist-cases
+pad-list: $(BUILD)/svendborg_aoi/final.def
+	$(call pad_list,$(PAD_INTERFACE),$<)
+
+own-checks: pad-list
+
+# Each case is a pad ring cut from a final DEF with a fault planted. It must
+# fail on every line of its expect file, and the check must reach its
+# closing line, so that a crash is no pass.
+PADLIST_CASES := $(patsubst %/expect,%,$(wildcard tests/cases/padlist/*/expect))
+
+padlist-cases:
+	@mkdir -p $(OWN_DIR)/padlist_cases
+	@for case in $(PADLIST_CASES); do \
+	  name=$$(basename $$case); log=$(OWN_DIR)/padlist_cases/$$name.log; \
+	  $(call pad_list,$(PAD_INTERFACE),$$case/final.def) > $$log 2>&1; status=$$?; \
+	  grep -q '^[0-9]* passed, [0-9]* failed' $$log || { cat $$log; echo "FAIL case $$name: the check did not finish"; exit 1; }; \
+	  [ $$status -eq 1 ] || { cat $$log; echo "FAIL case $$name: the check passed (exit $$status)"; exit 1; }; \
+	  while read -r words; do \
+	    grep -qF "FAIL pad $$words" $$log || { cat $$log; echo "FAIL case $$name: no failure '$$words'"; exit 1; }; \
+	  done < $$case/expect || exit 1; \
+	  echo "PASS case $$name: fails on $$(paste -sd ';' $$case/expect | sed 's/;/; /g')"; \
+	done
+
+own-checks-faults: padlist-cases
+
 # board timing sheet, from the function and shift sessions at both corners
 
 TIMING_SHEET ?= doc/timing_sheet.rst
@@ -157,11 +191,15 @@ timing_sheet = $(PYTHON) scripts/timing_sheet.py \
   --scan-pins $(foreach k,0 1 2 3,'prof_a[$(k)]' 'out_data[$(k)]') \
   --command "make timing-sheet" --out $(2)
 
-.PHONY: timing-sheet
+.PHONY: timing-sheet timing-sheet-pads
 timing-sheet: $(FLAT_REPORTS)
 	$(call timing_sheet,$(SHEET_INTERFACE),$(TIMING_SHEET))
 
-own-checks: timing-sheet
+# the committed sheet against the pad list: port, pad and direction
+timing-sheet-pads:
+	$(PYTHON) scripts/timing_sheet.py --interface $(SHEET_INTERFACE) --check $(TIMING_SHEET)
+
+own-checks: timing-sheet timing-sheet-pads
 
 # Each check must fail once on a bad input. A fault passes when its check
 # exits non-zero and prints the words given, so that a crash or a missing
@@ -221,3 +259,4 @@ fault-ir-shift:
 fault-timing-sheet: $(FLAT_REPORTS)
 	$(PYTHON) scripts/bad_inputs.py swap-pads --interface $(SHEET_INTERFACE) --ports 'prof_a[0]' 'prof_a[1]' --out $(FAULT_PADS)
 	@$(call expect_failure,timing-sheet,$(call timing_sheet,$(FAULT_PADS),$(FAULT_DIR)/timing_sheet.rst),disagrees with the final layout)
+	@$(call expect_failure,timing-sheet-pads,$(PYTHON) scripts/timing_sheet.py --interface $(FAULT_PADS) --check $(TIMING_SHEET),disagrees with the pad list)

@@ -7,6 +7,7 @@ from collections import defaultdict
 from pathlib import Path
 
 from check_inputs import Cannot, read
+from pad_list import manual_pads
 
 SIDES = ("West", "South", "East", "North")
 SUPPLY_PADS = {"sg13g2_IOPadVdd": "vdd", "sg13g2_IOPadVss": "vss", "sg13g2_IOPadIOVdd": "iovdd",
@@ -16,17 +17,42 @@ SUPPLY_PADS = {"sg13g2_IOPadVdd": "vdd", "sg13g2_IOPadVss": "vss", "sg13g2_IOPad
 # pads: the Interface manual against the final layout
 
 def pad_list(interface):
-    text = read(interface)
-    section = re.search(r"^Pad list\n-+\n(.*?)^\S[^\n]*\n-+\n", text, re.S | re.M)
-    if not section:
-        raise Cannot(f"{interface} has no pad list")
-    pads = {}
-    for position, names in re.findall(r"^\s*\* - (\d+)\n((?:\s+- .*\n){4})", section[1], re.M):
-        for side, name in zip(SIDES, re.findall(r"- (.*)", names)):
-            pads[(side, int(position))] = name.strip()
-    if len(pads) != 80:
-        raise Cannot(f"{interface}: {len(pads)} pads in the pad list, not 80")
-    return pads
+    return {place: pad["signal"] for place, pad in manual_pads(interface).items()}
+
+
+def pad_directions(interface):
+    return {pad["signal"]: pad["direction"] for pad in manual_pads(interface).values() if pad["direction"] in ("in", "out")}
+
+
+def sheet_rows(sheet):
+    """Port, pad and direction of each row of a written sheet, by section."""
+    text = read(sheet)
+    sections = re.split(r"^(\S[^\n]*)\n-+\n", text, flags=re.M)
+    rows = {}
+    for title, body in zip(sections[1::2], sections[2::2]):
+        found = re.findall(r"^\s*\* - ``([^`]+)``\n\s+- (\w+ \d+)\n\s+- (in|out)\n", body, re.M)
+        if found:
+            rows[title] = found
+    if "Function mode" not in rows:
+        raise Cannot(f"{sheet} has no Function mode table")
+    return rows
+
+
+def check_sheet(sheet, interface):
+    """Every signal pad of the pad list stands once in the sheet's function table, with its pad and direction."""
+    listed = manual_pads(interface)
+    expected = {(pad["signal"], f"{side} {position}", pad["direction"])
+                for (side, position), pad in listed.items() if pad["direction"] in ("in", "out")}
+    rows = sheet_rows(sheet)
+    wrong = []
+    for title, found in rows.items():
+        extra = sorted(set(found) - expected)
+        wrong += [f"{title}: {port} at {pad}, {direction}, is not in the pad list" for port, pad, direction in extra]
+        if title == "Function mode":
+            wrong += [f"{title}: {port} at {pad}, {direction}, is in the pad list but not in the sheet" for port, pad, direction in sorted(expected - set(found))]
+            if len(found) != len(set(found)):
+                wrong.append(f"{title}: a port stands twice")
+    return wrong
 
 
 def port_bits(netlist, top):
@@ -151,16 +177,34 @@ def table(headers, rows):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--slow", nargs=2, required=True, metavar=("FUNC", "SHIFT"), help="slow corner reports")
-    parser.add_argument("--fast", nargs=2, required=True, metavar=("FUNC", "SHIFT"), help="fast corner reports")
     parser.add_argument("--interface", required=True)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--check", metavar="SHEET", help="only compare a written sheet with the pad list")
+    parser.add_argument("--slow", nargs=2, metavar=("FUNC", "SHIFT"), help="slow corner reports")
+    parser.add_argument("--fast", nargs=2, metavar=("FUNC", "SHIFT"), help="fast corner reports")
+    parser.add_argument("--netlist")
+    parser.add_argument("--def", dest="def_file")
     parser.add_argument("--top", default="svendborg_aoi")
-    parser.add_argument("--scan-pins", nargs="+", required=True, help="ports that the tester drives or strobes in shift")
-    parser.add_argument("--command", required=True, help="the command that writes the sheet, for its first line")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--scan-pins", nargs="+", help="ports that the tester drives or strobes in shift")
+    parser.add_argument("--command", help="the command that writes the sheet, for its first line")
+    parser.add_argument("--out")
     args = parser.parse_args()
+
+    if args.check:
+        try:
+            wrong = check_sheet(args.check, args.interface)
+        except (Cannot, OSError) as error:
+            print(f"FAIL timing sheet: {error}")
+            return 1
+        for line in wrong:
+            print(f"FAIL timing sheet {line}")
+        if wrong:
+            print(f"FAIL timing sheet: {args.check} disagrees with the pad list of {args.interface} at {len(wrong)} rows")
+            return 1
+        print(f"PASS timing sheet: {args.check} has every signal pad of {args.interface} with its pad and direction")
+        return 0
+    missing = [name for name in ("slow", "fast", "netlist", "def_file", "scan_pins", "command", "out") if not getattr(args, name)]
+    if missing:
+        parser.error(f"a sheet needs {', '.join(missing)}")
 
     try:
         listed = pad_list(args.interface)
@@ -170,6 +214,10 @@ def main():
                  for (side, position), name in sorted(listed.items()) if placed.get((side, position)) != name]
         if wrong or len(placed) != len(listed):
             raise Cannot(f"the pad list disagrees with the final layout at {len(wrong)} pads, first {wrong[:1]}")
+        turned = [f"{name} is {direction} in the pad list, {port_direction.get(name, 'no port')} in the netlist"
+                  for name, direction in pad_directions(args.interface).items() if port_direction.get(name) != direction]
+        if turned:
+            raise Cannot(f"the pad list disagrees with the final layout at {len(turned)} ports, first {turned[:1]}")
         runs = {(mode, corner): session(report) for corner, reports in (("slow", args.slow), ("fast", args.fast))
                 for mode, report in zip(("func", "shift"), reports)}
         budgets = {mode: constraints(Path(report).with_suffix(".sdc")) for mode, report in zip(("func", "shift"), args.slow)}
