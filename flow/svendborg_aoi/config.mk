@@ -41,6 +41,7 @@ export MACRO_PLACE_HALO = 10 10
 export MACRO_CHANNEL = 40
 export TAPCELL_TCL = $(FLOW_LEVEL_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_LEVEL_DIR)/pdn_bond_pads.tcl
 export MESH_WIDTH = 10.0
 export MESH_PITCH = 40.0
 
