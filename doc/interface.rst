@@ -535,6 +535,31 @@ Ordering and shared resources
    * - run-list banks
      - Accepted lines alternate between the two banks. A line whose bank is still being read by the tracker at the line's header is discarded whole, counted in ``OVERRUNS`` and flagged on ``status[3]``, and produces no records. The next accepted line is tracked against the last accepted one.
 
+Scan shift
+----------
+
+Scan shift is entered with both clocks stopped, by raising ``test_mode`` and then ``scan_en``. ``clk_core`` then clocks every register at the 20 ns scan period, the profile domain through the test clock mux, and ``rst_n`` acts on the registers directly. The chip enables of all nine memory macros are held low, so no macro is read or written at any ``clk_core`` edge while both test pins are high. The soft reset is held off. Function mode is resumed by stopping ``clk_core``, asserting ``rst_n``, lowering both test pins, and releasing ``rst_n`` with both clocks running, as after power-up.
+
+Only the calibration banks are kept through shift and the chip reset that ends it. Words driven on the profile port during shift, calibration loads and register writes included, have no effect after that reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - After shift and the chip reset
+   * - calibration banks
+     - as loaded before shift
+   * - configuration registers
+     - reset values
+   * - counters and status flags
+     - cleared
+   * - tracks
+     - none, so the first line after the reset opens its tracks from number 0
+   * - records in the queue or half sent
+     - lost
+   * - run lists, track state and output queue
+     - contents undefined, and never read before they are written again
+
 Partition ports
 ---------------
 
