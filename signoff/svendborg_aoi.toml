@@ -128,12 +128,6 @@ reason = "test pins, held by case analysis in every mode and changed only with t
 
 # scan
 
-# scan shift holds the SRAMs off, which the main bench (test_mode low) cannot drive
-[[extra_bench]]
-top = "tb_shift"
-files = ["tb/tb_shift.sv"]
-plusargs = ["+test=shift"]
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

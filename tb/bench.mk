@@ -1,10 +1,13 @@
 # testbench: one build, one run per case, each from the project's root
 BENCH_TOP := tb_svendborg_aoi
-BENCH_RUNS := workload resets config frames gaps cut split_merge tracks backpressure angle lengths
+BENCH_RUNS := workload resets config frames gaps cut split_merge tracks backpressure angle lengths shift
 BENCH_DIR := $(BUILD)/tb
-BENCH_SOURCES := -f tb/rtl.f -f tb/kit.f tb/tb_svendborg_aoi.sv
-BENCH_DEPS := tb/tb_svendborg_aoi.sv tb/rtl.f tb/kit.f $(shell cat tb/rtl.f 2>/dev/null)
+BENCH_SOURCES := -f tb/rtl.f -f tb/kit.f tb/tb_svendborg_aoi.sv tb/tb_sram_watch.sv
+BENCH_DEPS := tb/tb_svendborg_aoi.sv tb/tb_sram_watch.sv tb/rtl.f tb/kit.f $(shell cat tb/rtl.f 2>/dev/null)
 BENCH_PERIOD_NS := 8.695
+
+# The memory watch binds into the kit's macro models, which the sign-off's
+# bench may not do, so it is built here alone and asked for by +memory_watch.
 
 # the kit's SRAM models take their functional view
 BENCH_DEFINES := +define+FUNCTIONAL
@@ -16,31 +19,15 @@ $(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_DEPS)
 	verilator --binary --timing -Wno-fatal -Wno-ASSIGNIN -j $(THREADS) --top-module $(BENCH_TOP) \
 	  $(BENCH_DEFINES) $(BENCH_SOURCES) -Mdir $(@D) > $(@D)/build.log 2>&1
 
-.PHONY: bench bench-build bench-cases bench-shift
+.PHONY: bench bench-build bench-cases
 bench-build: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
 bench: $(addprefix bench-,$(BENCH_RUNS))
 
 bench-%: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
-	@$< +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$*.log 2>&1; \
+	@$< +test=$* +memory_watch +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$*.log 2>&1; \
 	  result=$$(grep -E "^BENCH (PASS|FAIL)" $(BENCH_DIR)/$*.log | tail -1); \
 	  echo "$*: $${result:-no verdict}"; [ "$$result" = "BENCH PASS" ]
-
-# scan shift bench, one run
-SHIFT_TOP := tb_shift
-SHIFT_DEPS := tb/tb_shift.sv tb/rtl.f tb/kit.f $(shell cat tb/rtl.f 2>/dev/null)
-
-$(BENCH_DIR)/verilator_shift/V$(SHIFT_TOP): $(SHIFT_DEPS)
-	@mkdir -p $(@D)
-	verilator --binary --timing -Wno-fatal -Wno-ASSIGNIN -j $(THREADS) --top-module $(SHIFT_TOP) \
-	  $(BENCH_DEFINES) -f tb/rtl.f -f tb/kit.f tb/tb_shift.sv -Mdir $(@D) > $(@D)/build.log 2>&1
-
-bench: bench-shift
-
-bench-shift: $(BENCH_DIR)/verilator_shift/V$(SHIFT_TOP)
-	@$< +test=shift +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/shift.log 2>&1; \
-	  result=$$(grep -E "^BENCH (PASS|FAIL)" $(BENCH_DIR)/shift.log | tail -1); \
-	  echo "shift: $${result:-no verdict}"; [ "$$result" = "BENCH PASS" ]
 
 # test inputs, written by the reference model
 bench-cases:

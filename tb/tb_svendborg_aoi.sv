@@ -15,6 +15,7 @@ module tb_svendborg_aoi;
   localparam logic [3:0] OP_END = 4'd5;
   localparam logic [3:0] OP_HEADER = 4'd6;
   localparam logic [3:0] OP_REPEAT = 4'd7;
+  localparam logic [3:0] OP_SHIFT = 4'd8;
 
   // expected-file entries
   localparam logic [3:0] EXP_RECORD = 4'd0;
@@ -33,6 +34,12 @@ module tb_svendborg_aoi;
   localparam int CAUSE_PROF = 3;
 
   localparam int LINE_BUDGET = 1024;
+
+  // scan stretch, as the model times it
+  localparam real SHIFT_PERIOD = 20.0;
+  localparam int SHIFT_TAIL = 60;
+  localparam int SHIFT_RESET = 10;
+  localparam int MEMORY_PORTS = 12;
 
   // chip ports
   logic        clk_core = 1'b0;
@@ -67,8 +74,10 @@ module tb_svendborg_aoi;
     .status    (status)
   );
 
-  // clocks
+  // clocks, each stopped low while the test pins change
   real core_period = 8.695;
+  real core_half = 4.3475;
+  logic core_run = 1'b1;
   logic prof_phase = 1'b0;
   logic prof_run = 1'b1;
 
@@ -76,8 +85,9 @@ module tb_svendborg_aoi;
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 8.695;
     end
+    core_half = core_period / 2.0;
     forever begin
-      #(core_period / 2.0) clk_core = ~clk_core;
+      #(core_half) clk_core = core_run ? ~clk_core : 1'b0;
     end
   end
 
@@ -134,6 +144,11 @@ module tb_svendborg_aoi;
   int          budget_over = 0;
   int          budget_largest = 0;
   int          stats_over = 0;
+  int          shift_stretches = 0;
+  bit          memory_watch = 1'b0;
+  int          watch_ports = 0;
+  int          shift_ports = 0;
+  int          shift_accesses = 0;
 
   bit failed = 1'b0;
 
@@ -161,6 +176,7 @@ module tb_svendborg_aoi;
     trace = $test$plusargs("trace");
     void'($value$plusargs("test=%s", test_name));
     budget_run = test_name == "budget";
+    memory_watch = $test$plusargs("memory_watch");
     for (int i = 0; i < STIM_DEPTH; i++) begin
       stim[i] = 32'd0;
     end
@@ -465,6 +481,88 @@ module tb_svendborg_aoi;
     next_slot();
   endtask
 
+  // the first word comes in the first clk_prof cycle after the profile domain
+  // leaves reset
+  task automatic release_reset(input int slots);
+    repeat (slots) begin
+      next_slot();
+    end
+    rst_n = 1'b1;
+    capture_on = 1'b1;
+    repeat (2) begin
+      next_slot();
+    end
+  endtask
+
+  // scan shift with the profile domain on clk_core, then rst_n and both test
+  // pins low while the clocks are stopped
+  task automatic stop_clocks();
+    @(negedge prof_phase);
+    prof_run = 1'b0;
+    core_run = 1'b0;
+    wait (clk_core == 1'b0);
+    #(core_half);
+  endtask
+
+  task automatic scan_stretch(inout int index, input int count);
+    logic [31:0] entry;
+    prof_valid = 1'b0;
+    prof_sol = 1'b0;
+    stop_clocks();
+    capture_on = 1'b0;
+    half = 1'b0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #5;
+    core_half = SHIFT_PERIOD / 2.0;
+    core_run = 1'b1;
+    repeat (count) begin
+      entry = stim[index];
+      index++;
+      @(posedge clk_core);
+      #3;
+      prof_valid = 1'b1;
+      prof_sol = entry[24];
+      prof_b = entry[23:12];
+      prof_a = entry[11:0];
+    end
+    @(posedge clk_core);
+    #3;
+    prof_valid = 1'b0;
+    prof_sol = 1'b0;
+    repeat (SHIFT_TAIL) begin
+      @(posedge clk_core);
+    end
+
+    core_run = 1'b0;
+    wait (clk_core == 1'b0);
+    #(core_half);
+    rst_n = 1'b0;
+    switch_epoch(CAUSE_HARD);
+    #5;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    #5;
+    shift_stretches++;
+    if (memory_watch) begin
+      if (watch_ports != MEMORY_PORTS) begin
+        fail($sformatf("the memory watch is bound to %0d of the %0d macro ports", watch_ports, MEMORY_PORTS));
+      end
+      if (shift_accesses > 0) begin
+        fail($sformatf("%0d memory accesses in scan shift", shift_accesses));
+      end
+      if (shift_ports != MEMORY_PORTS * shift_stretches) begin
+        fail($sformatf("%0d of %0d memory ports clocked in scan shift",
+                       shift_ports - MEMORY_PORTS * (shift_stretches - 1), MEMORY_PORTS));
+      end
+    end
+    core_half = core_period / 2.0;
+    core_run = 1'b1;
+    @(negedge prof_phase);
+    prof_run = 1'b1;
+    release_reset(SHIFT_RESET);
+  endtask
+
   task automatic drive();
     int index;
     int count;
@@ -546,6 +644,9 @@ module tb_svendborg_aoi;
             next_slot();
           end
         end
+        OP_SHIFT: begin
+          scan_stretch(index, int'(entry[23:0]));
+        end
         OP_END: begin
           running = 1'b0;
         end
@@ -588,6 +689,13 @@ module tb_svendborg_aoi;
         fail($sformatf("largest tracker cycle count %0d, the model gives %0d", line_cycles, figure_value));
       end
     end
+    if (shift_stretches > 0) begin
+      if (memory_watch) begin
+        $display("scan shift: %0d stretches, no memory access at %0d macro ports", shift_stretches, MEMORY_PORTS);
+      end else begin
+        $display("scan shift: %0d stretches, memory ports not watched in this build", shift_stretches);
+      end
+    end
     $display("records %0d, epochs %0d, replies %0d", received, epochs, next_rep);
     if (!failed) begin
       $display("BENCH PASS");
@@ -604,17 +712,9 @@ module tb_svendborg_aoi;
       end
     join_none
 
-    // reset with both clocks running, then the first word in the first
-    // clk_prof cycle after the profile domain leaves reset
+    // reset with both clocks running
     rst_n = 1'b0;
-    repeat (20) begin
-      next_slot();
-    end
-    rst_n = 1'b1;
-    capture_on = 1'b1;
-    repeat (2) begin
-      next_slot();
-    end
+    release_reset(20);
     drive();
     driving_done = 1'b1;
     finish_run();

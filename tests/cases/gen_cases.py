@@ -694,11 +694,12 @@ def case_budget():
     return case
 
 
-# for the scan bench (tb/tb_shift.sv): a line calibrated before a stretch of scan
-# shift, in which a calibration load writes other values to every column it uses
-# and a register write changes the thresholds, must give the same records after the
-# chip reset that ends the stretch. Its one-column conductors fall in each of the
-# four banks.
+# a line calibrated before a stretch of scan shift must give the same records after
+# the chip reset that ends it. In the stretch the same line is sent with a register
+# read, so that every memory would be accessed if it were enabled, a calibration
+# load writes other values to every column the line uses, and a register write
+# changes the thresholds. The registers read back at their reset values. The
+# line's one-column conductors fall in each of the four banks.
 def case_shift():
     case = Case("shift", 22)
     rng = case.rng
@@ -717,10 +718,13 @@ def case_shift():
     case.reads(model.GAP_MIN, model.LINE_COUNT)
     case.idle(200)
     blank = (-2048 & 0xFFF, 0)
-    words = (model.calibration_load(0, [blank] * 255) + model.calibration_load(255, [blank])
+    line = [model.line_header()] + [model.word(0, samples[2 * k], samples[2 * k + 1]) for k in range(128)]
+    words = (line + model.register_read(model.LINE_COUNT)
+             + model.calibration_load(0, [blank] * 255) + model.calibration_load(255, [blank])
              + model.register_write(model.THR_LOW, [3000, 3500]))
     case.add(model.shift(words))
-    case.reads(model.GAP_MIN, model.THR_LOW, model.LINE_COUNT)
+    case.reads(model.GAP_MIN, model.THR_LOW, model.LINE_COUNT, model.LINE_LENGTH)
+    case.reads(model.MAX_LINE_CYCLES, model.INPUT_ERRORS)
     setup()
     case.line(samples)
     case.idle(600)
