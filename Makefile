@@ -11,6 +11,7 @@ include flow/svendborg_aoi/rules.mk
 include tb/bench.mk
 include signoff/signoff.mk
 -include scripts/checks.mk
+include scripts/views.mk
 
 .PHONY: all
 all: final-aoi_tracker final-svendborg_aoi
@@ -21,3 +22,8 @@ all: final-aoi_tracker final-svendborg_aoi
 .PHONY: signoff
 signoff:
 	$(MAKE) -k final-aoi_tracker signoff-aoi_tracker final-svendborg_aoi signoff-svendborg_aoi own-checks
+
+# hand-off views of both levels from the final layouts (scripts/views.mk);
+# the chip's delivered GDS, with seal ring and fill, is build/svendborg_aoi/final.gds
+.PHONY: views
+views: views-aoi_tracker views-svendborg_aoi
