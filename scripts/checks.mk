@@ -145,6 +145,68 @@ ir-shift-svendborg_aoi: scan-shift-svendborg_aoi ir-shift-aoi_tracker
 
 own-checks: ir-shift-aoi_tracker ir-shift-svendborg_aoi
 
+# IR drop maps of the top in both modes, drawn by OpenROAD. Function mode
+# takes each instance's power from the sign-off's workload run, shift mode
+# the shift simulation's activity as the own shift check does.
+
+SIGNOFF_DIR ?= $(BUILD)/signoff
+IR_MAP_DIR = $(OWN_DIR)/ir_map
+IR_MAP_WIDTH ?= 700
+IR_MAP_IMAGES ?= doc/images
+IR_MAP_DEF ?= $(BUILD)/svendborg_aoi/final.def
+IR_SHIFT_VCD ?= $(OWN_DIR)/scan_svendborg_aoi/shift.vcd
+IR_FUNCTION_POWERS ?= $(SIGNOFF_DIR)/svendborg_aoi/power/instances.tsv
+IR_PARTITION_REPORT ?= $(SIGNOFF_DIR)/aoi_tracker/report.json
+
+# $(1) mode, $(2) folder, $(3) picture, $(4) hardened blocks with their watts
+ir_map = { IR_LEFS='$(IR_LEFS_svendborg_aoi)' IR_LIBS='$(IR_LIBS_svendborg_aoi)' IR_DEF=$(IR_MAP_DEF) \
+  IR_SDC=constraints/svendborg_aoi_$(1).sdc IR_SPEF=$(IR_SPEF_svendborg_aoi) IR_VCD=$(IR_SHIFT_VCD) \
+  IR_SCOPE=tb_scan/dut IR_BLOCKS="$(4)" IR_VOLTS=1.2 IR_DIR=$(2) IR_POWER_OUT=$(2)/power.txt \
+  MAP_MODE=$(1) MAP_POWERS=$(IR_FUNCTION_POWERS) MAP_OUT=$(2)/map.png MAP_WIDTH=$(IR_MAP_WIDTH) QT_QPA_PLATFORM=offscreen \
+  timeout $(OWN_TIMEOUT) $(OPENROAD) -no_splash -no_init -threads $(IR_THREADS) -exit scripts/ir_map.tcl > $(2)/ir.log 2>&1 \
+  || { tail -20 $(2)/ir.log; false; }; } \
+  && { grep -q '^ir: map' $(2)/ir.log && test -s $(2)/map.png || { echo "FAIL ir map $(1): no picture"; false; }; } \
+  && convert $(2)/map.png -colors 64 -strip PNG8:$(3)
+
+# the partition's own workload power in function mode
+partition_function_watts = $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"] / 1e3)' $(IR_PARTITION_REPORT))
+
+.PHONY: ir-maps
+$(IR_MAP_IMAGES)/ir_func.png: $(IR_MAP_DEF) $(IR_FUNCTION_POWERS) $(IR_PARTITION_REPORT) scripts/ir_map.tcl
+	@mkdir -p $(IR_MAP_DIR)/func $(@D)
+	$(call ir_map,func,$(IR_MAP_DIR)/func,$@,$(PARTITION_INSTANCE) $(partition_function_watts))
+
+$(IR_MAP_IMAGES)/ir_shift.png: $(IR_MAP_DEF) $(IR_SHIFT_VCD) $(IR_PARTITION_POWER) scripts/ir_map.tcl scripts/ir_shift.tcl
+	@mkdir -p $(IR_MAP_DIR)/shift $(@D)
+	$(call ir_map,shift,$(IR_MAP_DIR)/shift,$@,$(PARTITION_INSTANCE) $$(cat $(IR_PARTITION_POWER)))
+
+ir-maps: $(IR_MAP_IMAGES)/ir_func.png $(IR_MAP_IMAGES)/ir_shift.png
+
+# IR summary for the documents: the sign-off's function-mode drops, the own
+# shift check's (make ir-shift-svendborg_aoi first) and the maps; the levels'
+# drops add, so their sum is held to the specification's 3%
+IR_SUMMARY ?= doc/ir_summary.rst
+IR_TOTAL_LIMIT ?= 3.0
+
+# $(1) shares of the levels, $(2) summary
+ir_summary = $(PYTHON) scripts/ir_summary.py --function svendborg_aoi=$(SIGNOFF_DIR)/svendborg_aoi/report.json \
+  aoi_tracker=$(SIGNOFF_DIR)/aoi_tracker/report.json \
+  --shift svendborg_aoi=$(OWN_DIR)/ir_svendborg_aoi/ir.log aoi_tracker=$(OWN_DIR)/ir_aoi_tracker/ir.log \
+  --layout svendborg_aoi=$(IR_MAP_DEF) aoi_tracker=$(BUILD)/aoi_tracker/final.def --share $(1) --limit $(IR_TOTAL_LIMIT) \
+  --maps $(IR_MAP_IMAGES)/ir_func.png $(IR_MAP_IMAGES)/ir_shift.png --map-logs $(IR_MAP_DIR)/func/ir.log $(IR_MAP_DIR)/shift/ir.log \
+  --commit $$(git describe --always --dirty) --command "make ir-summary" --out $(2)
+
+.PHONY: ir-summary fault-ir-summary
+ir-summary: ir-maps
+	$(call ir_summary,svendborg_aoi=$(IR_LIMIT_svendborg_aoi) aoi_tracker=$(IR_LIMIT_aoi_tracker),$(IR_SUMMARY))
+
+# shares that no layout meets
+fault-ir-summary: ir-maps
+	@$(call expect_failure,ir-summary,$(call ir_summary,svendborg_aoi=0.01 aoi_tracker=0.01,$(FAULT_DIR)/ir_summary.rst),FAIL ir function/VDD)
+
+own-checks-faults: fault-ir-summary
+own-checks: ir-summary
+
 # pad list of the interface manual against the final layout's pads
 
 PAD_LEFS = $(KIT_PLATFORM)/lef/sg13g2_io.lef $(KIT_PLATFORM)/lef/bondpad_70x70.lef
