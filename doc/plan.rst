@@ -95,7 +95,7 @@ Run list
 
 The run lists are two single-port 512x64 macros used in ping-pong. A run is stored as left edge [63:49], right edge [48:34], height sum [33:11] and count minus one [10:0]. The largest run, 2,048 top columns at 4,095, has a sum of 8,386,560, which needs the 23 bits, and its count of 2,048 fits as 2,047. Only the first run of a line can be cut on the left and only the last on the right, so the run builder keeps two cut flags and the run count for each bank beside the macro.
 
-Accepted lines alternate between the banks. At a line header the run builder takes the next bank, and if the tracker has not yet released it, the whole line is discarded as an overrun. The tracker releases a bank when it finishes that bank's line. At the sensor's full rate a 2,048-column line lasts 1,178 core cycles, so a tracker that finishes within 1,024 cycles never causes an overrun on full-length lines. Short lines after a dense line can, and are then discarded whole rather than overwriting runs that are still being read.
+Accepted lines alternate between the banks. At a line header the run builder takes the next bank, and if the tracker has not yet released it, the whole line is discarded as an overrun. The tracker releases a bank when it finishes that bank's line. At the sensor's full rate a 2,048-column line lasts 1,178 core cycles, so a tracker whose count stays within 1,024 cycles, and which takes at most 1,026 cycles from one line's end to the next (Tracker), never causes an overrun on full-length lines. Short lines after a dense line can, and are then discarded whole rather than overwriting runs that are still being read.
 
 Tracker
 -------
@@ -104,7 +104,7 @@ The track state holds two lists of up to 512 entries in column order, one for th
 
 For a run C of the line being tracked, lw = floor(left / 16) and rw = ceil(right / 16). A previous entry P overlaps C if P.left <= C.rw and C.lw <= P.right.
 
-The tracker is a cycle-by-cycle machine with a window of W previous entries (W = 3, see Size). The reference model implements the same machine, and the tracker's cycle count for a line is the number of cycles that it takes.
+The tracker is a cycle-by-cycle machine with a window of W previous entries (W = 3, see Size). The reference model implements the same machine, and the line boundary below defines the cycles that a line's count includes.
 
 State at the start of a cycle:
 
@@ -133,14 +133,54 @@ In each cycle, all on the state at the start of the cycle:
    c. Otherwise the decision waits.
 
    The tracker gives at most one track record a cycle: a decision that would give a record waits in a cycle in which the head port gives one. A fold never gives two, since a merged head entry gives its record on the head port and does not join the carry.
-3. Refill. After the cycle's departures, up to two entries move from STG into WIN while it has room.
+3. Refill. After the cycle's departures, up to two entries move from STG into WIN while it has room. Entries that are read ahead for the next line stay in STG until its load cycle.
 4. Reads. A previous-list read of two entries (one if only one remains) is issued when rd < np and STG, after this cycle's refill, and the reads in flight hold at most two entries. A run-list read is issued when runs remain and CQ, after this cycle's decision, and its reads in flight hold at most two runs. A read issued in cycle c is in flight in cycle c+1 and in STG or CQ in cycle c+2.
 
-The line is done at the start of the first cycle in which j = nc, rd = np, and no previous entry is in flight, in STG, in WIN or in the carry. The number of cycles before it is the line's cycle count, reported in the line statistics record. The tracker then releases the bank, reports ``trk_line_end``, and the numbers that closed or merged during the line return to the free map, which becomes the complement of the numbers in the list just written. The tracker starts the next accepted line when its last run has been written, and not before the cycle after it reported the previous line's end.
+The line is done at the start of the first cycle in which j = nc, rd = np, and no previous entry of the line is in flight, in STG, in WIN or in the carry. In this cycle (the done cycle, t below) the tracker releases the bank and reports ``trk_line_end``.
+
+Read-ahead. The next accepted line is read while the current line finishes. Its previous list is the list that the current line writes, so its np is the current line's nc, and its runs are in the other bank. Each of the two read streams moves to the next line, once that line's bank is full, in the cycle after the current line has stopped using it:
+
+- run-list reads, after a cycle that starts with all nc runs of the current line requested;
+- previous-list reads, after a cycle in which all np entries of the current line have been requested, none is in flight and STG is empty after the refill.
+
+Without a current line both streams move in the cycle after the bank is found full. Read-ahead issues reads by the rules of step 4, with two limits: the next line's entries stay in STG, and a previous-list read takes only positions below j, which the current line has decided. It therefore holds at most four entries in STG, and its runs queue in CQ behind the current line's own, which are decided first. An entry is written in the cycle after its decision, so a read-ahead of position j-1 meets that write on one macro address in the same cycle, and the macro then gives undefined data. The tracker keeps the write register's word for that position and puts it in place of the macro's word when the read arrives (the bypass). No other position of the list can be in flight or being written when it is read.
+
+Load. The next line's load cycle is the first cycle in which the current line is done, or there is none, and the read-ahead has reached this state:
+
+- min(np, 2) entries are in STG and min(np, 4) have been requested;
+- the first run has been requested, if nc > 0.
+
+In the load cycle the tracker takes the line's run count, cut flags and line number, the entries in STG move into WIN as in step 3, and reads are issued as in step 4. The line has no head port or decision in it. The next cycle is the line's cycle 0. At its start WIN holds entries 0 and 1, STG entries 2 and 3, and entries 4 and 5 are in flight (fewer where np is smaller), whatever the length of the read-ahead. Run 0 is in CQ and at least two runs have been requested. From then on the run-list reads keep two runs requested ahead of the decisions, so they never delay a decision, and the line's decisions and records fall in the same cycles for every length of read-ahead.
+
+Count. The cycle count of a line is the number of cycles from its cycle 0 to its done cycle, and is reported in the line statistics record. The load cycle and any cycle in which the tracker waits for a load are in no line's count. The count therefore depends on the two lists alone. The reference model computes it by running two cycles of read-ahead from the empty state and the load cycle before cycle 0.
+
+Free map. The next line's free map is the complement of the numbers in the list that the current line wrote. It is formed in one cycle, the first cycle of the current line with j = nc, in which its last entry, if any, is written. That cycle is at the latest the done cycle, so the lowest free number is ready in cycle 0 of the next line. The numbers that closed or merged in the current line are free from the next line on.
+
+Line boundary. The following table gives the load cycle at each kind of boundary. The previous-list stream moves to the next line in the cycle after the current line's last previous entries enter WIN (after its cycle 0 when they are all in WIN by then), and the load comes two cycles after that at the earliest. A load at t therefore needs them to enter WIN in cycle t - 3 or earlier. Entries that enter WIN in a cycle leave it in a later one, so they enter in cycle t - 2 at the latest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Boundary
+     - Load cycle
+   * - current line of five runs or more, its last previous entries entering WIN in cycle t - 3 or earlier
+     - t
+   * - as above, its last previous entries entering WIN in cycle t - 2
+     - t + 1
+   * - current line of fewer than five runs, whose positions 1 and 3 are decided late for the read-ahead
+     - t + 2 at the latest
+   * - current line with nc = 0, so the next line has np = 0 and reads no previous entries
+     - t + 2 at the latest, t when the current line gives two close records or more
+   * - no current line (the first line after a reset, or the tracker idle), the bank found full in cycle b
+     - b + 3, or b + 2 when np = 0
+   * - next line's bank found full only in cycle b
+     - the later of the above and b + 3 (b + 2 when np = 0)
+
+A line with nc = 0 and np = 0 is done at the start of its cycle 0, with a count of 0. A line with np = 0 can decide its first run in cycle 0, since the covering test of step 2a finds every entry requested. A line that the run builder discards as an overrun never fills a bank, so no read-ahead or load sees it. The current line's bank is released in its done cycle, and the bank being read ahead stays held until its own line is done, so the overrun rule of the run list is unchanged. A soft reset, like the chip reset, clears the read-ahead, a pending load, both lists and the free map. The first line after it starts with no current line, np = 0 and every number free, as after the chip reset.
 
 In a cycle, the records leave in the order track record, then the violation record of the run decided in that cycle. A previous entry is claimed as soon as a current run continues it or merges it, so a later run that overlaps only claimed entries opens a split child, and a number that closed or merged is never continued.
 
-Worst case for a 512-run line after a 512-run line. The first decision comes three cycles after the start, since both lists take two cycles to read and a cycle to enter the window. After that the tracker decides at most one run a cycle and gives at most one track record a cycle, so a line takes at least 3 cycles plus the larger of its decisions (with their folds and waits) and its track records. While the runs of one line mostly continue those of the previous one, records are few and the decisions set the count: 512 runs after the same 512 take 516 cycles. The count grows with the records. Where every run of both lines is new or ends, a line gives 1,024 track records and takes 3 + 512 + 512 = 1,027 cycles, 3 cycles over the goal.
+Worst case for a 512-run line after a 512-run line. The first decision can come in cycle 0, since the read-ahead has filled the window and CQ by then. The tracker decides at most one run a cycle and gives at most one track record a cycle, so a line takes at least the larger of its decisions (with their folds and waits) and its track records. While the runs of one line mostly continue those of the previous one, records are few and the decisions set the count: 512 runs after the same 512 take 513 cycles. The count grows with the records. Where every run of both lines is new or ends, a line gives 1,024 track records and takes 512 + 512 = 1,024 cycles, which meets the goal with no cycle to spare. Without the read-ahead the same line took 3 + 512 + 512 = 1,027 cycles, because both lists took two cycles to read and a cycle to enter the window after the line's start. Such a line follows a 512-run line, so its load comes at t + 1 at the latest, and the tracker takes at most 1 + 1 + 1,024 = 1,026 cycles from one done cycle to the next.
 
 That case needs 1,024 distinct runs in two lines of 2,048 columns, that is single-column runs two columns apart in both lines. The three-tap smoothing turns rectangular conductors two columns apart into a flat profile, so with conductors of any height and the reset thresholds the densest pitch is three columns. The model's table of extreme line pairs (``model/tracker_extremes.py``) gives the following counts.
 
@@ -150,26 +190,32 @@ That case needs 1,024 distinct runs in two lines of 2,048 columns, that is singl
    * - Previous line
      - Current line
      - Cycles
-   * - 512 runs
+   * - 512 runs of 2 columns at a 4-column pitch
      - the same 512 runs
-     - 516
+     - 513
    * - 512 runs at a 3-column pitch
      - one run over all of them
-     - 517
-   * - 512 runs
+     - 514
+   * - 512 runs of 2 columns at a 4-column pitch
      - 256 runs, each over two of them
-     - 515
-   * - 341 runs that all close
+     - 513
+   * - 341 runs from column 1,025 that all close
      - 341 new runs left of them
-     - 685
+     - 682
+   * - 170 runs from column 1,537 that all close
+     - 512 new runs left of them
+     - 682
+   * - 512 runs of 2 columns at a 4-column pitch
+     - 128 runs, each over four of them
+     - 641
    * - 512 runs at a 3-column pitch
-     - 512 runs at a 4-column pitch
-     - 643
+     - 512 runs of 2 columns at a 4-column pitch
+     - 895
    * - 512 runs at a 3-column pitch
      - 341 runs of 4 columns at a 6-column pitch
-     - 855
+     - 853
 
-Profiles held within a few codes of the half level, with ``THR_LOW`` equal to ``THR_HIGH``, can still give runs two columns apart, and two such lines that share no conductor exceed 1,024 cycles by up to 3. Such a line still ends within the 1,178-cycle line period, so no overrun follows at full-length lines. The workload's largest count, ``FIGURE line_cycles``, is held to 1,024 by the specification's goal.
+Profiles held within a few codes of the half level, with ``THR_LOW`` equal to ``THR_HIGH``, can still give runs two columns apart, and two such lines that share no conductor take the full 1,024 cycles. Such a line still ends within the 1,178-cycle line period, so no overrun follows at full-length lines. The workload's largest count, ``FIGURE line_cycles``, is held to 1,024 by the specification's goal.
 
 Track numbers are 10 bits with a 1,024-number free map. At a line's start at most 512 numbers are in use (the previous list), and the line allocates at most 512, so a number is always free. A number is never reused in the line in which it ended.
 
@@ -188,18 +234,18 @@ The window size W is the plan's sizing parameter. A trial synthesis of the parti
      - Worst tracker count found
    * - 2
      - 16,908
-     - 1,026 (512 runs that continue 512)
+     - 1,023 (512 runs that continue 512)
    * - 3
      - 17,709
-     - 898
+     - 895
    * - 4
      - 18,587
-     - 855
+     - 852
    * - 6
      - 20,518
-     - 685
+     - 682
 
-A window of two misses the 1,024-cycle budget on ordinary lines, because a decision then finds the covering entry in the window only every other cycle. A window of three is the nearest size to the estimate that keeps the budget, so W = 3. The design is still about 17% over the estimate at any window size, and no function was cut or added to approach it.
+A window of two leaves one cycle of the 1,024-cycle budget on ordinary lines, because a decision then finds the covering entry in the window only every other cycle. A window of three is the nearest size to the estimate that keeps the budget with a margin on such lines, so W = 3. The design is still about 17% over the estimate at any window size, and no function was cut or added to approach it.
 
 Front pipeline latency
 ----------------------
