@@ -220,6 +220,20 @@ def case_resets():
     traffic(2, 1)
     case.idle(400)
     case.reads(model.LINE_COUNT, model.INPUT_ERRORS, model.MAX_LINE_CYCLES, model.WIDTH_MAX)
+
+    # a register write and a calibration load each right before a soft reset,
+    # which must wait for the last word to leave the front end and then keep it.
+    # The load lowers the gain, so the conductor at the right end, whose last
+    # two columns are the load's last word, no longer reaches the top level.
+    case.write(model.WIDTH_MAX, 21)
+    case.add(model.soft_reset())
+    case.reads(model.WIDTH_MAX, model.LINE_COUNT)
+    case.calibrate(0, [(0, 900)] * 512)
+    case.add(model.soft_reset())
+    case.reads(model.LINE_LENGTH)
+    case.line(case.profile([(100, 103, 4095), (505, 511)], 512))
+    case.idle(400)
+    case.reads(model.LINE_COUNT, model.DROP_VIOLATION)
     case.end()
     return case
 
