@@ -20,7 +20,7 @@ TOLERANCE_UM = 0.001
 def package_pin(side, position):
     """Counter-clockwise from the top view, pin 1 at the north end of the west row."""
     if side == "North":
-        return 3 * PADS_PER_SIDE + PADS_PER_SIDE + 1 - position
+        return len(SIDES) * PADS_PER_SIDE + 1 - position
     return SIDES.index(side) * PADS_PER_SIDE + position
 
 
