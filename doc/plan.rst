@@ -136,23 +136,25 @@ In each cycle, all on the state at the start of the cycle:
 3. Refill. After the cycle's departures, up to two entries move from STG into WIN while it has room. Entries that are read ahead for the next line stay in STG until its load cycle.
 4. Reads. A previous-list read of two entries (one if only one remains) is issued when rd < np and STG, after this cycle's refill, and the reads in flight hold at most two entries. A run-list read is issued when runs remain and CQ, after this cycle's decision, and its reads in flight hold at most two runs. A read issued in cycle c is in flight in cycle c+1 and in STG or CQ in cycle c+2.
 
-The line is done at the start of the first cycle in which j = nc, rd = np, and no previous entry of the line is in flight, in STG, in WIN or in the carry. In this cycle (the done cycle, t below) the tracker releases the bank and reports ``trk_line_end``.
+The line is done at the start of the first cycle in which j = nc, rd = np, and no previous entry of the line is in flight, in STG, in WIN or in the carry. In this cycle (the done cycle, t below) the tracker releases the bank and reports ``trk_line_end``. The release is registered, so a header finds the bank free from cycle t + 1 on.
 
-Read-ahead. The next accepted line is read while the current line finishes. Its previous list is the list that the current line writes, so its np is the current line's nc, and its runs are in the other bank. Each of the two read streams moves to the next line, once that line's bank is full, in the cycle after the current line has stopped using it:
+Read-ahead. The next accepted line is read while the current line finishes. Its previous list is the list that the current line writes, so its length np' is the current line's nc, and its nc' runs are in the other bank. Its requests are counted apart from rd, in rd' and in a run count of its own, and at its load np', nc' and rd' become np, nc and rd. Steps 2 to 4 and the done test concern the current line's reads and entries only. Each of the two read streams moves to the next line, once that line's bank is full, in the cycle after the current line has stopped using it:
 
 - run-list reads, after a cycle that starts with all nc runs of the current line requested;
 - previous-list reads, after a cycle in which all np entries of the current line have been requested, none is in flight and STG is empty after the refill.
 
-Without a current line both streams move in the cycle after the bank is found full. Read-ahead issues reads by the rules of step 4, with two limits: the next line's entries stay in STG, and a previous-list read takes only positions below j, which the current line has decided. It therefore holds at most four entries in STG, and its runs queue in CQ behind the current line's own, which are decided first. An entry is written in the cycle after its decision, so a read-ahead of position j-1 meets that write on one macro address in the same cycle, and the macro then gives undefined data. The tracker keeps the write register's word for that position and puts it in place of the macro's word when the read arrives (the bypass). No other position of the list can be in flight or being written when it is read.
+The run builder shows a bank full from the second cycle after it closes the bank's line, which is after the write of the line's last run, and b below is the first such cycle. Without a current line both streams move in cycle b + 1. Read-ahead issues reads by the rules of step 4 with np' and rd', and with two limits. The next line's entries stay in STG, and a previous-list read takes only positions that the current line has decided, that is positions below j. A read of two positions waits until both are below j, and a single position is read only when it is the last of the list, so reads stay in pairs that start at even positions. Read-ahead therefore holds at most four entries in STG, and its runs queue in CQ behind the current line's own, which are decided first.
+
+Bypass. An entry is written in the cycle after its decision, and the macro gives undefined data for a read of the address that it writes in the same cycle. Two reads can meet such a write: a read-ahead of position j - 1, and the read of positions 4 and 5 in a load cycle at t when np' is 5 or 6 and the current line decided its last entry in cycle t - 1. In the cycle of such a read the tracker copies the written word into a register of its own, and in the cycle after the macro's word is captured it takes the copy in place of that word. No logic is added between the macro and its capture register. No other read of the list meets a write.
 
 Load. The next line's load cycle is the first cycle in which the current line is done, or there is none, and the read-ahead has reached this state:
 
-- min(np, 2) entries are in STG and min(np, 4) have been requested;
-- the first run has been requested, if nc > 0.
+- min(np', 2) entries are in STG and rd' >= min(np', 4);
+- the first run has been requested, if nc' > 0.
 
-In the load cycle the tracker takes the line's run count, cut flags and line number, the entries in STG move into WIN as in step 3, and reads are issued as in step 4. The line has no head port or decision in it. The next cycle is the line's cycle 0. At its start WIN holds entries 0 and 1, STG entries 2 and 3, and entries 4 and 5 are in flight (fewer where np is smaller), whatever the length of the read-ahead. Run 0 is in CQ and at least two runs have been requested. From then on the run-list reads keep two runs requested ahead of the decisions, so they never delay a decision, and the line's decisions and records fall in the same cycles for every length of read-ahead.
+Where np' and nc' are both 0 this state holds at once. In the load cycle the tracker takes the line's run count, cut flags and line number, the entries in STG move into WIN as in step 3, and reads are issued as in step 4. The line has no head port or decision in it. The next cycle is the line's cycle 0. At its start WIN holds entries 0 and 1, STG entries 2 and 3, and entries 4 and 5 are in flight (fewer where np is smaller), whatever the length of the read-ahead. Run 0 is in CQ and at least two runs have been requested. From then on the run-list reads keep two runs requested ahead of the decisions, so they never delay a decision, and the line's decisions and records fall in the same cycles for every length of read-ahead.
 
-Count. The cycle count of a line is the number of cycles from its cycle 0 to its done cycle, and is reported in the line statistics record. The load cycle and any cycle in which the tracker waits for a load are in no line's count. The count therefore depends on the two lists alone. The reference model computes it by running two cycles of read-ahead from the empty state and the load cycle before cycle 0.
+Count. The cycle count of a line is the number of cycles from its cycle 0 to its done cycle, and is reported in the line statistics record. The load cycle and any cycle in which the tracker waits for a load are in no line's count. The count therefore depends on the two lists alone. The reference model computes it by running two cycles of read-ahead from the empty state and the load cycle before cycle 0. From one done cycle to the next the tracker takes the later line's count, one cycle for the boundary (the load cycle, which is the earlier line's done cycle when nothing waits) and the waits of the table below. Before the read-ahead the boundary took the same one cycle, the done cycle in which the next line started, and no count included it either.
 
 Free map. The next line's free map is the complement of the numbers in the list that the current line wrote. It is formed in one cycle, the first cycle of the current line with j = nc, in which its last entry, if any, is written. That cycle is at the latest the done cycle, so the lowest free number is ready in cycle 0 of the next line. The numbers that closed or merged in the current line are free from the next line on.
 
@@ -169,20 +171,24 @@ Line boundary. The following table gives the load cycle at each kind of boundary
      - t + 1
    * - current line of fewer than five runs, whose positions 1 and 3 are decided late for the read-ahead
      - t + 2 at the latest
-   * - current line with nc = 0, so the next line has np = 0 and reads no previous entries
+   * - current line with nc = 0, so the next line has np' = 0 and reads no previous entries
      - t + 2 at the latest, t when the current line gives two close records or more
-   * - no current line (the first line after a reset, or the tracker idle), the bank found full in cycle b
-     - b + 3, or b + 2 when np = 0
+   * - no current line (the first line after a reset, or the tracker idle)
+     - b + 3, b + 2 when np' = 0, b when np' = 0 and nc' = 0
    * - next line's bank found full only in cycle b
-     - the later of the above and b + 3 (b + 2 when np = 0)
+     - the later of the above and b + 3 (b + 2 when np' = 0)
 
-A line with nc = 0 and np = 0 is done at the start of its cycle 0, with a count of 0. A line with np = 0 can decide its first run in cycle 0, since the covering test of step 2a finds every entry requested. A line that the run builder discards as an overrun never fills a bank, so no read-ahead or load sees it. The current line's bank is released in its done cycle, and the bank being read ahead stays held until its own line is done, so the overrun rule of the run list is unchanged. A soft reset, like the chip reset, clears the read-ahead, a pending load, both lists and the free map. The first line after it starts with no current line, np = 0 and every number free, as after the chip reset.
+A line with nc = 0 and np = 0 is done at the start of its cycle 0, with a count of 0. A line with np = 0 can decide its first run in cycle 0, since the covering test of step 2a finds every entry requested. A line that the run builder discards as an overrun never fills a bank, so no read-ahead or load sees it. The current line's bank is released in its done cycle, and the bank being read ahead stays held until its own line is done, so the overrun rule of the run list is unchanged.
+
+The line-end and statistics records of the current line leave ahead of every record of the next line. The next line decides first in cycle t + 1, and the rule checker delays track records, violation records and line ends by the same number of cycles, so they stay in the tracker's order. The rule checker takes the next line's limits on ``trk_line_end``, and the first run of a line loaded at t is tested against them.
+
+A soft reset resets the tracker and the run builder as the chip reset does. The read-ahead, a pending load, the reads in flight, both lists and the free map are cleared, both banks are released and empty, and the first header after the reset takes bank 0. A line that the reset cuts gives no line-end or statistics record. The first line after it starts with no current line, np = 0 and every number free, as after the chip reset.
 
 In a cycle, the records leave in the order track record, then the violation record of the run decided in that cycle. A previous entry is claimed as soon as a current run continues it or merges it, so a later run that overlaps only claimed entries opens a split child, and a number that closed or merged is never continued.
 
-Worst case for a 512-run line after a 512-run line. The first decision can come in cycle 0, since the read-ahead has filled the window and CQ by then. The tracker decides at most one run a cycle and gives at most one track record a cycle, so a line takes at least the larger of its decisions (with their folds and waits) and its track records. While the runs of one line mostly continue those of the previous one, records are few and the decisions set the count: 512 runs after the same 512 take 513 cycles. The count grows with the records. Where every run of both lines is new or ends, a line gives 1,024 track records and takes 512 + 512 = 1,024 cycles, which meets the goal with no cycle to spare. Without the read-ahead the same line took 3 + 512 + 512 = 1,027 cycles, because both lists took two cycles to read and a cycle to enter the window after the line's start. Such a line follows a 512-run line, so its load comes at t + 1 at the latest, and the tracker takes at most 1 + 1 + 1,024 = 1,026 cycles from one done cycle to the next.
+Worst case for a 512-run line after a 512-run line. The first decision can come in cycle 0, since the read-ahead has filled the window and CQ by then. The tracker decides at most one run a cycle and gives at most one track record a cycle, so a line takes at least the larger of its decisions (with their folds and waits) and its track records. While the runs of one line mostly continue those of the previous one, records are few and the decisions set the count: 512 runs after the same 512 take 513 cycles. The count grows with the records. Where every run of both lines is new or ends, a line gives 1,024 track records and takes 512 + 512 = 1,024 cycles, which meets the goal with no cycle to spare. Without the read-ahead the same line took 3 + 512 + 512 = 1,027 cycles, because both lists took two cycles to read and a cycle to enter the window after the line's start. Such a line follows a 512-run line, so its load comes at t + 1 at the latest, and the tracker takes 1,025 to 1,026 cycles (1,024 + 1, plus one where the load waits) from one done cycle to the next. Read as a line period rather than a count, the goal is missed by one to two cycles for this pair. The sensor delivers a full-length line every 1,178 cycles at the most, so the period causes no overrun.
 
-That case needs 1,024 distinct runs in two lines of 2,048 columns, that is single-column runs two columns apart in both lines. The three-tap smoothing turns rectangular conductors two columns apart into a flat profile, so with conductors of any height and the reset thresholds the densest pitch is three columns. The model's table of extreme line pairs (``model/tracker_extremes.py``) gives the following counts.
+That case needs 1,024 distinct runs in two lines of 2,048 columns, that is single-column runs two columns apart in both lines. The three-tap smoothing turns rectangular conductors two columns apart into a flat profile, so with conductors of any height and the reset thresholds the densest pitch is three columns. The model's table of extreme line pairs (``python3 model/tracker_extremes.py``, with the read-ahead) gives the following counts. Every pair has np > 0, so each count is 3 less than the same machine gave without read-ahead.
 
 .. list-table::
    :header-rows: 1
