@@ -511,6 +511,10 @@ module tb_svendborg_aoi;
     stop_clocks();
     capture_on = 1'b0;
     half = 1'b0;
+
+    // the design's assertions hold for function mode only: in a netlist the
+    // scan flops feed the RTL partition arbitrary data during shift
+    $assertoff;
     test_mode = 1'b1;
     scan_en = 1'b1;
     #5;
@@ -561,6 +565,7 @@ module tb_svendborg_aoi;
     @(negedge prof_phase);
     prof_run = 1'b1;
     release_reset(SHIFT_RESET);
+    $asserton;
   endtask
 
   task automatic drive();
