@@ -6,6 +6,8 @@ import sys
 CORE_NS = 8.695
 PROF_NS = 10.0
 WINDOW = 3
+# cycles of read-ahead and the load cycle before a line's cycle 0
+PRELOAD = 3
 RUN_LIMIT = 512
 TRACK_NUMBERS = 1024
 BUFFER_DEPTH = 8
@@ -371,7 +373,9 @@ def track_line(previous, runs, free, line):
 
     previous is the list of (track, left, right) entries of the last tracked
     line.  Returns the events as (cycle, record, run index or None), the
-    cycle count, the run numbers and the new list.
+    cycle count, the run numbers and the new list.  The loop starts with two
+    cycles of read-ahead and the load cycle, in which nothing is decided, and
+    cycles are counted from the cycle after them.
     """
     entries = [Entry(*e) for e in previous]
     np_ = len(entries)
@@ -395,14 +399,16 @@ def track_line(previous, runs, free, line):
             stg.extend(prev_flight.pop(0)[1])
         while run_flight and run_flight[0][0] == cycle:
             cq.append(run_flight.pop(0)[1])
-        if (j == nc and rd == np_ and not prev_flight and not stg and not win
-                and carry is None):
+        if (cycle >= PRELOAD and j == nc and rd == np_ and not prev_flight and not stg
+                and not win and carry is None):
             break
         if cycle > 100000:
             raise ModelError("tracker does not finish line %d" % line)
 
-        current = runs[j] if j < nc and cq and cq[0] == j else None
-        if j == nc:
+        current = runs[j] if cycle >= PRELOAD and j < nc and cq and cq[0] == j else None
+        if cycle < PRELOAD:
+            finished = 0
+        elif j == nc:
             finished = len(win)
         elif current is not None:
             finished = 0
@@ -515,7 +521,8 @@ def track_line(previous, runs, free, line):
         cycle += 1
     if departed != np_ or len(set(numbers)) != nc:
         raise ModelError("tracker lost an entry or gave a number twice in line %d" % line)
-    return events, cycle, numbers, written
+    events = [(at - PRELOAD, record, index) for at, record, index in events]
+    return events, cycle - PRELOAD, numbers, written
 
 
 # the chip
@@ -776,7 +783,7 @@ class Chip:
             close = cycles(line.close_ns)
             written = (close + cycles(FIFO_NS[0]) + CLOSE_TO_WRITTEN[0],
                        close + cycles(FIFO_NS[1]) + CLOSE_TO_WRITTEN[1])
-            start = interval_max(written, interval_add(last_end, TRACKER_RESTART))
+            start = interval_max(interval_add(written, (PRELOAD, PRELOAD)), interval_add(last_end, TRACKER_RESTART))
             events, count, numbers, new_list = track_line(previous, line.runs, free, line.number)
             end = (start[0] + count, start[1] + count + 4)
             line.start = start

@@ -72,19 +72,31 @@ module aoi_track #(
   logic        line_cut_left;
   logic        line_cut_right;
 
+  // read-ahead of the next line
+  logic        run_ahead;
+  logic        prev_ahead;
+  logic        map_pending;
+  logic        done;
+  logic        load;
+
   // reads in flight
   logic        run_in_flight;
+  logic        run_flight_bank;
   logic [1:0]  prev_in_flight;
 
   // run queue
   logic [1:0][63:0] list_reg;
   logic             list_reg_valid;
+  logic             list_reg_bank;
   logic [CQ_DEPTH-1:0][63:0] cq_word;
   logic [1:0]       cq_count;
 
   // staging
   logic [1:0][31:0] state_reg;
   logic [1:0]       state_reg_count;
+  logic [1:0][31:0] bypass_word;
+  logic [1:0]       bypass_flight;
+  logic [1:0]       bypass_use;
   logic [STAGE_DEPTH-1:0][9:0]  staged_track;
   logic [STAGE_DEPTH-1:0][10:0] staged_rw;
   logic [STAGE_DEPTH-1:0][10:0] staged_lw_prior;
@@ -121,7 +133,6 @@ module aoi_track #(
   logic [1023:0]     next_map;
   logic [31:0]       word_free;
   logic [31:0][4:0]  word_first;
-  logic [1:0]        refresh;
   logic [9:0]        free_number;
   logic              free_valid;
 
@@ -222,7 +233,7 @@ module aoi_track #(
 
   always_comb begin
     stg_total = staged_count + {1'b0, state_reg_count};
-    all_read = (rd == list_count) & (prev_in_flight == 2'd0) & (stg_total == 3'd0);
+    all_read = prev_ahead | ((rd == list_count) & (prev_in_flight == 2'd0) & (stg_total == 3'd0));
     covers = (|beyond) | all_read;
     head_record = |(win_valid & pending & ~reach_right);
     has_candidate = (|unclaimed) | cmin_valid;
@@ -357,6 +368,9 @@ module aoi_track #(
     if (3'(W) - 3'(kept) < refill) begin
       refill = 3'(W) - 3'(kept);
     end
+    if (prev_ahead & ~load) begin
+      refill = 3'd0;
+    end
     win_count_next = kept + COUNT_WIDTH'(refill);
     stg_left = stg_total - refill;
   end
@@ -369,11 +383,14 @@ module aoi_track #(
   logic [1:0]       arrived_lw_zero;
   logic [1:0][10:0] arrived_width;
 
+  logic [1:0][31:0] state_word;
+
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      arrived_track[i] = state_reg[i][31:22];
-      arrived_lw[i] = state_reg[i][21:11];
-      arrived_rw[i] = state_reg[i][10:0];
+      state_word[i] = bypass_use[i] ? bypass_word[i] : state_reg[i];
+      arrived_track[i] = state_word[i][31:22];
+      arrived_lw[i] = state_word[i][21:11];
+      arrived_rw[i] = state_word[i][10:0];
       arrived_lw_prior[i] = arrived_lw[i] - 11'd1;
       arrived_lw_zero[i] = arrived_lw[i] == 11'd0;
       arrived_width[i] = arrived_rw[i] - arrived_lw[i];
@@ -411,37 +428,63 @@ module aoi_track #(
   end
 
   // reads of the next cycle
+  logic       next_bank;
+  logic [9:0] next_runs;
+  logic       prev_on;
+  logic [9:0] prev_limit;
+  logic       prev_decided;
   logic       prev_issue;
   logic [1:0] prev_issue_count;
   logic       prev_speculate;
+  logic       run_on;
+  logic [9:0] run_limit;
   logic       run_issue;
   logic       run_speculate;
   logic [1:0] cq_left;
   logic [2:0] run_room;
   logic [2:0] stg_after_best;
   logic [3:0] prev_need;
+  logic       read_half;
+  logic       write_meet;
+  logic [1:0] bypass_hit;
 
   always_comb begin
-    prev_issue_count = (list_count - rd == 10'd1) ? 2'd1 : 2'd2;
+    next_bank = track_bank ^ active;
+    next_runs = bank_runs[next_bank];
+
+    // read-ahead takes the current line's list, and only its decided positions
+    prev_on = active | prev_ahead;
+    prev_limit = prev_ahead ? nc : list_count;
+    prev_issue_count = (prev_limit - rd == 10'd1) ? 2'd1 : 2'd2;
+    prev_decided = ~prev_ahead | (rd + {8'd0, prev_issue_count} <= j);
     prev_need = {1'b0, stg_total} + {2'b00, prev_in_flight};
-    prev_issue = active & (rd != list_count) & ((prev_need <= 4'd2) | ((prev_need == 4'd3) & (refill != 3'd0)) | ((prev_need == 4'd4) & (refill == 3'd2)));
+    prev_issue = prev_on & prev_decided & (rd != prev_limit) & ((prev_need <= 4'd2) | ((prev_need == 4'd3) & (refill != 3'd0)) | ((prev_need == 4'd4) & (refill == 3'd2)));
     stg_after_best = (stg_total > 3'd2) ? stg_total - 3'd2 : 3'd0;
-    prev_speculate = active & (rd != list_count) & ({1'b0, stg_after_best} + {2'b00, prev_in_flight} <= 4'd2);
+    prev_speculate = prev_on & prev_decided & (rd != prev_limit) & ({1'b0, stg_after_best} + {2'b00, prev_in_flight} <= 4'd2);
+
+    run_on = active | run_ahead;
+    run_limit = run_ahead ? next_runs : nc;
     cq_left = cq_total - {1'b0, decide};
     run_room = {1'b0, cq_total} + {2'b00, run_in_flight};
-    run_issue = active & (run_requested != nc) & ((run_room <= 3'd2) | (decide & (run_room == 3'd3)));
-    run_speculate = active & (run_requested != nc) & ({1'b0, cq_total} - {2'b00, head_valid} + {2'b00, run_in_flight} <= 3'd2);
+    run_issue = run_on & (run_requested != run_limit) & ((run_room <= 3'd2) | (decide & (run_room == 3'd3)));
+    run_speculate = run_on & (run_requested != run_limit) & ({1'b0, cq_total} - {2'b00, head_valid} + {2'b00, run_in_flight} <= 3'd2);
+
+    // a read-ahead can meet the write of the entry decided in the cycle before
+    read_half = list_half ^ (prev_ahead & active);
+    write_meet = prev_ahead & active & write_valid & prev_issue & (write_position[8:1] == rd[8:1]);
+    bypass_hit[0] = write_meet & ~write_position[0];
+    bypass_hit[1] = write_meet & write_position[0] & (prev_issue_count == 2'd2);
   end
 
   assign list_read = run_speculate;
-  assign list_read_bank = track_bank;
+  assign list_read_bank = run_ahead ? next_bank : track_bank;
   assign list_read_addr = run_requested[8:0];
 
   always_comb begin
     state_read[0] = prev_speculate;
-    state_read[1] = prev_speculate & (list_count - rd != 10'd1);
-    state_read_addr[0] = {list_half, rd[8:1]};
-    state_read_addr[1] = {list_half, rd[8:1]};
+    state_read[1] = prev_speculate & (prev_limit - rd != 10'd1);
+    state_read_addr[0] = {read_half, rd[8:1]};
+    state_read_addr[1] = {read_half, rd[8:1]};
     state_write[0] = write_valid & ~write_position[0];
     state_write[1] = write_valid & write_position[0];
     state_write_addr[0] = {~list_half, write_position[8:1]};
@@ -450,15 +493,22 @@ module aoi_track #(
     state_wdata[1] = {write_track, write_lw, write_rw};
   end
 
-  // line start and end
-  logic done;
-  logic next_bank;
-  logic start;
+  // line end, read-ahead and load
+  logic       run_go;
+  logic       prev_go;
+  logic       prev_primed;
+  logic       run_primed;
 
   always_comb begin
-    done = runs_done & (rd == list_count) & (prev_in_flight == 2'd0) & (stg_total == 3'd0) & (win_count == '0) & ~cmin_valid & ~carry_overlap;
-    next_bank = active ? ~track_bank : track_bank;
-    start = bank_full[next_bank] & (~active | done);
+    done = runs_done & all_read & (win_count == '0) & ~cmin_valid & ~carry_overlap;
+
+    // the next line's np is the current line's nc
+    prev_primed = (nc == 10'd0) | (prev_ahead & (stg_total >= ((nc > 10'd2) ? 3'd2 : nc[2:0])) & (rd >= ((nc > 10'd4) ? 10'd4 : nc)));
+    run_primed = (next_runs == 10'd0) | (run_ahead & (run_requested != 10'd0));
+    load = bank_full[next_bank] & (~active | done) & prev_primed & run_primed;
+
+    run_go = ~run_ahead & ~load & bank_full[next_bank] & (~active | (run_requested == nc));
+    prev_go = ~prev_ahead & ~load & bank_full[next_bank] & (~active | ((rd == list_count) & (prev_in_flight == 2'd0) & (stg_left == 3'd0)));
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -475,6 +525,9 @@ module aoi_track #(
       line_number <= 16'd0;
       line_cut_left <= 1'b0;
       line_cut_right <= 1'b0;
+      run_ahead <= 1'b0;
+      prev_ahead <= 1'b0;
+      map_pending <= 1'b0;
     end else begin
       if (active & ~done & (cycles != 11'd2047)) begin
         cycles <= cycles + 11'd1;
@@ -488,22 +541,40 @@ module aoi_track #(
       if (prev_issue) begin
         rd <= rd + {8'd0, prev_issue_count};
       end
+      if (run_go) begin
+        run_ahead <= 1'b1;
+        run_requested <= 10'd0;
+      end
+      if (prev_go) begin
+        prev_ahead <= 1'b1;
+        rd <= 10'd0;
+      end
+      if (runs_done) begin
+        map_pending <= 1'b0;
+      end
       if (done) begin
         active <= 1'b0;
         track_bank <= ~track_bank;
         list_half <= ~list_half;
         list_count <= nc;
       end
-      if (start) begin
+      if (load) begin
         active <= 1'b1;
-        nc <= bank_runs[next_bank];
+        nc <= next_runs;
         j <= 10'd0;
-        run_requested <= 10'd0;
-        rd <= 10'd0;
         cycles <= 11'd0;
         line_number <= bank_line[next_bank];
         line_cut_left <= bank_cut_left[next_bank];
         line_cut_right <= bank_cut_right[next_bank];
+        run_ahead <= 1'b0;
+        prev_ahead <= 1'b0;
+        map_pending <= 1'b1;
+        if (!run_ahead) begin
+          run_requested <= 10'd0;
+        end
+        if (!prev_ahead) begin
+          rd <= 10'd0;
+        end
       end
     end
   end
@@ -512,20 +583,39 @@ module aoi_track #(
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       run_in_flight <= 1'b0;
+      run_flight_bank <= 1'b0;
       prev_in_flight <= 2'd0;
       list_reg <= '0;
       list_reg_valid <= 1'b0;
+      list_reg_bank <= 1'b0;
       state_reg <= '0;
       state_reg_count <= 2'd0;
+      bypass_word <= '0;
+      bypass_flight <= 2'b00;
+      bypass_use <= 2'b00;
     end else begin
       run_in_flight <= run_issue;
+      run_flight_bank <= list_read_bank;
       prev_in_flight <= prev_issue ? prev_issue_count : 2'd0;
       list_reg_valid <= run_in_flight;
-      if (run_in_flight & ~track_bank) begin
+      list_reg_bank <= run_flight_bank;
+      if (run_in_flight & ~run_flight_bank) begin
         list_reg[0] <= list_rdata[0];
       end
-      if (run_in_flight & track_bank) begin
+      if (run_in_flight & run_flight_bank) begin
         list_reg[1] <= list_rdata[1];
+      end
+
+      // bypass word, used a cycle after the macro's word is captured
+      bypass_flight <= bypass_hit;
+      bypass_use <= bypass_flight;
+      for (int m = 0; m < 2; m++) begin
+        if (bypass_hit[m]) begin
+          bypass_word[m] <= {write_track, write_lw, write_rw};
+        end
+
+        // a macro's bypass word is taken again two cycles later at the soonest
+        assert (!(bypass_hit[m] && bypass_flight[m]));
       end
       state_reg_count <= prev_in_flight;
       if (prev_in_flight != 2'd0) begin
@@ -542,7 +632,7 @@ module aoi_track #(
 
   always_comb begin
     for (int x = 0; x <= CQ_DEPTH; x++) begin
-      cq_all[x] = list_reg[track_bank];
+      cq_all[x] = list_reg[list_reg_bank];
       if (x < CQ_DEPTH && x < cq_count) begin
         cq_all[x] = cq_word[x];
       end
@@ -557,8 +647,8 @@ module aoi_track #(
     end else begin
       cq_count <= cq_left;
       head_from[0] <= cq_left != 2'd0;
-      head_from[1] <= (cq_left == 2'd0) & ~(track_bank ^ done);
-      head_from[2] <= (cq_left == 2'd0) & (track_bank ^ done);
+      head_from[1] <= (cq_left == 2'd0) & ~run_flight_bank;
+      head_from[2] <= (cq_left == 2'd0) & run_flight_bank;
       for (int y = 0; y < CQ_DEPTH; y++) begin
         if (decide) begin
           cq_word[y] <= cq_all[y + 1];
@@ -722,6 +812,10 @@ module aoi_track #(
 
   // free map and the next free number
   logic [1023:0] write_onehot;
+  logic [1023:0] new_map;
+  logic [31:0]   new_word_free;
+  logic [31:0][4:0] new_word_first;
+  logic [4:0]    new_first_word;
   logic [31:0]   current_word;
   logic [31:0]   current_free;
   logic [31:0]   upper_words;
@@ -731,7 +825,7 @@ module aoi_track #(
   logic [4:0]    word_above;
   logic [9:0]    next_free;
   logic          next_found;
-  logic [4:0]    first_word;
+  logic          map_load;
 
   always_comb begin
     write_onehot = '0;
@@ -753,12 +847,6 @@ module aoi_track #(
         word_above = 5'(w);
       end
     end
-    first_word = 5'd0;
-    for (int w = 31; w >= 0; w--) begin
-      if (word_free[w]) begin
-        first_word = 5'(w);
-      end
-    end
     next_found = found_in_word | found_above;
     next_free = {word_above, word_first[word_above]};
     if (found_in_word) begin
@@ -766,37 +854,43 @@ module aoi_track #(
     end
   end
 
+  // The next line's map is formed in one cycle, after the current line's last
+  // decision, so that its lowest free number is ready in the next line's cycle 0.
+  always_comb begin
+    map_load = runs_done & map_pending;
+    new_map = next_map | write_onehot;
+    new_first_word = 5'd0;
+    for (int w = 31; w >= 0; w--) begin
+      new_word_free[w] = ~&new_map[w * 32 +: 32];
+      new_word_first[w] = 5'd0;
+      for (int b = 31; b >= 0; b--) begin
+        if (!new_map[w * 32 + b]) begin
+          new_word_first[w] = 5'(b);
+        end
+      end
+      if (new_word_free[w]) begin
+        new_first_word = 5'(w);
+      end
+    end
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       busy_map <= '0;
       next_map <= '0;
-      word_free <= '0;
+      word_free <= '1;
       word_first <= '0;
-      refresh <= 2'd2;
       free_number <= 10'd0;
-      free_valid <= 1'b0;
+      free_valid <= 1'b1;
     end else begin
-      next_map <= next_map | write_onehot;
-      if (done) begin
-        busy_map <= next_map | write_onehot;
+      next_map <= new_map;
+      if (map_load) begin
+        busy_map <= new_map;
         next_map <= '0;
-        refresh <= 2'd2;
-        free_valid <= 1'b0;
-      end else if (refresh == 2'd2) begin
-        refresh <= 2'd1;
-        for (int w = 0; w < 32; w++) begin
-          word_free[w] <= ~&busy_map[w * 32 +: 32];
-          word_first[w] <= 5'd0;
-          for (int b = 31; b >= 0; b--) begin
-            if (!busy_map[w * 32 + b]) begin
-              word_first[w] <= 5'(b);
-            end
-          end
-        end
-      end else if (refresh == 2'd1) begin
-        refresh <= 2'd0;
-        free_number <= {first_word, word_first[first_word]};
-        free_valid <= |word_free;
+        word_free <= new_word_free;
+        word_first <= new_word_first;
+        free_number <= {new_first_word, new_word_first[new_first_word]};
+        free_valid <= |new_word_free;
       end else if (allocate) begin
         free_number <= next_free;
         free_valid <= next_found;
@@ -804,7 +898,7 @@ module aoi_track #(
 
       // a number is always free when a run opens
       if (allocate) begin
-        assert (free_valid && refresh == 2'd0);
+        assert (free_valid);
       end
     end
   end
