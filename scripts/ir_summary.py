@@ -28,15 +28,25 @@ def pairs(values, what):
     return found
 
 
-def function_drops(report, level, layout):
-    """The sign-off's ir items of one level, from the run on this layout."""
+def function_drops(report, level, layout, earlier):
+    """The sign-off's ir items of one level, from the run on this layout or, where allowed, an earlier one."""
     run = json.loads(read(report))
     recorded = run.get("inputs", {}).get(f"build/{level}/final.def")
-    if recorded != sha256(layout):
+    found = sha256(layout)
+    if recorded != found and level not in earlier:
         raise Cannot(f"{report} was run on another {level} layout than {layout}")
+    if recorded != found:
+        print(f"note: the function-mode figures of {level} are of an earlier layout (final.def {str(recorded)[:12]}, "
+              f"read here {found[:12]})")
+        earlier[level] = (str(recorded)[:12], found[:12])
     check = run.get("checks", {}).get("ir")
     if not check or check.get("status") != "pass":
         raise Cannot(f"{report} has no passed ir check")
+
+    # a run without the partition's own power gives the top's drop too low
+    notes = " ".join(run.get("checks", {}).get("power", {}).get("notes", []))
+    if level == LEVELS[0] and f"each {LEVELS[1]} counts with the" not in notes:
+        raise Cannot(f"{report}: the power of {LEVELS[1]} is not its own run's ({notes or 'no power notes'})")
     drops = {}
     for item in check["items"]:
         net = item["name"].removeprefix("drop/")
@@ -87,6 +97,8 @@ def main():
     parser.add_argument("--volts", type=float, default=1.2)
     parser.add_argument("--maps", nargs=2, required=True, metavar=("FUNC", "SHIFT"), help="the top's pictures")
     parser.add_argument("--map-logs", nargs=2, required=True, metavar=("FUNC", "SHIFT"), help="the maps' analysis logs")
+    parser.add_argument("--earlier", nargs="*", default=[], metavar="LEVEL",
+                        help="levels whose function-mode figures may come from a run on an earlier layout, said in the table")
     parser.add_argument("--commit", required=True, help="the commit the layouts were read at")
     parser.add_argument("--command", required=True)
     parser.add_argument("--out", required=True)
@@ -95,17 +107,20 @@ def main():
     try:
         layouts = pairs(args.layout, "--layout")
         shares = {level: float(str(value)) for level, value in pairs(args.share, "--share").items()}
-        function = {level: function_drops(path, level, layouts[level]) for level, path in pairs(args.function, "--function").items()}
+        earlier = dict.fromkeys(args.earlier)
+        function = {level: function_drops(path, level, layouts[level], earlier)
+                    for level, path in pairs(args.function, "--function").items()}
+        earlier = {level: hashes for level, hashes in earlier.items() if hashes}
         shift = {level: shift_drops(path, layouts[level], args.volts) for level, path in pairs(args.shift, "--shift").items()}
         for picture in args.maps:
             if not Path(picture).is_file():
                 raise Cannot(f"{picture} is missing")
         mapped = []
         for log in args.map_logs:
-            found = re.search(r"^Net\s*:\s*VDD\s*$.*?^Worstcase IR drop\s*:\s*(\S+) V", read(log), re.M | re.S)
-            if not found:
-                raise Cannot(f"{log} has no drop of VDD")
-            mapped.append(1e3 * float(found[1]))
+            found = dict(re.findall(r"^Net\s*:\s*(\S+)\s*$.*?^Worstcase IR drop\s*:\s*(\S+) V", read(log), re.M | re.S))
+            if set(NETS) - set(found):
+                raise Cannot(f"{log} has no drop of {', '.join(sorted(set(NETS) - set(found)))}")
+            mapped.append({net: 1e3 * float(found[net]) for net in NETS})
     except (Cannot, OSError, ValueError, KeyError) as error:
         print(f"FAIL ir summary: {error}")
         return 1
@@ -143,13 +158,19 @@ def main():
         "through every chain. Both are solved at the typical corner with ideal supplies at the bond pads of the "
         "top and at the TopMetal1 pins of the partition, and the pads' own current is left out.",
         "",
+        *[f"The function-mode figures of ``{level}`` come from the sign-off's run on an earlier build of its layout "
+          f"(final DEF sha256 {recorded}...), because no such run of the layout read here (sha256 {found}...) was "
+          "available. They will be replaced by the release run's." for level, (recorded, found) in earlier.items()],
+        *([""] if earlier else []),
         *table(["Mode", "Rail", "Top, % (mV)", "Partition, % (mV)", "Sum, %", "Worst place at the top (um)", "Result"], rows),
         "",
         "The maps show the drop of VDD on Metal1 at the top, drawn by OpenROAD (``make ir-maps``). The scan shift "
-        f"map is the own shift check's solution, with {mapped[1]:.2f} mV at worst. The function-mode map is solved "
-        "again by the project's script with the sign-off's instance powers and the same supply pins, and gives "
-        f"{mapped[0]:.2f} mV at worst where the sign-off gives {function[top]['VDD']['mv']:.2f} mV. The cause of "
-        "that difference has not been traced, and the table keeps the sign-off's figure.",
+        f"map is the own shift check's solution, with {mapped[1]['VDD']:.2f} mV at worst. The function-mode map is "
+        "solved again on the layout read here by the project's script, with the sign-off's instance powers, the "
+        f"partition's own run's total and the same supply pins. It gives {mapped[0]['VDD']:.2f} mV on VDD and "
+        f"{mapped[0]['VSS']:.2f} mV on VSS where the sign-off run of the table gives {function[top]['VDD']['mv']:.2f} and "
+        f"{function[top]['VSS']['mv']:.2f} mV. The cause of that difference has not been traced, and the table keeps "
+        "the sign-off's figures.",
         "",
         f".. figure:: images/{function_map}",
         "   :width: 60%",
