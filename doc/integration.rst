@@ -65,7 +65,7 @@ Clocks and board budgets
 Scan test
 ---------
 
-The interface manual (Scan) gives the scan procedure. Four chains run through both levels, with their inputs on ``prof_a[3:0]`` (West 16 to 13, pins 16 to 13) and their outputs on ``out_data[3:0]`` (East 13 to 10, pins 53 to 50). The tester holds ``test_mode`` (North 12, pin 69), ``scan_en`` (North 13, pin 68) and ``rst_n`` high, and shifts on the ``clk_core`` pad at up to 50 MHz. Inputs must be valid from 8.0 ns after a rising edge to 5.0 ns after the next, and outputs are strobed with 8.0 ns of setup and -1.0 ns of hold. The chains hold 1,875, 1,876, 1,876 and 1,875 flops, with 5, 24, 32 and 6 lockup latches, so a full load takes 1,876 shift cycles (own scan shift check on the final netlists read here, every bit out in order). The SRAM enables are held low and the soft reset is held off in shift, so the SRAM contents survive a scan load. Memory test needs its own access, which this revision does not have, since the SRAM BIST ports are tied off.
+The interface manual (Scan shift) gives the procedure and what shift keeps. Shift is entered with both clocks stopped, by raising ``test_mode`` (North 12, pin 69) and then ``scan_en`` (North 13, pin 68), with ``rst_n`` held high, and the tester then shifts on the ``clk_core`` pad at up to 50 MHz. Four chains run through both levels, with their inputs on ``prof_a[3:0]`` (West 16 to 13, pins 16 to 13) and their outputs on ``out_data[3:0]`` (East 13 to 10, pins 53 to 50). Inputs must be valid from 8.0 ns after a rising edge to 5.0 ns after the next, and outputs are strobed with 8.0 ns of setup and -1.0 ns of hold. The chains hold 1,875, 1,876, 1,876 and 1,875 flops, with 5, 24, 32 and 6 lockup latches, so a full load takes 1,876 shift cycles (own scan shift check on the final netlists read here, every bit out in order). Function mode is resumed through a chip reset with both clocks running. The memory enables are held low in shift, and only the calibration banks keep their contents through shift and that reset. Memory test needs its own access, which this revision does not have, since the SRAM BIST ports are tied off.
 
 The reserved notch
 ------------------
