@@ -152,5 +152,7 @@ What was run
      - pass (IR drop summary)
    * - ``make views``
      - 12 files a level with their manifest, and a failure on a missing input
+   * - ``make fault-timing-sheet`` and ``make fault-ir-summary``
+     - each check fails on its planted fault (two pads swapped in the pad list, shares of 0.01%)
 
-Not run for these notes: the whole sign-off of either level, DRC and LVS of the top as read here, the four-state run after reset, the own checks' planted faults other than the pad list case, and any analysis of supply sequencing, ESD or the package's own parasitics.
+Not run for these notes: the whole sign-off of either level, DRC and LVS of the top as read here, the four-state run after reset, the other planted faults of the own checks, and any analysis of supply sequencing, ESD or the package's own parasitics.
