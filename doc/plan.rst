@@ -186,7 +186,7 @@ A soft reset resets the tracker and the run builder as the chip reset does. The 
 
 In a cycle, the records leave in the order track record, then the violation record of the run decided in that cycle. A previous entry is claimed as soon as a current run continues it or merges it, so a later run that overlaps only claimed entries opens a split child, and a number that closed or merged is never continued.
 
-Worst case for a 512-run line after a 512-run line. The first decision can come in cycle 0, since the read-ahead has filled the window and CQ by then. The tracker decides at most one run a cycle and gives at most one track record a cycle, so a line takes at least the larger of its decisions (with their folds and waits) and its track records. While the runs of one line mostly continue those of the previous one, records are few and the decisions set the count: 512 runs after the same 512 take 513 cycles. The count grows with the records. Where every run of both lines is new or ends, a line gives 1,024 track records and takes 512 + 512 = 1,024 cycles, which meets the goal with no cycle to spare. Without the read-ahead the same line took 3 + 512 + 512 = 1,027 cycles, because both lists took two cycles to read and a cycle to enter the window after the line's start. Such a line follows a 512-run line, so its load comes at t + 1 at the latest, and the tracker takes 1,025 to 1,026 cycles (1,024 + 1, plus one where the load waits) from one done cycle to the next. Read as a line period rather than a count, the goal is missed by one to two cycles for this pair. The sensor delivers a full-length line every 1,178 cycles at the most, so the period causes no overrun.
+Worst case for a 512-run line after a 512-run line. The first decision can come in cycle 0, since the read-ahead has filled the window and CQ by then. The tracker decides at most one run a cycle and gives at most one track record a cycle, so a line takes at least the larger of its decisions (with their folds and waits) and its track records. While the runs of one line mostly continue those of the previous one, records are few and the decisions set the count: 512 runs after the same 512 take 513 cycles. The count grows with the records. Where every run of both lines is new or ends, a line gives 1,024 track records and takes 512 + 512 = 1,024 cycles, which meets the goal with no cycle to spare. The testbench's budget run (``make bench-budget``) gives that count for such a pair. Without the read-ahead the same line took 3 + 512 + 512 = 1,027 cycles, because both lists took two cycles to read and a cycle to enter the window after the line's start. Such a line follows a 512-run line, so its load comes at t + 1 at the latest, and the tracker takes 1,025 to 1,026 cycles (1,024 + 1, plus one where the load waits) from one done cycle to the next. Read as a line period rather than a count, the goal is missed by one to two cycles for this pair. The sensor delivers a full-length line every 1,178 cycles at the most, so the period causes no overrun.
 
 That case needs 1,024 distinct runs in two lines of 2,048 columns, that is single-column runs two columns apart in both lines. The three-tap smoothing turns rectangular conductors two columns apart into a flat profile, so with conductors of any height and the reset thresholds the densest pitch is three columns. The model's table of extreme line pairs (``python3 model/tracker_extremes.py``, with the read-ahead) gives the following counts. Every pair has np > 0, so each count is 3 less than the same machine gave without read-ahead.
 
