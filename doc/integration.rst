@@ -127,7 +127,7 @@ The first two items stand in ``signoff/pending``, and the top is not signed off 
 - The top's mutants catch 25 of 30 (83%, where 85% is needed). The survivors change no port in function mode or scan shift.
 - Two lines of 512 single-column runs two columns apart that share no conductor take 1,027 tracker cycles, 3 over the 1,024-cycle goal, in the RTL of commit d7874d7 that the layouts implement. Rectangular conductors cannot produce such lines after smoothing.
 - The design is about 17% over the statement of work's estimate of 31,000 cells.
-- The project's own solution of the function-mode drop, with the sign-off's instance powers, gives higher drops than the sign-off's (IR drop summary). The cause has not been traced. Both stay well within the shares.
+- The project's own solution of the function-mode drop gives two to three times the sign-off's. On the layout read here, with the same instance powers and the partition's power left out as in the sign-off's check run alone, it gives 5.22 mV on VDD and 10.9 mV on VSS where the sign-off gives 1.70 and 5.20 mV. The cause has not been traced. Both stay within the top's share of 24 mV.
 - In the maps of both modes the largest drop lies on the core's east side under the notch, where three of the six core pairs feed the core only through the pad ring.
 - The top's timing models leave out the path exceptions that name ``-through`` or ``-to`` points, so they can be tighter than the signed-off timing.
 - Memory test has no access in this revision.
