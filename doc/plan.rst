@@ -230,7 +230,7 @@ Size
 
 The statement of work estimates about 31,000 standard cells. The first synthesis of the whole RTL, with the window at the planned four entries and registers kept by name, gave 19,674 cells in the partition and 17,546 in the top, 37,220 in all, before scan. Nearly half of the partition's 3,674 registers are the two 1,024-bit track-number maps, which the plan's numbering rule needs.
 
-The window size W is the plan's sizing parameter. A trial synthesis of the partition alone at each size (Yosys with the slow library, run in ``build/lead_wsize``, the same generic flow for all, so the counts compare with each other but not with the figures above) and the model's extreme line pairs (``model/tracker_extremes.py`` with the model's window set to W) give the following.
+The window size W is the plan's sizing parameter. A trial synthesis of the partition alone at each size (Yosys with the slow library, the same generic flow for all, so the counts compare with each other but not with the figures above) and the model's extreme line pairs (``model/tracker_extremes.py`` with the model's window set to W) give the following.
 
 .. list-table::
    :header-rows: 1
