@@ -151,7 +151,7 @@ The plan was reviewed against the statement of work before design work began, by
 Tracker line boundary
 ---------------------
 
-The change that starts a line's list reads during the previous line's last decisions, with a bypass from the write register, was reviewed in the same way, with the requirements and the plan only. Its line boundary was worked cycle by cycle by hand from the rules of the Tracker section. No model or simulation was run for it. Short lines of one to three runs, a current line with nc = 0, two empty lines in a row and the free map at the boundary agree with the plan's rules and its table. A number closed in the last cycle of a line can open in the next line's cycle 0, and its close record still comes ahead of the line end and the open. The rows below (T1 to T10) are open until the plan is answered.
+The change that starts a line's list reads during the previous line's last decisions, with a bypass from the write register, was reviewed in the same way, with the requirements and the plan only. Its line boundary was worked cycle by cycle by hand from the rules of the Tracker section. No model or simulation was run for it. Short lines of one to three runs, a current line with nc = 0, two empty lines in a row and the free map at the boundary agree with the plan's rules and its table. A number closed in the last cycle of a line can open in the next line's cycle 0, and its close record still comes ahead of the line end and the open. The plan was then changed for T2 to T10, and T1 was not adopted; each row gives the answer ahead of the fix that was proposed.
 
 .. list-table::
    :header-rows: 1
@@ -165,50 +165,50 @@ The change that starts a line's list reads during the previous line's last decis
    * - T1
      - Two lines of 512 single-column runs two columns apart that share no conductor, after a 512-run line. The line's count is 1,024, but the previous line's done cycle, which is also the load cycle, is in neither line's count, so the tracker takes 1,025 cycles from the previous line's done cycle to its own, and 1,026 where the load comes a cycle later, which is the plan's bound. A core that takes two points a cycle gives a 2,048-column line 1,024 cycles, so at a sustained rate the tracker still misses the budget by 1 to 2 cycles a line. D2 listed this case as a miss. The read-ahead takes 3 cycles off the line (1,028 to 1,025 done to done), but the pass rests on a count that leaves out the shared cycle.
      - high
-     - Open. Count a line from the previous line's done cycle, or from the cycle in which its bank is found full if that is later, to its own done cycle. The pair is then 1,025 cycles (1,026 at the bound) and stays a listed miss with D2, unless the load is moved into the previous line's last active cycle.
+     - Not adopted. The count keeps its definition (cycle 0 to the done cycle), since the count before the change also left out the one boundary cycle between lines. The plan now states that the pair takes 1,025 cycles from one done cycle to the next, 1,026 at the bound, which misses the budget read as a sustained line period by 1 to 2 cycles with no overrun at the 1,178-cycle line period. It stays a listed weakness with D2. Proposed: Count a line from the previous line's done cycle, or from the cycle in which its bank is found full if that is later, to its own done cycle. The pair is then 1,025 cycles (1,026 at the bound) and stays a listed miss with D2, unless the load is moved into the previous line's last active cycle.
      - ``workload`` (``FIGURE line_cycles``), and a new directed run ``boundary`` with that pair at ``THR_LOW`` equal to ``THR_HIGH``, statistics records against the model
    * - T2
      - An empty line, then a line N of six new runs, then any line whose bank is already full. N decides in cycles 0 to 5 and is done in cycle 6. The read-ahead reads positions 0 and 1 in cycle 2 and positions 2 and 3 in cycle 4, so the load comes in cycle 6, and its read of positions 4 and 5 meets the write of position 5, decided in cycle 5. With five runs the load in cycle 5 reads position 4 as it is written. The plan bypasses only a read-ahead of position j - 1 and states that no other read can meet a write.
      - high
-     - Open. Apply the bypass to every previous-list read that meets the write of its own position, and state the two cases in which that happens: position j - 1 during the read-ahead, and the current line's last entry in a load cycle when the next line's np is 5 or 6.
+     - Fixed in the plan (Bypass): the bypass serves every read that meets the write of its own position, and the plan names both cases, a read-ahead of position j - 1 and the load-cycle read of positions 4 and 5 when np' is 5 or 6. Proposed: Apply the bypass to every previous-list read that meets the write of its own position, and state the two cases in which that happens: position j - 1 during the read-ahead, and the current line's last entry in a load cycle when the next line's np is 5 or 6.
      - ``boundary`` with that sequence for five and six runs, on a track-state macro model that returns unknown data for a read that meets a write of the same address
    * - T3
      - The sequence of T2, with a read-ahead that reads a single entry whenever only one position below j is unrequested. Positions 0, 1 and 2 are then read alone in cycles 1, 2 and 3, and STG holds three entries from cycle 5. Step 4 issues no read while STG and the reads in flight hold more than two entries, and the load needs four entries requested, so neither happens again and the tracker stops. The plan does not say whether a read of two entries waits until both positions are below j.
      - high
-     - Open. State that a read-ahead read takes the next two positions only when both are below j, and a single position only when it is the last of the list.
+     - Fixed in the plan (Read-ahead): a read of two positions waits until both are below j, and a single position is read only as the last of the list. Proposed: State that a read-ahead read takes the next two positions only when both are below j, and a single position only when it is the last of the list.
      - ``boundary`` (the sequence of T2), with an assertion that every line is loaded within three cycles of the later of the previous line's done cycle and its bank being found full
    * - T4
      - A previous line of one run at column 10 and a current line of four runs right of it, with the next line's bank already full. The head port closes the entry in cycle 0, the runs open in cycles 1 to 4, and the read-ahead issues positions 0 and 1 in cycle 3. In cycle 4 the covering test of step 2a, read as written, finds an entry in flight, the empty window cannot fold, and the last run never decides, so the line never ends. Steps 2a and 4 and the done test use rd, the reads in flight and STG without saying which line they belong to, and the Read-ahead and Load paragraphs use np and nc for both lines.
      - medium
-     - Open. Say in steps 2a and 4 and in the done test that these are the current line's reads and entries, keep the read-ahead's request count apart from rd, and give the next line's lengths their own names (for example np' and nc').
+     - Fixed in the plan (Read-ahead): steps 2 to 4 and the done test concern the current line only, and the next line's lengths and requests are np', nc' and rd'. Proposed: Say in steps 2a and 4 and in the done test that these are the current line's reads and entries, keep the read-ahead's request count apart from rd, and give the next line's lengths their own names (for example np' and nc').
      - ``boundary`` with that pair, model and RTL on the same reading
    * - T5
      - The bypass puts its word in place of the macro's word when the read arrives, which is at the capture register beside the track-state macro's pins. Timing budgets allows no logic on that path but the calibration bank mux, with about 1.4 ns left at the slow corner. The write register also takes the next entry in the cycle after the write, so its word is gone a cycle before the read arrives.
      - medium
-     - Open. Keep the position and word of the last write in a register of their own for the two cycles to the read's arrival, and name the bypass in Timing budgets as the track-state read path's one 2:1 mux with a registered select.
+     - Fixed in the plan (Bypass): the written word is copied into a register of its own and replaces the macro's word in the cycle after its capture, so no logic is added between the macro and its capture register. Proposed: Keep the position and word of the last write in a register of their own for the two cycles to the read's arrival, and name the bypass in Timing budgets as the track-state read path's one 2:1 mux with a registered select.
      - sign-off setup at the slow corner on the track-state read paths, ``boundary``
    * - T6
      - Line N is being tracked from bank A, and bank B holds line N+1, full and read ahead, when a soft reset arrives. The plan clears the read-ahead, a pending load, both lists and the free map, but does not say what happens to the banks' held and full states, to the reads in flight, to N's end, or to N+1. If B stays full, N+1, a line from before the reset, is loaded as the first line after it. If A and B stay held, every later header finds its bank unreleased and every line is discarded as an overrun. The same holds for a reset between N's done cycle and the load of N+1, and for one with the tracker idle.
      - high
-     - Open. State that a soft reset releases both banks, clears their full flags and run counts and drops the reads in flight, that it gives no line-end or statistics record for a line that it cuts (or name the records that it gives), and which bank the first header after it takes, as after the chip reset.
+     - Fixed in the plan: a soft reset resets the tracker and the run builder as the chip reset does, releases and empties both banks, drops the reads in flight, gives no line-end or statistics record for a cut line, and the first header after it takes bank 0. Proposed: State that a soft reset releases both banks, clears their full flags and run counts and drops the reads in flight, that it gives no line-end or statistics record for a line that it cuts (or name the records that it gives), and which bank the first header after it takes, as after the chip reset.
      - ``resets`` with a soft reset while N+1 is read ahead, in N's done cycle with the load pending, and with the tracker idle, each followed by a header in the first cycle after the reset ends
    * - T7
      - With the load in the done cycle t, the next line decides its first run in t + 1, so that run, its track record and its violation record reach the rule checker one cycle after ``trk_line_end``. Under the former rule at least two idle cycles separated them. The plan does not say that the finished line's line-end and statistics records go ahead of the next line's records, how many records the buffer takes in t + 1, or that the rule checker uses the next line's limit set and its first-run gap rule from t + 1.
      - medium
-     - Open. State the order at the boundary as every record of line N, then its line-end and statistics records, then the records of line N+1, and that the rule checker applies the limits of N+1 and takes its run 0 as the first of its line from t + 1. Otherwise hold the next line's cycle 0 until the rule checker has taken the line end.
+     - Fixed in the plan: the current line's line-end and statistics records leave ahead of every record of the next line, the rule checker delays all three kinds alike, and it takes the next line's limits on ``trk_line_end``. Proposed: State the order at the boundary as every record of line N, then its line-end and statistics records, then the records of line N+1, and that the rule checker applies the limits of N+1 and takes its run 0 as the first of its line from t + 1. Otherwise hold the next line's cycle 0 until the rule checker has taken the line end.
      - ``config`` with a limit written between two lines, the second line's first run failing only the new limit and loaded in the done cycle, and ``workload`` record streams against the model
    * - T8
      - A header that reaches the run builder in the done cycle of the line that holds its bank. The bank is released in that cycle, but the plan does not say whether the header's test sees the release, so the line is accepted by one reading and discarded as an overrun, counted in ``OVERRUNS``, by the other.
      - medium
-     - Open. State the first cycle in which a header finds the bank released (the done cycle or the one after it), and use the same cycle in the model.
+     - Fixed in the plan: the release is registered, so a header finds the bank free from cycle t + 1. Proposed: State the first cycle in which a header finds the bank released (the done cycle or the one after it), and use the same cycle in the model.
      - ``tracks`` (overrun case), with the header one cycle before, in and one cycle after the done cycle
    * - T9
      - The first line after the chip reset and a line after an idle tracker are loaded at b + 3, or b + 2 when np = 0, where b is the cycle in which the bank is found full. The change removed the rule that tied the start to the run builder's write of the line's last run, and b is not defined against that write or against the line end of a line with no kept run. With np = 0 and nc = 0 the state that the load waits for is empty, so the rule loads in cycle b or b + 1 while the table gives b + 2. The load sets the done cycle and so the release that the overrun test sees.
      - medium
-     - Open. Define the cycle in which a bank is found full, for example the cycle after the run builder writes the line's last run or takes the line end of a line with no kept run, and make the table's row for np = 0 and nc = 0 follow the rule, or the rule wait for both streams to move.
+     - Fixed in the plan: a bank shows full from the second cycle after the run builder closes its line, and the table's row gives b when np' and nc' are both 0. Proposed: Define the cycle in which a bank is found full, for example the cycle after the run builder writes the line's last run or takes the line end of a line with no kept run, and make the table's row for np = 0 and nc = 0 follow the rule, or the rule wait for both streams to move.
      - ``boundary`` with an empty first line after the chip reset and a line after an idle tracker, each followed by short lines that miss or meet the release by one cycle
    * - T10
      - The plan states that a line's state at cycle 0 is the same for every length of read-ahead, and by its rules the window, STG and reads in flight then equal the former state at cycle 3. Every count should then fall by exactly 3, as the window-size table and three rows of the extreme pairs do. The pair of 512 runs and 256 runs over two falls from 515 to 513, the pair of 512 runs at a 3-column pitch and 341 runs of 4 columns falls from 855 to 853, and the pair of 512 runs at a 3-column pitch and 512 runs at a 4-column pitch rises from 643 to 895.
      - low
-     - Open. Rerun the model's extreme pairs with the read-ahead and give the figures with the run that made them, or state which boundary cycles differ for these three pairs.
+     - Fixed in the plan: the extreme pairs were rerun with the model's read-ahead (``python3 model/tracker_extremes.py``), every pair has np > 0, and each count is 3 less than before. Proposed: Rerun the model's extreme pairs with the read-ahead and give the figures with the run that made them, or state which boundary cycles differ for these three pairs.
      - the model's table of extreme pairs, every run's statistics records against the model
