@@ -175,7 +175,7 @@ module tb_svendborg_aoi;
     bit done;
     trace = $test$plusargs("trace");
     void'($value$plusargs("test=%s", test_name));
-    budget_run = test_name == "budget";
+    budget_run = test_name == "budget" || test_name == "boundary";
     memory_watch = $test$plusargs("memory_watch");
     for (int i = 0; i < STIM_DEPTH; i++) begin
       stim[i] = 32'd0;
@@ -303,13 +303,13 @@ module tb_svendborg_aoi;
       stats_seen = 1'b1;
       if (budget_run) begin
         $display("line statistics record: %0d tracker cycles", record[28:18]);
-        budget_lines++;
-        if (int'(record[28:18]) > budget_largest) begin
-          budget_largest = int'(record[28:18]);
-        end
-        if (int'(record[28:18]) > LINE_BUDGET) begin
-          stats_over++;
-        end
+      end
+      budget_lines++;
+      if (int'(record[28:18]) > budget_largest) begin
+        budget_largest = int'(record[28:18]);
+      end
+      if (int'(record[28:18]) > LINE_BUDGET) begin
+        stats_over++;
       end
       if (int'(record[28:18]) > line_cycles) begin
         line_cycles = int'(record[28:18]);
@@ -351,8 +351,10 @@ module tb_svendborg_aoi;
       fail($sformatf("read reply %s that no read asked for", hex32(record)));
     end
     wanted = rep_value[index];
-    if (budget_run && record[28:24] == 5'd23) begin
-      $display("MAX_LINE_CYCLES: %0d tracker cycles", record[23:0]);
+    if (record[28:24] == 5'd23) begin
+      if (budget_run) begin
+        $display("MAX_LINE_CYCLES: %0d tracker cycles", record[23:0]);
+      end
       if (int'(record[23:0]) > budget_largest) begin
         budget_largest = int'(record[23:0]);
       end
@@ -677,16 +679,15 @@ module tb_svendborg_aoi;
     if ((status & status_mask) !== (status_value & status_mask)) begin
       fail($sformatf("status %04b, expected %04b under mask %04b", status, status_value, status_mask));
     end
-    if (budget_run) begin
-      $display("budget: %0d line statistics records received, largest count %0d tracker cycles", budget_lines,
-               budget_largest);
-      if (budget_lines == 0 || budget_largest == 0) begin
-        fail("no line statistics record or no MAX_LINE_CYCLES reply received");
-      end
-      if (budget_over > 0 || stats_over > 0) begin
-        fail($sformatf("largest count %0d tracker cycles, over the budget of %0d (%0d statistics records, %0d MAX_LINE_CYCLES replies)",
-                       budget_largest, LINE_BUDGET, stats_over, budget_over));
-      end
+    // every line of every run is held to the budget
+    $display("budget: %0d line statistics records received, largest count %0d tracker cycles", budget_lines,
+             budget_largest);
+    if (budget_run && (budget_lines == 0 || budget_largest == 0)) begin
+      fail("no line statistics record or no MAX_LINE_CYCLES reply received");
+    end
+    if (budget_over > 0 || stats_over > 0) begin
+      fail($sformatf("largest count %0d tracker cycles, over the budget of %0d (%0d statistics records, %0d MAX_LINE_CYCLES replies)",
+                     budget_largest, LINE_BUDGET, stats_over, budget_over));
     end
     if (figure_given) begin
       $display("FIGURE line_cycles %0d", line_cycles);
