@@ -75,6 +75,13 @@ class Case:
                 samples[c] = min(4095, max(0, level + self.rng.randint(-noise, noise)))
         return samples
 
+    def chip_reset(self, slots, seed):
+        # the registers return to their reset values, and the part after the
+        # reset draws its noise as it would in a run of its own
+        self.add((model.OP_RESET, slots))
+        self.length = 2048
+        self.rng = random.Random(seed)
+
     def end(self):
         self.add((model.OP_END,))
 
@@ -406,6 +413,9 @@ def case_cut():
     case.line(case.profile(bumps, 256, noise=0))
     case.idle(200)
     case.reads(model.INPUT_ERRORS, model.LINE_COUNT)
+    case.idle(300)
+    case.chip_reset(12, 21)
+    lengths(case)
     case.end()
     return case
 
@@ -648,9 +658,8 @@ def case_angle():
 
 # the shortest and longest lines, the length register's clamps and ignored bit 0, a
 # full 2,048-column line of copper at 4,095 (23-bit sum, count 2,048), and the close
-# of a track over 512 columns wide
-def case_lengths():
-    case = Case("lengths", 21)
+# of a track over 512 columns wide. Part of the cut run, after a chip reset.
+def lengths(case):
     case.identity(2048)
     # a conductor 701 whole columns wide that closes, with bit 9 of its width set
     case.line(case.profile([(100, 799), (900, 903)], 2048))
@@ -672,8 +681,6 @@ def case_lengths():
     case.line(case.profile(pitch(7, 170, 12, 4), 2048))
     case.idle(300)
     case.reads(model.LINE_COUNT, model.INPUT_ERRORS, model.MAX_LINE_CYCLES, model.LINE_LENGTH)
-    case.end()
-    return case
 
 
 # the tracker's worst case for the 1,024-cycle budget: two lines of 512 one-column
@@ -682,6 +689,13 @@ def case_lengths():
 def case_budget():
     case = Case("budget", 23)
     case.drops = {0}
+    pairs, level = budget_setup(case)
+    budget_pair(case, pairs, level)
+    case.end()
+    return case
+
+
+def budget_setup(case):
     rng = case.rng
     pairs = [(rng.randint(-300, 300) & 0xFFF, 2048) for _ in range(2048)]
     case.calibrate(0, pairs)
@@ -692,7 +706,10 @@ def case_budget():
     # one column apart in successive lines never overlap.
     level = 2000
     case.write(model.THR_LOW, level, level)
+    return pairs, level
 
+
+def budget_pair(case, pairs, level):
     def line(columns):
         heights = [level - 2] * 2048
         for column in columns:
@@ -704,8 +721,105 @@ def case_budget():
     line([3 * k + 3 for k in range(512)])
     line([3 * k + 4 for k in range(512)])
     case.reads(model.LINE_COUNT, model.DROP_TRACK)
+
+
+# the tracker's line boundary, driven from the pins. Short lines after an empty
+# first line and after an idle tracker, then current lines of four to six runs
+# whose last decision comes in the cycle before their done cycle while the next
+# line's bank is already full, so that the load reads the last entries as they
+# are written and, with four runs, waits for the fourth entry to be requested.
+# Headers of the line after them arrive shortly before and after the done
+# cycle, soft resets cut such a line, and last comes the budget pair.
+def case_boundary():
+    case = Case("boundary", 24)
+    case.identity(2048)
+    case.write(model.THR_LOW, 1000, 1000)
+    case.write(model.LINE_LENGTH, 256)
+
+    def flat(conductors, length=256):
+        return case.profile(conductors, length, base=0, height=2000, noise=0)
+
+    # empty first line after the chip reset, a short line right behind it,
+    # and one after the tracker has been idle
+    case.line(flat([]))
+    case.line(flat(pitch(20, 5, 30, 3)))
+    case.idle(400)
+    case.line(flat(pitch(25, 6, 30, 3)))
+    case.idle(300)
+
+    # an empty line and five or six new runs, with a line behind them that
+    # continues the runs; its bank fills only after their done cycle
+    for count in (5, 6):
+        case.line(flat([]))
+        case.line(flat(pitch(10, count, 30, 3)))
+        case.line(flat(pitch(11, count, 30, 2)))
+        case.idle(300)
+
+    # one entry at column 10 and four new runs right of it
+    case.line(flat([(10, 10)]))
+    case.line(flat(pitch(40, 4, 30, 3)))
+    case.line(flat(pitch(41, 4, 30, 2)))
+    case.idle(400)
+
+    for count, gap, limit, reset in BOUNDARY_BLOCKS:
+        boundary_block(case, flat, count, gap, limit, reset)
+
+    # soft reset with the tracker idle, the budget pair behind it
+    case.write(model.LINE_LENGTH, 2048)
+    pairs, level = budget_setup(case)
+    case.add(model.soft_reset())
+    case.add(model.register_read(model.LINE_LENGTH))
+    case.drops = {sum(1 for block in BOUNDARY_BLOCKS if block[3] is not None) + 1}
+    budget_pair(case, pairs, level)
     case.end()
     return case
+
+
+# runs in the current line, slots from the end of the next line to the header
+# of the one after it, the next line's WIDTH_MAX, and the slots from the end of
+# the next line to a soft reset (None for none)
+BOUNDARY_BLOCKS = [
+    (4, 110, None, None),
+    (5, 170, 40, None),
+    (6, 111, None, None),
+    (4, 0, None, 30),
+    (4, 0, None, 148),
+]
+
+
+def boundary_block(case, flat, count, gap, limit, reset):
+    # The previous line's 300 one-column entries lie under the current line's
+    # second run, which folds them one a cycle, so the current line's count
+    # outlasts the next line's frame. Its last runs, right of them, then decide
+    # in the cycles just before its done cycle. The line before them leaves
+    # other words at positions 4 and 5 of the list half that the next line
+    # reads, which a load-cycle read without the bypass would return. It has
+    # the same entries as the previous line, which continues them with no
+    # record, so that the queue has room for the current line's merges.
+    case.write(model.LINE_LENGTH, 2048)
+    entries = spikes([3 * k + 12 for k in range(300)])
+    case.line(entries)
+    case.line(entries)
+    case.line(flat([(2, 4), (10, 915)] + pitch(930, count - 2, 20, 2), 2048))
+    case.write(model.LINE_LENGTH, 256)
+    if limit is not None:
+        # the next line's first run fails only this limit
+        case.write(model.WIDTH_MAX, limit)
+    case.line(flat([(2, 4), (10, 11)]))
+    if reset is not None:
+        case.idle(reset)
+        case.add(model.soft_reset())
+        case.add(model.register_read(model.LINE_LENGTH))
+        case.write(model.LINE_LENGTH, 256)
+        case.line(flat([(2, 4), (10, 11)]))
+        case.idle(600)
+        return
+    case.idle(gap)
+    case.line(flat(pitch(2, 3, 20, 2)))
+    if limit is not None:
+        case.write(model.WIDTH_MAX, 32767)
+    case.idle(1500)
+    case.reads(model.OVERRUNS, model.LINE_COUNT)
 
 
 # a line calibrated before a stretch of scan shift must give the same records after
@@ -748,7 +862,7 @@ def case_shift():
 
 
 CASES = [case_workload, case_resets, case_config, case_frames, case_gaps, case_cut,
-         case_split_merge, case_tracks, case_backpressure, case_angle, case_lengths, case_budget,
+         case_split_merge, case_tracks, case_backpressure, case_angle, case_boundary, case_budget,
          case_shift]
 
 
