@@ -709,7 +709,7 @@ def budget_setup(case):
     return pairs, level
 
 
-def budget_pair(case, pairs, level):
+def budget_pair(case, pairs, level, later=()):
     def line(columns):
         heights = [level - 2] * 2048
         for column in columns:
@@ -720,6 +720,8 @@ def budget_pair(case, pairs, level):
 
     line([3 * k + 3 for k in range(512)])
     line([3 * k + 4 for k in range(512)])
+    for columns in later:
+        line(columns)
     case.reads(model.LINE_COUNT, model.DROP_TRACK)
 
 
@@ -764,13 +766,28 @@ def case_boundary():
     for count, gap, limit, reset in BOUNDARY_BLOCKS:
         boundary_block(case, flat, count, gap, limit, reset)
 
-    # soft reset with the tracker idle, the budget pair behind it
+    # The next line's free map is formed at the boundary. After an empty line
+    # a line opens 0 to 336, and the line that continues it must open 337,
+    # the first free number in the middle of a word above ten busy ones.
     case.write(model.LINE_LENGTH, 2048)
+    middle = [3 * k + 12 for k in range(337)]
+    case.line(spikes([]))
+    case.line(spikes(middle))
+    case.line(spikes(middle + [1100]))
+    case.idle(1500)
+
+    # soft reset with the tracker idle, the budget pair behind it
     pairs, level = budget_setup(case)
     case.add(model.soft_reset())
     case.add(model.register_read(model.LINE_LENGTH))
     case.drops = {sum(1 for block in BOUNDARY_BLOCKS if block[3] is not None) + 1}
-    budget_pair(case, pairs, level)
+
+    # The pair leaves 512 to 1023 in use. The next line continues 512 to 639
+    # and 663 and opens 0 to 382, and the one after it opens 383 to 511, 640
+    # to 662 and then 664, stepping over 663 inside the word.
+    kept = [3 * k + 4 for k in range(128)] + [3 * 151 + 4]
+    opened = [3 * k + 3 for k in list(range(129, 151)) + list(range(153, 514))]
+    budget_pair(case, pairs, level, [sorted(kept + opened), [3 * k + 5 for k in range(153)]])
     case.end()
     return case
 
