@@ -76,4 +76,4 @@ equiv-placed-aoi_tracker: $(BUILD)/aoi_tracker/placed_netlist.v
 ci: design-svendborg_aoi mutants-svendborg_aoi \
   synth-aoi_tracker place-aoi_tracker floorplan-check-aoi_tracker equiv-placed-aoi_tracker early-aoi_tracker \
   final-aoi_tracker synth-svendborg_aoi early-svendborg_aoi $(BUILD)/svendborg_aoi/die_size.mk place-svendborg_aoi \
-  floorplan-check-svendborg_aoi floorplan-cases
+  floorplan-check-svendborg_aoi floorplan-cases padlist-cases
