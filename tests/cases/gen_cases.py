@@ -767,10 +767,10 @@ def case_boundary():
         boundary_block(case, flat, count, gap, limit, reset)
 
     # The next line's free map is formed at the boundary. After an empty line
-    # a line opens 0 to 336, and the line that continues it must open 337,
+    # a line opens 0 to 335, and the line that continues it must open 336,
     # the first free number in the middle of a word above ten busy ones.
     case.write(model.LINE_LENGTH, 2048)
-    middle = [3 * k + 12 for k in range(337)]
+    middle = [3 * k + 12 for k in range(336)]
     case.line(spikes([]))
     case.line(spikes(middle))
     case.line(spikes(middle + [1100]))
