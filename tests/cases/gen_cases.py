@@ -731,7 +731,8 @@ def budget_pair(case, pairs, level, later=()):
 # line's bank is already full, so that the load reads the last entries as they
 # are written and, with four runs, waits for the fourth entry to be requested.
 # Headers of the line after them arrive shortly before and after the done
-# cycle, soft resets cut such a line, and last comes the budget pair.
+# cycle, and soft resets cut such a line. Then free numbers inside a word, at
+# a line's start and behind a busy number, and the budget pair.
 def case_boundary():
     case = Case("boundary", 24)
     case.identity(2048)
