@@ -101,7 +101,7 @@ The plan was reviewed against the statement of work before design work began, by
      - A 2,048-column line at 4,095 needs a 23-bit sum and a 12-bit count, 67 bits with the cut flags.
      - medium
      - The count is stored less one in 11 bits, and the cut flags are kept per bank beside the run count.
-     - ``lengths`` (a full line of copper)
+     - ``cut`` (its lengths part, a full line of copper)
    * - D1
      - A line of 200 runs followed by an empty line closed two entries a cycle at its end, and the eight-record buffer dropped 93 close records while the queue held fewer than 110 entries.
      - high
@@ -110,8 +110,8 @@ The plan was reviewed against the statement of work before design work began, by
    * - D2
      - Previous runs that all lie left of the current ones make the decisions wait while the head port closes one a cycle, 1,023 cycles for 512 after 512, and the plan's worst case of 771 was wrong. A run that overlaps exactly four entries needs a fold, since the covering entry must be in the window.
      - medium
-     - The worst case is rederived in the plan from the model's table of extreme line pairs (855 cycles at most with rectangular conductors). Two lines of 512 single-column runs two columns apart that share no conductor take 1,027 cycles, 3 over the goal, and stay listed as a miss. The fold rule is kept and stated.
-     - ``workload`` (``FIGURE line_cycles``), ``split_merge``; open item in the README
+     - The worst case is rederived in the plan from the model's table of extreme line pairs (855 cycles at most with rectangular conductors at the time). Two lines of 512 single-column runs that share no conductor took 1,027 cycles, 3 over the goal. The later read-ahead (T1 to T10) brings that line to 1,024, and the boundary cycle between lines stays a listed weakness. The fold rule is kept and stated.
+     - ``workload`` (``FIGURE line_cycles``), ``split_merge``, ``boundary`` (the pair at 1,024); open item in the README
    * - D3
      - The output registers run on ``clk_core`` with a phase enable, so the timer checks hold at the ``clk_out`` edge that they do not launch on, and with the -1.0 ns minimum output delay every ``out_*`` port failed hold by about 1 ns.
      - medium
@@ -166,49 +166,49 @@ The change that starts a line's list reads during the previous line's last decis
      - Two lines of 512 single-column runs two columns apart that share no conductor, after a 512-run line. The line's count is 1,024, but the previous line's done cycle, which is also the load cycle, is in neither line's count, so the tracker takes 1,025 cycles from the previous line's done cycle to its own, and 1,026 where the load comes a cycle later, which is the plan's bound. A core that takes two points a cycle gives a 2,048-column line 1,024 cycles, so at a sustained rate the tracker still misses the budget by 1 to 2 cycles a line. D2 listed this case as a miss. The read-ahead takes 3 cycles off the line (1,028 to 1,025 done to done), but the pass rests on a count that leaves out the shared cycle.
      - high
      - Not adopted. The count keeps its definition (cycle 0 to the done cycle), since the count before the change also left out the one boundary cycle between lines. The plan now states that the pair takes 1,025 cycles from one done cycle to the next, 1,026 at the bound, which misses the budget read as a sustained line period by 1 to 2 cycles with no overrun at the 1,178-cycle line period. It stays a listed weakness with D2. Proposed: Count a line from the previous line's done cycle, or from the cycle in which its bank is found full if that is later, to its own done cycle. The pair is then 1,025 cycles (1,026 at the bound) and stays a listed miss with D2, unless the load is moved into the previous line's last active cycle.
-     - ``workload`` (``FIGURE line_cycles``), and a new directed run ``boundary`` with that pair at ``THR_LOW`` equal to ``THR_HIGH``, statistics records against the model
+     - ``boundary`` (the pair after a 512-run line, counts of 512 and 1,024 printed and held to 1,024 in every run); the boundary cycle between lines is a stated weakness and is not measured
    * - T2
      - An empty line, then a line N of six new runs, then any line whose bank is already full. N decides in cycles 0 to 5 and is done in cycle 6. The read-ahead reads positions 0 and 1 in cycle 2 and positions 2 and 3 in cycle 4, so the load comes in cycle 6, and its read of positions 4 and 5 meets the write of position 5, decided in cycle 5. With five runs the load in cycle 5 reads position 4 as it is written. The plan bypasses only a read-ahead of position j - 1 and states that no other read can meet a write.
      - high
      - Fixed in the plan (Bypass): the bypass serves every read that meets the write of its own position, and the plan names both cases, a read-ahead of position j - 1 and the load-cycle read of positions 4 and 5 when np' is 5 or 6. Proposed: Apply the bypass to every previous-list read that meets the write of its own position, and state the two cases in which that happens: position j - 1 during the read-ahead, and the current line's last entry in a load cycle when the next line's np is 5 or 6.
-     - ``boundary`` with that sequence for five and six runs, on a track-state macro model that returns unknown data for a read that meets a write of the same address
+     - ``boundary`` (five runs, whose load reads position 4 as it is written, and six runs, whose load reads positions 4 and 5 as 5 is written). The kit's macro model returns the old word, not unknown data, so the run relies on that word being another entry. A copy of the tracker without the bypass fails ``boundary`` and ``tracks``
    * - T3
      - The sequence of T2, with a read-ahead that reads a single entry whenever only one position below j is unrequested. Positions 0, 1 and 2 are then read alone in cycles 1, 2 and 3, and STG holds three entries from cycle 5. Step 4 issues no read while STG and the reads in flight hold more than two entries, and the load needs four entries requested, so neither happens again and the tracker stops. The plan does not say whether a read of two entries waits until both positions are below j.
      - high
      - Fixed in the plan (Read-ahead): a read of two positions waits until both are below j, and a single position is read only as the last of the list. Proposed: State that a read-ahead read takes the next two positions only when both are below j, and a single position only when it is the last of the list.
-     - ``boundary`` (the sequence of T2), with an assertion that every line is loaded within three cycles of the later of the previous line's done cycle and its bank being found full
+     - ``boundary`` (the sequences of T2); the assertion on the load's cycle was not written, since it would have to look inside the design
    * - T4
      - A previous line of one run at column 10 and a current line of four runs right of it, with the next line's bank already full. The head port closes the entry in cycle 0, the runs open in cycles 1 to 4, and the read-ahead issues positions 0 and 1 in cycle 3. In cycle 4 the covering test of step 2a, read as written, finds an entry in flight, the empty window cannot fold, and the last run never decides, so the line never ends. Steps 2a and 4 and the done test use rd, the reads in flight and STG without saying which line they belong to, and the Read-ahead and Load paragraphs use np and nc for both lines.
      - medium
      - Fixed in the plan (Read-ahead): steps 2 to 4 and the done test concern the current line only, and the next line's lengths and requests are np', nc' and rd'. Proposed: Say in steps 2a and 4 and in the done test that these are the current line's reads and entries, keep the read-ahead's request count apart from rd, and give the next line's lengths their own names (for example np' and nc').
-     - ``boundary`` with that pair, model and RTL on the same reading
+     - ``boundary`` reaches the read-ahead with a 304 to 306-cycle current line, since a short line's next bank fills only after its done cycle from the pins; a four-run line's load waits a cycle for its fourth entry, and a copy without that condition fails ``boundary``
    * - T5
      - The bypass puts its word in place of the macro's word when the read arrives, which is at the capture register beside the track-state macro's pins. Timing budgets allows no logic on that path but the calibration bank mux, with about 1.4 ns left at the slow corner. The write register also takes the next entry in the cycle after the write, so its word is gone a cycle before the read arrives.
      - medium
      - Fixed in the plan (Bypass): the written word is copied into a register of its own and replaces the macro's word in the cycle after its capture, so no logic is added between the macro and its capture register. Proposed: Keep the position and word of the last write in a register of their own for the two cycles to the read's arrival, and name the bypass in Timing budgets as the track-state read path's one 2:1 mux with a registered select.
-     - sign-off setup at the slow corner on the track-state read paths, ``boundary``
+     - partition sign-off setup at the slow corner on the changed RTL (all 42 items passed), ``boundary``
    * - T6
      - Line N is being tracked from bank A, and bank B holds line N+1, full and read ahead, when a soft reset arrives. The plan clears the read-ahead, a pending load, both lists and the free map, but does not say what happens to the banks' held and full states, to the reads in flight, to N's end, or to N+1. If B stays full, N+1, a line from before the reset, is loaded as the first line after it. If A and B stay held, every later header finds its bank unreleased and every line is discarded as an overrun. The same holds for a reset between N's done cycle and the load of N+1, and for one with the tracker idle.
      - high
      - Fixed in the plan: a soft reset resets the tracker and the run builder as the chip reset does, releases and empties both banks, drops the reads in flight, gives no line-end or statistics record for a cut line, and the first header after it takes bank 0. Proposed: State that a soft reset releases both banks, clears their full flags and run counts and drops the reads in flight, that it gives no line-end or statistics record for a line that it cuts (or name the records that it gives), and which bank the first header after it takes, as after the chip reset.
-     - ``resets`` with a soft reset while N+1 is read ahead, in N's done cycle with the load pending, and with the tracker idle, each followed by a header in the first cycle after the reset ends
+     - ``boundary`` (soft resets 21 cycles after the next bank is full, in a done cycle with the load pending, and with the tracker idle, each followed by a register read and then a header)
    * - T7
      - With the load in the done cycle t, the next line decides its first run in t + 1, so that run, its track record and its violation record reach the rule checker one cycle after ``trk_line_end``. Under the former rule at least two idle cycles separated them. The plan does not say that the finished line's line-end and statistics records go ahead of the next line's records, how many records the buffer takes in t + 1, or that the rule checker uses the next line's limit set and its first-run gap rule from t + 1.
      - medium
      - Fixed in the plan: the current line's line-end and statistics records leave ahead of every record of the next line, the rule checker delays all three kinds alike, and it takes the next line's limits on ``trk_line_end``. Proposed: State the order at the boundary as every record of line N, then its line-end and statistics records, then the records of line N+1, and that the rule checker applies the limits of N+1 and takes its run 0 as the first of its line from t + 1. Otherwise hold the next line's cycle 0 until the rule checker has taken the line end.
-     - ``config`` with a limit written between two lines, the second line's first run failing only the new limit and loaded in the done cycle, and ``workload`` record streams against the model
+     - ``boundary`` (``WIDTH_MAX`` set to 40 between two lines, the second line's first run failing only the new limit)
    * - T8
      - A header that reaches the run builder in the done cycle of the line that holds its bank. The bank is released in that cycle, but the plan does not say whether the header's test sees the release, so the line is accepted by one reading and discarded as an overrun, counted in ``OVERRUNS``, by the other.
      - medium
      - Fixed in the plan: the release is registered, so a header finds the bank free from cycle t + 1. Proposed: State the first cycle in which a header finds the bank released (the done cycle or the one after it), and use the same cycle in the model.
-     - ``tracks`` (overrun case), with the header one cycle before, in and one cycle after the done cycle
+     - ``boundary`` (headers 34 and 35 cycles before a done cycle, counted as overruns, and 37 after it, accepted); a header in the done cycle itself cannot be placed from the pins
    * - T9
      - The first line after the chip reset and a line after an idle tracker are loaded at b + 3, or b + 2 when np = 0, where b is the cycle in which the bank is found full. The change removed the rule that tied the start to the run builder's write of the line's last run, and b is not defined against that write or against the line end of a line with no kept run. With np = 0 and nc = 0 the state that the load waits for is empty, so the rule loads in cycle b or b + 1 while the table gives b + 2. The load sets the done cycle and so the release that the overrun test sees.
      - medium
      - Fixed in the plan: a bank shows full from the second cycle after the run builder closes its line, and the table's row gives b when np' and nc' are both 0. Proposed: Define the cycle in which a bank is found full, for example the cycle after the run builder writes the line's last run or takes the line end of a line with no kept run, and make the table's row for np = 0 and nc = 0 follow the rule, or the rule wait for both streams to move.
-     - ``boundary`` with an empty first line after the chip reset and a line after an idle tracker, each followed by short lines that miss or meet the release by one cycle
+     - ``boundary`` (an empty first line loaded at b, the line behind it at b + 2, a line after an idle tracker at b + 3)
    * - T10
      - The plan states that a line's state at cycle 0 is the same for every length of read-ahead, and by its rules the window, STG and reads in flight then equal the former state at cycle 3. Every count should then fall by exactly 3, as the window-size table and three rows of the extreme pairs do. The pair of 512 runs and 256 runs over two falls from 515 to 513, the pair of 512 runs at a 3-column pitch and 341 runs of 4 columns falls from 855 to 853, and the pair of 512 runs at a 3-column pitch and 512 runs at a 4-column pitch rises from 643 to 895.
      - low
      - Fixed in the plan: the extreme pairs were rerun with the model's read-ahead (``python3 model/tracker_extremes.py``), every pair has np > 0, and each count is 3 less than before. Proposed: Rerun the model's extreme pairs with the read-ahead and give the figures with the run that made them, or state which boundary cycles differ for these three pairs.
-     - the model's table of extreme pairs, every run's statistics records against the model
+     - the model's extreme pairs, and every run's statistics records against the model
