@@ -1,29 +1,29 @@
 name,figure,value
-aoi_tracker,bench_line_cycles,856
-aoi_tracker,cell_area_um2,406903
-aoi_tracker,core_area_um2,605251
-aoi_tracker,die_area_um2,1.34834e+06
+aoi_tracker,bench_line_cycles,853
+aoi_tracker,cell_area_um2,418860
+aoi_tracker,core_area_um2,616671
+aoi_tracker,die_area_um2,1.36006e+06
 aoi_tracker,excepted_endpoints,0
 aoi_tracker,exceptions,4
-aoi_tracker,hold_slack_ns,0.075258
+aoi_tracker,hold_slack_ns,0.060744
 aoi_tracker,period_ns,8.695
-aoi_tracker,power_mw,38.6818
-aoi_tracker,setup_slack_ns,0.461937
-aoi_tracker,synth_cells,18682
-aoi_tracker,timed_endpoints,22340
-aoi_tracker,wire_length_um,1.46556e+06
-svendborg_aoi,bench_line_cycles,856
-svendborg_aoi,cell_area_um2,413297
+aoi_tracker,power_mw,39.5042
+aoi_tracker,setup_slack_ns,0.707297
+aoi_tracker,synth_cells,19852
+aoi_tracker,timed_endpoints,22568
+aoi_tracker,wire_length_um,1.39741e+06
+svendborg_aoi,bench_line_cycles,853
+svendborg_aoi,cell_area_um2,408496
 svendborg_aoi,core_area_um2,3.98338e+06
 svendborg_aoi,die_area_um2,7.37666e+06
 svendborg_aoi,excepted_endpoints,13283
 svendborg_aoi,exceptions,27
-svendborg_aoi,hold_slack_ns,0.053361
+svendborg_aoi,hold_slack_ns,0.060987
 svendborg_aoi,max_delays_ns,33
 svendborg_aoi,multicycles,1
 svendborg_aoi,period_ns,8.695
 svendborg_aoi,power_mw,148.299
-svendborg_aoi,setup_slack_ns,0.521049
-svendborg_aoi,synth_cells,17453
-svendborg_aoi,timed_endpoints,21399
-svendborg_aoi,wire_length_um,1.53267e+06
+svendborg_aoi,setup_slack_ns,0.346986
+svendborg_aoi,synth_cells,17457
+svendborg_aoi,timed_endpoints,21347
+svendborg_aoi,wire_length_um,1.55504e+06
