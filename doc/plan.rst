@@ -251,7 +251,7 @@ The window size W is the plan's sizing parameter. A trial synthesis of the parti
      - 20,518
      - 682
 
-A window of two leaves one cycle of the 1,024-cycle budget on ordinary lines, because a decision then finds the covering entry in the window only every other cycle. A window of three is the nearest size to the estimate that keeps the budget with a margin on such lines, so W = 3. The design is still about 17% over the estimate at any window size, and no function was cut or added to approach it.
+A window of two leaves one cycle of the 1,024-cycle budget on ordinary lines, because a decision then finds the covering entry in the window only every other cycle. A window of three is the nearest size to the estimate that keeps the budget with a margin on such lines, so W = 3. The trial counts above are from the tracker before its read-ahead. With the window of three, the project's synthesis gives 18,682 partition cells before the read-ahead and 19,852 with it (the bypass and the one-cycle free map), and 17,457 in the top, 37,309 in all. The design is therefore about 20% over the estimate, and no function was cut or added to approach it.
 
 Front pipeline latency
 ----------------------
