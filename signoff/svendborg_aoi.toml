@@ -122,6 +122,13 @@ from = ["u_core.u_input.u_fifo.store_q*"]
 reason = "FIFO words, read only after the synchronized write pointer has passed them"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_core.u_tracker.scan_in"]
+modes = ["func"]
+reason = "scan chains that enter the partition from a profile-domain lockup latch; its first scan flops take scan_in only while scan_en is high, in shift, where both domains run on the scan clock, but the partition's timing view hides that mux from the case analysis"
+
+[[crossing]]
 scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "test pins, held by case analysis in every mode and changed only with the clocks stopped"
