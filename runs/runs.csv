@@ -37,3 +37,8 @@ top_full_frozen_rtl,2026-12-21,svendborg_aoi,final,0.00,0.00,0.069,129,0,413297,
 aoi_tracker_signoff,2026-12-21,aoi_tracker,sign-off,0.462,0.000,0.075,0,0,406903,3a302b1
 final_checks,2026-12-21,svendborg_aoi,final,0.462,0.000,0.053,,,,2f62288
 svendborg_aoi_signoff,2026-12-21,svendborg_aoi,sign-off,0.521,0.000,0.053,0,14748,413297,5e713f9
+top_pad_vias_drc,2026-12-21,svendborg_aoi,sign-off drc,,,,,2048,,2c8c057
+partition_read_ahead,2026-12-21,aoi_tracker,sign-off,0.707,0.000,0.061,0,0,418860,2b42fc1
+top_read_ahead_slack,2026-12-21,svendborg_aoi,sign-off slack,0.347,0.000,0.061,,,,2b42fc1
+release_1_0,2026-12-21,aoi_tracker,sign-off,0.707,0.000,0.061,0,0,418860,339f963
+release_1_0,2026-12-21,svendborg_aoi,sign-off,0.347,0.000,0.061,0,0,408496,339f963

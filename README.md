@@ -6,54 +6,60 @@ Svendborg-AOI is a 3D copper-profile design-rule checker for laser-triangulation
 
 ## Status
 
-The partition is signed off (SIGNOFF PASS). The chip top is **not signed off**: its whole sign-off run gave SIGNOFF FAIL with 28 groups passed, DRC failed on two pad-via rules and the mutants open, both now listed in `signoff/pending` (`runs/svendborg_aoi_signoff.rst`). RTL is frozen at commit `d7874d7` (the tracker window of three); later commits change only tests, constraints, flow scripts and documents.
+Release 1.0 is signed off at both levels. It was built from commit `339f963` (tag `v1.0`) in a clean checkout on an empty build folder: `make signoff` gave SIGNOFF PASS for the partition `aoi_tracker` (29 checks passed) and for the chip top `svendborg_aoi` (31 passed), every own check passed, and `signoff run --release` then gave SIGNOFF PASS at both levels. `signoff/pending` is empty. The run is recorded in `runs/release_1_0.rst`, and the figures below come from it. Later commits change only documents and run records.
 
-The figures below come from the final layouts built from the frozen RTL (partition at commit `7a45e3b`, top at `a4ffe4f`, after `f2f8625` ended the signal ports on the bond pads' Metal5) and from these runs: the partition's whole sign-off run (`runs/aoi_tracker_signoff.rst`), the top's whole sign-off run (`runs/svendborg_aoi_signoff.rst`), the project's own checks on those layouts (`make own-checks`, `runs/final_checks.rst`) and the testbench (`runs/tracker_window.rst`).
+The RTL was frozen at commit `d7874d7` and changed once after the freeze, for the tracker's read-ahead (`runs/tracker_read_ahead.rst`), after a review of the changed plan (design review, rows T1 to T10).
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Core clock, setup at the slow corner, flat across both levels | 8.695 ns, 0.26 ns uncertainty, 5% OCV | +0.462 ns | own flat timing |
-| Hold at the fast corner, flat | 0.05 ns uncertainty | +0.053 ns | own flat timing |
-| Scan shift at 50 MHz, setup / hold | 20.0 ns | +3.403 / +0.090 ns | own flat timing |
-| Partition alone, setup / hold | | +0.462 / +0.075 ns | partition sign-off |
-| Profile inputs, setup / hold at the pin | 4.5 ns max, 1.0 ns min | +3.98 / +0.51 ns | timing sheet |
-| Output port against `clk_out` at its pin, setup / hold, 10 pF | 7.0 ns max, -1.0 ns min | +1.10 / +6.59 ns | timing sheet |
-| Clock insertion from the pad, `clk_core` / `clk_prof` | 3.5 ns | 2.99 / 1.70 ns | own clock check |
-| Static IR drop in scan shift, top / partition | 2% / 1% | 0.45% / 0.07% | own IR check |
-| Static IR drop in function, top / partition | 2% / 1% | 0.48% / 0.11% | sign-off `ir` |
-| Tracker cycles for the worst line of the workload (`bench_line_cycles`) | 1,024 | 856 | testbench, workload run |
+| Core clock, setup at the slow corner, flat across both levels | 8.695 ns, 0.26 ns uncertainty, 5% OCV | +0.347 ns | own flat timing |
+| Hold at the fast corner, flat | 0.05 ns uncertainty | +0.061 ns | own flat timing |
+| Scan shift at 50 MHz, setup / hold, flat | 20.0 ns | +2.420 / +0.071 ns | own flat timing |
+| Partition alone, setup / hold | | +0.707 / +0.061 ns | partition sign-off |
+| Top alone, setup / hold | | +0.347 / +0.061 ns | top sign-off |
+| Profile inputs, setup / hold at the pin | 4.5 ns max, 1.0 ns min | +4.20 / +0.21 ns | timing sheet |
+| Output port against `clk_out` at its pin, setup / hold, 10 pF | 7.0 ns max, -1.0 ns min | +0.65 / +6.67 ns | timing sheet |
+| Clock insertion from the pad, `clk_core` / `clk_prof`, slow corner | 3.5 ns | 2.64 / 1.32 ns | own clock check |
+| Static IR drop in function, top / partition / sum, worst rail | 2% / 1% / 3% | 0.370% / 0.093% / 0.446% | sign-off `ir`, IR summary |
+| Static IR drop in scan shift, top / partition / sum, worst rail | 2% / 1% / 3% | 0.444% / 0.070% / 0.514% | own IR check, IR summary |
+| Tracker cycles for a 512-run line, worst pair (every run new or ending) | 1,024 | 1,024 | testbench, boundary run |
+| Tracker cycles for the worst line of the workload (`bench_line_cycles`) | 1,024 | 853 | testbench, workload run |
 | Run latency, completing word to run list | 20 cycles | 14, constant | RTL assertions |
-| Utilization over the L-shaped core | 52% | 52.2% (core 1,995.8 um square less a 665.3 um notch) | floorplan check |
-| Notch free of cells, macros, grid and routing | empty | empty | floorplan check |
-| Standard cells at synthesis, estimate | about 31,000 | 36,167 (18,682 partition, 17,485 top), 45,338 after routing | synthesis, final layouts |
-| Mutants caught, top / partition | 85% | 83% / 90% | sign-off `mutants` |
-| Coverage, lines and branches | 90% | 99.5% and 98.7% (top), 100% (partition) | sign-off `coverage` |
-| DRC and LVS, partition | no violation | 0, LVS clean | partition sign-off |
-| LVS, top | clean | clean | top sign-off |
-| DRC with density, top | no violation | 14,748 markers of two pad-via rules (Pad.gR, Pad.kR), density passes | top sign-off |
-| Top alone, setup / hold | | +0.521 / +0.053 ns | top sign-off |
+| Die area | 7.45e6 um2 | 7.377e6 um2 (2,716 um square) | sign-off `goals` |
+| Utilization over the L-shaped core at placement | 52% | 52.6% (core 1,995.8 um square less a 665.3 um notch) | floorplan check, CI run of the release commit |
+| Notch free of cells, macros, grid and routing | empty | empty | floorplan check, CI run of the release commit |
+| Standard cells at synthesis, estimate | about 31,000 | 37,309 (19,852 partition, 17,457 top) | synthesis |
+| Mutants caught by the main bench, top / partition | 85% of 30 drawn, 70% of 20 control | 26 and 17 / 26 and 19 | sign-off `mutants`, release |
+| Coverage, lines and branches | 90% | 99.5% and 98.9% (top), 100% (partition) | sign-off `coverage` |
+| DRC with density, LVS, antennas | clean | clean at both levels | sign-off |
+| Power on the workload, typical corner | | 148.6 mW (71.9 mW pads, 39.5 mW partition) | sign-off `power` |
 
-## Open items
+## Open items and weaknesses
 
-The first two stand in `signoff/pending` with their figures, and the top is not signed off until they close. The others are weaknesses of the design, stated here and in the plan.
+Nothing stands in `signoff/pending`. These weaknesses remain, and the plan, the design review and the integration notes give them in full.
 
-- **Top DRC: two pad-via rules.** The final run found 1,680 markers of Pad.gR (TopMetal1 enclosure of TopVia2 in a pad opening) and 13,068 of Pad.kR (TopVia2 under a pad opening), all in the top's own geometry in the pad ring. Their source among the ring's pad connections is not yet traced, and it is the next work. Every other DRC item passed, the density rules among them.
-- **Top mutants: 25 of 30 caught (83%, 85% needed).** The five survivors (the output port's second-beat guard, a FIFO synchronizer's first-stage reset, the partition's SRAM hold-off in scan shift, a window pool flag and bit 0 of the free-number search) change no port in function mode or scan shift. Each is explained in `tb/README.rst`. The design and the draw stay as they are.
-- **Tracker cycles beyond the goal in one case.** Two lines of 512 single-column runs two columns apart that share no conductor would take 1,027 cycles, 3 over the 1,024-cycle goal. Rectangular conductors of any height cannot produce such lines after smoothing; the worst case found with them is 856 (plan, Tracker section).
-- **Size.** The design is about 17% over the statement of work's estimate of 31,000 cells. The tracker window was set to three to come nearest to it while keeping the cycle budget (`runs/tracker_window.rst`).
+- **The tracker's line boundary.** The worst 512-run pair takes 1,024 cycles by the line's count, but 1,025 to 1,026 cycles from one line's end to the next, since the load cycle between lines is in neither line's count (design review, T1). At the sensor's 1,178-cycle line period no overrun follows.
+- **Size.** The design is about 20% over the statement of work's estimate of 31,000 cells. No function was cut to approach it.
+- **Mutants at the bar.** Each level catches 26 of its 30 drawn mutants, one above the bar. The four survivors at each level change no port in function mode or scan shift (`tb/README.rst`).
+- **Memory access in scan shift** is checked only by `make bench`, whose memory watch looks inside the design, which the sign-off's bench may not.
+- **Function-mode IR drop.** The project's own solution of the top's function-mode drop reads about twice the sign-off's (6.79 against 4.11 mV on VDD). The cause has not been traced. Both lie within the share.
+- **No memory test access.** The SRAMs' BIST ports are tied off in this revision.
 
 ## Building and testing
 
-The project needs the machine's `signoff` command, which is its sign-off (only SIGNOFF PASS signs a level off), OpenROAD-flow-scripts at `$FLOW_HOME`, the IHP SG13G2 kit at `$PDK_ROOT`, Verilator, Yosys, OpenROAD, KLayout, and the team's synthesis, place-and-route, simulation and equivalence tools, which `tools/README.rst` lists with the step that each one runs.
+The project needs the machine's `signoff` command, which is its sign-off (only SIGNOFF PASS signs a level off), OpenROAD-flow-scripts at `$FLOW_HOME`, the IHP SG13G2 kit at `$PDK_ROOT`, Verilator, Yosys, OpenROAD, KLayout, and the team's synthesis, place-and-route, simulation and equivalence tools. `tools/README.rst` lists them with the step that each one runs.
 
-- `make ci` is the test command, and `.ci/run` calls it. It runs the sign-off's design, bench and mutant checks, takes the partition through global placement with its checks and its equivalence proof, runs the sign-off's early checks at both levels, and holds both placed layouts to the floorplan and scan targets.
-- `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command at each level, the partition first, and then the project's own checks (`scripts/checks.mk`: scan shift through every chain, four-state run after reset, flat timing across both levels, clock insertion and skew, IR drop in scan shift, and the board timing sheet).
+- `make ci` is the test command, and `.ci/run` calls it. It runs the sign-off's design, bench and mutant checks, takes the partition through global placement with its checks and its equivalence proof, runs the sign-off's early checks at both levels, holds both placed layouts to the floorplan and scan targets, and sees the floorplan and pad list checks fail on their planted cases.
+- `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command at each level, the partition first, and then the project's own checks (`scripts/checks.mk`: scan shift through every chain, four-state run after reset, flat timing across both levels in both modes, clock insertion and skew, IR drop in scan shift, the IR summary of both modes, the pad list against the layout, and the board timing sheet).
+- `signoff run signoff/LEVEL.toml --release` applies the release bars at a level after `make signoff`.
+- `make views` writes the hand-off views of both levels under `build/views/` with a manifest (doc/integration.rst).
 - `make bench` runs the testbench in Verilator, and `python3 tests/cases/gen_cases.py` regenerates its cases from the reference model.
 
 ## Documents
 
 - `doc/plan.rst`: the specification, with the processing, the tracker's cycle machine, the floorplan, the power grid, the timing budgets and the size.
-- `doc/interface.rst`: ports, pad list, frames, registers, records and the outcome wherever requests meet.
+- `doc/interface.rst`: ports, pad list with package pins, frames, registers, records, scan shift and the outcome wherever requests meet.
 - `doc/design_review.rst`: the review findings with their fixes and the runs that cover them.
-- `doc/integration.rst` and `doc/timing_sheet.rst`: views, package, board timing.
-- `runs/`: the run table (`runs/runs.csv`), a record of each run that decided something, and the recorded sign-off figures (`runs/signoff.csv`).
+- `doc/integration.rst`, `doc/timing_sheet.rst` and `doc/ir_summary.rst`: package, supplies, clocks, scan test, views, board timing and IR results.
+- `tb/README.rst`: the testbench, its runs and the mutants that no input reaches.
+- `runs/`: the run table (`runs/runs.csv`), a record of each run that decided something, the release record (`runs/release_1_0.rst`) and the recorded sign-off figures (`runs/signoff.csv`).
