@@ -1,8 +1,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# partition's own cells
-cells = 20000
+# partition's own cells: twice its corrected size in the plan
+# (19,852 at synthesis with the read-ahead)
+cells = 40000
 
 [limits]
 # 3% per rail in all, 2% of it in the chip top
