@@ -267,6 +267,24 @@ timing-sheet-pads:
 
 own-checks: timing-sheet timing-sheet-pads
 
+# Register loads and memory selects on the workload run, for every flop of
+# the synthesized netlists, from a dump of the chip in the testbench. This is
+# a measurement and stays out of own-checks.
+
+LOAD_SHARE_DIR := $(BUILD)/load_share
+LOAD_SHARE_THREADS ?= 4
+LOAD_SHARE_NETLISTS ?= $(BUILD)/svendborg_aoi/synth.v $(BUILD)/aoi_tracker/synth.v
+LOAD_SHARE_SOURCES = $(BENCH_DEFINES) $(BENCH_SOURCES) tb/tb_activity_dump.sv
+
+# $(1) netlists, $(2) folder
+load_share = $(PYTHON) scripts/load_share.py --netlist $(1) --sources="$(LOAD_SHARE_SOURCES)" \
+  --test workload --period-ns $(BENCH_PERIOD_NS) --threads $(LOAD_SHARE_THREADS) \
+  --commit $$(git describe --always --dirty) --command "make load-share" --out $(2)
+
+.PHONY: load-share
+load-share:
+	$(call load_share,$(LOAD_SHARE_NETLISTS),$(LOAD_SHARE_DIR))
+
 # Each check must fail once on a bad input. A fault passes when its check
 # exits non-zero and prints the words given, so that a crash or a missing
 # file does not count as the failure that was planted.
@@ -282,9 +300,12 @@ FAULT_CHAIN = $(FAULT_DIR)/aoi_tracker_cut.v
 FAULT_RESET = $(FAULT_DIR)/svendborg_aoi_free_divider.v
 FAULT_SDC = $(FAULT_DIR)/svendborg_aoi_shift_4ns.sdc
 FAULT_PADS = $(FAULT_DIR)/interface_swapped.rst
+FAULT_LOAD_SHARE = $(FAULT_DIR)/svendborg_aoi_renamed.v
 
-.PHONY: fault-scan-shift fault-reset-state fault-flat-timing fault-clock-tree fault-ir-shift fault-timing-sheet
-own-checks-faults: fault-scan-shift fault-reset-state fault-flat-timing fault-clock-tree fault-ir-shift fault-timing-sheet
+.PHONY: fault-scan-shift fault-reset-state fault-flat-timing fault-clock-tree fault-ir-shift fault-timing-sheet \
+  fault-load-share
+own-checks-faults: fault-scan-shift fault-reset-state fault-flat-timing fault-clock-tree fault-ir-shift fault-timing-sheet \
+  fault-load-share
 
 # the partition with chain 2 cut at its 400th flop
 fault-scan-shift:
@@ -326,3 +347,10 @@ fault-timing-sheet: $(FLAT_REPORTS)
 	$(PYTHON) scripts/bad_inputs.py swap-pads --interface $(SHEET_INTERFACE) --ports 'prof_a[0]' 'prof_a[1]' --out $(FAULT_PADS)
 	@$(call expect_failure,timing-sheet,$(call timing_sheet,$(FAULT_PADS),$(FAULT_DIR)/timing_sheet.rst),disagrees with the final layout)
 	@$(call expect_failure,timing-sheet-pads,$(PYTHON) scripts/timing_sheet.py --interface $(FAULT_PADS) --check $(TIMING_SHEET),disagrees with the pad list)
+
+# the clk_out divider renamed in the top's netlist, a flop that the dump lacks
+fault-load-share:
+	@mkdir -p $(FAULT_DIR)
+	sed 's/\\u_core\.u_clkrst\.divider_q\$$_/\\u_core.u_clkrst.divider_spare_q$$_/' $(firstword $(LOAD_SHARE_NETLISTS)) > $(FAULT_LOAD_SHARE)
+	@grep -q 'divider_spare_q' $(FAULT_LOAD_SHARE) || { echo "FAIL fault load-share: no divider_q in $(firstword $(LOAD_SHARE_NETLISTS))"; false; }
+	@$(call expect_failure,load-share,$(call load_share,$(FAULT_LOAD_SHARE) $(wordlist 2,$(words $(LOAD_SHARE_NETLISTS)),$(LOAD_SHARE_NETLISTS)),$(FAULT_DIR)/load_share),not in the dump)
