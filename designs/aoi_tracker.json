@@ -1,6 +1,7 @@
 {
   "top": "aoi_tracker",
   "files": [
+    "rtl/lib/aoi_clk_gate.sv",
     "rtl/lib/aoi_sram_1p_512x64.sv",
     "rtl/lib/aoi_sram_2p_512x32.sv",
     "rtl/aoi_run_builder.sv",

@@ -4,6 +4,7 @@ module aoi_cdc_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             gate_test,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
@@ -16,7 +17,7 @@ module aoi_cdc_fifo #(
 
   localparam int DEPTH = 1 << ADDR_BITS;
 
-  logic [WIDTH-1:0]   store_q [DEPTH];
+  logic [WIDTH-1:0]   store [DEPTH];
   logic [ADDR_BITS:0] wr_bin_q;
   logic [ADDR_BITS:0] wr_gray_q;
   logic [ADDR_BITS:0] wr_bin_next;
@@ -30,6 +31,7 @@ module aoi_cdc_fifo #(
   logic               load;
   logic               out_valid_q;
   logic [WIDTH-1:0]   out_data_q;
+  logic               clk_out_data;
 
   // write side
   assign wr_full     = wr_gray_q == {~rd_gray_sync[ADDR_BITS:ADDR_BITS-1], rd_gray_sync[ADDR_BITS-2:0]};
@@ -46,13 +48,29 @@ module aoi_cdc_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        store_q[i] <= '0;
+  // store words, in a block named store_q to match the crossing constraints
+  for (genvar w = 0; w < DEPTH; w++) begin : store_q
+    logic             word_load;
+    logic             clk_word;
+    logic [WIDTH-1:0] word_q;
+
+    assign word_load = wr_en & (wr_bin_q[ADDR_BITS-1:0] == ADDR_BITS'(w));
+    assign store[w]  = word_q;
+
+    aoi_clk_gate u_word_gate (
+      .clk        (wr_clk),
+      .reset_n    (wr_rst_n),
+      .enable     (word_load),
+      .test_enable(gate_test),
+      .gated_clk  (clk_word)
+    );
+
+    always_ff @(posedge clk_word or negedge wr_rst_n) begin
+      if (!wr_rst_n) begin
+        word_q <= '0;
+      end else if (write && word_load) begin
+        word_q <= wr_data;
       end
-    end else if (write) begin
-      store_q[wr_bin_q[ADDR_BITS-1:0]] <= wr_data;
     end
   end
 
@@ -82,14 +100,28 @@ module aoi_cdc_fifo #(
       rd_bin_q    <= '0;
       rd_gray_q   <= '0;
       out_valid_q <= 1'b0;
-      out_data_q  <= '0;
     end else if (load) begin
       rd_bin_q    <= rd_bin_next;
       rd_gray_q   <= rd_bin_next ^ (rd_bin_next >> 1);
       out_valid_q <= 1'b1;
-      out_data_q  <= store_q[rd_bin_q[ADDR_BITS-1:0]];
     end else if (rd_en) begin
       out_valid_q <= 1'b0;
+    end
+  end
+
+  aoi_clk_gate u_out_data_gate (
+    .clk        (rd_clk),
+    .reset_n    (rd_rst_n),
+    .enable     (~store_empty),
+    .test_enable(gate_test),
+    .gated_clk  (clk_out_data)
+  );
+
+  always_ff @(posedge clk_out_data or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      out_data_q <= '0;
+    end else if (load) begin
+      out_data_q <= store[rd_bin_q[ADDR_BITS-1:0]];
     end
   end
 

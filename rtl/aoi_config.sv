@@ -2,6 +2,7 @@ module aoi_config (
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        rst_core_hw_n,
+  input  logic        gate_test,
   input  logic        tok_valid,
   input  logic [1:0]  tok_kind,
   input  logic [4:0]  tok_addr,
@@ -18,6 +19,7 @@ module aoi_config (
   input  logic        queue_drop_violation,
   input  logic        queue_drop_track,
   input  logic        queue_drop_reply,
+  input  logic        queue_rec_valid,
   input  logic        reply_take,
   input  logic [2:0]  counter_select,
   output logic [14:0] limit_width_min,
@@ -49,6 +51,8 @@ module aoi_config (
   logic [14:0] gap_min_q;
   logic [23:0] even_length;
   logic [11:0] clamped_length;
+  logic [7:0]  register_write;
+  logic [7:0]  clk_register;
 
   logic [LIMIT_BITS-1:0] limit_current;
   logic [LIMIT_BITS-1:0] limit_head_q;
@@ -59,6 +63,9 @@ module aoi_config (
   logic [LIMIT_BITS-1:0] limit_tail_next;
   logic                  limit_head_valid_next;
   logic                  limit_tail_valid_next;
+  logic                  limit_head_load;
+  logic                  clk_limit_head;
+  logic                  clk_limit_tail;
 
   logic [2:0]  open_lines_q;
   logic [2:0]  open_lines_next;
@@ -72,6 +79,10 @@ module aoi_config (
   logic [2:0]  reply_count_next;
   logic [23:0] read_value;
   logic        reply_drop;
+  logic        reply_load;
+  logic        wait_load;
+  logic        clk_reply;
+  logic        clk_wait;
 
   logic [15:0] line_count_q;
   logic [15:0] input_errors_q;
@@ -91,6 +102,9 @@ module aoi_config (
   logic        reply_drop_q;
   logic        any_drop;
   logic [3:0]  status_q;
+  logic        clk_line_cycles;
+  logic [7:0]  counter_step;
+  logic [7:0]  clk_counter;
 
   function automatic logic [15:0] saturate_add(input logic [15:0] value, input logic [2:0] step);
     logic [16:0] total;
@@ -116,28 +130,79 @@ module aoi_config (
   end
 
   // master copies, kept through a soft reset
-  always_ff @(posedge clk_core or negedge rst_core_hw_n) begin
+  for (genvar r = 0; r < 8; r++) begin : g_register
+    assign register_write[r] = write_token & (tok_addr == 5'(r));
+
+    aoi_clk_gate u_register_gate (
+      .clk        (clk_core),
+      .reset_n    (rst_core_hw_n),
+      .enable     (register_write[r]),
+      .test_enable(gate_test),
+      .gated_clk  (clk_register[r])
+    );
+  end
+
+  always_ff @(posedge clk_register[0] or negedge rst_core_hw_n) begin
     if (!rst_core_hw_n) begin
       line_length_q <= 12'd2048;
-      thr_low_q     <= 12'd512;
-      thr_high_q    <= 12'd1536;
-      width_min_q   <= 15'd0;
-      width_max_q   <= 15'd32767;
-      height_min_q  <= 12'd0;
-      height_max_q  <= 12'd4095;
-      gap_min_q     <= 15'd0;
-    end else if (write_token) begin
-      case (tok_addr)
-        5'd0: line_length_q <= clamped_length;
-        5'd1: thr_low_q <= tok_wdata[11:0];
-        5'd2: thr_high_q <= tok_wdata[11:0];
-        5'd3: width_min_q <= tok_wdata[14:0];
-        5'd4: width_max_q <= tok_wdata[14:0];
-        5'd5: height_min_q <= tok_wdata[11:0];
-        5'd6: height_max_q <= tok_wdata[11:0];
-        5'd7: gap_min_q <= tok_wdata[14:0];
-        default: ;
-      endcase
+    end else if (register_write[0]) begin
+      line_length_q <= clamped_length;
+    end
+  end
+
+  always_ff @(posedge clk_register[1] or negedge rst_core_hw_n) begin
+    if (!rst_core_hw_n) begin
+      thr_low_q <= 12'd512;
+    end else if (register_write[1]) begin
+      thr_low_q <= tok_wdata[11:0];
+    end
+  end
+
+  always_ff @(posedge clk_register[2] or negedge rst_core_hw_n) begin
+    if (!rst_core_hw_n) begin
+      thr_high_q <= 12'd1536;
+    end else if (register_write[2]) begin
+      thr_high_q <= tok_wdata[11:0];
+    end
+  end
+
+  always_ff @(posedge clk_register[3] or negedge rst_core_hw_n) begin
+    if (!rst_core_hw_n) begin
+      width_min_q <= 15'd0;
+    end else if (register_write[3]) begin
+      width_min_q <= tok_wdata[14:0];
+    end
+  end
+
+  always_ff @(posedge clk_register[4] or negedge rst_core_hw_n) begin
+    if (!rst_core_hw_n) begin
+      width_max_q <= 15'd32767;
+    end else if (register_write[4]) begin
+      width_max_q <= tok_wdata[14:0];
+    end
+  end
+
+  always_ff @(posedge clk_register[5] or negedge rst_core_hw_n) begin
+    if (!rst_core_hw_n) begin
+      height_min_q <= 12'd0;
+    end else if (register_write[5]) begin
+      height_min_q <= tok_wdata[11:0];
+    end
+  end
+
+  always_ff @(posedge clk_register[6] or negedge rst_core_hw_n) begin
+    if (!rst_core_hw_n) begin
+      height_max_q <= 12'd4095;
+    end else if (register_write[6]) begin
+      height_max_q <= tok_wdata[11:0];
+    end
+  end
+
+  always_ff @(posedge clk_register[7] or negedge rst_core_hw_n) begin
+    if (!rst_core_hw_n) begin
+      gap_min_q <= 15'd0;
+    end else if (register_write[7]) begin
+      gap_min_q <= tok_wdata[14:0];
     end
   end
 
@@ -178,8 +243,29 @@ module aoi_config (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  assign limit_head_load = trk_line_end | stat_accept;
+
+  aoi_clk_gate u_limit_head_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (limit_head_load),
+    .test_enable(gate_test),
+    .gated_clk  (clk_limit_head)
+  );
+
+  aoi_clk_gate u_limit_tail_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (stat_accept),
+    .test_enable(gate_test),
+    .gated_clk  (clk_limit_tail)
+  );
+
+  always_ff @(posedge clk_limit_head) begin
     limit_head_q <= limit_head_next;
+  end
+
+  always_ff @(posedge clk_limit_tail) begin
     limit_tail_q <= limit_tail_next;
   end
 
@@ -256,10 +342,33 @@ module aoi_config (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // reply entries move on a read token or a reply, wait counts also on a line end
+  assign reply_load = read_token | reply_valid;
+  assign wait_load  = reply_load | line_done;
+
+  aoi_clk_gate u_reply_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (reply_load),
+    .test_enable(gate_test),
+    .gated_clk  (clk_reply)
+  );
+
+  aoi_clk_gate u_wait_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (wait_load),
+    .test_enable(gate_test),
+    .gated_clk  (clk_wait)
+  );
+
+  always_ff @(posedge clk_reply) begin
     reply_index_q <= reply_index_next;
     reply_value_q <= reply_value_next;
-    reply_wait_q  <= reply_wait_next;
+  end
+
+  always_ff @(posedge clk_wait) begin
+    reply_wait_q <= reply_wait_next;
   end
 
   assign reply_valid  = reply_count_q != 3'd0 && reply_wait_q[0] == 3'd0;
@@ -289,42 +398,109 @@ module aoi_config (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // the cycle count is read only in the cycle after a line end
+  aoi_clk_gate u_line_cycles_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (trk_line_end),
+    .test_enable(gate_test),
+    .gated_clk  (clk_line_cycles)
+  );
+
+  always_ff @(posedge clk_line_cycles) begin
     line_cycles_q <= trk_cycles;
   end
 
   // counters
   // queue drops must show in the next record's fields, so they only pick
-  // between two sums that start from registers.
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  // between two sums that start from registers. their clock gates open on
+  // any record at the queue instead, since a drop comes late in the cycle.
+  assign counter_step[0] = line_token;
+  assign counter_step[1] = in_error_q;
+  assign counter_step[2] = queue_rec_valid | buffer_violation_q;
+  assign counter_step[3] = queue_rec_valid | (buffer_track_q != 3'd0);
+  assign counter_step[4] = queue_rec_valid | reply_drop_q;
+  assign counter_step[5] = overrun_q;
+  assign counter_step[6] = run_overflow_pulse_q;
+  assign counter_step[7] = line_end_q;
+
+  for (genvar c = 0; c < 8; c++) begin : g_counter
+    aoi_clk_gate u_counter_gate (
+      .clk        (clk_core),
+      .reset_n    (rst_core_n),
+      .enable     (counter_step[c]),
+      .test_enable(gate_test),
+      .gated_clk  (clk_counter[c])
+    );
+  end
+
+  always_ff @(posedge clk_counter[0] or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      line_count_q      <= 16'd0;
-      input_errors_q    <= 16'd0;
-      drop_violation_q  <= 16'd0;
-      drop_track_q      <= 16'd0;
-      drop_reply_q      <= 16'd0;
-      overruns_q        <= 16'd0;
-      run_overflow_q    <= 16'd0;
-      max_line_cycles_q <= 11'd0;
+      line_count_q <= 16'd0;
+    end else if (line_token) begin
+      line_count_q <= line_count_q + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk_counter[1] or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      input_errors_q <= 16'd0;
     end else begin
-      if (line_token) begin
-        line_count_q <= line_count_q + 16'd1;
-      end
-      input_errors_q   <= saturate_add(input_errors_q, {2'd0, in_error_q});
+      input_errors_q <= saturate_add(input_errors_q, {2'd0, in_error_q});
+    end
+  end
+
+  always_ff @(posedge clk_counter[2] or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      drop_violation_q <= 16'd0;
+    end else begin
       drop_violation_q <= queue_drop_violation ?
           saturate_add(drop_violation_q, {2'd0, buffer_violation_q} + 3'd1) :
           saturate_add(drop_violation_q, {2'd0, buffer_violation_q});
-      drop_track_q     <= queue_drop_track ?
+    end
+  end
+
+  always_ff @(posedge clk_counter[3] or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      drop_track_q <= 16'd0;
+    end else begin
+      drop_track_q <= queue_drop_track ?
           saturate_add(drop_track_q, buffer_track_q + 3'd1) :
           saturate_add(drop_track_q, buffer_track_q);
-      drop_reply_q     <= queue_drop_reply ?
+    end
+  end
+
+  always_ff @(posedge clk_counter[4] or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      drop_reply_q <= 16'd0;
+    end else begin
+      drop_reply_q <= queue_drop_reply ?
           saturate_add(drop_reply_q, {2'd0, reply_drop_q} + 3'd1) :
           saturate_add(drop_reply_q, {2'd0, reply_drop_q});
-      overruns_q       <= saturate_add(overruns_q, {2'd0, overrun_q});
-      run_overflow_q   <= saturate_add(run_overflow_q, {2'd0, run_overflow_pulse_q});
-      if (line_end_q && line_cycles_q > max_line_cycles_q) begin
-        max_line_cycles_q <= line_cycles_q;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_counter[5] or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      overruns_q <= 16'd0;
+    end else begin
+      overruns_q <= saturate_add(overruns_q, {2'd0, overrun_q});
+    end
+  end
+
+  always_ff @(posedge clk_counter[6] or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      run_overflow_q <= 16'd0;
+    end else begin
+      run_overflow_q <= saturate_add(run_overflow_q, {2'd0, run_overflow_pulse_q});
+    end
+  end
+
+  always_ff @(posedge clk_counter[7] or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      max_line_cycles_q <= 11'd0;
+    end else if (line_end_q && line_cycles_q > max_line_cycles_q) begin
+      max_line_cycles_q <= line_cycles_q;
     end
   end
 

@@ -21,7 +21,7 @@ module aoi_core (
   logic        rst_core_n;
   logic        rst_prof_n;
   logic        out_launch;
-  logic        sram_off;
+  logic        scan_shift;
   logic [15:0] port_data;
 
   // front end outputs
@@ -81,6 +81,7 @@ module aoi_core (
     .clk_core     (clk_core),
     .rst_core_n   (rst_core_n),
     .rst_core_hw_n(rst_core_hw_n),
+    .gate_test    (scan_shift),
     .prof_sol     (prof_sol),
     .prof_valid   (prof_valid),
     .prof_a       (prof_a),
@@ -103,7 +104,8 @@ module aoi_core (
     .clk_core     (clk_core),
     .rst_core_n   (rst_core_n),
     .rst_core_hw_n(rst_core_hw_n),
-    .sram_off     (sram_off),
+    .sram_off     (scan_shift),
+    .gate_test    (scan_shift),
     .slot_data    (slot_data),
     .slot_start   (slot_start),
     .slot_end     (slot_end),
@@ -134,7 +136,8 @@ module aoi_core (
     .clk_core     (clk_core),
     .rst_core_n   (rst_core_n),
     .rst_core_hw_n(rst_core_hw_n),
-    .sram_off     (sram_off),
+    .sram_off     (scan_shift),
+    .gate_test    (scan_shift),
     .slot_data    (slot_data),
     .slot_start   (slot_start),
     .slot_end     (slot_end),
@@ -165,6 +168,7 @@ module aoi_core (
     .clk_core     (clk_core),
     .rst_core_n   (rst_core_n),
     .rst_core_hw_n(rst_core_hw_n),
+    .gate_test    (scan_shift),
     .in_start     (lane_start),
     .in_end       (lane_end),
     .in_write     (lane_write),
@@ -212,7 +216,7 @@ module aoi_core (
     .rst_prof_n   (rst_prof_n),
     .clk_out      (clk_out),
     .out_launch   (out_launch),
-    .sram_off     (sram_off)
+    .sram_off     (scan_shift)
   );
 
 
@@ -321,6 +325,7 @@ module aoi_core (
     .clk_core             (clk_core),
     .rst_core_n           (rst_core_n),
     .rst_core_hw_n        (rst_core_hw_n),
+    .gate_test            (scan_shift),
     .tok_valid            (tok_valid),
     .tok_kind             (tok_kind),
     .tok_addr             (tok_addr),
@@ -337,6 +342,7 @@ module aoi_core (
     .queue_drop_violation (queue_drop_violation),
     .queue_drop_track     (queue_drop_track),
     .queue_drop_reply     (queue_drop_reply),
+    .queue_rec_valid      (queue_rec_valid),
     .reply_take           (reply_take),
     .counter_select       (counter_select),
     .limit_width_min      (rule_width_min),
@@ -354,6 +360,7 @@ module aoi_core (
   aoi_rules u_rules (
     .clk_core             (clk_core),
     .rst_core_n           (rst_core_n),
+    .gate_test            (scan_shift),
     .run_valid            (run_valid),
     .run_first            (run_first),
     .run_track            (run_track),
@@ -398,7 +405,8 @@ module aoi_core (
   aoi_outq u_outq (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
-    .sram_off      (sram_off),
+    .sram_off      (scan_shift),
+    .gate_test     (scan_shift),
     .rec_valid     (queue_rec_valid),
     .rec_data      (queue_rec_data),
     .head_pop      (queue_head_pop),

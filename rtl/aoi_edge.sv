@@ -2,6 +2,7 @@ module aoi_edge (
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        rst_core_hw_n,
+  input  logic        gate_test,
   input  logic        in_start,
   input  logic        in_end,
   input  logic        in_write,
@@ -37,22 +38,28 @@ module aoi_edge (
 
   localparam int STAGES = 3;
 
-  // one pipeline entry: a column pair and its two crossings
+  // entry fields, each group behind its own clock gate
   typedef struct packed {
-    logic        valid;
-    logic        start;
-    logic        last;
-    logic        write;
-    logic        read;
+    logic valid;
+    logic start;
+    logic last;
+    logic write;
+    logic read;
+    logic rise0;
+    logic fall0;
+    logic rise1;
+    logic fall1;
+    logic top0;
+    logic top1;
+  } flags_t;
+
+  typedef struct packed {
     logic [4:0]  addr;
     logic [23:0] wdata;
+  } token_t;
+
+  typedef struct packed {
     logic [9:0]  pair;
-    logic        rise0;
-    logic        fall0;
-    logic        rise1;
-    logic        fall1;
-    logic        top0;
-    logic        top1;
     logic [11:0] height0;
     logic [11:0] height1;
     logic [11:0] divisor0;
@@ -63,14 +70,26 @@ module aoi_edge (
     logic [11:0] remainder1;
     logic [4:0]  quotient0;
     logic [4:0]  quotient1;
+  } column_t;
+
+  // one pipeline entry: a column pair and its two crossings
+  typedef struct packed {
+    flags_t  flags;
+    token_t  token;
+    column_t column;
   } entry_t;
 
   entry_t stage_q [STAGES];
   entry_t stage_d [STAGES];
   entry_t first;
+  entry_t tail;
 
   logic [11:0] thr_low_q;
   logic [11:0] thr_high_q;
+  logic        thr_low_write;
+  logic        thr_high_write;
+  logic        clk_thr_low;
+  logic        clk_thr_high;
   logic [12:0] half_sum;
   logic [11:0] half;
 
@@ -79,10 +98,14 @@ module aoi_edge (
   logic [11:0] even_kept_distance_q;
   logic [9:0]  pair_q;
   logic        emit;
+  logic        kept_load;
+  logic        clk_kept;
 
   logic [9:0]  pair_next;
   logic [4:0]  final0;
   logic [4:0]  final1;
+  logic        token_out;
+  logic        clk_token_out;
 
   // one step of the restoring division, where the borrow of the trial
   // subtraction gives the quotient bit and no separate compare is built
@@ -118,17 +141,38 @@ module aoi_edge (
   endfunction
 
   // threshold copies
-  always_ff @(posedge clk_core or negedge rst_core_hw_n) begin
+  assign thr_low_write  = in_write & (in_addr == 5'd1);
+  assign thr_high_write = in_write & (in_addr == 5'd2);
+
+  aoi_clk_gate u_thr_low_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_hw_n),
+    .enable     (thr_low_write),
+    .test_enable(gate_test),
+    .gated_clk  (clk_thr_low)
+  );
+
+  aoi_clk_gate u_thr_high_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_hw_n),
+    .enable     (thr_high_write),
+    .test_enable(gate_test),
+    .gated_clk  (clk_thr_high)
+  );
+
+  always_ff @(posedge clk_thr_low or negedge rst_core_hw_n) begin
     if (!rst_core_hw_n) begin
-      thr_low_q  <= 12'd512;
+      thr_low_q <= 12'd512;
+    end else if (thr_low_write) begin
+      thr_low_q <= in_wdata[11:0];
+    end
+  end
+
+  always_ff @(posedge clk_thr_high or negedge rst_core_hw_n) begin
+    if (!rst_core_hw_n) begin
       thr_high_q <= 12'd1536;
-    end else if (in_write) begin
-      if (in_addr == 5'd1) begin
-        thr_low_q <= in_wdata[11:0];
-      end
-      if (in_addr == 5'd2) begin
-        thr_high_q <= in_wdata[11:0];
-      end
+    end else if (thr_high_write) begin
+      thr_high_q <= in_wdata[11:0];
     end
   end
 
@@ -136,11 +180,20 @@ module aoi_edge (
   assign half     = half_sum[12:1];
 
   // the lanes give columns 2k-1 and 2k of slot k in the same cycle
-  assign emit = even_valid | odd_valid;
+  assign emit      = even_valid | odd_valid;
+  assign kept_load = in_start | emit;
+
+  aoi_clk_gate u_kept_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (kept_load),
+    .test_enable(gate_test),
+    .gated_clk  (clk_kept)
+  );
 
   // pair_q holds k-1 and starts at all ones, so that the start on copper
   // in slot 0 wraps to column 0
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge clk_kept or negedge rst_core_n) begin
     if (!rst_core_n) begin
       even_kept_height_q   <= '0;
       even_kept_above_q    <= 1'b0;
@@ -163,46 +216,46 @@ module aoi_edge (
   // crossing detection and divider operands
   always_comb begin
     first         = '0;
-    first.valid   = emit;
-    first.start   = in_start;
-    first.last    = in_end;
-    first.write   = in_write;
-    first.read    = in_read;
-    first.addr    = in_addr;
-    first.wdata   = in_wdata;
-    first.pair    = pair_q;
-    first.top0    = odd_top;
-    first.top1    = even_top;
-    first.height0 = odd_height;
-    first.height1 = even_height;
-    first.rise0   = odd_valid & ~even_kept_above_q & odd_above;
-    first.fall0   = odd_valid & even_kept_above_q & ~odd_above;
+    first.flags.valid    = emit;
+    first.flags.start    = in_start;
+    first.flags.last     = in_end;
+    first.flags.write    = in_write;
+    first.flags.read     = in_read;
+    first.token.addr     = in_addr;
+    first.token.wdata    = in_wdata;
+    first.column.pair    = pair_q;
+    first.flags.top0     = odd_top;
+    first.flags.top1     = even_top;
+    first.column.height0 = odd_height;
+    first.column.height1 = even_height;
+    first.flags.rise0    = odd_valid & ~even_kept_above_q & odd_above;
+    first.flags.fall0    = odd_valid & even_kept_above_q & ~odd_above;
     // the lanes hold above low on a missing column, so the same compare
     // gives the start on copper in slot 0 and the cut close in the end slot
-    first.rise1   = ~odd_above & even_above;
-    first.fall1   = odd_above & ~even_above;
+    first.flags.rise1    = ~odd_above & even_above;
+    first.flags.fall1    = odd_above & ~even_above;
     // operands chosen by the registered above flags, which agree with the
     // crossing's direction wherever there is one and keep the select short
-    first.remainder0 = even_kept_distance_q;
+    first.column.remainder0 = even_kept_distance_q;
     if (even_kept_above_q) begin
-      first.divisor0 = even_kept_height_q - odd_height;
+      first.column.divisor0 = even_kept_height_q - odd_height;
     end else begin
-      first.divisor0 = odd_height - even_kept_height_q;
+      first.column.divisor0 = odd_height - even_kept_height_q;
     end
     if (odd_above) begin
-      first.remainder1 = odd_height - half;
-      first.divisor1   = odd_height - even_height;
+      first.column.remainder1 = odd_height - half;
+      first.column.divisor1   = odd_height - even_height;
     end else begin
-      first.remainder1 = half - odd_height;
-      first.divisor1   = even_height - odd_height;
+      first.column.remainder1 = half - odd_height;
+      first.column.divisor1   = even_height - odd_height;
     end
     // quotient 16 puts the start on column 0, quotient 0 the close on L-1
     if (!odd_valid) begin
-      first.remainder1 = 12'd1;
-      first.divisor1   = 12'd1;
+      first.column.remainder1 = 12'd1;
+      first.column.divisor1   = 12'd1;
     end else if (!even_valid) begin
-      first.remainder1 = 12'd0;
-      first.divisor1   = 12'd1;
+      first.column.remainder1 = 12'd0;
+      first.column.divisor1   = 12'd1;
     end
   end
 
@@ -212,14 +265,14 @@ module aoi_edge (
     logic [13:0] pair1;
     stage_d[0] = first;
     stage_d[1] = stage_q[0];
-    pair0 = divide_pair({1'b0, stage_q[0].remainder0, 1'b0}, stage_q[0].divisor0, 14'h3fff);
-    pair1 = divide_pair({1'b0, stage_q[0].remainder1, 1'b0}, stage_q[0].divisor1, 14'h3fff);
-    stage_d[1].quotient0  = {3'b0, pair0[13:12]};
-    stage_d[1].quotient1  = {3'b0, pair1[13:12]};
-    stage_d[1].remainder0 = pair0[11:0];
-    stage_d[1].remainder1 = pair1[11:0];
-    stage_d[1].triple0    = {2'b0, stage_q[0].divisor0} + {1'b0, stage_q[0].divisor0, 1'b0};
-    stage_d[1].triple1    = {2'b0, stage_q[0].divisor1} + {1'b0, stage_q[0].divisor1, 1'b0};
+    pair0 = divide_pair({1'b0, stage_q[0].column.remainder0, 1'b0}, stage_q[0].column.divisor0, 14'h3fff);
+    pair1 = divide_pair({1'b0, stage_q[0].column.remainder1, 1'b0}, stage_q[0].column.divisor1, 14'h3fff);
+    stage_d[1].column.quotient0  = {3'b0, pair0[13:12]};
+    stage_d[1].column.quotient1  = {3'b0, pair1[13:12]};
+    stage_d[1].column.remainder0 = pair0[11:0];
+    stage_d[1].column.remainder1 = pair1[11:0];
+    stage_d[1].column.triple0    = {2'b0, stage_q[0].column.divisor0} + {1'b0, stage_q[0].column.divisor0, 1'b0};
+    stage_d[1].column.triple1    = {2'b0, stage_q[0].column.divisor1} + {1'b0, stage_q[0].column.divisor1, 1'b0};
   end
 
   // quotient bits 2 and 1
@@ -227,38 +280,85 @@ module aoi_edge (
     logic [13:0] pair0;
     logic [13:0] pair1;
     stage_d[2] = stage_q[1];
-    pair0 = divide_pair({stage_q[1].remainder0, 2'b0}, stage_q[1].divisor0, stage_q[1].triple0);
-    pair1 = divide_pair({stage_q[1].remainder1, 2'b0}, stage_q[1].divisor1, stage_q[1].triple1);
-    stage_d[2].quotient0  = {1'b0, stage_q[1].quotient0[1:0], pair0[13:12]};
-    stage_d[2].quotient1  = {1'b0, stage_q[1].quotient1[1:0], pair1[13:12]};
-    stage_d[2].remainder0 = pair0[11:0];
-    stage_d[2].remainder1 = pair1[11:0];
+    pair0 = divide_pair({stage_q[1].column.remainder0, 2'b0}, stage_q[1].column.divisor0, stage_q[1].column.triple0);
+    pair1 = divide_pair({stage_q[1].column.remainder1, 2'b0}, stage_q[1].column.divisor1, stage_q[1].column.triple1);
+    stage_d[2].column.quotient0  = {1'b0, stage_q[1].column.quotient0[1:0], pair0[13:12]};
+    stage_d[2].column.quotient1  = {1'b0, stage_q[1].column.quotient1[1:0], pair1[13:12]};
+    stage_d[2].column.remainder0 = pair0[11:0];
+    stage_d[2].column.remainder1 = pair1[11:0];
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      for (int i = 0; i < STAGES; i++) begin
-        stage_q[i] <= '0;
+  // stage registers
+  for (genvar i = 0; i < STAGES; i++) begin : g_stage
+    logic    token_load;
+    logic    column_load;
+    logic    clk_token;
+    logic    clk_column;
+    flags_t  flags_q;
+    token_t  token_q;
+    column_t column_q;
+
+    assign token_load  = stage_d[i].flags.write | stage_d[i].flags.read;
+    assign column_load = stage_d[i].flags.valid;
+    assign stage_q[i]  = {flags_q, token_q, column_q};
+
+    aoi_clk_gate u_token_gate (
+      .clk        (clk_core),
+      .reset_n    (rst_core_n),
+      .enable     (token_load),
+      .test_enable(gate_test),
+      .gated_clk  (clk_token)
+    );
+
+    aoi_clk_gate u_column_gate (
+      .clk        (clk_core),
+      .reset_n    (rst_core_n),
+      .enable     (column_load),
+      .test_enable(gate_test),
+      .gated_clk  (clk_column)
+    );
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        flags_q <= '0;
+      end else begin
+        flags_q <= stage_d[i].flags;
       end
-    end else begin
-      for (int i = 0; i < STAGES; i++) begin
-        stage_q[i] <= stage_d[i];
+    end
+
+    always_ff @(posedge clk_token or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        token_q <= '0;
+      end else begin
+        token_q <= stage_d[i].token;
+      end
+    end
+
+    always_ff @(posedge clk_column or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        column_q <= '0;
+      end else begin
+        column_q <= stage_d[i].column;
       end
     end
   end
 
   // last quotient bit and the positions
+  assign tail = stage_q[STAGES-1];
+
   always_comb begin
     logic [12:0] step0;
     logic [12:0] step1;
-    step0     = divide_step({stage_q[STAGES-1].remainder0, 1'b0}, stage_q[STAGES-1].divisor0);
-    step1     = divide_step({stage_q[STAGES-1].remainder1, 1'b0}, stage_q[STAGES-1].divisor1);
-    final0    = {stage_q[STAGES-1].quotient0[3:0], step0[12]};
-    final1    = {stage_q[STAGES-1].quotient1[3:0], step1[12]};
-    pair_next = stage_q[STAGES-1].pair + 1'b1;
+    step0     = divide_step({tail.column.remainder0, 1'b0}, tail.column.divisor0);
+    step1     = divide_step({tail.column.remainder1, 1'b0}, tail.column.divisor1);
+    final0    = {tail.column.quotient0[3:0], step0[12]};
+    final1    = {tail.column.quotient1[3:0], step1[12]};
+    pair_next = tail.column.pair + 1'b1;
   end
 
   // edge and token bus
+  assign token_out = tail.flags.write | tail.flags.read;
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       edge_valid   <= 1'b0;
@@ -276,40 +376,55 @@ module aoi_edge (
       edge_height1 <= '0;
       tok_valid    <= 1'b0;
       tok_kind     <= '0;
-      tok_addr     <= '0;
-      tok_wdata    <= '0;
     end else begin
-      edge_valid   <= stage_q[STAGES-1].valid;
-      edge_start   <= stage_q[STAGES-1].start;
-      edge_end     <= stage_q[STAGES-1].last;
-      edge_rise0   <= stage_q[STAGES-1].rise0;
-      edge_fall0   <= stage_q[STAGES-1].fall0;
-      edge_rise1   <= stage_q[STAGES-1].rise1;
-      edge_fall1   <= stage_q[STAGES-1].fall1;
-      edge_top0    <= stage_q[STAGES-1].top0;
-      edge_top1    <= stage_q[STAGES-1].top1;
-      edge_height0 <= stage_q[STAGES-1].height0;
-      edge_height1 <= stage_q[STAGES-1].height1;
-      if (stage_q[STAGES-1].rise0 || stage_q[STAGES-1].fall0) begin
-        edge_pos0 <= {stage_q[STAGES-1].pair, final0};
+      edge_valid   <= tail.flags.valid;
+      edge_start   <= tail.flags.start;
+      edge_end     <= tail.flags.last;
+      edge_rise0   <= tail.flags.rise0;
+      edge_fall0   <= tail.flags.fall0;
+      edge_rise1   <= tail.flags.rise1;
+      edge_fall1   <= tail.flags.fall1;
+      edge_top0    <= tail.flags.top0;
+      edge_top1    <= tail.flags.top1;
+      // the column fields hold through a bubble, and the bus shows zero heights there
+      edge_height0 <= tail.flags.valid ? tail.column.height0 : 12'd0;
+      edge_height1 <= tail.flags.valid ? tail.column.height1 : 12'd0;
+      if (tail.flags.rise0 || tail.flags.fall0) begin
+        edge_pos0 <= {tail.column.pair, final0};
       end else begin
         edge_pos0 <= '0;
       end
-      if (stage_q[STAGES-1].rise1 || stage_q[STAGES-1].fall1) begin
-        edge_pos1 <= final1[4] ? {pair_next, 5'd0} : {stage_q[STAGES-1].pair, 1'b1, final1[3:0]};
+      if (tail.flags.rise1 || tail.flags.fall1) begin
+        edge_pos1 <= final1[4] ? {pair_next, 5'd0} : {tail.column.pair, 1'b1, final1[3:0]};
       end else begin
         edge_pos1 <= '0;
       end
-      tok_valid <= stage_q[STAGES-1].start | stage_q[STAGES-1].write | stage_q[STAGES-1].read;
-      if (stage_q[STAGES-1].write) begin
+      tok_valid <= tail.flags.start | tail.flags.write | tail.flags.read;
+      if (tail.flags.write) begin
         tok_kind <= 2'd1;
-      end else if (stage_q[STAGES-1].read) begin
+      end else if (tail.flags.read) begin
         tok_kind <= 2'd2;
       end else begin
         tok_kind <= 2'd0;
       end
-      tok_addr  <= stage_q[STAGES-1].addr;
-      tok_wdata <= stage_q[STAGES-1].wdata;
+    end
+  end
+
+  aoi_clk_gate u_token_out_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (token_out),
+    .test_enable(gate_test),
+    .gated_clk  (clk_token_out)
+  );
+
+  always_ff @(posedge clk_token_out or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      tok_addr  <= '0;
+      tok_wdata <= '0;
+    end else begin
+      tok_addr  <= tail.token.addr;
+      tok_wdata <= tail.token.wdata;
     end
   end
 

@@ -4,6 +4,7 @@ module aoi_input (
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        rst_core_hw_n,
+  input  logic        gate_test,
   input  logic        prof_sol,
   input  logic        prof_valid,
   input  logic [11:0] prof_a,
@@ -78,6 +79,12 @@ module aoi_input (
   logic [8:0]  register_index;
   logic [12:0] column;
 
+  logic        header_seen;
+  logic        length_write;
+  logic        clk_word;
+  logic        clk_header;
+  logic        clk_length;
+
   function automatic logic [10:0] clamp_line_words(input logic [23:0] value);
     if (value[23:11] != '0) begin
       return 11'd1024;
@@ -105,16 +112,17 @@ module aoi_input (
 
   // crossing into clk_core
   aoi_cdc_fifo #(.WIDTH(25), .ADDR_BITS(5)) u_fifo (
-    .wr_clk  (clk_prof),
-    .wr_rst_n(rst_prof_n),
-    .wr_en   (capture_valid_q),
-    .wr_data ({capture_sol_q, capture_b_q, capture_a_q}),
-    .wr_full (fifo_full),
-    .rd_clk  (clk_core),
-    .rd_rst_n(rst_core_hw_n),
-    .rd_en   (pop),
-    .rd_data (head),
-    .rd_empty(fifo_empty)
+    .wr_clk   (clk_prof),
+    .wr_rst_n (rst_prof_n),
+    .gate_test(gate_test),
+    .wr_en    (capture_valid_q),
+    .wr_data  ({capture_sol_q, capture_b_q, capture_a_q}),
+    .wr_full  (fifo_full),
+    .rd_clk   (clk_core),
+    .rd_rst_n (rst_core_hw_n),
+    .rd_en    (pop),
+    .rd_data  (head),
+    .rd_empty (fifo_empty)
   );
 
   assert property (@(posedge clk_prof) disable iff (!rst_prof_n) !(capture_valid_q && fifo_full));
@@ -279,16 +287,48 @@ module aoi_input (
       frame_q   <= FRAME_SKIP;
       end_due_q <= 1'b0;
       error_q   <= 1'b0;
-      count_q   <= '0;
-      total_q   <= '0;
-      base_q    <= '0;
     end else begin
       frame_q   <= frame_d;
       end_due_q <= end_due_d;
       error_q   <= error_d;
-      count_q   <= count_d;
-      total_q   <= total_d;
-      base_q    <= base_d;
+    end
+  end
+
+  // pop and header registers
+  assign header_seen  = head_valid & head_sol;
+  assign length_write = head_valid & (frame_q == FRAME_WRITE);
+
+  aoi_clk_gate u_word_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (head_valid),
+    .test_enable(gate_test),
+    .gated_clk  (clk_word)
+  );
+
+  aoi_clk_gate u_header_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (header_seen),
+    .test_enable(gate_test),
+    .gated_clk  (clk_header)
+  );
+
+  always_ff @(posedge clk_word or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      count_q <= '0;
+    end else begin
+      count_q <= count_d;
+    end
+  end
+
+  always_ff @(posedge clk_header or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      total_q <= '0;
+      base_q  <= '0;
+    end else begin
+      total_q <= total_d;
+      base_q  <= base_d;
     end
   end
 
@@ -314,8 +354,6 @@ module aoi_input (
       slot_read  <= 1'b0;
       slot_index <= '0;
       slot_addr  <= '0;
-      slot_a     <= '0;
-      slot_b     <= '0;
       in_error   <= 1'b0;
     end else begin
       slot_data  <= data_d;
@@ -327,23 +365,43 @@ module aoi_input (
       slot_index <= index_d;
       slot_addr  <= addr_d;
       in_error   <= error_pulse_d;
-      if (pop) begin
-        slot_a <= head_a;
-        slot_b <= head_b;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_word or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      slot_a <= '0;
+      slot_b <= '0;
+    end else if (pop) begin
+      slot_a <= head_a;
+      slot_b <= head_b;
     end
   end
 
   // line length copy and soft reset survive the soft reset
   always_ff @(posedge clk_core or negedge rst_core_hw_n) begin
     if (!rst_core_hw_n) begin
-      line_words_q <= 11'd1024;
       soft_count_q <= '0;
       soft_reset   <= 1'b0;
     end else begin
-      line_words_q <= line_words_d;
       soft_count_q <= soft_count_d;
       soft_reset   <= soft_count_d >= 3'd2;
+    end
+  end
+
+  aoi_clk_gate u_length_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_hw_n),
+    .enable     (length_write),
+    .test_enable(gate_test),
+    .gated_clk  (clk_length)
+  );
+
+  always_ff @(posedge clk_length or negedge rst_core_hw_n) begin
+    if (!rst_core_hw_n) begin
+      line_words_q <= 11'd1024;
+    end else begin
+      line_words_q <= line_words_d;
     end
   end
 

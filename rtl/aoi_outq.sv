@@ -2,6 +2,7 @@ module aoi_outq (
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        sram_off,
+  input  logic        gate_test,
   input  logic        rec_valid,
   input  logic [31:0] rec_data,
   input  logic        head_pop,
@@ -37,6 +38,14 @@ module aoi_outq (
   logic        head_valid_q;
   logic [31:0] head_data_q;
 
+  logic        used_change;
+  logic        clk_used;
+  logic        clk_record;
+  logic        clk_written;
+  logic        clk_read;
+  logic        clk_capture;
+  logic        clk_head;
+
   // class limit
   assign is_violation = rec_data[31:29] == 3'd0;
   assign is_reply     = rec_data[31:29] == 3'd7;
@@ -59,7 +68,19 @@ module aoi_outq (
   // entries used
   // a record counts from its accept until it starts on the port, so the write
   // in flight and the prefetched head are held in the count.
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  // the accept and the drops come late in the cycle, so the gates of the
+  // count and the write side open on any record at the queue
+  assign used_change = rec_valid | head_pop;
+
+  aoi_clk_gate u_used_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (used_change),
+    .test_enable(gate_test),
+    .gated_clk  (clk_used)
+  );
+
+  always_ff @(posedge clk_used or negedge rst_core_n) begin
     if (!rst_core_n) begin
       used_q <= 10'd0;
     end else begin
@@ -68,19 +89,47 @@ module aoi_outq (
   end
 
   // write port
+  aoi_clk_gate u_record_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (rec_valid),
+    .test_enable(gate_test),
+    .gated_clk  (clk_record)
+  );
+
+  aoi_clk_gate u_written_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (write_valid_q),
+    .test_enable(gate_test),
+    .gated_clk  (clk_written)
+  );
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      write_valid_q     <= 1'b0;
-      write_pointer_q   <= 9'd0;
+      write_valid_q <= 1'b0;
+    end else begin
+      write_valid_q <= accept;
+    end
+  end
+
+  always_ff @(posedge clk_record or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      write_pointer_q <= 9'd0;
+    end else begin
+      write_pointer_q <= write_pointer_q + {8'd0, accept};
+    end
+  end
+
+  always_ff @(posedge clk_written or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       written_pointer_q <= 10'd0;
     end else begin
-      write_valid_q     <= accept;
-      write_pointer_q   <= write_pointer_q + {8'd0, accept};
       written_pointer_q <= written_pointer_q + {9'd0, write_valid_q};
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_record) begin
     write_address_q <= write_pointer_q;
     write_data_q    <= rec_data;
   end
@@ -101,14 +150,28 @@ module aoi_outq (
     .rdata       (read_data)
   );
 
+  aoi_clk_gate u_read_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (read_issue),
+    .test_enable(gate_test),
+    .gated_clk  (clk_read)
+  );
+
+  always_ff @(posedge clk_read or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      read_pointer_q <= 10'd0;
+    end else begin
+      read_pointer_q <= read_pointer_q + {9'd0, read_issue};
+    end
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      read_pointer_q  <= 10'd0;
       read_pending_q  <= 1'b0;
       capture_valid_q <= 1'b0;
       head_valid_q    <= 1'b0;
     end else begin
-      read_pointer_q  <= read_pointer_q + {9'd0, read_issue};
       read_pending_q  <= read_issue;
       capture_valid_q <= read_pending_q;
       if (capture_valid_q) begin
@@ -120,11 +183,27 @@ module aoi_outq (
   end
 
   // capture beside the macro, read data arrive about 7 ns after the edge
-  always_ff @(posedge clk_core) begin
+  aoi_clk_gate u_capture_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (read_pending_q),
+    .test_enable(gate_test),
+    .gated_clk  (clk_capture)
+  );
+
+  aoi_clk_gate u_head_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (capture_valid_q),
+    .test_enable(gate_test),
+    .gated_clk  (clk_head)
+  );
+
+  always_ff @(posedge clk_capture) begin
     capture_q <= read_data;
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_head) begin
     if (capture_valid_q) begin
       head_data_q <= capture_q;
     end

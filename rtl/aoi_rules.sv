@@ -1,6 +1,7 @@
 module aoi_rules (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        gate_test,
   input  logic        run_valid,
   input  logic        run_first,
   input  logic [9:0]  run_track,
@@ -64,10 +65,10 @@ module aoi_rules (
   logic [31:0] end_record;
 
   logic        track_valid_q [STAGES];
-  logic [31:0] track_record_q [STAGES];
+  logic [31:0] track_record_stage [STAGES];
   logic        end_valid_q [STAGES];
-  logic [31:0] end_record_q [STAGES];
-  logic [10:0] end_cycles_q [STAGES];
+  logic [31:0] end_record_stage [STAGES];
+  logic [10:0] end_cycles_stage [STAGES];
 
   logic        run_valid_q;
   logic        run_first_q;
@@ -110,14 +111,22 @@ module aoi_rules (
   logic [31:0] violation_record_q;
   logic        violation_refused;
 
+  logic        clk_run;
+  logic        clk_test;
+  logic        clk_violation;
+
   logic [SLOTS-1:0] slot_valid;
   logic [31:0]      slot_record [SLOTS];
   logic [SLOTS-1:0] slot_write;
   logic [2:0]       slot_address [SLOTS];
   logic [3:0]       space;
   logic [3:0]       write_count;
+  logic             record_any;
+  logic             record_more;
+  logic [DEPTH-1:0] write_next;
+  logic [DEPTH-1:0] write_near;
 
-  logic [31:0] entry_q [DEPTH];
+  logic [31:0] entry [DEPTH];
   logic [2:0]  read_pointer_q;
   logic [3:0]  count_q;
   logic [2:0]  write_pointer;
@@ -159,14 +168,60 @@ module aoi_rules (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    track_record_q[0] <= track_record;
-    end_record_q[0]   <= end_record;
-    end_cycles_q[0]   <= trk_cycles;
-    for (int i = 1; i < STAGES; i++) begin
-      track_record_q[i] <= track_record_q[i-1];
-      end_record_q[i]   <= end_record_q[i-1];
-      end_cycles_q[i]   <= end_cycles_q[i-1];
+  // delayed records, clocked only beside their valid flags
+  for (genvar i = 0; i < STAGES; i++) begin : g_event
+    logic        track_load;
+    logic        end_load;
+    logic        clk_track;
+    logic        clk_end;
+    logic [31:0] track_record_d;
+    logic [31:0] end_record_d;
+    logic [10:0] end_cycles_d;
+    logic [31:0] track_record_q;
+    logic [31:0] end_record_q;
+    logic [10:0] end_cycles_q;
+
+    if (i == 0) begin : g_first
+      assign track_load     = trk_head_valid | trk_dec_valid;
+      assign end_load       = trk_line_end;
+      assign track_record_d = track_record;
+      assign end_record_d   = end_record;
+      assign end_cycles_d   = trk_cycles;
+    end else begin : g_next
+      assign track_load     = track_valid_q[i-1];
+      assign end_load       = end_valid_q[i-1];
+      assign track_record_d = track_record_stage[i-1];
+      assign end_record_d   = end_record_stage[i-1];
+      assign end_cycles_d   = end_cycles_stage[i-1];
+    end
+
+    assign track_record_stage[i] = track_record_q;
+    assign end_record_stage[i]   = end_record_q;
+    assign end_cycles_stage[i]   = end_cycles_q;
+
+    aoi_clk_gate u_track_gate (
+      .clk        (clk_core),
+      .reset_n    (rst_core_n),
+      .enable     (track_load),
+      .test_enable(gate_test),
+      .gated_clk  (clk_track)
+    );
+
+    aoi_clk_gate u_end_gate (
+      .clk        (clk_core),
+      .reset_n    (rst_core_n),
+      .enable     (end_load),
+      .test_enable(gate_test),
+      .gated_clk  (clk_end)
+    );
+
+    always_ff @(posedge clk_track) begin
+      track_record_q <= track_record_d;
+    end
+
+    always_ff @(posedge clk_end) begin
+      end_record_q <= end_record_d;
+      end_cycles_q <= end_cycles_d;
     end
   end
 
@@ -179,7 +234,16 @@ module aoi_rules (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // a run and the limits are read only in the cycle after its valid flag
+  aoi_clk_gate u_run_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (run_valid),
+    .test_enable(gate_test),
+    .gated_clk  (clk_run)
+  );
+
+  always_ff @(posedge clk_run) begin
     run_first_q <= run_first;
     run_cut_q   <= run_cut_left | run_cut_right;
     run_track_q <= run_track;
@@ -195,7 +259,7 @@ module aoi_rules (
   // raw line end. a last run that shares the line end's cycle is tested a
   // cycle later, still against the old set, and the next line's first run
   // comes a cycle later still.
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_run) begin
     width_min_q  <= limit_width_min;
     width_max_q  <= limit_width_max;
     height_min_q <= limit_height_min;
@@ -217,7 +281,15 @@ module aoi_rules (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  aoi_clk_gate u_test_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (run_valid_q),
+    .test_enable(gate_test),
+    .gated_clk  (clk_test)
+  );
+
+  always_ff @(posedge clk_test) begin
     if (run_valid_q) begin
       previous_right_q <= run_right_q;
     end
@@ -246,7 +318,15 @@ module aoi_rules (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  aoi_clk_gate u_violation_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (test_valid_q),
+    .test_enable(gate_test),
+    .gated_clk  (clk_violation)
+  );
+
+  always_ff @(posedge clk_violation) begin
     violation_record_q <= {TYPE_VIOLATION, test_width_fail_q, height_fail, test_gap_fail_q, test_track_q, test_column_q, test_line_q};
   end
 
@@ -261,10 +341,10 @@ module aoi_rules (
                        end_valid_q[STAGES-1],
                        violation_valid_q && !violation_refused,
                        track_valid_q[STAGES-1]};
-  assign slot_record[0] = track_record_q[STAGES-1];
+  assign slot_record[0] = track_record_stage[STAGES-1];
   assign slot_record[1] = violation_record_q;
-  assign slot_record[2] = end_record_q[STAGES-1];
-  assign slot_record[3] = {TYPE_STATS, end_cycles_q[STAGES-1], 18'd0};
+  assign slot_record[2] = end_record_stage[STAGES-1];
+  assign slot_record[3] = {TYPE_STATS, end_cycles_stage[STAGES-1], 18'd0};
   assign slot_record[4] = reply_record;
 
   // buffer space and placement
@@ -310,11 +390,45 @@ module aoi_rules (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // buffer entries
+  // the cycle's records go to consecutive entries from the write pointer, so
+  // an entry is clocked when it is next and one record arrives, or is among
+  // the next five and two or more arrive.
+  assign record_any  = track_valid_q[STAGES-1] | violation_valid_q | end_valid_q[STAGES-1] | reply_valid;
+  assign record_more = end_valid_q[STAGES-1]
+                     | (track_valid_q[STAGES-1] & (violation_valid_q | reply_valid))
+                     | (violation_valid_q & reply_valid);
+  assign write_next  = DEPTH'(1) << write_pointer;
+
+  always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
+      write_near[e] = 1'b0;
+      for (int k = 0; k < SLOTS; k++) begin
+        write_near[e] = write_near[e] | write_next[(e + DEPTH - k) % DEPTH];
+      end
+    end
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic        entry_load;
+    logic        clk_entry;
+    logic [31:0] entry_q;
+
+    assign entry_load = (record_any & write_next[e]) | (record_more & write_near[e]);
+    assign entry[e]   = entry_q;
+
+    aoi_clk_gate u_entry_gate (
+      .clk        (clk_core),
+      .reset_n    (rst_core_n),
+      .enable     (entry_load),
+      .test_enable(gate_test),
+      .gated_clk  (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
       for (int i = 0; i < SLOTS; i++) begin
         if (slot_write[i] && slot_address[i] == 3'(e)) begin
-          entry_q[e] <= slot_record[i];
+          entry_q <= slot_record[i];
         end
       end
     end
@@ -323,7 +437,7 @@ module aoi_rules (
   // counter fields at the queue
   // line statistics and counter replies take the counters as the record
   // leaves, so they hold every drop of the records ahead of it.
-  assign head_entry     = entry_q[read_pointer_q];
+  assign head_entry     = entry[read_pointer_q];
   assign counter_select = head_entry[26:24];
   assign fill_counter   = head_entry[28:27] == 2'b10;
 

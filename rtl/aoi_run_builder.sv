@@ -1,6 +1,7 @@
 module aoi_run_builder (
   input  logic             clk_core,
   input  logic             rst_core_n,
+  input  logic             gate_test,
 
   input  logic             edge_valid,
   input  logic             edge_start,
@@ -359,21 +360,35 @@ module aoi_run_builder (
   logic [8:0]  write_index;
   logic [63:0] write_word;
 
+  logic clk_write;
+
+  aoi_clk_gate u_write_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (fall_keep),
+    .test_enable(gate_test),
+    .gated_clk  (clk_write)
+  );
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       write_pending <= 1'b0;
-      write_bank <= 1'b0;
-      write_index <= 9'd0;
-      write_word <= 64'd0;
       stat_run_overflow <= 1'b0;
     end else begin
       write_pending <= fall_keep;
-      if (fall_keep) begin
-        write_bank <= line_bank;
-        write_index <= run_index[8:0];
-        write_word <= {fall_left, fall_right, fall_sum, fall_count};
-      end
       stat_run_overflow <= fall_over;
+    end
+  end
+
+  always_ff @(posedge clk_write or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      write_bank <= 1'b0;
+      write_index <= 9'd0;
+      write_word <= 64'd0;
+    end else begin
+      write_bank <= line_bank;
+      write_index <= run_index[8:0];
+      write_word <= {fall_left, fall_right, fall_sum, fall_count};
     end
   end
 

@@ -5,6 +5,7 @@ module aoi_seg_lane #(
   input  logic        rst_core_n,
   input  logic        rst_core_hw_n,
   input  logic        sram_off,
+  input  logic        gate_test,
   input  logic        slot_data,
   input  logic        slot_start,
   input  logic        slot_end,
@@ -39,9 +40,13 @@ module aoi_seg_lane #(
   logic [STAGES-1:0] end_q;
   logic [STAGES-1:0] write_q;
   logic [STAGES-1:0] read_q;
-  logic [4:0]        addr_q  [STAGES];
-  logic [23:0]       wdata_q [STAGES];
+  logic [4:0]        addr_stage  [STAGES];
+  logic [23:0]       wdata_stage [STAGES];
 
+  logic        bank_slot;
+  logic        bank_write;
+  logic        clk_bank_addr;
+  logic        clk_bank_wdata;
   logic        bank_read_q;
   logic        bank_write_q;
   logic        bank_hi_q;
@@ -50,8 +55,14 @@ module aoi_seg_lane #(
   logic [31:0] rdata_lo;
   logic [31:0] rdata_hi;
   logic        select_hi_q;
-  logic [11:0] sample_q [3];
+  logic [11:0] sample_q;
+  logic [11:0] sample_read_q;
+  logic [11:0] sample_offset_q;
   logic [23:0] calibration_q;
+  logic        clk_read;
+  logic        clk_calibration;
+  logic        clk_product;
+  logic        clk_height;
 
   logic signed [13:0] offset_sum;
   logic [12:0] offset_height;
@@ -64,6 +75,8 @@ module aoi_seg_lane #(
 
   logic [11:0] kept_q;
   logic        kept_valid_q;
+  logic        kept_load;
+  logic        clk_kept;
   logic [11:0] smooth_left;
   logic [11:0] smooth_center;
   logic [11:0] smooth_right;
@@ -74,6 +87,10 @@ module aoi_seg_lane #(
 
   logic [11:0] thr_low_q;
   logic [11:0] thr_high_q;
+  logic        thr_low_write;
+  logic        thr_high_write;
+  logic        clk_thr_low;
+  logic        clk_thr_high;
   logic [12:0] half_sum;
 
   // control pipeline
@@ -84,37 +101,84 @@ module aoi_seg_lane #(
       end_q   <= '0;
       write_q <= '0;
       read_q  <= '0;
-      for (int i = 0; i < STAGES; i++) begin
-        addr_q[i]  <= '0;
-        wdata_q[i] <= '0;
-      end
     end else begin
-      data_q     <= {data_q[3:0], slot_data};
-      start_q    <= {start_q[STAGES-2:0], slot_start};
-      end_q      <= {end_q[STAGES-2:0], slot_end};
-      write_q    <= {write_q[STAGES-2:0], slot_write};
-      read_q     <= {read_q[STAGES-2:0], slot_read};
-      addr_q[0]  <= slot_addr;
-      wdata_q[0] <= slot_write ? {slot_b, slot_a} : 24'd0;
-      for (int i = 1; i < STAGES; i++) begin
-        addr_q[i]  <= addr_q[i-1];
-        wdata_q[i] <= wdata_q[i-1];
+      data_q  <= {data_q[3:0], slot_data};
+      start_q <= {start_q[STAGES-2:0], slot_start};
+      end_q   <= {end_q[STAGES-2:0], slot_end};
+      write_q <= {write_q[STAGES-2:0], slot_write};
+      read_q  <= {read_q[STAGES-2:0], slot_read};
+    end
+  end
+
+  // token address and data
+  for (genvar i = 0; i < STAGES; i++) begin : g_token
+    logic        token_load;
+    logic        clk_token;
+    logic [4:0]  addr_d;
+    logic [23:0] wdata_d;
+    logic [4:0]  addr_q;
+    logic [23:0] wdata_q;
+
+    if (i == 0) begin : g_first
+      assign token_load = slot_write | slot_read;
+      assign addr_d     = slot_addr;
+      assign wdata_d    = slot_write ? {slot_b, slot_a} : 24'd0;
+    end else begin : g_next
+      assign token_load = write_q[i-1] | read_q[i-1];
+      assign addr_d     = addr_stage[i-1];
+      assign wdata_d    = wdata_stage[i-1];
+    end
+
+    assign addr_stage[i]  = addr_q;
+    assign wdata_stage[i] = wdata_q;
+
+    aoi_clk_gate u_token_gate (
+      .clk        (clk_core),
+      .reset_n    (rst_core_n),
+      .enable     (token_load),
+      .test_enable(gate_test),
+      .gated_clk  (clk_token)
+    );
+
+    always_ff @(posedge clk_token or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        addr_q  <= '0;
+        wdata_q <= '0;
+      end else begin
+        addr_q  <= addr_d;
+        wdata_q <= wdata_d;
       end
     end
   end
 
-  // bank address register
+  // bank access
+  assign bank_slot  = slot_data | slot_cal;
+  assign bank_write = slot_cal & (slot_index[0] == ODD);
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       bank_read_q  <= 1'b0;
       bank_write_q <= 1'b0;
-      bank_hi_q    <= 1'b0;
-      bank_addr_q  <= '0;
-      bank_wdata_q <= '0;
-      sample_q[0]  <= '0;
     end else begin
       bank_read_q  <= slot_data;
-      bank_write_q <= slot_cal & (slot_index[0] == ODD);
+      bank_write_q <= bank_write;
+    end
+  end
+
+  aoi_clk_gate u_bank_addr_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (bank_slot),
+    .test_enable(gate_test),
+    .gated_clk  (clk_bank_addr)
+  );
+
+  always_ff @(posedge clk_bank_addr or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      bank_hi_q   <= 1'b0;
+      bank_addr_q <= '0;
+      sample_q    <= '0;
+    end else begin
       if (slot_data) begin
         bank_hi_q   <= slot_index[0];
         bank_addr_q <= slot_index[9:1];
@@ -122,8 +186,23 @@ module aoi_seg_lane #(
         bank_hi_q   <= slot_index[1];
         bank_addr_q <= slot_index[10:2];
       end
+      sample_q    <= ODD ? slot_b : slot_a;
+    end
+  end
+
+  aoi_clk_gate u_bank_wdata_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (bank_write),
+    .test_enable(gate_test),
+    .gated_clk  (clk_bank_wdata)
+  );
+
+  always_ff @(posedge clk_bank_wdata or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      bank_wdata_q <= '0;
+    end else begin
       bank_wdata_q <= {8'b0, slot_b, slot_a};
-      sample_q[0]  <= ODD ? slot_b : slot_a;
     end
   end
 
@@ -148,27 +227,66 @@ module aoi_seg_lane #(
     .rdata   (rdata_hi)
   );
 
-  // only the bank mux may sit between the macro outputs and this register,
-  // because read data arrive about 7.0 ns after the clock
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  // column stages, each read only in the cycle after its data flag
+  aoi_clk_gate u_read_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (data_q[0]),
+    .test_enable(gate_test),
+    .gated_clk  (clk_read)
+  );
+
+  aoi_clk_gate u_calibration_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (data_q[1]),
+    .test_enable(gate_test),
+    .gated_clk  (clk_calibration)
+  );
+
+  aoi_clk_gate u_product_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (data_q[2]),
+    .test_enable(gate_test),
+    .gated_clk  (clk_product)
+  );
+
+  aoi_clk_gate u_height_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (data_q[3]),
+    .test_enable(gate_test),
+    .gated_clk  (clk_height)
+  );
+
+  always_ff @(posedge clk_read or negedge rst_core_n) begin
     if (!rst_core_n) begin
       select_hi_q   <= 1'b0;
-      sample_q[1]   <= '0;
-      sample_q[2]   <= '0;
-      calibration_q <= '0;
+      sample_read_q <= '0;
     end else begin
       select_hi_q   <= bank_hi_q;
-      sample_q[1]   <= sample_q[0];
-      sample_q[2]   <= sample_q[1];
-      calibration_q <= select_hi_q ? rdata_hi[23:0] : rdata_lo[23:0];
+      sample_read_q <= sample_q;
+    end
+  end
+
+  // only the bank mux may sit between the macro outputs and this register,
+  // because read data arrive about 7.0 ns after the clock
+  always_ff @(posedge clk_calibration or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      sample_offset_q <= '0;
+      calibration_q   <= '0;
+    end else begin
+      sample_offset_q <= sample_read_q;
+      calibration_q   <= select_hi_q ? rdata_hi[23:0] : rdata_lo[23:0];
     end
   end
 
   // offset and first half of the gain
-  assign offset_sum    = $signed({2'b0, sample_q[2]}) + $signed({{2{calibration_q[11]}}, calibration_q[11:0]});
+  assign offset_sum    = $signed({2'b0, sample_offset_q}) + $signed({{2{calibration_q[11]}}, calibration_q[11:0]});
   assign offset_height = offset_sum[12:0];
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge clk_product or negedge rst_core_n) begin
     if (!rst_core_n) begin
       product_lo_q <= '0;
       product_hi_q <= '0;
@@ -184,7 +302,7 @@ module aoi_seg_lane #(
   assign product = {6'b0, product_lo_q} + {product_hi_q, 6'b0};
   assign scaled  = product[24:11];
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge clk_height or negedge rst_core_n) begin
     if (!rst_core_n) begin
       height_q <= '0;
     end else if (negative_q) begin
@@ -216,37 +334,72 @@ module aoi_seg_lane #(
 
   assign smooth_sum = {2'b0, smooth_left} + {1'b0, smooth_center, 1'b0} + {2'b0, smooth_right};
 
+  assign kept_load = start_q[4] | data_q[4];
+
+  aoi_clk_gate u_kept_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (kept_load),
+    .test_enable(gate_test),
+    .gated_clk  (clk_kept)
+  );
+
+  always_ff @(posedge clk_kept or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      kept_q       <= '0;
+      kept_valid_q <= 1'b0;
+    end else if (start_q[4]) begin
+      kept_q       <= '0;
+      kept_valid_q <= 1'b0;
+    end else if (data_q[4]) begin
+      kept_q       <= height_q;
+      kept_valid_q <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      kept_q         <= '0;
-      kept_valid_q   <= 1'b0;
       smooth_q       <= '0;
       smooth_valid_q <= 1'b0;
     end else begin
-      if (start_q[4]) begin
-        kept_q       <= '0;
-        kept_valid_q <= 1'b0;
-      end else if (data_q[4]) begin
-        kept_q       <= height_q;
-        kept_valid_q <= 1'b1;
-      end
       smooth_q       <= smooth_valid ? smooth_sum[13:2] : 12'd0;
       smooth_valid_q <= smooth_valid;
     end
   end
 
   // threshold copies
-  always_ff @(posedge clk_core or negedge rst_core_hw_n) begin
+  assign thr_low_write  = write_q[5] & (addr_stage[5] == 5'd1);
+  assign thr_high_write = write_q[5] & (addr_stage[5] == 5'd2);
+
+  aoi_clk_gate u_thr_low_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_hw_n),
+    .enable     (thr_low_write),
+    .test_enable(gate_test),
+    .gated_clk  (clk_thr_low)
+  );
+
+  aoi_clk_gate u_thr_high_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_hw_n),
+    .enable     (thr_high_write),
+    .test_enable(gate_test),
+    .gated_clk  (clk_thr_high)
+  );
+
+  always_ff @(posedge clk_thr_low or negedge rst_core_hw_n) begin
     if (!rst_core_hw_n) begin
-      thr_low_q  <= 12'd512;
+      thr_low_q <= 12'd512;
+    end else if (thr_low_write) begin
+      thr_low_q <= wdata_stage[5][11:0];
+    end
+  end
+
+  always_ff @(posedge clk_thr_high or negedge rst_core_hw_n) begin
+    if (!rst_core_hw_n) begin
       thr_high_q <= 12'd1536;
-    end else if (write_q[5]) begin
-      if (addr_q[5] == 5'd1) begin
-        thr_low_q <= wdata_q[5][11:0];
-      end
-      if (addr_q[5] == 5'd2) begin
-        thr_high_q <= wdata_q[5][11:0];
-      end
+    end else if (thr_high_write) begin
+      thr_high_q <= wdata_stage[5][11:0];
     end
   end
 
@@ -271,7 +424,7 @@ module aoi_seg_lane #(
   assign out_end   = end_q[6];
   assign out_write = write_q[6];
   assign out_read  = read_q[6];
-  assign out_addr  = addr_q[6];
-  assign out_wdata = wdata_q[6];
+  assign out_addr  = addr_stage[6];
+  assign out_wdata = wdata_stage[6];
 
 endmodule

@@ -3,6 +3,7 @@ module aoi_track #(
 ) (
   input  logic             clk_core,
   input  logic             rst_core_n,
+  input  logic             gate_test,
 
   input  logic [1:0]       bank_full,
   input  logic [1:0][9:0]  bank_runs,
@@ -435,14 +436,11 @@ module aoi_track #(
   logic       prev_decided;
   logic       prev_issue;
   logic [1:0] prev_issue_count;
-  logic       prev_speculate;
   logic       run_on;
   logic [9:0] run_limit;
   logic       run_issue;
-  logic       run_speculate;
   logic [1:0] cq_left;
   logic [2:0] run_room;
-  logic [2:0] stg_after_best;
   logic [3:0] prev_need;
   logic       read_half;
   logic       write_meet;
@@ -459,15 +457,12 @@ module aoi_track #(
     prev_decided = ~prev_ahead | (rd + {8'd0, prev_issue_count} <= j);
     prev_need = {1'b0, stg_total} + {2'b00, prev_in_flight};
     prev_issue = prev_on & prev_decided & (rd != prev_limit) & ((prev_need <= 4'd2) | ((prev_need == 4'd3) & (refill != 3'd0)) | ((prev_need == 4'd4) & (refill == 3'd2)));
-    stg_after_best = (stg_total > 3'd2) ? stg_total - 3'd2 : 3'd0;
-    prev_speculate = prev_on & prev_decided & (rd != prev_limit) & ({1'b0, stg_after_best} + {2'b00, prev_in_flight} <= 4'd2);
 
     run_on = active | run_ahead;
     run_limit = run_ahead ? next_runs : nc;
     cq_left = cq_total - {1'b0, decide};
     run_room = {1'b0, cq_total} + {2'b00, run_in_flight};
     run_issue = run_on & (run_requested != run_limit) & ((run_room <= 3'd2) | (decide & (run_room == 3'd3)));
-    run_speculate = run_on & (run_requested != run_limit) & ({1'b0, cq_total} - {2'b00, head_valid} + {2'b00, run_in_flight} <= 3'd2);
 
     // a read-ahead can meet the write of the entry decided in the cycle before
     read_half = list_half ^ (prev_ahead & active);
@@ -476,13 +471,13 @@ module aoi_track #(
     bypass_hit[1] = write_meet & write_position[0] & (prev_issue_count == 2'd2);
   end
 
-  assign list_read = run_speculate;
+  assign list_read = run_issue;
   assign list_read_bank = run_ahead ? next_bank : track_bank;
   assign list_read_addr = run_requested[8:0];
 
   always_comb begin
-    state_read[0] = prev_speculate;
-    state_read[1] = prev_speculate & (prev_limit - rd != 10'd1);
+    state_read[0] = prev_issue;
+    state_read[1] = prev_issue & (prev_issue_count == 2'd2);
     state_read_addr[0] = {read_half, rd[8:1]};
     state_read_addr[1] = {read_half, rd[8:1]};
     state_write[0] = write_valid & ~write_position[0];
@@ -580,15 +575,63 @@ module aoi_track #(
   end
 
   // reads in flight and read registers
+  logic [1:0] list_capture;
+  logic [1:0] state_capture;
+  logic [1:0] clk_list_reg;
+  logic [1:0] clk_state_reg;
+
+  assign list_capture[0] = run_in_flight & ~run_flight_bank;
+  assign list_capture[1] = run_in_flight & run_flight_bank;
+  assign state_capture[0] = prev_in_flight != 2'd0;
+  assign state_capture[1] = prev_in_flight == 2'd2;
+
+  for (genvar m = 0; m < 2; m++) begin : g_read_reg
+    logic [63:0] list_q;
+    logic [31:0] state_q;
+
+    assign list_reg[m] = list_q;
+    assign state_reg[m] = state_q;
+
+    aoi_clk_gate u_list_gate (
+      .clk        (clk_core),
+      .reset_n    (rst_core_n),
+      .enable     (list_capture[m]),
+      .test_enable(gate_test),
+      .gated_clk  (clk_list_reg[m])
+    );
+
+    aoi_clk_gate u_state_gate (
+      .clk        (clk_core),
+      .reset_n    (rst_core_n),
+      .enable     (state_capture[m]),
+      .test_enable(gate_test),
+      .gated_clk  (clk_state_reg[m])
+    );
+
+    always_ff @(posedge clk_list_reg[m] or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        list_q <= '0;
+      end else begin
+        list_q <= list_rdata[m];
+      end
+    end
+
+    always_ff @(posedge clk_state_reg[m] or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        state_q <= '0;
+      end else begin
+        state_q <= state_rdata[m];
+      end
+    end
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       run_in_flight <= 1'b0;
       run_flight_bank <= 1'b0;
       prev_in_flight <= 2'd0;
-      list_reg <= '0;
       list_reg_valid <= 1'b0;
       list_reg_bank <= 1'b0;
-      state_reg <= '0;
       state_reg_count <= 2'd0;
       bypass_word <= '0;
       bypass_flight <= 2'b00;
@@ -599,12 +642,6 @@ module aoi_track #(
       prev_in_flight <= prev_issue ? prev_issue_count : 2'd0;
       list_reg_valid <= run_in_flight;
       list_reg_bank <= run_flight_bank;
-      if (run_in_flight & ~run_flight_bank) begin
-        list_reg[0] <= list_rdata[0];
-      end
-      if (run_in_flight & run_flight_bank) begin
-        list_reg[1] <= list_rdata[1];
-      end
 
       // bypass word, used a cycle after the macro's word is captured
       bypass_flight <= bypass_hit;
@@ -618,12 +655,6 @@ module aoi_track #(
         assert (!(bypass_hit[m] && bypass_flight[m]));
       end
       state_reg_count <= prev_in_flight;
-      if (prev_in_flight != 2'd0) begin
-        state_reg[0] <= state_rdata[0];
-      end
-      if (prev_in_flight == 2'd2) begin
-        state_reg[1] <= state_rdata[1];
-      end
     end
   end
 
@@ -639,9 +670,22 @@ module aoi_track #(
     end
   end
 
+  // the queue and the new entry change only while a run is at the head or one arrives
+  logic queue_active;
+  logic clk_queue;
+
+  assign queue_active = head_valid | list_reg_valid;
+
+  aoi_clk_gate u_queue_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (queue_active),
+    .test_enable(gate_test),
+    .gated_clk  (clk_queue)
+  );
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      cq_word <= '0;
       cq_count <= 2'd0;
       head_from <= 3'b010;
     end else begin
@@ -649,6 +693,13 @@ module aoi_track #(
       head_from[0] <= cq_left != 2'd0;
       head_from[1] <= (cq_left == 2'd0) & ~run_flight_bank;
       head_from[2] <= (cq_left == 2'd0) & run_flight_bank;
+    end
+  end
+
+  always_ff @(posedge clk_queue or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      cq_word <= '0;
+    end else begin
       for (int y = 0; y < CQ_DEPTH; y++) begin
         if (decide) begin
           cq_word[y] <= cq_all[y + 1];
@@ -659,17 +710,49 @@ module aoi_track #(
     end
   end
 
-  // staging queue
+  // staging queue; with no entry staged or arriving, every staged word is unused
+  logic stage_active;
+  logic window_active;
+  logic clk_stage;
+  logic clk_window;
+
+  assign stage_active = stg_total != 3'd0;
+  assign window_active = stage_active | (win_count != '0);
+
+  aoi_clk_gate u_stage_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (stage_active),
+    .test_enable(gate_test),
+    .gated_clk  (clk_stage)
+  );
+
+  aoi_clk_gate u_window_gate (
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .enable     (window_active),
+    .test_enable(gate_test),
+    .gated_clk  (clk_window)
+  );
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      staged_count <= 3'd0;
+      win_count <= '0;
+    end else begin
+      staged_count <= stg_left;
+      win_count <= win_count_next;
+    end
+  end
+
+  always_ff @(posedge clk_stage or negedge rst_core_n) begin
     if (!rst_core_n) begin
       staged_track <= '0;
       staged_rw <= '0;
       staged_lw_prior <= '0;
       staged_lw_zero <= '0;
       staged_width <= '0;
-      staged_count <= 3'd0;
     end else begin
-      staged_count <= stg_left;
       for (int y = 0; y < STAGE_DEPTH; y++) begin
         for (int r = 0; r <= 2; r++) begin
           if (refill == 3'(r)) begin
@@ -729,7 +812,7 @@ module aoi_track #(
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge clk_window or negedge rst_core_n) begin
     if (!rst_core_n) begin
       win_track <= '0;
       win_rw <= '0;
@@ -739,9 +822,7 @@ module aoi_track #(
       win_claimed <= '0;
       win_merged <= '0;
       win_into <= '0;
-      win_count <= '0;
     end else begin
-      win_count <= win_count_next;
       for (int i = 0; i < W; i++) begin
         for (int k = 0; k <= W; k++) begin
           if (removed == COUNT_WIDTH'(k) && i + k < W + 2) begin
@@ -795,12 +876,18 @@ module aoi_track #(
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       write_valid <= 1'b0;
+    end else begin
+      write_valid <= decide;
+    end
+  end
+
+  always_ff @(posedge clk_queue or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       write_position <= 9'd0;
       write_track <= 10'd0;
       write_lw <= 11'd0;
       write_rw <= 11'd0;
     end else begin
-      write_valid <= decide;
       if (decide) begin
         write_position <= j[8:0];
         write_track <= decided_track;
@@ -874,21 +961,69 @@ module aoi_track #(
     end
   end
 
+  // One clock gate per word of each map: the next map's word loads when a
+  // number of it is written or the map moves on, the busy map's only then.
+  logic [31:0] next_word_load;
+  logic [31:0] clk_next_word;
+  logic [31:0] clk_busy_word;
+
+  for (genvar w = 0; w < 32; w++) begin : g_map_word
+    logic [31:0] next_q;
+    logic [31:0] busy_q;
+    logic        free_q;
+    logic [4:0]  first_q;
+
+    assign next_word_load[w] = map_load | (write_valid & (write_track[9:5] == 5'(w)));
+    assign next_map[w * 32 +: 32] = next_q;
+    assign busy_map[w * 32 +: 32] = busy_q;
+    assign word_free[w] = free_q;
+    assign word_first[w] = first_q;
+
+    aoi_clk_gate u_next_gate (
+      .clk        (clk_core),
+      .reset_n    (rst_core_n),
+      .enable     (next_word_load[w]),
+      .test_enable(gate_test),
+      .gated_clk  (clk_next_word[w])
+    );
+
+    aoi_clk_gate u_busy_gate (
+      .clk        (clk_core),
+      .reset_n    (rst_core_n),
+      .enable     (map_load),
+      .test_enable(gate_test),
+      .gated_clk  (clk_busy_word[w])
+    );
+
+    always_ff @(posedge clk_next_word[w] or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        next_q <= '0;
+      end else if (map_load) begin
+        next_q <= '0;
+      end else begin
+        next_q <= new_map[w * 32 +: 32];
+      end
+    end
+
+    always_ff @(posedge clk_busy_word[w] or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        busy_q <= '0;
+        free_q <= 1'b1;
+        first_q <= 5'd0;
+      end else begin
+        busy_q <= new_map[w * 32 +: 32];
+        free_q <= new_word_free[w];
+        first_q <= new_word_first[w];
+      end
+    end
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      busy_map <= '0;
-      next_map <= '0;
-      word_free <= '1;
-      word_first <= '0;
       free_number <= 10'd0;
       free_valid <= 1'b1;
     end else begin
-      next_map <= new_map;
       if (map_load) begin
-        busy_map <= new_map;
-        next_map <= '0;
-        word_free <= new_word_free;
-        word_first <= new_word_first;
         free_number <= {new_first_word, new_word_first[new_first_word]};
         free_valid <= |new_word_free;
       end else if (allocate) begin

@@ -51,11 +51,12 @@ module aoi_tracker (
   output logic [3:0]  scan_out
 );
 
-  logic sram_off;
+  logic scan_shift;
 
-  // scan is stitched in the layout
+  // scan is stitched in the layout; in shift the SRAMs are held off and the
+  // clock gates pass every edge
   assign scan_out = 4'b0000;
-  assign sram_off = test_mode & scan_en;
+  assign scan_shift = test_mode & scan_en;
 
   // bank hand-off
   logic [1:0]       bank_full;
@@ -87,6 +88,7 @@ module aoi_tracker (
   aoi_run_builder u_run_builder (
     .clk_core          (clk_core),
     .rst_core_n        (rst_core_n),
+    .gate_test         (scan_shift),
     .edge_valid        (edge_valid),
     .edge_start        (edge_start),
     .edge_end          (edge_end),
@@ -122,6 +124,7 @@ module aoi_tracker (
   aoi_track u_track (
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
+    .gate_test        (scan_shift),
     .bank_full        (bank_full),
     .bank_runs        (bank_runs),
     .bank_cut_left    (bank_cut_left),
@@ -167,7 +170,7 @@ module aoi_tracker (
   // run-list banks
   aoi_sram_1p_512x64 u_list0 (
     .clk      (clk_core),
-    .sram_off (sram_off),
+    .sram_off (scan_shift),
     .enable   (list_enable[0]),
     .write    (list_write[0]),
     .addr     (list_addr[0]),
@@ -177,7 +180,7 @@ module aoi_tracker (
 
   aoi_sram_1p_512x64 u_list1 (
     .clk      (clk_core),
-    .sram_off (sram_off),
+    .sram_off (scan_shift),
     .enable   (list_enable[1]),
     .write    (list_write[1]),
     .addr     (list_addr[1]),
@@ -188,7 +191,7 @@ module aoi_tracker (
   // track state, even and odd list positions
   aoi_sram_2p_512x32 u_state0 (
     .clk          (clk_core),
-    .sram_off     (sram_off),
+    .sram_off     (scan_shift),
     .write_enable (state_write[0]),
     .write_addr   (state_write_addr[0]),
     .wdata        (state_wdata[0]),
@@ -199,7 +202,7 @@ module aoi_tracker (
 
   aoi_sram_2p_512x32 u_state1 (
     .clk          (clk_core),
-    .sram_off     (sram_off),
+    .sram_off     (scan_shift),
     .write_enable (state_write[1]),
     .write_addr   (state_write_addr[1]),
     .wdata        (state_wdata[1]),

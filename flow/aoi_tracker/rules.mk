@@ -1,5 +1,5 @@
 aoi_tracker_TOP = aoi_tracker
-aoi_tracker_RTL ?= rtl/aoi_tracker.sv rtl/aoi_run_builder.sv rtl/aoi_track.sv \
+aoi_tracker_RTL ?= rtl/aoi_tracker.sv rtl/aoi_run_builder.sv rtl/aoi_track.sv rtl/lib/aoi_clk_gate.sv \
   rtl/lib/aoi_sram_1p_512x64.sv rtl/lib/aoi_sram_2p_512x32.sv
 aoi_tracker_FLOW_SDC ?= constraints/aoi_tracker_flow.sdc
 aoi_tracker_SYNTH_SDC ?= $(aoi_tracker_FLOW_SDC)
