@@ -26,6 +26,7 @@ def main():
         "mode: replace",
         "golden_x: free",
         "coarse_cells: true",
+        "clock_gates: as_enables",
         "clock: %s" % quoted(args.clock),
         "hints: %s" % quoted(args.hints),
         "budget_wall_s: %d" % args.wall,

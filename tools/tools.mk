@@ -16,7 +16,7 @@ SRAM_DIR ?= $(KIT_DIR)/libs.ref/sg13g2_sram
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_STDCELL_LIB ?= $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SYNTH_TECH_LEF ?= $(KIT_PLATFORM)/lef/sg13g2_tech.lef
-SYNTH_DONT_USE ?= sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_dlygate*
+SYNTH_DONT_USE ?= sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_dlygate*
 SYNTH_THREADS ?= $(THREADS)
 EQCHECK_WALL_S ?= 3600
 
