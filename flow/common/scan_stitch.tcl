@@ -1,7 +1,8 @@
 # Stitches the scan flops into chains by location, after a first global
 # placement. Chains run from west to east, one horizontal band each, and
 # snake through strips of the band. A lockup latch goes wherever a chain
-# passes to another clock net. SCAN_SEGMENTS lists blocks that hold a chain
+# passes to another clock; the branches behind clock gates, which pass every
+# edge in shift, count as their gate's clock. SCAN_SEGMENTS lists blocks that hold a chain
 # segment of their own: instance, input pin, output pin, chain, length and
 # optionally the block's clock pin (clk_core). A chain ends on its last flop,
 # so that a block's scan outputs keep the function mode's output budget; the
@@ -50,6 +51,24 @@ proc scan::ends_badly { member patterns } {
     }
   }
   return 0
+}
+
+# the clock net ahead of any clock gates
+proc scan::clock_root { net } {
+  set gates [scan_setting SCAN_CLOCK_GATES sg13g2_slgcp_1]
+  while { $net ne "NULL" } {
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [lsearch -exact $gates [[[$iterm getInst] getMaster] getName]] >= 0 } {
+        set gate [$iterm getInst]
+      }
+    }
+    if { $gate eq "" } {
+      break
+    }
+    set net [[$gate findITerm CLK] getNet]
+  }
+  return $net
 }
 
 proc scan::add_lockup { data_net clock_net x y } {
@@ -213,7 +232,7 @@ proc scan::connect_chain { members in_name out_name } {
   foreach member $members {
     lassign $member kind inst in_pin out_pin x y clock_pin
     if { $kind eq "flop" } {
-      set member_clock [[$inst findITerm CLK] getNet]
+      set member_clock [clock_root [[$inst findITerm CLK] getNet]]
       set term [$inst findITerm SCD]
       set next [scan_pin_net $inst Q]
       set name [$inst getName]
