@@ -88,3 +88,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; scan_out is tied low in the RTL"
+
+# power on the workload at the typical corner: a quarter off release 1.0's 39.50 mW
+[[goal]]
+figure = "power_mw"
+max = 29.6

@@ -144,3 +144,10 @@ reason = "lockup latches where a scan chain passes between clock branches"
 hold = { scan_en = 0, test_mode = 0, "u_core.u_tracker/scan_in*" = 0 }
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, chains stitched after global placement, and a mux ahead of out_data[3:0] selected by test_mode; the stitch rewires the partition's scan inputs, which no register inside reads while scan_en is low"
+
+# power less the pads on the workload at the typical corner: a quarter off
+# release 1.0's 76.67 mW
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - pad_power_mw"
+max = 57.5
