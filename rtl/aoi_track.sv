@@ -693,6 +693,11 @@ module aoi_track #(
       head_from[0] <= cq_left != 2'd0;
       head_from[1] <= (cq_left == 2'd0) & ~run_flight_bank;
       head_from[2] <= (cq_left == 2'd0) & run_flight_bank;
+
+      // with the queue's gate closed no queued run moves and no entry is decided
+      if (!queue_active) begin
+        assert (!decide && cq_left == cq_count);
+      end
     end
   end
 
@@ -742,6 +747,14 @@ module aoi_track #(
     end else begin
       staged_count <= stg_left;
       win_count <= win_count_next;
+
+      // a closed gate holds only entries that no later cycle reads
+      if (!stage_active) begin
+        assert (stg_left == 3'd0 && refill == 3'd0);
+      end
+      if (!window_active) begin
+        assert (win_count_next == '0);
+      end
     end
   end
 
