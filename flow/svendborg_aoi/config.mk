@@ -72,6 +72,9 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 
 # routing
+# sign-off's extraction read a repair buffer's load 5% over the flow's
+# estimate after global routing (315 fF against 300 on the gated layout)
+export CAP_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL_DIR)/pre_route.tcl
 export ANTENNA_CELL = sg13g2_antennanp
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
