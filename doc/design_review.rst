@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work began, by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through it and reported the faults that a case could show. A second reading of the plan found six more cases (S1 to S6). The plan as changed during implementation (the edge slots, the tracker machine with its two record ports, the record buffer) was then reviewed again in the same way, by a reviewer given only the requirements and the plan, which gave D1 to D9. The table keeps each failing case, its severity, the fix taken into the plan or the reason for none, and the testbench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed against the statement of work before design work began, by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through it and reported the faults that a case could show. A second reading of the plan found six more cases (S1 to S6). The plan as changed during implementation (the edge slots, the tracker machine with its two record ports, the record buffer) was then reviewed again in the same way, by a reviewer given only the requirements and the plan, which gave D1 to D9. The tracker's read-ahead was reviewed the same way (T1 to T10), and so was the clock gating of release 1.1 (P1 to P8), each by one reviewer given only the requirements and the changed plan. The table keeps each failing case, its severity, the fix taken into the plan or the reason for none, and the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +212,43 @@ The change that starts a line's list reads during the previous line's last decis
      - low
      - Fixed in the plan: the extreme pairs were rerun with the model's read-ahead (``python3 model/tracker_extremes.py``), every pair has np > 0, and each count is 3 less than before. Proposed: Rerun the model's extreme pairs with the read-ahead and give the figures with the run that made them, or state which boundary cycles differ for these three pairs.
      - the model's extreme pairs, and every run's statistics records against the model
+   * - P1
+     - The track-state and run-list selects now follow the issue conditions, so the whole decision (covering test, candidates, the record wait, the refill count) lies ahead of four macro select pins about 0.4 mm from the window logic, where 1.0 had registered state; Timing budgets gives no figure for the SRAMs' inputs, and the change saves under 2 mW.
+     - medium
+     - Kept, and timed: the SRAMs' inputs had about 5 ns to spare, and the plan (Memory selects) names the new paths.
+     - partition sign-off setup at the slow corner on the gated layout (all 42 items passed, worst +0.94 ns); the select pins' own slack, 1.40 to 1.85 ns, read in an OpenSTA session on that layout and the sign-off's extraction (run record of the gating)
+   * - P2
+     - A soft reset drives ``rst_core_n``, and the plan opened every core gate under it; a gated configuration register that the soft reset keeps, behind such a gate, would load its write bus at every edge of the reset and change a limit without a register write. Registers without a reset load their inputs while the reset lasts.
+     - high
+     - Fixed in the plan (Clock gates): a gate's reset is the reset of the registers that it holds, one reset a gate. The configuration registers and the threshold copies have gates on the chip reset alone (``rst_core_hw_n``); registers without a reset sit behind a ``rst_core_n`` gate only where nothing reads them after a reset before they are written.
+     - ``resets`` (a soft reset after the line length and width limit are written, with later lines that rely on the kept line length, and register reads after it); the RTL's gates were read for their reset nets. No netlist query compares each gate's reset with its registers'; listed as a weakness.
+   * - P3
+     - ``test_mode & scan_en`` reaches about 190 gates' test pins and every scan mux, and ``rst_n`` reaches the gates' reset term directly in test mode; neither mode times a change of either, so a change near a clock edge can give a runt edge on one gated branch.
+     - low
+     - Stated in the plan: ``test_mode``, ``scan_en`` and, in test mode, ``rst_n`` change only with the clocks stopped, as the scan muxes already required; the crossing entry for the test pins says the same.
+     - not timed, and no run changes a test pin with the clock running; the rule stands for the tester in the interface manual's Scan shift section. Listed as a weakness.
+   * - P4
+     - The gate's clock pin is 0.6 to 1.2 ns ahead of its registers'; the enables keep 6.5 to 7 ns, but the next map's enable is early only if decoded from the registered new entry, and the plan gave no insertion figures.
+     - low
+     - Fixed in the plan: the next map's enable is decoded from the registered entry in its write cycle; the enable budget is stated.
+     - clock-gating setup at every gate in the partition's and the top's sign-off timing (worst gate enable in the partition +1.47 ns at the slow corner); insertion from the pads by the project's clock-tree check
+   * - P5
+     - The saving was estimated from value changes, which bound a gate's open share from below, and the tree's saving assumed most of each flop's tree below its gate; the partition's saving alone does not reach the chip's goal.
+     - low
+     - Fixed in the plan (Load shares): the estimate counts only the levels below the gates, gives the bound with the wide enables open always, and says that the chip goal rests on the top's gates too.
+     - sign-off power at both levels on the gated layouts against both goals
+   * - P6
+     - The tables disagreed on group sizes (busy map 1,183 or 1,216 flops, window 192 for three entries).
+     - low
+     - Fixed: every gate's flops are counted in the synthesized netlist.
+     - the plan's tables
+   * - P7
+     - Equivalence compares the gated netlist with the gated RTL, so an enable that is too narrow is in both; the testbench sees it only where a lost load changes a record, and an enable that is too wide only costs power.
+     - medium
+     - The wide enables (run queue, staging, window) have RTL assertions that a closed gate moves no entry read later, run in every testbench run; each was seen to fire with its enable narrowed. The exact enables are the registers' 1.0 load conditions moved onto the gate.
+     - every testbench run (assertions in ``aoi_track``); a too-narrow enable outside those three is seen only through the records, listed as a weakness
+   * - P8
+     - Stitching by location across about 190 gated clock nets would put a lockup latch at every change of gated branch, hundreds of latches.
+     - medium
+     - Fixed in the flow: a branch behind a gate counts as its gate's clock, so lockup latches stand only between clocks (the partition's first gated layout had 1,805 and now has none).
+     - the scan reports of both levels and the project's shift check through every chain

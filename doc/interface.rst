@@ -538,7 +538,7 @@ Ordering and shared resources
 Scan shift
 ----------
 
-Scan shift is entered with both clocks stopped, by raising ``test_mode`` and then ``scan_en``. ``clk_core`` then clocks every register at the 20 ns scan period, the profile domain through the test clock mux, and ``rst_n`` acts on the registers directly. The chip enables of all nine memory macros are held low, so no macro is read or written at any ``clk_core`` edge while both test pins are high. The soft reset is held off. Function mode is resumed by stopping ``clk_core``, asserting ``rst_n``, lowering both test pins, and releasing ``rst_n`` with both clocks running, as after power-up.
+Scan shift is entered with both clocks stopped, by raising ``test_mode`` and then ``scan_en``. ``clk_core`` then clocks every register at the 20 ns scan period, the profile domain through the test clock mux, and ``rst_n`` acts on the registers directly. The chip enables of all nine memory macros are held low, so no macro is read or written at any ``clk_core`` edge while both test pins are high. The soft reset is held off. Every clock gate passes every edge while both test pins are high. ``test_mode``, ``scan_en`` and, with ``test_mode`` high, ``rst_n`` are changed only with both clocks stopped: the chip does not time a change of them against a clock, and a change near an edge can cut a clock pulse on one gated branch. Function mode is resumed by stopping ``clk_core``, asserting ``rst_n``, lowering both test pins, and releasing ``rst_n`` with both clocks running, as after power-up.
 
 Only the calibration banks are kept through shift and the chip reset that ends it. Words driven on the profile port during shift, calibration loads and register writes included, have no effect after that reset.
 

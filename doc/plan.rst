@@ -251,7 +251,7 @@ The window size W is the plan's sizing parameter. A trial synthesis of the parti
      - 20,518
      - 682
 
-A window of two leaves one cycle of the 1,024-cycle budget on ordinary lines, because a decision then finds the covering entry in the window only every other cycle. A window of three is the nearest size to the estimate that keeps the budget with a margin on such lines, so W = 3. The trial counts above are from the tracker before its read-ahead. With the window of three, the project's synthesis gives 18,682 partition cells before the read-ahead and 19,852 with it (the bypass and the one-cycle free map), and 17,457 in the top, 37,309 in all. The design is therefore about 20% over the estimate, and no function was cut or added to approach it.
+A window of two leaves one cycle of the 1,024-cycle budget on ordinary lines, because a decision then finds the covering entry in the window only every other cycle. A window of three is the nearest size to the estimate that keeps the budget with a margin on such lines, so W = 3. The trial counts above are from the tracker before its read-ahead. With the window of three, the project's synthesis gives 18,682 partition cells before the read-ahead and 19,852 with it (the bypass and the one-cycle free map), and 17,457 in the top, 37,309 in all. The design is therefore about 20% over the estimate, and no function was cut or added to approach it. The clock gates of release 1.1 take the load muxes off the gated registers: synthesis then gives 16,883 partition cells and 17,823 in the top, 34,706 in all, about 12% over the estimate.
 
 Front pipeline latency
 ----------------------
@@ -309,7 +309,7 @@ Clocks, resets and modes
      - 17.39 ns
      - 0.05, 0.26 ns
 
-In ``shift`` (``test_mode`` and ``scan_en`` high) every register is clocked from the ``clk_core`` pad. The profile domain's clock passes a test clock mux, the resets come straight from ``rst_n``, the soft reset is held off, and the SRAM enables are held low. Four scan chains take ``prof_a[3:0]`` and drive ``out_data[3:0]``.
+In ``shift`` (``test_mode`` and ``scan_en`` high) every register is clocked from the ``clk_core`` pad. The profile domain's clock passes a test clock mux, the resets come straight from ``rst_n``, the soft reset is held off, the SRAM enables are held low, and every clock gate passes every edge. Four scan chains take ``prof_a[3:0]`` and drive ``out_data[3:0]``.
 
 Floorplan
 ---------
@@ -358,6 +358,212 @@ The data flow runs up the west side, across the middle and out at the east.
 
 The partition is 784.48 + 40 + 685.49 um of macros and channel wide, plus 20 um halos, so about 1.55 mm. Its run lists stand in its west column and its track-state macros in its east column, the upper row with pins down and the lower row mirrored with pins up, around a horizontal central channel whose middle holds the window logic. The height follows from the central channel, which must hold the partition's cells at 70% row density. The first estimate of 0.75 mm left 270 um of channel, in which global placement needed 101% of the rows, so the flow sizes the channel from the synthesized cell area, which gives 1,550.9 by 869.4 um. Every SRAM has its pins on one edge, which faces the logic, and macros keep channels of at least 40 um. The partition routes on Metal1 to Metal5, with Metal5 straps over its own SRAMs, and top-level signals go around it through the channels at its south and east sides.
 
+Power and clock gating
+----------------------
+
+Release 1.0 had no clock gate, and every one of its 7,540 flip-flops took every edge of its clock. Its sign-off power report, from the workload run at the typical corner and the 8.695 ns period, gives:
+
+.. list-table:: Power of release 1.0, mW
+   :header-rows: 1
+
+   * - Group
+     - ``aoi_tracker``
+     - chip top, its own share
+   * - sequential
+     - 16.96
+     - 19.71
+   * - clock network
+     - 11.87
+     - 7.23
+   * - memory macros
+     - 9.74
+     - 7.49
+   * - combinational
+     - 0.94
+     - 2.74
+   * - pads
+     - 
+     - 71.92
+   * - total
+     - 39.50
+     - 148.58, or 76.67 less the pads
+
+Sequential and clock power are 55.8 of the 76.7 mW that the chip draws apart from its pads. A flip-flop costs about 4.6 uW at 115 MHz whatever its data, nearly all of it in its clock pin, and the tree above it about 3 uW more. The goals on the same workload, corner and period are a quarter less: at most 29.6 mW for ``aoi_tracker`` and at most 57.5 mW for the chip less its pads. They stand as goals in the levels' sign-off configurations.
+
+Load shares
+~~~~~~~~~~~
+
+``make load-share`` dumps the chip in the testbench's workload run and counts, for every flip-flop of the synthesized netlists, the cycles of its own clock in which it takes a new value. On the 1.0 RTL the window from the release of ``rst_n`` to the end of the run holds 20,390 ``clk_core`` and 17,731 ``clk_prof`` cycles. A third of the flops load in under 1% of the cycles, and the mean over all flops is 21.6%. The groups that decide the gating:
+
+.. list-table:: Load shares of release 1.0's registers in the workload run
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Flops
+     - Loaded, % of cycles
+   * - tracker
+     - next map, by 32-number word
+     - 1,024
+     - 1.05 on average, 2.14 in the busiest word
+   * - tracker
+     - busy map, its word flags and first free numbers
+     - 1,183
+     - 0.07
+   * - tracker
+     - run queue ``cq_word``
+     - 192
+     - 34.75
+   * - tracker
+     - run-list read registers ``list_reg``
+     - 128
+     - 32.23 for both, about 16 each
+   * - tracker
+     - staging and window entries
+     - 344
+     - 29 to 33 (widths 3)
+   * - tracker
+     - track-state read registers ``state_reg``
+     - 64
+     - 14.97
+   * - run builder
+     - run-list write register
+     - 74
+     - 32.23
+   * - input unit
+     - crossing FIFO words ``store_q`` (``clk_prof``)
+     - 800
+     - 2.9 each word
+   * - edge extraction
+     - pipeline ``stage_q``
+     - 406
+     - 81.08
+   * - rule checker
+     - record buffer ``entry_q``
+     - 256
+     - 1.14
+   * - rule checker
+     - track records, line-end records
+     - 96, 96
+     - 36.91, 0.07
+   * - lanes
+     - calibration write pipeline ``wdata_q``
+     - 240
+     - 0.04
+   * - configuration
+     - read replies, limit sets
+     - 96, 138
+     - 0.03, 0.01
+   * - output queue
+     - read capture, head, write data
+     - 96
+     - 9 to 14
+
+A share counts the cycles in which a register takes a new value; a gate opens on its enable, which is the same or wider, so the shares bound the saving from above. With each group behind a gate, its flops save about (1 - open share) of their clock-pin power. For the partition that is about 13 mW of its 17 mW of sequential power; even with the run queue, staging and window gates open in every cycle it is 11 mW. The tree below a gate saves in the same proportion, but only the levels below the gates: the levels above still drive the gates' clock pins at full rate, so of the partition's 11.9 mW of clock network perhaps 4 to 7 mW go. That puts the partition at about 20 to 24 mW against its goal of 29.6 mW. The chip less its pads must lose 19.2 mW; the partition gives 15 to 19 mW of it, and the top's groups in the table (FIFO words, record buffer and records, calibration write pipeline, replies and limit sets, output queue) about 7.6 mW of sequential power and 2 to 3 mW of tree, so the chip goal rests on the top's gates as well as the partition's. The edge pipeline loads in four cycles of five and is not gated. The quarter is within reach at both levels with every function kept. The measured figures are in the run record of release 1.1's gating.
+
+Memory selects
+~~~~~~~~~~~~~~
+
+Each SRAM select is active only in a cycle that reads or writes a word that is used. In 1.0 the tracker's reads were issued a cycle ahead of the decision that needed them: the track-state read ports were selected in 33.5% of the cycles, and 18.6% of the cycles read a word that no register took, which at 36 pJ a read is about 0.8 mW a macro; the run lists wasted 1 to 3.5% of the cycles in the same way. The selects now follow the tracker's issue conditions, which are the same ones that count the reads in flight, so no read is taken that no register captures. This puts the decision logic ahead of the four macros' select pins, about 0.4 mm from the window logic, where 1.0 had registered state; the SRAMs' inputs had 5 ns to spare, and the gated layout's slack at those pins is given in the run record. The calibration banks read in every data slot and write in every calibration slot, and the output queue reads and writes only for its records, so they stay as they were.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is the wrapper ``aoi_clk_gate`` around the library's scan clock gate: a latch that is open while the clock is low holds the enable over the high phase, and an AND passes the clock. A register group that shares a load enable gets one gate, and a group of under about eight flops gets none.
+
+- The enable is formed from registers on the gate's own clock through a few gates. The gate's clock pin lies higher in the tree than its registers, by the gate and its subtree, about 0.6 to 1.2 ns, so its latch sees the enable that much earlier than the registers would see a load condition; with clock-to-output and the gate's setup the enable keeps 6.5 to 7 ns of the 8.695 ns period. An enable that would come from the tracker's decision logic is replaced by a wider one (the run queue and the new-entry registers open while a run is at the head, and keep their own selects inside), which loads more often but keeps the decision path off the gate. The next map's enable is decoded from the registered new entry, in the cycle of its write.
+- A register behind a gate stands in an ``always_ff`` on the gated clock. Where the registers that the gate holds would load values that no later cycle reads (the staging and window entries beyond their counts, the run queue's words beyond its count), the gate stays closed in those cycles: the staging entries open while an entry is staged or arriving, the window while it holds an entry or the staging does, so every entry that is read later is the same as in 1.0.
+- The test enable of every gate is ``test_mode`` and ``scan_en``, the same condition that holds the SRAM selects low. In ``shift`` every gate passes every edge, so the chains shift as before and keep their count and balance. In capture (``test_mode`` without ``scan_en``) and in function the gates follow their enables. ``test_mode`` and ``scan_en`` change only with the clocks stopped, as for the scan muxes: neither mode times a change of a gate's test enable, and the tester's patterns must keep to that.
+- The scan chains are stitched with the branches behind gates counted as their gate's clock, so a chain needs a lockup latch only where it passes between clocks, not between a gate's branch and a free one. In shift all of them are one balanced tree.
+- An enable that is wider than its registers' load condition (run queue, staging, window) has an assertion in the RTL that a closed gate moves no entry that is read later, which every testbench run checks. An enable that is too narrow is in the RTL and the netlist alike, so the equivalence proof cannot see it; the testbench sees it wherever a lost load changes a record.
+- A gate is open while the reset of its registers is low, and a gate's registers share one reset. The registers reset asynchronously in any case, but a gate that opens in reset gives them an edge in reset, as an ungated register has, which a simulation that starts with the reset already low needs. The reset of a gate is the reset of the registers that it holds: the configuration registers and the lanes' and edge unit's threshold copies, which a soft reset keeps, have gates on the chip reset alone (``rst_core_hw_n``), the rest of the core's gates open under ``rst_core_n``, which the soft reset also drives, and the FIFO's write-side gates open under the profile domain's reset. Registers without a reset of their own (FIFO words, record-buffer entries, the output queue's capture) sit behind a gate on ``rst_core_n`` only where nothing reads them after a reset before they are written again, since they load their inputs while it lasts. In function the reset's release is synchronous to the gate's clock, so the enable that follows it is timed like any other. In test mode the resets come straight from ``rst_n``, and the tester releases ``rst_n`` with the clock stopped.
+- Never gated: the synchronizer stages (``aoi_sync``, ``aoi_reset_sync``, the FIFO's pointer crossings), the clock and reset logic in ``aoi_clkrst``, the output port's registers on ``clk_out``'s phase, the profile capture registers beside the pads, and the partition's output registers, so that the ports' budgets and the partition's timing views keep a clock path without a gate.
+
+The gates of the partition, with the flops behind each gate counted in the synthesized netlist (3,050 of its 3,655 flops):
+
+.. list-table:: Clock gates of ``aoi_tracker``
+   :header-rows: 1
+
+   * - Gates
+     - Registers
+     - Flops
+     - Enable
+   * - 32
+     - next map, one 32-number word each
+     - 1,024
+     - the map moves on, or the new entry's number falls in the word
+   * - 32
+     - busy map word, its free flag and first free number
+     - 1,183
+     - the map moves on
+   * - 2
+     - run-list read register of each bank
+     - 128
+     - a run-list read of that bank in flight
+   * - 2
+     - track-state read register of each macro
+     - 64
+     - a track-state read of that macro in flight
+   * - 1
+     - run queue and new-entry registers
+     - 233
+     - a run at the head, or a run-list word arriving
+   * - 1
+     - staging entries
+     - 176
+     - an entry staged or arriving
+   * - 1
+     - window entries
+     - 168
+     - the window or the staging holds an entry
+   * - 1
+     - run-list write register (run builder)
+     - 74
+     - a run is kept for the list
+
+Gating inferred by synthesis is not used: every gate above is in the RTL, and the measured shares of what remains ungated (pipelines and counters that load in most cycles) leave no group where an inferred gate would pay.
+
+Clock tree through the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each gate is a cell of the netlist, placed by the placer with its enable logic and its registers, and the tree builder builds a tree below each gate and balances the gated branches against the free ones. The tree's settings: the skew limit stays at 0.15 ns, the leaves drive at most eight pins (the library's fanout limit), and the gates' own clock pins, which are timed for setup of the enable, come from the same tree. The insertion from the pad stays within 3.5 ns at the slow corner, and the project's clock-tree check measures the skew at the port registers from the flat timing sessions.
+
+The top's gates follow the same rules. Where a register used to load in every cycle, its gate opens in the cycles in which its value is read next, and the load condition stays inside; the signals between the units are the same in every cycle as in 1.0 wherever they are valid, and the edge bus into the partition, which the partition reads in every cycle, stays ungated.
+
+.. list-table:: Clock gates of the top, by unit
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Registers
+     - Enables, and their share of the workload's cycles
+   * - input unit
+     - 36
+     - the 32 crossing FIFO words on ``clk_prof`` (25 flops each), the FIFO's output register, the frame parser's word count and slots, its header fields and its line length
+     - a write to the word (2.9% each); the FIFO holds a word (81%); a word at the head (81%); a header (0.25%); a write of register 0 (0.03%)
+   * - segmentation lanes
+     - 16 and 15
+     - the token stages of the calibration write and register read pipeline, the bank address and data, the column stages (selected sample, calibrated sample, products, height), the kept column and the threshold copies
+     - a write or read token entering the stage (0.1%); a data or calibration slot (80%); a calibration write (5%); the stage's data flag (70%); their own load conditions
+   * - edge extraction
+     - 10
+     - the column fields of three stages (286 flops), the token fields, the kept pair and the threshold copies
+     - the entry's valid flag (70%); a write or read token (0.1%); their own load conditions
+   * - configuration
+     - 21
+     - the eight configuration registers, the two limit sets, the read replies, the line-cycle figure and the counters
+     - a write of that register (0% in the workload); a line end or an accepted header (0.1%); a read token or a reply (0.2%); a line end (0.07%); each counter's step (0 to 9%)
+   * - rule checker
+     - 17
+     - the track, line-end and violation record stages, the run capture and its limit copy, the test stage, and the eight record-buffer entries
+     - each stage's valid flag (7.3%, 0.07%, 32%); an arriving record for the entry (1.2% each)
+   * - output queue
+     - 6
+     - the entry count, the write pointer, address and data, the written and read pointers, the read capture and the head
+     - a record at the queue or a pop (9 to 16%); a write or a read (9%); a captured read (9%)
+
+The top holds 121 gates after synthesis (two of its registers merge), with 3,478 of its 3,926 flops behind them: 891 in the input unit, 388 and 287 in the lanes, 461 in edge extraction, 505 in configuration, 802 in the rule checker and 144 in the output queue. Left ungated: the edge bus and its flags, which the partition reads in every cycle, the lanes' smoothing and column outputs, which are zero in bubbles, the slot index and address (80% busy), and the groups of fewer than eight flops.
+
 Power grid and IR drop
 ----------------------
 
@@ -375,4 +581,4 @@ Profile inputs are valid from 4.5 ns after a ``clk_prof`` edge at its pin to 1.0
 Scan and test
 -------------
 
-Four scan chains of about equal length are stitched by location after the first global placement, each with a segment inside the partition, with a lockup latch wherever a chain passes between clock branches and no chain ending on a synchronizer's first stage. A short simulation shifts a pattern through every chain on the final netlist and gives the activity for the ``shift`` IR analysis.
+Four scan chains of about equal length are stitched by location after the first global placement, each with a segment inside the partition, with a lockup latch wherever a chain passes between clocks and no chain ending on a synchronizer's first stage. A branch behind a clock gate counts as its gate's clock, since every gate passes every edge in shift. A short simulation shifts a pattern through every chain on the final netlist and gives the activity for the ``shift`` IR analysis.
