@@ -125,11 +125,21 @@ IR_SPEF_aoi_tracker = $(PARTITION_PARASITICS)/typ_1p20V_25C.spef
 IR_SPEF_svendborg_aoi = $(TOP_PARASITICS)/typ_1p20V_25C.spef
 IR_PARTITION_POWER = $(OWN_DIR)/ir_aoi_tracker/power.txt
 
+# each instance's shift power into $(3)/instances.tsv, the level's less its pads into $(3)/power.txt
+# $(1) level, $(2) DEF, $(3) folder, $(4) activity
+ir_power = rm -f $(3)/instances.tsv $(3)/power.txt; \
+  IR_LEFS='$(IR_LEFS_$(1))' IR_LIBS='$(IR_LIBS_$(1))' IR_DEF=$(2) IR_SDC=constraints/$(1)_shift.sdc \
+  IR_SPEF=$(IR_SPEF_$(1)) IR_VCD=$(4) IR_SCOPE=tb_scan/dut IR_DIR=$(3) IR_POWER_OUT=$(3)/power.txt \
+  timeout $(OWN_TIMEOUT) $(OPENROAD) -no_splash -no_init -threads $(IR_THREADS) -exit scripts/ir_shift.tcl
+
+# the static drop from a table of instance powers, in a session without Liberty
+# $(1) level, $(2) DEF, $(3) folder, $(4) instance powers, $(5) hardened blocks with their watts
+ir_grid = IR_LEFS='$(IR_LEFS_$(1))' IR_DEF=$(2) IR_POWERS=$(4) IR_BLOCKS="$(5)" IR_VOLTS=1.2 IR_DIR=$(3) \
+  timeout $(OWN_TIMEOUT) $(OPENROAD) -no_splash -no_init -threads $(IR_THREADS) -exit scripts/ir_map.tcl
+
 # $(1) level, $(2) folder, $(3) activity, $(4) hardened blocks with their watts
-ir_shift = IR_LEFS='$(IR_LEFS_$(1))' IR_LIBS='$(IR_LIBS_$(1))' IR_DEF=$(BUILD)/$(1)/final.def \
-  IR_SDC=constraints/$(1)_shift.sdc IR_SPEF=$(IR_SPEF_$(1)) IR_VCD=$(3) IR_SCOPE=tb_scan/dut IR_BLOCKS="$(4)" \
-  IR_VOLTS=1.2 IR_DIR=$(2) IR_POWER_OUT=$(2)/power.txt \
-  timeout $(OWN_TIMEOUT) $(OPENROAD) -no_splash -no_init -threads $(IR_THREADS) -exit scripts/ir_shift.tcl > $(2)/ir.log 2>&1; \
+ir_shift = { $(call ir_power,$(1),$(BUILD)/$(1)/final.def,$(2),$(3)) \
+  && $(call ir_grid,$(1),$(BUILD)/$(1)/final.def,$(2),$(2)/instances.tsv,$(4)); } > $(2)/ir.log 2>&1; \
   $(PYTHON) scripts/ir_shift.py --log $(2)/ir.log --level $(1) --limit $(IR_LIMIT_$(1))
 
 .PHONY: ir-shift-aoi_tracker ir-shift-svendborg_aoi
@@ -159,12 +169,11 @@ IR_FUNCTION_POWERS ?= $(SIGNOFF_DIR)/svendborg_aoi/power/instances.tsv
 IR_PARTITION_REPORT ?= $(SIGNOFF_DIR)/aoi_tracker/report.json
 
 # $(1) mode, $(2) folder, $(3) picture, $(4) hardened blocks with their watts
-ir_map = { IR_LEFS='$(IR_LEFS_svendborg_aoi)' IR_LIBS='$(IR_LIBS_svendborg_aoi)' IR_DEF=$(IR_MAP_DEF) \
-  IR_SDC=constraints/svendborg_aoi_$(1).sdc IR_SPEF=$(IR_SPEF_svendborg_aoi) IR_VCD=$(IR_SHIFT_VCD) \
-  IR_SCOPE=tb_scan/dut IR_BLOCKS="$(4)" IR_VOLTS=1.2 IR_DIR=$(2) IR_POWER_OUT=$(2)/power.txt \
-  MAP_MODE=$(1) MAP_POWERS=$(IR_FUNCTION_POWERS) MAP_OUT=$(2)/map.png MAP_WIDTH=$(IR_MAP_WIDTH) QT_QPA_PLATFORM=offscreen \
-  timeout $(OWN_TIMEOUT) $(OPENROAD) -no_splash -no_init -threads $(IR_THREADS) -exit scripts/ir_map.tcl > $(2)/ir.log 2>&1 \
-  || { tail -20 $(2)/ir.log; false; }; } \
+ir_map = { : > $(2)/ir.log; \
+  $(if $(filter shift,$(1)),$(call ir_power,svendborg_aoi,$(IR_MAP_DEF),$(2),$(IR_SHIFT_VCD)) >> $(2)/ir.log 2>&1 &&) \
+  MAP_OUT=$(2)/map.png MAP_WIDTH=$(IR_MAP_WIDTH) QT_QPA_PLATFORM=offscreen \
+  $(call ir_grid,svendborg_aoi,$(IR_MAP_DEF),$(2),$(if $(filter shift,$(1)),$(2)/instances.tsv,$(IR_FUNCTION_POWERS)),$(4)) \
+  >> $(2)/ir.log 2>&1 || { tail -20 $(2)/ir.log; false; }; } \
   && { grep -q '^ir: map' $(2)/ir.log && test -s $(2)/map.png || { echo "FAIL ir map $(1): no picture"; false; }; } \
   && convert $(2)/map.png -colors 64 -strip PNG8:$(3)
 

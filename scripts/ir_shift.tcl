@@ -22,17 +22,6 @@ puts "ir: $connections signal pins"
 # shift activity
 read_vcd -scope $::env(IR_SCOPE) $::env(IR_VCD)
 
-# The pads' own current comes from the I/O supply and is left out. A
-# hardened block draws the total that its own level's run gave.
-foreach inst [$block getInsts] {
-  if {[string match PAD* [[$inst getMaster] getType]]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power 0.0
-  }
-}
-foreach {name watts} $::env(IR_BLOCKS) {
-  set_pdnsim_inst_power -inst $name -power $watts
-}
-
 # power by group: total, sequential, combinational, clock, macro, pad
 report_power
 set groups [sta::design_power [sta::cmd_scene]]
@@ -42,12 +31,14 @@ set channel [open $::env(IR_POWER_OUT) w]
 puts $channel $core
 close $channel
 
-# The supplies are fed at the level's own supply pins, the bond pads at the
-# top and the TopMetal1 pins at the partition, since the grid was sized with
-# every supply pad as a source.
-set_pdnsim_net_voltage -net VDD -voltage $::env(IR_VOLTS)
-set_pdnsim_net_voltage -net VSS -voltage 0.0
-foreach net {VDD VSS} {
-  analyze_power_grid -net $net -voltage_file $::env(IR_DIR)/$net.voltage.csv
+# Each instance's power goes to a table for ir_map.tcl, which solves the grid
+# without Liberty, since with a Liberty loaded analyze_power_grid would count
+# the pads' power on the core grid and STA's power of a block on top of its total.
+set channel [open $::env(IR_DIR)/instances.tsv w]
+puts $channel "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+foreach inst [$block getInsts] {
+  set watts [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]]
+  puts $channel [join [list [string map {\\ {}} [$inst getName]] [[$inst getMaster] getName] {*}$watts] "\t"]
 }
-puts "ir: done"
+close $channel
+puts "ir: [llength [$block getInsts]] instance powers"

@@ -168,9 +168,8 @@ def main():
         f"map is the own shift check's solution, with {mapped[1]['VDD']:.2f} mV at worst. The function-mode map is "
         "solved again on the layout read here by the project's script, with the sign-off's instance powers, the "
         f"partition's own run's total and the same supply pins. It gives {mapped[0]['VDD']:.2f} mV on VDD and "
-        f"{mapped[0]['VSS']:.2f} mV on VSS where the sign-off run of the table gives {function[top]['VDD']['mv']:.2f} and "
-        f"{function[top]['VSS']['mv']:.2f} mV. The cause of that difference has not been traced, and the table keeps "
-        "the sign-off's figures.",
+        f"{mapped[0]['VSS']:.2f} mV on VSS, against {function[top]['VDD']['mv']:.2f} and "
+        f"{function[top]['VSS']['mv']:.2f} mV in the sign-off run of the table.",
         "",
         f".. figure:: images/{function_map}",
         "   :width: 60%",
