@@ -1,17 +1,17 @@
 name,figure,value
 aoi_tracker,bench_line_cycles,853
-aoi_tracker,cell_area_um2,418860
-aoi_tracker,core_area_um2,616671
-aoi_tracker,die_area_um2,1.36006e+06
+aoi_tracker,cell_area_um2,392941
+aoi_tracker,core_area_um2,582412
+aoi_tracker,die_area_um2,1.32489e+06
 aoi_tracker,excepted_endpoints,0
 aoi_tracker,exceptions,4
-aoi_tracker,hold_slack_ns,0.060744
+aoi_tracker,hold_slack_ns,0.06047
 aoi_tracker,period_ns,8.695
-aoi_tracker,power_mw,39.5042
-aoi_tracker,setup_slack_ns,0.707297
-aoi_tracker,synth_cells,19852
-aoi_tracker,timed_endpoints,22568
-aoi_tracker,wire_length_um,1.39741e+06
+aoi_tracker,power_mw,15.8656
+aoi_tracker,setup_slack_ns,0.937249
+aoi_tracker,synth_cells,16879
+aoi_tracker,timed_endpoints,22712
+aoi_tracker,wire_length_um,1.41962e+06
 svendborg_aoi,bench_line_cycles,853
 svendborg_aoi,cell_area_um2,408496
 svendborg_aoi,core_area_um2,3.98338e+06

@@ -72,9 +72,11 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 
 # routing
-# sign-off's extraction read a repair buffer's load 5% over the flow's
-# estimate after global routing (315 fF against 300 on the gated layout)
-export CAP_MARGIN = 10
+# Sign-off's extraction at the slow corner reads long nets 1.4 to 1.6 times
+# the capacitance that the global-route estimate gives them (337 fF against
+# 239, and 309 against 193, on two record registers' outputs of the gated
+# layout, limit 300 fF), so repair holds nets to 60% of their limit.
+export CAP_MARGIN = 40
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL_DIR)/pre_route.tcl
 export ANTENNA_CELL = sg13g2_antennanp
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
