@@ -42,3 +42,11 @@ partition_read_ahead,2026-12-21,aoi_tracker,sign-off,0.707,0.000,0.061,0,0,41886
 top_read_ahead_slack,2026-12-21,svendborg_aoi,sign-off slack,0.347,0.000,0.061,,,,2b42fc1
 release_1_0,2026-12-21,aoi_tracker,sign-off,0.707,0.000,0.061,0,0,418860,339f963
 release_1_0,2026-12-21,svendborg_aoi,sign-off,0.347,0.000,0.061,0,0,408496,339f963
+partition_gated_first,2026-12-21,aoi_tracker,sign-off slack power,0.660,0.000,0.072,,,,84bb318
+partition_gated_selects,2026-12-21,aoi_tracker,sign-off slack power,-0.117,-0.117,0.070,,,,84bb318
+partition_gated_margin,2026-12-21,aoi_tracker,sign-off slack power,0.155,0.000,0.040,,,,6b0dcf9
+partition_gated_stitch,2026-12-21,aoi_tracker,sign-off,0.937,0.000,0.060,0,0,392941,6b0dcf9
+top_gated_first,2026-12-21,svendborg_aoi,sign-off slack power electrical,0.815,0.000,0.061,,,,6b0dcf9
+top_gated_cap10,2026-12-21,svendborg_aoi,sign-off slack power electrical,1.180,0.000,0.061,,,,beb02d5
+top_gated_cap25,2026-12-21,svendborg_aoi,sign-off slack electrical,0.611,0.000,0.061,,,,beb02d5
+top_gated_rules,2026-12-21,svendborg_aoi,sign-off partial,1.004,0.000,0.081,0,,417660,48706f0

@@ -363,3 +363,11 @@ fault-load-share:
 	sed 's/\\u_core\.u_clkrst\.divider_q\$$_/\\u_core.u_clkrst.divider_spare_q$$_/' $(firstword $(LOAD_SHARE_NETLISTS)) > $(FAULT_LOAD_SHARE)
 	@grep -q 'divider_spare_q' $(FAULT_LOAD_SHARE) || { echo "FAIL fault load-share: no divider_q in $(firstword $(LOAD_SHARE_NETLISTS))"; false; }
 	@$(call expect_failure,load-share,$(call load_share,$(FAULT_LOAD_SHARE) $(wordlist 2,$(words $(LOAD_SHARE_NETLISTS)),$(LOAD_SHARE_NETLISTS)),$(FAULT_DIR)/load_share),not in the dump)
+
+# every clock gate with the registers behind it, from the synthesized netlists
+GATE_LIST ?= runs/clock_gates.rst
+
+.PHONY: gate-list
+gate-list: $(BUILD)/aoi_tracker/synth.v $(BUILD)/svendborg_aoi/synth.v
+	$(PYTHON) scripts/gate_list.py --netlist aoi_tracker=$(BUILD)/aoi_tracker/synth.v \
+	  --netlist svendborg_aoi=$(BUILD)/svendborg_aoi/synth.v --command "make gate-list" --out $(GATE_LIST)
