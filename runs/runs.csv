@@ -48,5 +48,5 @@ partition_gated_margin,2026-12-21,aoi_tracker,sign-off slack power,0.155,0.000,0
 partition_gated_stitch,2026-12-21,aoi_tracker,sign-off,0.937,0.000,0.060,0,0,392941,6b0dcf9
 top_gated_first,2026-12-21,svendborg_aoi,sign-off slack power electrical,0.815,0.000,0.061,,,,6b0dcf9
 top_gated_cap10,2026-12-21,svendborg_aoi,sign-off slack power electrical,1.180,0.000,0.061,,,,beb02d5
-top_gated_cap25,2026-12-21,svendborg_aoi,sign-off slack electrical,0.611,0.000,0.061,,,,beb02d5
+top_gated_cap25,2026-12-21,svendborg_aoi,sign-off slack electrical,0.611,0.000,0.061,,,,
 top_gated_rules,2026-12-21,svendborg_aoi,sign-off partial,1.004,0.000,0.081,0,,417660,48706f0
