@@ -28,6 +28,10 @@ export TRACK_PITCH_X = 0.48
 export TRACK_PITCH_Y = 0.42
 
 # floorplan
+# The repair margins serve every repair from the floorplan on, so they stand
+# in the first group that uses them.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.3
 export RUN_LIST_MASTER = RM_IHPSG13_1P_512x64_c2_bm_bist
 export RUN_LIST_INSTANCES = u_list*
 export TRACK_STATE_MASTER = RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -58,10 +62,10 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_LEVEL_DIR)/pins.tcl
 export CTS_ARGS = -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.3
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL_DIR)/pre_route.tcl
+export ANTENNA_CELL = sg13g2_antennanp
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # finishing

@@ -29,6 +29,15 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 export DONT_BUFFER_PORTS = 1
 
 # floorplan
+# The repair margins serve every repair from the floorplan on, so they stand
+# in the first group that uses them.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+# Sign-off's extraction at the slow corner reads long nets 1.4 to 1.6 times
+# the capacitance that the global-route estimate gives them (337 fF against
+# 239, and 309 against 193, on two record registers' outputs of the gated
+# layout, limit 300 fF), so repair holds nets to 60% of their limit.
+export CAP_MARGIN = 40
 -include $(LEVEL_BUILD)/die_size.mk
 export FOOTPRINT_TCL = $(FLOW_LEVEL_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
@@ -68,15 +77,8 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.0
 
 # routing
-# Sign-off's extraction at the slow corner reads long nets 1.4 to 1.6 times
-# the capacitance that the global-route estimate gives them (337 fF against
-# 239, and 309 against 193, on two record registers' outputs of the gated
-# layout, limit 300 fF), so repair holds nets to 60% of their limit.
-export CAP_MARGIN = 40
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL_DIR)/pre_route.tcl
 export ANTENNA_CELL = sg13g2_antennanp
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -49,7 +49,7 @@ $(eval $(call content_stamp,$(SVENDBORG)/floorplan.stamp,$(SVENDBORG)/synth.v $(
   $(call svendborg_aoi_config_before,placement)))
 $(eval $(call content_stamp,$(SVENDBORG)/place.stamp,flow/svendborg_aoi/regions.tcl flow/svendborg_aoi/scan.tcl,\
   $(call svendborg_aoi_config_before,clock tree)))
-$(eval $(call content_stamp,$(SVENDBORG)/route.stamp,flow/svendborg_aoi/pre_route.tcl flow/svendborg_aoi/antennas.tcl flow/svendborg_aoi/rules.mk,\
+$(eval $(call content_stamp,$(SVENDBORG)/route.stamp,flow/svendborg_aoi/pre_route.tcl flow/svendborg_aoi/antennas.tcl flow/common/antennas.tcl flow/svendborg_aoi/rules.mk,\
   $(call svendborg_aoi_config_before,finishing)))
 $(eval $(call content_stamp,$(SVENDBORG)/final.stamp,flow/svendborg_aoi/rules.mk flow/svendborg_aoi/fill.py,\
   cat $(SVENDBORG_CONFIG)))
