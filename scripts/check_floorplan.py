@@ -36,6 +36,7 @@ PARTITION = "aoi_tracker"
 SUPPLY_PADS = {"sg13g2_IOPadVdd": "vdd", "sg13g2_IOPadVss": "vss", "sg13g2_IOPadIOVdd": "iovdd",
                "sg13g2_IOPadIOVss": "iovss", "sg13g2_IOPadAnalog": "reserved"}
 PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate|clkbuf)")
+CLOCK_GATE = re.compile(r"sg13g2_slgcp_")
 
 
 class Cannot(Exception):
@@ -565,14 +566,21 @@ class Netlist:
         return [pin for pin, info in self.pins(instance).items() if info[0] == "OUTPUT" and info[1] == "SIGNAL"]
 
     def clock_root(self, instance):
-        """The first driver of the element's clock that is not a buffer or inverter."""
+        """The first driver of the element's clock that is not a buffer, an
+        inverter or a clock gate, which passes every edge in shift."""
         pin = next((p for p in ("CLK", "GATE_N", "GATE", "clk_core") if p in self.pins(instance)), None)
         net = self.net_of.get((instance, pin))
         for _ in range(64):
             driver = self.driver.get(net)
-            if driver is None or driver[0] == "PIN" or not PASS_THROUGH.match(self.master(driver[0])):
+            if driver is None or driver[0] == "PIN":
                 return driver or ("undriven", net)
-            net = self.net_of.get((driver[0], "A"))
+            master = self.master(driver[0])
+            if CLOCK_GATE.match(master):
+                net = self.net_of.get((driver[0], "CLK"))
+            elif PASS_THROUGH.match(master):
+                net = self.net_of.get((driver[0], "A"))
+            else:
+                return driver
         return ("undriven", net)
 
 

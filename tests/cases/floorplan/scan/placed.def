@@ -14,7 +14,7 @@ COMPONENTS 7 ;
     - u_fourth sg13g2_sdfrbpq_1 + PLACED ( 60000 0 ) N ;
     - u_loose sg13g2_sdfrbpq_1 + PLACED ( 70000 0 ) N ;
 END COMPONENTS
-PINS 11 ;
+PINS 12 ;
     - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 0 50000 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 0 52000 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 0 54000 ) N ;
@@ -25,11 +25,13 @@ PINS 11 ;
     - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 100000 56000 ) N ;
     - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 100000 58000 ) N ;
     - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 100000 60000 ) N ;
+    - clk_prof + NET clk_prof + DIRECTION INPUT + USE SIGNAL + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 0 64000 ) N ;
     - enable + NET enable + DIRECTION INPUT + USE SIGNAL + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 0 62000 ) N ;
 END PINS
-NETS 15 ;
+NETS 16 ;
     - clk_core ( PIN clk_core ) ( u_gate CLK ) ( u_first CLK ) ( u_sync.stage1_q CLK ) ( u_third CLK ) ( u_fourth CLK ) ( u_loose CLK ) + USE CLOCK ;
-    - gated_clock ( u_gate GCLK ) ( u_gated CLK ) + USE CLOCK ;
+    - gated_clock ( u_gate GCLK ) + USE CLOCK ;
+    - clk_prof ( PIN clk_prof ) ( u_gated CLK ) + USE CLOCK ;
     - enable ( PIN enable ) ( u_gate GATE ) ;
     - scan_en ( PIN scan_en ) ( u_gate SCE ) ( u_first SCE ) ( u_gated SCE ) ( u_sync.stage1_q SCE ) ( u_third SCE ) ( u_fourth SCE ) ( u_loose SCE ) ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_first SCD ) ;
