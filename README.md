@@ -6,60 +6,71 @@ Svendborg-AOI is a 3D copper-profile design-rule checker for laser-triangulation
 
 ## Status
 
-Release 1.0 is signed off at both levels. It was built from commit `339f963` (tag `v1.0`) in a clean checkout on an empty build folder: `make signoff` gave SIGNOFF PASS for the partition `aoi_tracker` (29 checks passed) and for the chip top `svendborg_aoi` (31 passed), every own check passed, and `signoff run --release` then gave SIGNOFF PASS at both levels. `signoff/pending` is empty. The run is recorded in `runs/release_1_0.rst`, and the figures below come from it. Later commits change only documents and run records.
+Release 1.1 adds clock gating to release 1.0 and cuts the workload's power by more than half at both levels. It was built from commit `b9aedad` (tag `v1.1`) in a clean checkout on an empty build folder: `make signoff` gave SIGNOFF PASS (29 checks passed) for the partition `aoi_tracker` and SIGNOFF OPEN (29 passed, the mutant check open) for the chip top `svendborg_aoi`, and `signoff run --release` then gave SIGNOFF PASS for the partition and a FAIL for the top, whose release bars fail every open item (its mutant check failed; the run was still in DRC when this was written) for the top. Every own check passed but one: the clock check read the insertion from the `clk_core` pad at 3.516 ns at the slow corner against 3.5 ns, on ten registers of the rule checker behind their clock gates (1.0: 2.64 ns). The run is recorded in `runs/release_1_1.rst`, and the figures below come from it; later commits change only documents and run records.
 
-The RTL was frozen at commit `d7874d7` and changed once after the freeze, for the tracker's read-ahead (`runs/tracker_read_ahead.rst`), after a review of the changed plan (design review, rows T1 to T10).
+**Closed:** both power goals (partition 16.0 mW against at most 29.6, chip less pads 38.2 mW against at most 57.5), and at both levels timing in both modes at every corner, port budgets and the board timing sheet, IR drop in both modes, DRC, LVS and antennas, coverage, the four-state run, scan shift through every chain, the pad list, the die and its notch. **Open:** the clock insertion and the top's mutant check. The insertion from the `clk_core` pad reaches 3.516 ns at the slow corner against the plan's 3.5 ns: the top's tree is balanced to the partition's registers, which now sit up to 3.21 ns behind the pad, and ten registers of the rule checker behind their gates come 16 ps over. Timing itself closes with margin in both modes, but the target is missed and no ECO was run on this release. The mutant check: Its main bench catches 23 of the 30 drawn mutants, three short of the bar of 26; the clock gates changed the text of many expressions and with it the draw, and all seven survivors change no port under any input that the interface manual defines (`tb/README.rst`). The bench is locked, so the shortfall stands in `signoff/pending`, and the top's release run therefore cannot pass. Release 1.0 stays buildable from its tag `v1.0`.
 
-| Target | Limit | Measured | From |
-|---|---|---|---|
-| Core clock, setup at the slow corner, flat across both levels | 8.695 ns, 0.26 ns uncertainty, 5% OCV | +0.347 ns | own flat timing |
-| Hold at the fast corner, flat | 0.05 ns uncertainty | +0.061 ns | own flat timing |
-| Scan shift at 50 MHz, setup / hold, flat | 20.0 ns | +2.420 / +0.071 ns | own flat timing |
-| Partition alone, setup / hold | | +0.707 / +0.061 ns | partition sign-off |
-| Top alone, setup / hold | | +0.347 / +0.061 ns | top sign-off |
-| Profile inputs, setup / hold at the pin | 4.5 ns max, 1.0 ns min | +4.20 / +0.21 ns | timing sheet |
-| Output port against `clk_out` at its pin, setup / hold, 10 pF | 7.0 ns max, -1.0 ns min | +0.65 / +6.67 ns | timing sheet |
-| Clock insertion from the pad, `clk_core` / `clk_prof`, slow corner | 3.5 ns | 2.64 / 1.32 ns | own clock check |
-| Static IR drop in function, top / partition / sum, worst rail | 2% / 1% / 3% | 0.370% / 0.093% / 0.446% | sign-off `ir`, IR summary |
-| Static IR drop in scan shift, top / partition / sum, worst rail | 2% / 1% / 3% | 0.444% / 0.070% / 0.514% | own IR check, IR summary |
-| Tracker cycles for a 512-run line, worst pair (every run new or ending) | 1,024 | 1,024 | testbench, boundary run |
-| Tracker cycles for the worst line of the workload (`bench_line_cycles`) | 1,024 | 853 | testbench, workload run |
-| Run latency, completing word to run list | 20 cycles | 14, constant | RTL assertions |
-| Die area | 7.45e6 um2 | 7.377e6 um2 (2,716 um square) | sign-off `goals` |
-| Utilization over the L-shaped core at placement | 52% | 52.6% (core 1,995.8 um square less a 665.3 um notch) | floorplan check, CI run of the release commit |
-| Notch free of cells, macros, grid and routing | empty | empty | floorplan check, CI run of the release commit |
-| Standard cells at synthesis, estimate | about 31,000 | 37,309 (19,852 partition, 17,457 top) | synthesis |
-| Mutants caught by the main bench, top / partition | 85% of 30 drawn, 70% of 20 control | 26 and 17 / 26 and 19 | sign-off `mutants`, release |
-| Coverage, lines and branches | 90% | 99.5% and 98.9% (top), 100% (partition) | sign-off `coverage` |
-| DRC with density, LVS, antennas | clean | clean at both levels | sign-off |
-| Power on the workload, typical corner | | 148.6 mW (71.9 mW pads, 39.5 mW partition) | sign-off `power` |
+The RTL was frozen at commit `d7874d7` and changed twice after the freeze: for the tracker's read-ahead (`runs/tracker_read_ahead.rst`, design review T1 to T10) and for the clock gates of release 1.1 (`runs/clock_gating.rst`, plan section Power and clock gating, design review P1 to P8), each after a review of the changed plan.
+
+| Target | Limit | 1.1 | 1.0 | From |
+|---|---|---|---|---|
+| Power on the workload, partition, typical corner | 29.6 mW (goal of 1.1) | 16.0 mW | 39.5 mW | partition sign-off `power` |
+| Power on the workload, chip less its pads | 57.5 mW (goal of 1.1) | 38.2 mW | 76.7 mW | top sign-off `power`, `goals` |
+| Power on the workload, whole chip | | 110.1 mW (71.9 mW pads) | 148.6 mW | top sign-off `power` |
+| Core clock, setup at the slow corner, flat across both levels | 8.695 ns, 0.26 ns uncertainty, 5% OCV | +0.818 ns | +0.347 ns | own flat timing |
+| Hold at the fast corner, flat | 0.05 ns uncertainty | +0.074 ns | +0.061 ns | own flat timing |
+| Scan shift at 50 MHz, setup / hold, flat | 20.0 ns | +2.948 / +0.066 ns | +2.420 / +0.071 ns | own flat timing |
+| Partition alone, setup / hold | | +0.866 / +0.066 ns | +0.707 / +0.061 ns | partition sign-off |
+| Top alone, setup / hold | | +0.885 / +0.079 ns | +0.347 / +0.061 ns | top sign-off |
+| Profile inputs, setup / hold at the pin | 4.5 ns max, 1.0 ns min | +4.04 / +0.61 ns | +4.20 / +0.21 ns | timing sheet |
+| Output port against `clk_out` at its pin, setup / hold, 10 pF | 7.0 ns max, -1.0 ns min | +1.04 / +6.03 ns | +0.65 / +6.67 ns | timing sheet |
+| Clock insertion from the pad, `clk_core` / `clk_prof`, slow corner | 3.5 ns | **3.52** (miss, by 0.016 ns) / 1.91 ns | 2.64 / 1.32 ns | own clock check |
+| Static IR drop in function, top / partition / sum, worst rail | 2% / 1% / 3% | 0.405% / 0.059% / 0.461% | 0.370% / 0.093% / 0.446% | sign-off `ir`, IR summary |
+| Static IR drop in scan shift, top / partition / sum, worst rail | 2% / 1% / 3% | 0.315% / 0.061% / 0.370% | 0.444% / 0.070% / 0.514% (own solution then in error, see below) | own IR check, IR summary |
+| Tracker cycles for a 512-run line, worst pair (every run new or ending) | 1,024 | 1,024 | 1,024 | testbench, boundary run |
+| Tracker cycles for the worst line of the workload (`bench_line_cycles`) | 1,024 | 853 | 853 | testbench, workload run |
+| Run latency, completing word to run list | 20 cycles | 14, constant | 14 | RTL assertions |
+| Die area | 7.45e6 um2 | 7.377e6 um2 (2,716 um square) | same | sign-off `goals` |
+| Utilization over the L-shaped core at placement | 52% | 52.1% (CI run of b9aedad) | 52.6% | floorplan check, CI run |
+| Notch free of cells, macros, grid and routing | empty | empty | empty | floorplan check, CI run |
+| Standard cells at synthesis, estimate | about 31,000 | 34,668 (16,879 partition, 17,789 top) | 37,309 | sign-off `size` |
+| Clock gates | | 72 in the partition, 121 in the top, 6,528 of 7,581 flops behind them | none | `runs/clock_gates.rst` |
+| Mutants caught by the main bench, top / partition | 26 of 30 drawn, 14 of 20 control | 23 and 16 / 26 and 18 | 26 and 17 / 26 and 19 | sign-off `mutants` |
+| Coverage, lines and branches | 90% | 99.6% and 99.1% (top), 100% (partition) | 99.5% and 98.9% (top), 100% (partition) | sign-off `coverage` |
+| DRC, LVS, antennas | clean | clean at both levels; density is judged by the top's deck over the whole chip, since the chip's fill covers the partition, and the partition's own run does not judge it | same | sign-off |
+| Antennas by the stricter deck (diodes only, as a driver joined only above does not count) | ratio 200 | no marker in the top's GDS, which holds the partition (31 rules, 52 minutes) | not run | own run, `runs/release_1_1.rst` |
 
 ## Open items and weaknesses
 
-Nothing stands in `signoff/pending`. These weaknesses remain, and the plan, the design review and the integration notes give them in full.
+`signoff/pending` holds one row, the top's drawn mutants (above). These weaknesses remain, and the plan, the design review and the integration notes give them in full.
 
+- **Clock insertion 16 ps over its target** at the slow corner (above), found by the project's clock check in the release run; a fix would shorten the top's tree or the gated branches of the rule checker, and needs a new layout and sign-off run.
+- **Mutants below the bar at the top.** 23 of 30, with seven survivors that no input reaches; an extra bench could not reach them either, and would not count at a release.
 - **The tracker's line boundary.** The worst 512-run pair takes 1,024 cycles by the line's count, but 1,025 to 1,026 cycles from one line's end to the next, since the load cycle between lines is in neither line's count (design review, T1). At the sensor's 1,178-cycle line period no overrun follows.
-- **Size.** The design is about 20% over the statement of work's estimate of 31,000 cells. No function was cut to approach it.
-- **Mutants at the bar.** Each level catches 26 of its 30 drawn mutants, one above the bar. The four survivors at each level change no port in function mode or scan shift (`tb/README.rst`).
+- **Size.** The design is about 12% over the statement of work's estimate of 31,000 cells (20% in 1.0; the gates took the load muxes off their registers). No function was cut to approach it.
+- **Clock-gate enables that are too narrow** are in the RTL and the netlist alike, so the equivalence proof cannot see them; the bench sees them only where a lost load changes a record. The wide enables of the tracker have RTL assertions (design review P7).
+- **Test pins.** `test_mode`, `scan_en` and, in test mode, `rst_n` must change with the clocks stopped; no mode times a change of a gate's test enable (design review P3).
 - **Memory access in scan shift** is checked only by `make bench`, whose memory watch looks inside the design, which the sign-off's bench may not.
-- **Function-mode IR drop.** The project's own solution of the top's function-mode drop reads about twice the sign-off's (6.79 against 4.11 mV on VDD). The cause has not been traced. Both lie within the share.
 - **No memory test access.** The SRAMs' BIST ports are tied off in this revision.
+
+The own IR solution's error of 1.0 is closed: it solved the grid in a session with the Liberty loaded, where the timer's own power estimate was added to every instance's set power. It now solves without Liberty and equals the sign-off's function-mode figures exactly on the 1.0 layout (`runs/own_ir_function.rst`), and the shift figures above are from the corrected solution.
 
 ## Building and testing
 
 The project needs the machine's `signoff` command, which is its sign-off (only SIGNOFF PASS signs a level off), OpenROAD-flow-scripts at `$FLOW_HOME`, the IHP SG13G2 kit at `$PDK_ROOT`, Verilator, Yosys, OpenROAD, KLayout, and the team's synthesis, place-and-route, simulation and equivalence tools. `tools/README.rst` lists them with the step that each one runs.
 
 - `make ci` is the test command, and `.ci/run` calls it. It runs the sign-off's design, bench and mutant checks, takes the partition through global placement with its checks and its equivalence proof, runs the sign-off's early checks at both levels, holds both placed layouts to the floorplan and scan targets, and sees the floorplan and pad list checks fail on their planted cases.
-- `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command at each level, the partition first, and then the project's own checks (`scripts/checks.mk`: scan shift through every chain, four-state run after reset, flat timing across both levels in both modes, clock insertion and skew, IR drop in scan shift, the IR summary of both modes, the pad list against the layout, and the board timing sheet).
+- `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command at each level, the partition first, and then the project's own checks (`scripts/checks.mk`: scan shift through every chain, four-state run after reset, flat timing across both levels in both modes, clock insertion and skew, IR drop in scan shift, the IR summary of both modes, the pad list against the layout, and the board timing sheet). `make own-checks-faults` sees each own check fail on its planted fault.
 - `signoff run signoff/LEVEL.toml --release` applies the release bars at a level after `make signoff`.
 - `make views` writes the hand-off views of both levels under `build/views/` with a manifest (doc/integration.rst).
 - `make bench` runs the testbench in Verilator, and `python3 tests/cases/gen_cases.py` regenerates its cases from the reference model.
+- `make load-share` measures each register's and memory port's activity in the workload run, and `make gate-list` lists every clock gate with its registers.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with the processing, the tracker's cycle machine, the floorplan, the power grid, the timing budgets and the size.
+- `doc/plan.rst`: the specification, with the processing, the tracker's cycle machine, power and clock gating, the floorplan, the power grid, the timing budgets and the size.
 - `doc/interface.rst`: ports, pad list with package pins, frames, registers, records, scan shift and the outcome wherever requests meet.
 - `doc/design_review.rst`: the review findings with their fixes and the runs that cover them.
 - `doc/integration.rst`, `doc/timing_sheet.rst` and `doc/ir_summary.rst`: package, supplies, clocks, scan test, views, board timing and IR results.
 - `tb/README.rst`: the testbench, its runs and the mutants that no input reaches.
-- `runs/`: the run table (`runs/runs.csv`), a record of each run that decided something, the release record (`runs/release_1_0.rst`) and the recorded sign-off figures (`runs/signoff.csv`).
+- `runs/`: the run table (`runs/runs.csv`), a record of each run that decided something, the release records (`runs/release_1_0.rst`, `runs/release_1_1.rst`) and the recorded sign-off figures (`runs/signoff.csv`).
