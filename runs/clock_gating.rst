@@ -124,3 +124,10 @@ Timing and clock figures that moved
      - 1,886 to 1,887 flops, 35 lockup latches (partition: none)
 
 The macro select and gate-enable slacks were read in an OpenSTA session on the partition's final layout and sign-off's slow-corner extraction of it; the rest come from the sign-off runs and the flow's logs. The flat timing, clock insertion and IR figures of 1.1 are the release run's (``runs/release_1_1.rst``).
+
+Clock insertion after the release
+---------------------------------
+
+The release run's clock check read 3.516 ns from the ``clk_core`` pad to ten registers of the rule checker at the slow corner, against 3.5 ns (1.0: 2.64 ns). A flat session on the release layouts shows the path to ``u_core.u_rules.run_count_q[3]``: the pad, 27 cells of the top's tree, most of them fanout-one inverters that pad the branch, to the rule checker's run gate at 1.97 ns; the gate itself, 0.17 ns; and nine levels below the gate to the register. The top's tree is balanced to the partition's registers, which sit up to 3.21 ns behind the pad, and the branches behind the top's gates end up to 0.31 ns after them.
+
+One experiment followed: the top's tree with a skew bound of 0.15 ns (``-max_skew``, as the partition's), from the clock tree on. The tree builder's own report gave a latency of 1.82 to 3.80 ns against 1.69 to 3.55 ns without the bound, and 1,590 clock buffers against 1,530, so the run was stopped after the tree and the setting was not kept. The insertion stays open. Shortening the partition's own tree, which every top register is balanced to, or taking the gated branches of the rule checker off the padded path, are the next things to try; either needs a new layout and a new sign-off run of both levels.
