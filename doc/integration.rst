@@ -146,7 +146,7 @@ What was run
    * - ``make signoff`` from a clean checkout: the sign-off at both levels, then the own checks
      - SIGNOFF PASS for ``aoi_tracker``, SIGNOFF OPEN for ``svendborg_aoi`` (29 passed, the mutant check open); every own check passed but the clock check's insertion at the slow corner (3.516 ns against 3.5)
    * - ``signoff run --release`` at both levels
-     - SIGNOFF PASS for ``aoi_tracker``; FAIL (the open mutant check fails at a release; the run was still in DRC when this was written) for ``svendborg_aoi``
+     - SIGNOFF PASS for ``aoi_tracker``; SIGNOFF FAIL (29 passed; the open mutant check fails, since a release allows no open item) for ``svendborg_aoi``
    * - ``make views``
      - 12 files a level with their manifest
    * - ``make own-checks-faults``

@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is release 1.0 with clock gating (``runs/clock_gating.rst``). It was built from commit ``b9aedad`` in a fresh clone with an empty build folder, in one session from 23:40 to 02:05 with the top's release run still in DRC: ``make signoff`` (127 minutes), ``signoff run --release`` at each level into a folder of its own, the partition's after its level had passed in ``make signoff`` and the top's beside the top's own checks, then ``make views`` and ``make own-checks-faults``. The partition is signed off. The top is not: its mutant check stands open, and the project's clock check found the insertion 16 ps over its target.
+Release 1.1 is release 1.0 with clock gating (``runs/clock_gating.rst``). It was built from commit ``b9aedad`` in a fresh clone with an empty build folder, in one session from 23:40 to 02:10, when the top's release run ended: ``make signoff`` (127 minutes), ``signoff run --release`` at each level into a folder of its own, the partition's after its level had passed in ``make signoff`` and the top's beside the top's own checks, then ``make views`` and ``make own-checks-faults``. The partition is signed off. The top is not: its mutant check stands open, and the project's clock check found the insertion 16 ps over its target.
 
 A first attempt from commit ``769016f`` was stopped when the partition's antenna check failed on a track-state address net (ratio 256 against 200). The clean build had placed the partition differently from the incremental build that the earlier runs judged: the flow's repair margins stood in the clock-tree group of the configuration, so the incremental build had placed the partition without the 0.3 ns setup margin that the floorplan's repair also reads. The margins now stand in the floorplan group, the partition puts a diode beside each SRAM signal input, and both levels were built afresh and judged again before this run.
 
@@ -18,7 +18,7 @@ A first attempt from commit ``769016f`` was stopped when the partition's antenna
    signoff run signoff/aoi_tracker.toml --release
    SIGNOFF PASS aoi_tracker: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
    signoff run signoff/svendborg_aoi.toml --release
-   FAIL  mutants (an open item fails at a release); DRC still running when this record was written
+   SIGNOFF FAIL svendborg_aoi (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, rebuilt, faults
 
    make views
    PASS views aoi_tracker: 12 files in build/views/aoi_tracker, commit b9aedadfc1 (tree not clean), 2 s

@@ -6,7 +6,7 @@ Svendborg-AOI is a 3D copper-profile design-rule checker for laser-triangulation
 
 ## Status
 
-Release 1.1 adds clock gating to release 1.0 and cuts the workload's power by more than half at both levels. It was built from commit `b9aedad` (tag `v1.1`) in a clean checkout on an empty build folder: `make signoff` gave SIGNOFF PASS (29 checks passed) for the partition `aoi_tracker` and SIGNOFF OPEN (29 passed, the mutant check open) for the chip top `svendborg_aoi`, and `signoff run --release` then gave SIGNOFF PASS for the partition and a FAIL for the top, whose release bars fail every open item (its mutant check failed; the run was still in DRC when this was written) for the top. Every own check passed but one: the clock check read the insertion from the `clk_core` pad at 3.516 ns at the slow corner against 3.5 ns, on ten registers of the rule checker behind their clock gates (1.0: 2.64 ns). The run is recorded in `runs/release_1_1.rst`, and the figures below come from it; later commits change only documents and run records.
+Release 1.1 adds clock gating to release 1.0 and cuts the workload's power by more than half at both levels. It was built from commit `b9aedad` (tag `v1.1`) in a clean checkout on an empty build folder: `make signoff` gave SIGNOFF PASS (29 checks passed) for the partition `aoi_tracker` and SIGNOFF OPEN (29 passed, the mutant check open) for the chip top `svendborg_aoi`, and `signoff run --release` then gave SIGNOFF PASS for the partition and SIGNOFF FAIL for the top (29 passed; its open mutant check fails, since a release allows no open item) for the top. Every own check passed but one: the clock check read the insertion from the `clk_core` pad at 3.516 ns at the slow corner against 3.5 ns, on ten registers of the rule checker behind their clock gates (1.0: 2.64 ns). The run is recorded in `runs/release_1_1.rst`, and the figures below come from it; later commits change only documents and run records.
 
 **Closed:** both power goals (partition 16.0 mW against at most 29.6, chip less pads 38.2 mW against at most 57.5), and at both levels timing in both modes at every corner, port budgets and the board timing sheet, IR drop in both modes, DRC, LVS and antennas, coverage, the four-state run, scan shift through every chain, the pad list, the die and its notch. **Open:** the clock insertion and the top's mutant check. The insertion from the `clk_core` pad reaches 3.516 ns at the slow corner against the plan's 3.5 ns: the top's tree is balanced to the partition's registers, which now sit up to 3.21 ns behind the pad, and ten registers of the rule checker behind their gates come 16 ps over. Timing itself closes with margin in both modes, but the target is missed and no ECO was run on this release. The mutant check: Its main bench catches 23 of the 30 drawn mutants, three short of the bar of 26; the clock gates changed the text of many expressions and with it the draw, and all seven survivors change no port under any input that the interface manual defines (`tb/README.rst`). The bench is locked, so the shortfall stands in `signoff/pending`, and the top's release run therefore cannot pass. Release 1.0 stays buildable from its tag `v1.0`.
 
