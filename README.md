@@ -6,9 +6,9 @@ Svendborg-AOI is a 3D copper-profile design-rule checker for laser-triangulation
 
 ## Status
 
-Release 1.1 adds clock gating to release 1.0 and cuts the workload's power by more than half at both levels. It was built from commit `b9aedad` (tag `v1.1`) in a clean checkout on an empty build folder: `make signoff` gave SIGNOFF PASS (29 checks passed) for the partition `aoi_tracker` and SIGNOFF OPEN (29 passed, the mutant check open) for the chip top `svendborg_aoi`, and `signoff run --release` then gave SIGNOFF PASS for the partition and SIGNOFF FAIL for the top (29 passed; its open mutant check fails, since a release allows no open item) for the top. Every own check passed but one: the clock check read the insertion from the `clk_core` pad at 3.516 ns at the slow corner against 3.5 ns, on ten registers of the rule checker behind their clock gates (1.0: 2.64 ns). The run is recorded in `runs/release_1_1.rst`, and the figures below come from it; later commits change only documents and run records.
+Release 1.1 adds clock gating to release 1.0 and cuts the workload's power by more than half at both levels. It was built from commit `b9aedad` (tag `v1.1`) in a clean checkout on an empty build folder: `make signoff` gave SIGNOFF PASS (29 checks passed) for the partition `aoi_tracker` and SIGNOFF OPEN (29 passed, the mutant check open) for the chip top `svendborg_aoi`, and `signoff run --release` then gave SIGNOFF PASS for the partition and SIGNOFF FAIL for the top (29 passed; its open mutant check fails, since a release allows no open item). Every own check passed but one: the clock check read the insertion from the `clk_core` pad at 3.516 ns at the slow corner against 3.5 ns, on ten registers of the rule checker behind their clock gates (1.0: 2.64 ns). The run is recorded in `runs/release_1_1.rst`, and the figures below come from it; later commits change only documents and run records.
 
-**Closed:** both power goals (partition 16.0 mW against at most 29.6, chip less pads 38.2 mW against at most 57.5), and at both levels timing in both modes at every corner, port budgets and the board timing sheet, IR drop in both modes, DRC, LVS and antennas, coverage, the four-state run, scan shift through every chain, the pad list, the die and its notch. **Open:** the clock insertion and the top's mutant check. The insertion from the `clk_core` pad reaches 3.516 ns at the slow corner against the plan's 3.5 ns: the top's tree is balanced to the partition's registers, which now sit up to 3.21 ns behind the pad, and ten registers of the rule checker behind their gates come 16 ps over. Timing itself closes with margin in both modes, but the target is missed and no ECO was run on this release. The mutant check: Its main bench catches 23 of the 30 drawn mutants, three short of the bar of 26; the clock gates changed the text of many expressions and with it the draw, and all seven survivors change no port under any input that the interface manual defines (`tb/README.rst`). The bench is locked, so the shortfall stands in `signoff/pending`, and the top's release run therefore cannot pass. Release 1.0 stays buildable from its tag `v1.0`.
+**Closed:** both power goals (partition 16.0 mW against at most 29.6, chip less pads 38.2 mW against at most 57.5), and at both levels timing in both modes at every corner, port budgets and the board timing sheet, IR drop in both modes, DRC, LVS and antennas, coverage, the four-state run, scan shift through every chain, the pad list, the die and its notch. **Open:** the clock insertion and the top's mutant check. The insertion from the `clk_core` pad reaches 3.516 ns at the slow corner against the plan's 3.5 ns: the top's tree is balanced to the partition's registers, which now sit up to 3.21 ns behind the pad, and ten registers of the rule checker behind their gates come 16 ps over. Timing itself closes with margin in both modes, but the target is missed and no ECO was run on this release. In the mutant check, the top's main bench catches 23 of the 30 drawn mutants, three short of the bar of 26; the clock gates changed the text of many expressions and with it the draw, and all seven survivors change no port under any input that the interface manual defines (`tb/README.rst`). The bench is locked, so the shortfall stands in `signoff/pending`, and the top's release run therefore cannot pass. Release 1.0 stays buildable from its tag `v1.0`.
 
 The RTL was frozen at commit `d7874d7` and changed twice after the freeze: for the tracker's read-ahead (`runs/tracker_read_ahead.rst`, design review T1 to T10) and for the clock gates of release 1.1 (`runs/clock_gating.rst`, plan section Power and clock gating, design review P1 to P8), each after a review of the changed plan.
 
