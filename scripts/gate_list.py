@@ -2,24 +2,23 @@
 
 Writes an RST table: gate instance, flops behind it, and the register groups
 (bit indices folded), from the gate's GCLK net to the CLK pins of flip-flops.
-Fails when the netlist has no gate or a gate drives no flip-flop.
+Fails when a netlist has no gate or a gate drives no flip-flop.
 """
 import argparse
 import collections
 import re
 import sys
 
-INSTANCE = re.compile(r"\n\s*(sg13g2_\w+)\s+(\\?\S+)\s*\((.*?)\);", re.S)
-PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+from check_inputs import Cannot
+from load_share import read_netlists
+from timing_sheet import table
 
 
 def gates_of(path, gate_cell):
-    text = open(path).read()
+    modules, top = read_netlists([path])
     gated = {}
     clocked = collections.defaultdict(list)
-    for cell, name, body in INSTANCE.findall(text):
-        pins = {pin: net.strip() for pin, net in PIN.findall(body)}
-        name = name.lstrip("\\")
+    for cell, name, pins in modules[top].instances:
         if cell == gate_cell:
             gated[pins["GCLK"]] = name
         elif "CLK" in pins and "Q" in pins:
@@ -45,22 +44,27 @@ def main():
     failed = False
     for entry in args.netlist:
         level, path = entry.split("=", 1)
-        gated, clocked = gates_of(path, args.gate_cell)
+        try:
+            gated, clocked = gates_of(path, args.gate_cell)
+        except Cannot as error:
+            print("FAIL gate list %s: %s" % (level, error))
+            failed = True
+            continue
         if not gated:
             print("FAIL gate list %s: no %s in %s" % (level, args.gate_cell, path))
             failed = True
             continue
         total = sum(len(clocked.get(net, [])) for net in gated)
         flops = sum(len(names) for names in clocked.values())
-        lines += ["%s: %d gates, %d of its %d flip-flops behind them." % (level, len(gated), total, flops), "",
-                  ".. list-table::", "   :header-rows: 1", "", "   * - Gate", "     - Flops", "     - Registers"]
+        rows = []
         for net, gate in sorted(gated.items(), key=lambda item: item[1]):
             behind = clocked.get(net, [])
             if not behind:
                 print("FAIL gate list %s: %s clocks no flip-flop" % (level, gate))
                 failed = True
-            lines += ["   * - ``%s``" % gate.replace(".u_gate", ""), "     - %d" % len(behind), "     - %s" % group(behind)]
-        lines.append("")
+            rows.append(["``%s``" % gate.replace(".u_gate", ""), str(len(behind)), group(behind)])
+        lines += ["%s: %d gates, %d of its %d flip-flops behind them." % (level, len(gated), total, flops), "",
+                  *table(["Gate", "Flops", "Registers"], rows), ""]
         print("gate list %s: %d gates, %d flops behind them" % (level, len(gated), total))
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines))
