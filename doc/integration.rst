@@ -121,7 +121,7 @@ The partition's LEF and Liberty are the ones that its flow wrote, one corner per
 Known weaknesses
 ----------------
 
-``signoff/pending`` holds one row: the top's drawn mutants. These weaknesses remain.
+``signoff/pending`` holds two rows: the top's drawn mutants, and the clock insertion as a row of the project's own. These weaknesses remain.
 
 - The top's main bench catches 23 of its 30 drawn mutants, three short of the bar of 26, so the top's release run cannot pass. The clock gates changed the text of many expressions and with it the draw, and all seven survivors change no port under any input that the interface manual defines (the testbench notes); the bench is locked, and no run could reach them. The partition catches 26 of 30.
 - The worst 512-run tracker pair takes 1,024 cycles by the line's count and 1,025 to 1,026 from one line's end to the next, since the load cycle between lines is in neither line's count (design review, T1). At the sensor's 1,178-cycle line period no overrun follows.

@@ -8,7 +8,7 @@ What changed
 
 - RTL: 72 gates in the partition and 121 in the top after synthesis, each through ``aoi_clk_gate`` around the library's scan clock gate, open in reset and in scan shift. Every bench run passed in Verilator and in four states before layout, and a cycle-by-cycle comparison of the signals between the top's units against the 1.0 RTL found them equal wherever valid.
 - Memory selects: the tracker's track-state and run-list reads are selected only when a read is issued. In 1.0 the track-state read ports were selected in 33.5% of the workload's cycles and 18.6% read a word that nothing took (``make load-share``).
-- Synthesis may use the scan clock gate that the RTL instantiates; the equivalence job takes library clock gates as their registers' enables. eqcheck proved the partition's final netlist equal to its RTL in 13 s.
+- Synthesis may use the scan clock gate that the RTL instantiates; the equivalence job takes library clock gates as their registers' enables. The equivalence tool proved the partition's final netlist equal to its RTL in 13 s (``make equiv-netlist-aoi_tracker``).
 - Scan stitching counts a branch behind a gate as its gate's clock.
 - Repair margins: 0.3 ns of setup in the partition, and 40% of capacitance in the top after global routing.
 

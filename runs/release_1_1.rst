@@ -81,4 +81,4 @@ The stricter antenna deck of the machine's notes (a run-time copy of the kit's d
 
 CI (``.ci/run`` with an empty HOME, four threads) passed on the release commit in 13 minutes.
 
-Open after this release: the top's mutant check (23 of 30 drawn, in ``signoff/pending``, ``tb/README.rst``) and the clock insertion, 16 ps over at the slow corner. No ECO was run on the release layouts.
+Open after this release: the top's mutant check (23 of 30 drawn, in ``signoff/pending``, ``tb/README.rst``) and the clock insertion (a row of the project's own in ``signoff/pending``, added after this run), 16 ps over at the slow corner. No ECO was run on the release layouts.

@@ -12,7 +12,7 @@ Release 1.1 adds clock gating to release 1.0 and cuts the workload's power by mo
 
 The RTL was frozen at commit `d7874d7` and changed twice after the freeze: for the tracker's read-ahead (`runs/tracker_read_ahead.rst`, design review T1 to T10) and for the clock gates of release 1.1 (`runs/clock_gating.rst`, plan section Power and clock gating, design review P1 to P8), each after a review of the changed plan.
 
-| Target | Limit | 1.1 | 1.0 | From |
+| Target | Limit | 1.1 (release run, `b9aedad`) | 1.0 (release run, `339f963`) | From |
 |---|---|---|---|---|
 | Power on the workload, partition, typical corner | 29.6 mW (goal of 1.1) | 16.0 mW | 39.5 mW | partition sign-off `power` |
 | Power on the workload, chip less its pads | 57.5 mW (goal of 1.1) | 38.2 mW | 76.7 mW | top sign-off `power`, `goals` |
@@ -42,7 +42,7 @@ The RTL was frozen at commit `d7874d7` and changed twice after the freeze: for t
 
 ## Open items and weaknesses
 
-`signoff/pending` holds one row, the top's drawn mutants (above). These weaknesses remain, and the plan, the design review and the integration notes give them in full.
+`signoff/pending` holds two rows, each with its figure and cause: the top's drawn mutants (the sign-off's row), and the clock insertion (a row of the project's own, `own-checks:clock-tree:insertion`, which the sign-off command reads but does not judge; added after the release run). These weaknesses remain, and the plan, the design review and the integration notes give them in full.
 
 - **Clock insertion 16 ps over its target** at the slow corner (above), found by the project's clock check in the release run; a fix would shorten the top's tree or the gated branches of the rule checker, and needs a new layout and sign-off run.
 - **Mutants below the bar at the top.** 23 of 30, with seven survivors that no input reaches; an extra bench could not reach them either, and would not count at a release.
