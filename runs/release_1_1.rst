@@ -7,6 +7,14 @@ A first attempt from commit ``769016f`` was stopped when the partition's antenna
 
 .. code-block:: text
 
+   first attempt, 769016f, make signoff at the partition
+   FAIL  antenna      0 of 1 items passed, 82 s
+           fail nets: 1 nets break an antenna rule: net1930 on Metal4 at u_state0.u_macro/A_ADDR[3] (ratio 256.30, at most 200.00)
+   the same check on the rebuilt partition (b234aea, 256 diodes at the SRAM inputs)
+   PASS  antenna      1 of 1 items passed, 46 s
+
+.. code-block:: text
+
    make signoff
    SIGNOFF PASS aoi_tracker: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
    SIGNOFF OPEN svendborg_aoi (not signed off): 29 passed; open: mutants; not applicable: lock, frozen, rebuilt, faults
