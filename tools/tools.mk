@@ -9,6 +9,14 @@ POPPY ?= poppy
 # the flow runs every layout step in the router
 FLOW_TOOLS = OPENROAD_EXE=$(LAYPNR)
 
+# the router's own steps in the top's routing: wire estimates from the
+# extraction rules before global routing, and a repair on extracted wires
+# after detailed routing
+ROUTE_ESTIMATE = $(abspath tools/route_estimate.tcl)
+ROUTED_REPAIR = $(abspath tools/routed_repair.tcl)
+ROUTER_STEPS = $(ROUTE_ESTIMATE) $(ROUTED_REPAIR)
+ROUTER_STEPS_FLOW = ROUTE_ESTIMATE_TCL=$(ROUTE_ESTIMATE) POST_DETAIL_ROUTE_TCL=$(ROUTED_REPAIR)
+
 KIT_DIR ?= $(PDK_ROOT)/ihp-sg13g2
 KIT_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(KIT_DIR)/libs.ref/sg13g2_sram
