@@ -73,12 +73,22 @@ export SCAN_REPORT = $(LEVEL_BUILD)/scan_chains.txt
 export PARTITION_CHAINS = $(PARTITION_VIEWS)/scan_chains.txt
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The leaves drive at most eight pins (the library's fanout limit). The tree
+# builder picks its own distance between buffers: a fixed 100 um (taken as
+# 151 um) made the trunk from the clk_core pad a chain of about 25 inverters,
+# 1.7 ns to the partition's clock pin, and put the gated registers 3.52 ns
+# behind the pad at the slow corner. The skew bound keeps the top's registers
+# together: trees built on the placed layout with bounds of 0.15, 0.2 and
+# 0.3 ns reached the last register at 2.78, 2.49 and 2.57 ns at the slow
+# corner, and 2.58 ns with none.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON)/cts_repair.tcl
 
 # routing
+# hold slack kept in hand by the repair on extracted wires after detailed
+# routing, for what sign-off's extraction may still differ by
+export ROUTED_HOLD_MARGIN = 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL_DIR)/pre_route.tcl
 export ANTENNA_CELL = sg13g2_antennanp
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

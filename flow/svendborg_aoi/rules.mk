@@ -23,7 +23,7 @@ SVENDBORG_RESULTS = $(SVENDBORG_WORK)/results/ihp-sg13g2/svendborg_aoi/base
 SVENDBORG_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(SVENDBORG_CONFIG)) WORK_HOME=$(abspath $(SVENDBORG_WORK)) \
   LEVEL_SDC=$(abspath $(svendborg_aoi_FLOW_SDC)) LEVEL_BUILD=$(abspath $(SVENDBORG)) \
-  PARTITION_VIEWS=$(abspath $(BUILD)/aoi_tracker) NUM_CORES=$(THREADS) $(FLOW_TOOLS)
+  PARTITION_VIEWS=$(abspath $(BUILD)/aoi_tracker) NUM_CORES=$(THREADS) $(FLOW_TOOLS) $(ROUTER_STEPS_FLOW)
 SVENDBORG_PARTITION = $(addprefix $(BUILD)/aoi_tracker/,aoi_tracker.lef final.gds placed.def scan_chains.txt \
   aoi_tracker_slow.lib aoi_tracker_typ.lib aoi_tracker_fast.lib)
 SVENDBORG_LEFS = $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -49,7 +49,7 @@ $(eval $(call content_stamp,$(SVENDBORG)/floorplan.stamp,$(SVENDBORG)/synth.v $(
   $(call svendborg_aoi_config_before,placement)))
 $(eval $(call content_stamp,$(SVENDBORG)/place.stamp,flow/svendborg_aoi/regions.tcl flow/svendborg_aoi/scan.tcl,\
   $(call svendborg_aoi_config_before,clock tree)))
-$(eval $(call content_stamp,$(SVENDBORG)/route.stamp,flow/svendborg_aoi/pre_route.tcl flow/svendborg_aoi/antennas.tcl flow/common/antennas.tcl flow/svendborg_aoi/rules.mk,\
+$(eval $(call content_stamp,$(SVENDBORG)/route.stamp,flow/svendborg_aoi/pre_route.tcl flow/svendborg_aoi/antennas.tcl flow/common/antennas.tcl flow/common/via_resistance.tcl flow/svendborg_aoi/rules.mk $(ROUTER_STEPS),\
   $(call svendborg_aoi_config_before,finishing)))
 $(eval $(call content_stamp,$(SVENDBORG)/final.stamp,flow/svendborg_aoi/rules.mk flow/svendborg_aoi/fill.py,\
   cat $(SVENDBORG_CONFIG)))
