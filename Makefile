@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/aoi_tracker/rules.mk
 include flow/svendborg_aoi/rules.mk
 include tb/bench.mk
+include tb/overload.mk
 include signoff/signoff.mk
 -include scripts/checks.mk
 include scripts/views.mk

@@ -151,3 +151,10 @@ reason = "scan flops are swapped in after the floorplan, chains stitched after g
 figure = "core_power_mw"
 value = "power_mw - pad_power_mw"
 max = 57.5
+
+# the host past four outstanding reads, and the crossing FIFO filled with
+# clk_core stopped; counts in the bench's checks but not at a release
+[[extra_bench]]
+top = "tb_overload"
+files = ["tb/tb_overload.sv"]
+plusargs = ["+test=reply_flood", "+test=fifo_overflow"]
