@@ -526,7 +526,7 @@ Gating inferred by synthesis is not used: every gate above is in the RTL, and th
 Clock tree through the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each gate is a cell of the netlist, placed by the placer with its enable logic and its registers, and the tree builder builds a tree below each gate and balances the gated branches against the free ones. The tree's settings: the skew limit stays at 0.15 ns, the leaves drive at most eight pins (the library's fanout limit), and the gates' own clock pins, which are timed for setup of the enable, come from the same tree. The insertion from the pad must stay within 3.5 ns at the slow corner, and the project's clock-tree check measures it and the skew at the port registers from the flat timing sessions. The top's tree is balanced to the partition's registers, whose insertion the gates raise: in release 1.1 the partition's registers sit up to 3.21 ns behind the pad, and ten of the rule checker's gated registers reach 3.516 ns, 16 ps over.
+Each gate is a cell of the netlist, placed by the placer with its enable logic and its registers, and the tree builder builds a tree below each gate and balances the gated branches against the free ones. The tree's settings: the leaves drive at most eight pins (the library's fanout limit), the skew limit is 0.15 ns in the partition and 0.2 ns in the top, the tree builder chooses the distance between its buffers, and the gates' own clock pins, which are timed for setup of the enable, come from the same tree. The insertion from the pad must stay within 3.5 ns at the slow corner, and the project's clock-tree check measures it and the skew at the port registers from the flat timing sessions. The top's tree is balanced to the partition's registers. In release 1.1 a fixed buffer distance of 100 um made the trunk from the ``clk_core`` pad to the partition's clock pin a chain of 24 inverters, 1.73 ns long, and ten of the rule checker's gated registers reached 3.516 ns. With the distance left to the tree builder the partition's registers sit up to 2.13 ns behind the pad and the last register 2.41 ns (``runs/clock_insertion.rst``).
 
 The top's gates follow the same rules. Where a register used to load in every cycle, its gate opens in the cycles in which its value is read next, and the load condition stays inside; the signals between the units are the same in every cycle as in 1.0 wherever they are valid, and the edge bus into the partition, which the partition reads in every cycle, stays ungated.
 

@@ -131,3 +131,5 @@ Clock insertion after the release
 The release run's clock check read 3.516 ns from the ``clk_core`` pad to ten registers of the rule checker at the slow corner, against 3.5 ns (1.0: 2.64 ns). A flat session on the release layouts shows the path to ``u_core.u_rules.run_count_q[3]``: the pad, 27 cells of the top's tree, most of them fanout-one inverters that pad the branch, to the rule checker's run gate at 1.97 ns; the gate itself, 0.17 ns; and nine levels below the gate to the register. The top's tree is balanced to the partition's registers, which sit up to 3.21 ns behind the pad, and the branches behind the top's gates end up to 0.31 ns after them.
 
 One experiment followed: the top's tree with a skew bound of 0.15 ns (``-max_skew``, as the partition's), from the clock tree on. The tree builder's own report gave a latency of 1.82 to 3.80 ns against 1.69 to 3.55 ns without the bound, and 1,590 clock buffers against 1,530, so the run was stopped after the tree and the setting was not kept. The insertion stays open. Shortening the partition's own tree, which every top register is balanced to, or taking the gated branches of the rule checker off the padded path, are the next things to try; either needs a new layout and a new sign-off run of both levels.
+
+The cause turned out to be the top's trunk, not the gated branches: a fixed distance between buffers made the path from the pad to the partition's clock pin a chain of 24 inverters. With the distance left to the tree builder and a skew bound of 0.2 ns the insertion is 2.411 ns, with the partition unchanged (``runs/clock_insertion.rst``).

@@ -10,6 +10,8 @@ Release 1.1 adds clock gating to release 1.0 and cuts the workload's power by mo
 
 **Closed:** both power goals (partition 16.0 mW against at most 29.6, chip less pads 38.2 mW against at most 57.5), and at both levels timing in both modes at every corner, port budgets and the board timing sheet, IR drop in both modes, DRC, LVS and antennas, coverage, the four-state run, scan shift through every chain, the pad list, the die and its notch. **Open:** the clock insertion and the top's mutant check. The insertion from the `clk_core` pad reaches 3.516 ns at the slow corner against the plan's 3.5 ns: the top's tree is balanced to the partition's registers, which now sit up to 3.21 ns behind the pad, and ten registers of the rule checker behind their gates come 16 ps over. Timing itself closes with margin in both modes, but the target is missed and no ECO was run on this release. In the mutant check, the top's main bench catches 23 of the 30 drawn mutants, three short of the bar of 26; the clock gates changed the text of many expressions and with it the draw, and all seven survivors change no port under any input that the interface manual defines (`tb/README.rst`). The bench is locked, so the shortfall stands in `signoff/pending`, and the top's release run therefore cannot pass. Release 1.0 stays buildable from its tag `v1.0`.
 
+After release 1.1 the top was laid out again from its clock tree on (commit `36929c9`, `runs/clock_insertion.rst`): the tree builder now chooses its own buffer distance under a skew bound of 0.2 ns, and the top's routing takes vias at the technology LEF's resistance and repairs hold on extracted wires. On that layout the own clock check reads 2.411 ns from the `clk_core` pad at the slow corner, and a partial sign-off run (slack, electrical, power) passed with setup +0.847 ns and hold +0.087 ns, so `signoff/pending` no longer holds the insertion row. An overload testbench (`tb/README.rst`) now also runs in the top's mutant check. A release run of these changes from a clean checkout follows; until it is recorded, the table below gives release 1.1.
+
 The RTL was frozen at commit `d7874d7` and changed twice after the freeze: for the tracker's read-ahead (`runs/tracker_read_ahead.rst`, design review T1 to T10) and for the clock gates of release 1.1 (`runs/clock_gating.rst`, plan section Power and clock gating, design review P1 to P8), each after a review of the changed plan.
 
 | Target | Limit | 1.1 (release run, `b9aedad`) | 1.0 (release run, `339f963`) | From |
