@@ -3,7 +3,7 @@ Integration notes
 
 Svendborg-AOI is delivered as a whole chip in IHP SG13G2: a die of 2,716 um square with 80 pads, the core with its nine SRAMs and the hardened partition ``aoi_tracker``, packaged in an 80-pin QFP. The delivered GDS is ``build/svendborg_aoi/final.gds``. It holds the partition, the kit's seal ring and the fill on every layer. These notes are for the teams that assemble the package and the board, and for the next revision, which keeps this die and package and places its laser driver and photodiode bias in the core's northeast notch.
 
-The figures below come from the release 1.1 run (commit b9aedad, ``runs/release_1_1.rst``): ``make signoff`` from a clean checkout, the release runs of the sign-off at both levels, and ``make views``. The partition is signed off; the top passed every check but its mutant check, which stands open (Known weaknesses). Release 1.1 is release 1.0 with clock gating, and its pads, package, pins, die, grid and board budgets are unchanged. Each paragraph names the check behind its figures.
+The figures below come from the release 1.1.1 run (commit feb48e2, ``runs/release_1_1_1.rst``): ``make signoff`` from a clean checkout, the release runs of the sign-off at both levels, and ``make views``. The partition is signed off; the top passed every check but its mutant check, which stands open (Known weaknesses). Release 1.1 is release 1.0 with clock gating, and release 1.1.1 is release 1.1 with a new clock tree in the top. Their pads, package, pins, die, grid and board budgets are those of release 1.0. Each paragraph names the check behind its figures.
 
 Package and bonding
 -------------------
@@ -60,7 +60,7 @@ Clocks and board budgets
      - 57.5 MHz, forwarded
      - outputs with 7.0 ns of setup and -1.0 ns of hold to its rising edge at the pin, into 10 pF
 
-``rst_n``, ``host_ready`` and ``status[3:0]`` are asynchronous and synchronized inside the chip. The board timing sheet gives every signal port with its pad, clock, budget and the setup and hold slack that flat timing of both levels, with extracted parasitics through the pad cells, measured at the slow and fast corners (``make timing-sheet`` in the release run, with parasitics from the sign-off's extraction). Its worst slacks are 4.203 ns of setup and 0.214 ns of hold on the profile inputs, and 0.646 ns of setup and 6.667 ns of hold on the outputs, all at the slow corner. Clock insertion from the pad is 2.635 ns for ``clk_core`` and 1.318 ns for ``clk_prof`` at the slow corner, within the specification's 3.5 ns (own clock check). ``make timing-sheet-pads`` holds the sheet to the pad list's pads and directions.
+``rst_n``, ``host_ready`` and ``status[3:0]`` are asynchronous and synchronized inside the chip. The board timing sheet gives every signal port with its pad, clock, budget and the setup and hold slack that flat timing of both levels, with extracted parasitics through the pad cells, measured at the slow and fast corners (``make timing-sheet`` in the release run, with parasitics from the sign-off's extraction). Its worst slacks are 4.211 ns of setup and 0.582 ns of hold on the profile inputs, and 1.343 ns of setup and 5.947 ns of hold on the outputs. Clock insertion from the pad is 2.411 ns for ``clk_core`` and 1.657 ns for ``clk_prof`` at the slow corner, within the specification's 3.5 ns (own clock check). ``make timing-sheet-pads`` holds the sheet to the pad list's pads and directions.
 
 Scan test
 ---------
@@ -121,9 +121,9 @@ The partition's LEF and Liberty are the ones that its flow wrote, one corner per
 Known weaknesses
 ----------------
 
-``signoff/pending`` holds two rows: the top's drawn mutants, and the clock insertion as a row of the project's own. These weaknesses remain.
+``signoff/pending`` holds one row, the top's drawn mutants. These weaknesses remain.
 
-- The top's main bench catches 23 of its 30 drawn mutants, three short of the bar of 26, so the top's release run cannot pass. The clock gates changed the text of many expressions and with it the draw, and all seven survivors change no port under any input that the interface manual defines (the testbench notes); the bench is locked, and no run could reach them. The partition catches 26 of 30.
+- The top's main bench catches 23 of its 30 drawn mutants, three short of the bar of 26, so the top's release run cannot pass. The clock gates changed the text of many expressions and with it the draw, and all seven survivors change no port under any input that the interface manual defines (the testbench notes); the bench is locked, and no run could reach them. The partition catches 26 of 30. The overload testbench, an extra bench of the top that goes past the manual's limits, catches two of the top's control survivors, which counts outside a release only.
 - The worst 512-run tracker pair takes 1,024 cycles by the line's count and 1,025 to 1,026 from one line's end to the next, since the load cycle between lines is in neither line's count (design review, T1). At the sensor's 1,178-cycle line period no overrun follows.
 - The design is about 12% over the statement of work's estimate of 31,000 cells (34,668 at synthesis).
 - A clock-gate enable that is too narrow is in the RTL and in the netlist alike, so the equivalence proof cannot see it, and the testbench sees it only where a lost load changes a record. The tracker's wide enables carry RTL assertions.
@@ -132,6 +132,7 @@ Known weaknesses
 - In the maps of both modes the largest drop lies on the core's east side under the notch, where three of the six core pairs feed the core only through the pad ring.
 - The top's timing models leave out the path exceptions that name ``-through`` or ``-to`` points, so they can be tighter than the signed-off timing.
 - Memory test has no access in this revision.
+- The platform's wire values take every via at a tenth of the technology LEF's resistance. The top's routing restores the LEF's values before its repairs after global and detailed routing, but the partition's flow does not, and its post-tree repair keeps 0.3 ns of setup margin instead. The partition was signed off on that layout and was not rebuilt.
 
 The project's own IR solution, which 1.0 listed here as reading about twice the sign-off's drop, now equals the sign-off's in function mode: it had solved the grid with the Liberty loaded, so that the timer's own power estimate was added to every instance's set power (``runs/own_ir_function.rst``).
 
@@ -141,19 +142,19 @@ What was run
 .. list-table::
    :header-rows: 1
 
-   * - Run, release 1.1 (commit b9aedad)
+   * - Run, release 1.1.1 (commit feb48e2)
      - Result
    * - ``make signoff`` from a clean checkout: the sign-off at both levels, then the own checks
-     - SIGNOFF PASS for ``aoi_tracker``, SIGNOFF OPEN for ``svendborg_aoi`` (29 passed, the mutant check open); every own check passed but the clock check's insertion at the slow corner (3.516 ns against 3.5)
+     - SIGNOFF PASS for ``aoi_tracker``, SIGNOFF OPEN for ``svendborg_aoi`` (29 passed, the mutant check open); every own check passed
    * - ``signoff run --release`` at both levels
      - SIGNOFF PASS for ``aoi_tracker``; SIGNOFF FAIL (29 passed; the open mutant check fails, since a release allows no open item) for ``svendborg_aoi``
    * - ``make views``
      - 12 files a level with their manifest
-   * - ``make own-checks-faults``
-     - every planted fault failed its check
-   * - the stricter antenna deck of the machine's notes on the top's final GDS
+   * - the stricter antenna deck of the machine's notes on the top's final GDS (working tree, same layout)
      - no marker
    * - ``make ci`` through ``.ci/run``, with an empty HOME
      - pass, in 13 minutes
+   * - ``make own-checks-faults``
+     - not run on this release; every planted fault failed its check in release 1.1
 
 Not run for these notes: any analysis of supply sequencing, ESD or the package's own parasitics.

@@ -55,3 +55,5 @@ release_1_1,2026-12-22,svendborg_aoi,sign-off,0.885,0.000,0.079,0,0,425763,b9aed
 top_cts_max_skew,2026-12-22,svendborg_aoi,clock tree (stopped),,,,,,,
 top_tree_free_distance,2026-12-22,svendborg_aoi,sign-off slack electrical power,0.440,0.000,-0.010,,0,,
 top_routed_hold_repair,2026-12-22,svendborg_aoi,sign-off slack electrical power,0.847,0.000,0.087,,0,,36929c9
+release_1_1_1,2026-12-22,aoi_tracker,sign-off,0.866,0.000,0.066,0,0,393195,feb48e2
+release_1_1_1,2026-12-22,svendborg_aoi,sign-off,0.847,0.000,0.087,0,0,423947,feb48e2

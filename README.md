@@ -6,48 +6,48 @@ Svendborg-AOI is a 3D copper-profile design-rule checker for laser-triangulation
 
 ## Status
 
-Release 1.1 adds clock gating to release 1.0 and cuts the workload's power by more than half at both levels. It was built from commit `b9aedad` (tag `v1.1`) in a clean checkout on an empty build folder: `make signoff` gave SIGNOFF PASS (29 checks passed) for the partition `aoi_tracker` and SIGNOFF OPEN (29 passed, the mutant check open) for the chip top `svendborg_aoi`, and `signoff run --release` then gave SIGNOFF PASS for the partition and SIGNOFF FAIL for the top (29 passed; its open mutant check fails, since a release allows no open item). Every own check passed but one: the clock check read the insertion from the `clk_core` pad at 3.516 ns at the slow corner against 3.5 ns, on ten registers of the rule checker behind their clock gates (1.0: 2.64 ns). The run is recorded in `runs/release_1_1.rst`, and the figures below come from it; later commits change only documents and run records.
+Release 1.1.1 is release 1.1 with a new clock tree in the chip top and the top's hold repaired on extracted wires, built from commit `feb48e2` (tag `v1.1.1`) in a clean checkout on an empty build folder (`runs/release_1_1_1.rst`). `make signoff` gave SIGNOFF PASS (29 checks passed) for the partition `aoi_tracker` and SIGNOFF OPEN (29 passed, the mutant check open) for the chip top `svendborg_aoi`, and every own check passed. `signoff run --release` gave SIGNOFF PASS for the partition and SIGNOFF FAIL for the top, whose open mutant check fails since a release allows no open item. The figures below come from that run.
 
-**Closed:** both power goals (partition 16.0 mW against at most 29.6, chip less pads 38.2 mW against at most 57.5), and at both levels timing in both modes at every corner, port budgets and the board timing sheet, IR drop in both modes, DRC, LVS and antennas, coverage, the four-state run, scan shift through every chain, the pad list, the die and its notch. **Open:** the clock insertion and the top's mutant check. The insertion from the `clk_core` pad reaches 3.516 ns at the slow corner against the plan's 3.5 ns: the top's tree is balanced to the partition's registers, which now sit up to 3.21 ns behind the pad, and ten registers of the rule checker behind their gates come 16 ps over. Timing itself closes with margin in both modes, but the target is missed and no ECO was run on this release. In the mutant check, the top's main bench catches 23 of the 30 drawn mutants, three short of the bar of 26; the clock gates changed the text of many expressions and with it the draw, and all seven survivors change no port under any input that the interface manual defines (`tb/README.rst`). The bench is locked, so the shortfall stands in `signoff/pending`, and the top's release run therefore cannot pass. Release 1.0 stays buildable from its tag `v1.0`.
+**Closed:** both power goals of release 1.1 (partition 16.0 mW against at most 29.6, chip less pads 37.4 mW against at most 57.5), and at both levels timing in both modes at every corner, clock insertion (2.41 ns from the `clk_core` pad at the slow corner against 3.5 ns; 3.52 ns in release 1.1), port budgets and the board timing sheet, IR drop in both modes, DRC, LVS and antennas, coverage, the four-state run, scan shift through every chain, the pad list, the die and its notch. **Open:** the top's mutant check. The top's main bench catches 23 of the 30 drawn mutants, three short of the bar of 26. The clock gates of release 1.1 changed the text of many expressions and with it the draw, and none of the seven survivors changes a port under an input that the interface manual defines (`tb/README.rst`). The bench is locked, so the shortfall stands in `signoff/pending`, and the top's release run therefore cannot pass. The overload testbench, an extra bench that drives the chip past the manual's limits, catches two of the top's control survivors, which counts outside a release only.
 
-After release 1.1 the top was laid out again from its clock tree on (commit `36929c9`, `runs/clock_insertion.rst`): the tree builder now chooses its own buffer distance under a skew bound of 0.2 ns, and the top's routing takes vias at the technology LEF's resistance and repairs hold on extracted wires. On that layout the own clock check reads 2.411 ns from the `clk_core` pad at the slow corner, and a partial sign-off run (slack, electrical, power) passed with setup +0.847 ns and hold +0.087 ns, so `signoff/pending` no longer holds the insertion row. An overload testbench (`tb/README.rst`) now also runs in the top's mutant check. A release run of these changes from a clean checkout follows; until it is recorded, the table below gives release 1.1.
+Release 1.1 (tag `v1.1`, `runs/release_1_1.rst`) missed the clock insertion by 16 ps: a fixed distance between clock buffers had made the trunk from the `clk_core` pad a chain of 24 inverters. The tree builder now chooses that distance under a skew bound of 0.2 ns, and the top's routing takes vias at the technology LEF's resistance, which the platform's wire values had cut to a tenth, and repairs hold on extracted wires (`runs/clock_insertion.rst`). Releases 1.0 and 1.1 stay buildable from their tags.
 
 The RTL was frozen at commit `d7874d7` and changed twice after the freeze: for the tracker's read-ahead (`runs/tracker_read_ahead.rst`, design review T1 to T10) and for the clock gates of release 1.1 (`runs/clock_gating.rst`, plan section Power and clock gating, design review P1 to P8), each after a review of the changed plan.
 
-| Target | Limit | 1.1 (release run, `b9aedad`) | 1.0 (release run, `339f963`) | From |
-|---|---|---|---|---|
-| Power on the workload, partition, typical corner | 29.6 mW (goal of 1.1) | 16.0 mW | 39.5 mW | partition sign-off `power` |
-| Power on the workload, chip less its pads | 57.5 mW (goal of 1.1) | 38.2 mW | 76.7 mW | top sign-off `power`, `goals` |
-| Power on the workload, whole chip | | 110.1 mW (71.9 mW pads) | 148.6 mW | top sign-off `power` |
-| Core clock, setup at the slow corner, flat across both levels | 8.695 ns, 0.26 ns uncertainty, 5% OCV | +0.818 ns | +0.347 ns | own flat timing |
-| Hold at the fast corner, flat | 0.05 ns uncertainty | +0.074 ns | +0.061 ns | own flat timing |
-| Scan shift at 50 MHz, setup / hold, flat | 20.0 ns | +2.948 / +0.066 ns | +2.420 / +0.071 ns | own flat timing |
-| Partition alone, setup / hold | | +0.866 / +0.066 ns | +0.707 / +0.061 ns | partition sign-off |
-| Top alone, setup / hold | | +0.885 / +0.079 ns | +0.347 / +0.061 ns | top sign-off |
-| Profile inputs, setup / hold at the pin | 4.5 ns max, 1.0 ns min | +4.04 / +0.61 ns | +4.20 / +0.21 ns | timing sheet |
-| Output port against `clk_out` at its pin, setup / hold, 10 pF | 7.0 ns max, -1.0 ns min | +1.04 / +6.03 ns | +0.65 / +6.67 ns | timing sheet |
-| Clock insertion from the pad, `clk_core` / `clk_prof`, slow corner | 3.5 ns | **3.52** (miss, by 0.016 ns) / 1.91 ns | 2.64 / 1.32 ns | own clock check |
-| Static IR drop in function, top / partition / sum, worst rail | 2% / 1% / 3% | 0.405% / 0.059% / 0.461% | 0.370% / 0.093% / 0.446% | sign-off `ir`, IR summary |
-| Static IR drop in scan shift, top / partition / sum, worst rail | 2% / 1% / 3% | 0.315% / 0.061% / 0.370% | 0.444% / 0.070% / 0.514% (own solution then in error, see below) | own IR check, IR summary |
-| Tracker cycles for a 512-run line, worst pair (every run new or ending) | 1,024 | 1,024 | 1,024 | testbench, boundary run |
-| Tracker cycles for the worst line of the workload (`bench_line_cycles`) | 1,024 | 853 | 853 | testbench, workload run |
-| Run latency, completing word to run list | 20 cycles | 14, constant | 14 | RTL assertions |
-| Die area | 7.45e6 um2 | 7.377e6 um2 (2,716 um square) | same | sign-off `goals` |
-| Utilization over the L-shaped core at placement | 52% | 52.1% (CI run of b9aedad) | 52.6% | floorplan check, CI run |
-| Notch free of cells, macros, grid and routing | empty | empty | empty | floorplan check, CI run |
-| Standard cells at synthesis, estimate | about 31,000 | 34,668 (16,879 partition, 17,789 top) | 37,309 | sign-off `size` |
-| Clock gates | | 72 in the partition, 121 in the top, 6,528 of 7,581 flops behind them | none | `runs/clock_gates.rst` |
-| Mutants caught by the main bench, top / partition | 26 of 30 drawn, 14 of 20 control | 23 and 16 / 26 and 18 | 26 and 17 / 26 and 19 | sign-off `mutants` |
-| Coverage, lines and branches | 90% | 99.6% and 99.1% (top), 100% (partition) | 99.5% and 98.9% (top), 100% (partition) | sign-off `coverage` |
-| DRC, LVS, antennas | clean | clean at both levels; density is judged by the top's deck over the whole chip, since the chip's fill covers the partition, and the partition's own run does not judge it | same | sign-off |
-| Antennas by the stricter deck (diodes only, as a driver joined only above does not count) | ratio 200 | no marker in the top's GDS, which holds the partition (31 rules, 52 minutes) | not run | own run, `runs/release_1_1.rst` |
+| Target | Limit | 1.1.1 (release run, `feb48e2`) | 1.1 (release run, `b9aedad`) | 1.0 (release run, `339f963`) | From |
+|---|---|---|---|---|---|
+| Power on the workload, partition, typical corner | 29.6 mW (goal of 1.1) | 16.0 mW | 16.0 mW | 39.5 mW | partition sign-off `power` |
+| Power on the workload, chip less its pads | 57.5 mW (goal of 1.1) | 37.4 mW | 38.2 mW | 76.7 mW | top sign-off `power`, `goals` |
+| Power on the workload, whole chip |  | 109.3 mW (71.9 mW pads) | 110.1 mW (71.9 mW pads) | 148.6 mW | top sign-off `power` |
+| Core clock, setup at the slow corner, flat across both levels | 8.695 ns, 0.26 ns uncertainty, 5% OCV | +0.847 ns | +0.818 ns | +0.347 ns | own flat timing |
+| Hold at the fast corner, flat | 0.05 ns uncertainty | +0.074 ns | +0.074 ns | +0.061 ns | own flat timing |
+| Scan shift at 50 MHz, setup / hold, flat | 20.0 ns | +3.227 / +0.066 ns | +2.948 / +0.066 ns | +2.420 / +0.071 ns | own flat timing |
+| Partition alone, setup / hold |  | +0.866 / +0.066 ns | +0.866 / +0.066 ns | +0.707 / +0.061 ns | partition sign-off |
+| Top alone, setup / hold |  | +0.847 / +0.087 ns | +0.885 / +0.079 ns | +0.347 / +0.061 ns | top sign-off |
+| Profile inputs, setup / hold at the pin | 4.5 ns max, 1.0 ns min | +4.21 / +0.58 ns | +4.04 / +0.61 ns | +4.20 / +0.21 ns | timing sheet |
+| Output port against `clk_out` at its pin, setup / hold, 10 pF | 7.0 ns max, -1.0 ns min | +1.34 / +5.95 ns | +1.04 / +6.03 ns | +0.65 / +6.67 ns | timing sheet |
+| Clock insertion from the pad, `clk_core` / `clk_prof`, slow corner | 3.5 ns | 2.41 / 1.66 ns | **3.52** (miss, by 0.016 ns) / 1.91 ns | 2.64 / 1.32 ns | own clock check |
+| Static IR drop in function, top / partition / sum, worst rail | 2% / 1% / 3% | 0.359% / 0.059% / 0.415% | 0.405% / 0.059% / 0.461% | 0.370% / 0.093% / 0.446% | sign-off `ir`, IR summary |
+| Static IR drop in scan shift, top / partition / sum, worst rail | 2% / 1% / 3% | 0.288% / 0.061% / 0.344% | 0.315% / 0.061% / 0.370% | 0.444% / 0.070% / 0.514% (own solution then in error, see below) | own IR check, IR summary |
+| Tracker cycles for a 512-run line, worst pair (every run new or ending) | 1,024 | 1,024 | 1,024 | 1,024 | testbench, boundary run |
+| Tracker cycles for the worst line of the workload (`bench_line_cycles`) | 1,024 | 853 | 853 | 853 | testbench, workload run |
+| Run latency, completing word to run list | 20 cycles | 14, constant | 14, constant | 14 | RTL assertions |
+| Die area | 7.45e6 um2 | 7.377e6 um2 (2,716 um square) | 7.377e6 um2 (2,716 um square) | same | sign-off `goals` |
+| Utilization over the L-shaped core at placement | 52% | 52.1% (the placement of 1.1) | 52.1% (CI run of b9aedad) | 52.6% | floorplan check, CI run |
+| Notch free of cells, macros, grid and routing | empty | empty | empty | empty | floorplan check, CI run |
+| Standard cells at synthesis, estimate | about 31,000 | 34,668 (16,879 partition, 17,789 top) | 34,668 (16,879 partition, 17,789 top) | 37,309 | sign-off `size` |
+| Clock gates |  | as in 1.1 | 72 in the partition, 121 in the top, 6,528 of 7,581 flops behind them | none | `runs/clock_gates.rst` |
+| Mutants caught by the main bench, top / partition | 26 of 30 drawn, 14 of 20 control | 23 and 16 / 26 and 18 (top control 18 with the overload testbench) | 23 and 16 / 26 and 18 | 26 and 17 / 26 and 19 | sign-off `mutants` |
+| Coverage, lines and branches | 90% | 99.6% and 99.1% (top), 100% (partition) | 99.6% and 99.1% (top), 100% (partition) | 99.5% and 98.9% (top), 100% (partition) | sign-off `coverage` |
+| DRC, LVS, antennas | clean | clean at both levels, density judged as in 1.1 | clean at both levels; density is judged by the top's deck over the whole chip, since the chip's fill covers the partition, and the partition's own run does not judge it | same | sign-off |
+| Antennas by the stricter deck (diodes only, as a driver joined only above does not count) | ratio 200 | no marker in the top's GDS (44 minutes, layout of the release) | no marker in the top's GDS, which holds the partition (31 rules, 52 minutes) | not run | own run, `runs/release_1_1.rst` |
 
 ## Open items and weaknesses
 
-`signoff/pending` holds two rows, each with its figure and cause: the top's drawn mutants (the sign-off's row), and the clock insertion (a row of the project's own, `own-checks:clock-tree:insertion`, which the sign-off command reads but does not judge; added after the release run). These weaknesses remain, and the plan, the design review and the integration notes give them in full.
+`signoff/pending` holds one row, the top's drawn mutants, with its figure and cause. These weaknesses remain, and the plan, the design review and the integration notes give them in full.
 
-- **Clock insertion 16 ps over its target** at the slow corner (above), found by the project's clock check in the release run; a fix would shorten the top's tree or the gated branches of the rule checker, and needs a new layout and sign-off run.
-- **Mutants below the bar at the top.** 23 of 30, with seven survivors that no input reaches; an extra bench could not reach them either, and would not count at a release.
+- **Mutants below the bar at the top.** 23 of 30 drawn, with seven survivors that no input within the interface manual's limits reaches. The overload testbench, which goes past those limits, reaches none of them, and an extra bench would not count at a release.
+- **The partition's vias.** The platform's wire values take every via at a tenth of the technology LEF's resistance. The top's routing restores the LEF's values, but the partition's flow does not and keeps 0.3 ns of setup margin instead; the partition was signed off on its release 1.1 layout and was not rebuilt.
 - **The tracker's line boundary.** The worst 512-run pair takes 1,024 cycles by the line's count, but 1,025 to 1,026 cycles from one line's end to the next, since the load cycle between lines is in neither line's count (design review, T1). At the sensor's 1,178-cycle line period no overrun follows.
 - **Size.** The design is about 12% over the statement of work's estimate of 31,000 cells (20% in 1.0; the gates took the load muxes off their registers). No function was cut to approach it.
 - **Clock-gate enables that are too narrow** are in the RTL and the netlist alike, so the equivalence proof cannot see them; the bench sees them only where a lost load changes a record. The wide enables of the tracker have RTL assertions (design review P7).
@@ -65,7 +65,7 @@ The project needs the machine's `signoff` command, which is its sign-off (only S
 - `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command at each level, the partition first, and then the project's own checks (`scripts/checks.mk`: scan shift through every chain, four-state run after reset, flat timing across both levels in both modes, clock insertion and skew, IR drop in scan shift, the IR summary of both modes, the pad list against the layout, and the board timing sheet). `make own-checks-faults` sees each own check fail on its planted fault.
 - `signoff run signoff/LEVEL.toml --release` applies the release bars at a level after `make signoff`.
 - `make views` writes the hand-off views of both levels under `build/views/` with a manifest (doc/integration.rst).
-- `make bench` runs the testbench in Verilator, and `python3 tests/cases/gen_cases.py` regenerates its cases from the reference model.
+- `make bench` runs the testbench in Verilator, `make overload` runs the overload testbench, and `python3 tests/cases/gen_cases.py` regenerates the main testbench's cases from the reference model.
 - `make load-share` measures each register's and memory port's activity in the workload run, and `make gate-list` lists every clock gate with its registers.
 
 ## Documents
@@ -74,5 +74,5 @@ The project needs the machine's `signoff` command, which is its sign-off (only S
 - `doc/interface.rst`: ports, pad list with package pins, frames, registers, records, scan shift and the outcome wherever requests meet.
 - `doc/design_review.rst`: the review findings with their fixes and the runs that cover them.
 - `doc/integration.rst`, `doc/timing_sheet.rst` and `doc/ir_summary.rst`: package, supplies, clocks, scan test, views, board timing and IR results.
-- `tb/README.rst`: the testbench, its runs and the mutants that no input reaches.
-- `runs/`: the run table (`runs/runs.csv`), a record of each run that decided something, the release records (`runs/release_1_0.rst`, `runs/release_1_1.rst`) and the recorded sign-off figures (`runs/signoff.csv`).
+- `tb/README.rst`: the testbenches, their runs and the mutants that no input reaches.
+- `runs/`: the run table (`runs/runs.csv`), a record of each run that decided something, the release records (`runs/release_1_0.rst`, `runs/release_1_1.rst`, `runs/release_1_1_1.rst`) and the recorded sign-off figures (`runs/signoff.csv`).
