@@ -72,7 +72,7 @@ The lock check had nothing to compare in the clone, which stands apart from the 
      -
      - +4.21 / +0.58 ns, +1.34 / +5.95 ns
 
-The own checks all passed: scan shift through the four chains of each level, the four-state run after reset, flat timing at both modes and corners, clock insertion and skew at the port registers, IR drop in scan shift, the IR summary of both modes, the pad list against the final DEF (80 of 80) and the board timing sheet against the pad list. The tree was not clean at ``make views`` because the own checks write the board timing sheet, the IR summary and its two maps into ``doc/``; those files were then committed as generated. ``make own-checks-faults`` was not run on this release: its checks and their planted faults are those of release 1.1, where every fault failed its check.
+The own checks all passed: scan shift through the four chains of each level, the four-state run after reset, flat timing at both modes and corners, clock insertion and skew at the port registers, IR drop in scan shift, the IR summary of both modes, the pad list against the final DEF (80 of 80) and the board timing sheet against the pad list. The tree was not clean at ``make views`` because the own checks write the board timing sheet, the IR summary and its two maps into ``doc/``; those files were then committed as generated. ``make own-checks-faults`` then ran in the release clone after ``make views`` (1 minute 44 seconds), and each of its 12 planted faults failed its check.
 
 The stricter antenna deck of the machine's notes ran on the top's final GDS from the working tree, whose layout is the release's, in 44 minutes and gave no marker.
 
