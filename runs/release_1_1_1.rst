@@ -1,7 +1,7 @@
 Release 1.1.1
 =============
 
-Release 1.1.1 is release 1.1 with the top's new clock tree and its hold repair on extracted wires (``runs/clock_insertion.rst``), and with the overload testbench as an extra bench of the top's mutant and coverage checks (``tb/README.rst``). The RTL, the partition's layout and the pads are those of release 1.1. It was built from commit ``feb48e2`` in a fresh clone with an empty build folder, in one session from 04:54 to 07:24, when ``make views`` ended: ``make signoff`` ran from 04:54 to 07:23: ``make signoff``, ``signoff run --release`` at each level into a folder of its own, both beside the top's whole run, then ``make views``. The partition is signed off. The top is not: its mutant check stands open, as in release 1.1, and every other check and every own check passed.
+Release 1.1.1 is release 1.1 with the top's new clock tree and its hold repair on extracted wires (``runs/clock_insertion.rst``), and with the overload testbench as an extra bench of the top's mutant and coverage checks (``tb/README.rst``). The RTL, the partition's layout and the pads are those of release 1.1. It was built from commit ``feb48e2`` in a fresh clone with an empty build folder, in one session from 04:54 to 07:24: ``make signoff`` (04:54 to 07:23), ``signoff run --release`` at each level into a folder of its own, both beside the top's whole run, then ``make views``. The partition is signed off. The top is not: its mutant check stands open, as in release 1.1, and every other check and every own check passed.
 
 A first attempt from commit ``c5a20f5`` was stopped during the top's whole run, when a whole run of the top in the working tree on the same layout had failed the ``record`` check: the recorded figures in ``runs/signoff.csv`` were still release 1.1's (chip less pads 38.19 mW, now 37.39 mW, outside the 2% band). The figures were recorded again on that layout (``signoff run --record`` with the checks that give them) and committed, and the release started afresh.
 
