@@ -1,0 +1,56 @@
+Mutant proofs on the build machine of 22 December
+=================================================
+
+The sign-off's mutant check was run on commit ``1f25274``, whose RTL, bench and cases are those of release 1.1.1, on a new build machine. The check replaces a drawn mutant when its proof shows that the mutant changes no output under any inputs, and keeps a mutant whose proof is still undecided as a survivor. Each proof runs under a limit of 20 s of processor time, which the check sets on the proof's command line (``mutants/proofs/*.log.cmd``).
+
+Runs
+----
+
+Three runs of the top's check and one of the partition's were made, each into a folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Drawn, caught by the main bench (26 needed)
+     - Control, caught by the main bench (14 needed)
+     - Proved equivalent and replaced
+     - Check time
+   * - ``--only lock,design,bench,coverage,mutants -j 6``
+     - ``svendborg_aoi``
+     - 26 of 30
+     - 16 of 20 (18 with the overload testbench)
+     - drawn 9, 13, 27, 30; control 108
+     - 200 s
+   * - CI (``.ci/run``, ``--only coverage,mutants -j 8``), beside nothing else
+     - ``svendborg_aoi``
+     - 26 of 30
+     - 16 of 20 (18)
+     - as above
+     - 162 s
+   * - ``--only coverage,mutants -j 8``, beside the partition's check at eight threads
+     - ``svendborg_aoi``
+     - 26 of 30
+     - 16 of 20 (18)
+     - as above
+     - 150 s
+   * - ``--only lock,design,bench,coverage,mutants -j 8``
+     - ``aoi_tracker``
+     - 26 of 30
+     - 18 of 20
+     - drawn 1 mutant
+     - 82 s
+
+Each of the three top runs failed only on its pending row, ``svendborg_aoi:mutants:all``, under which nothing failed any more; the sign-off then asks for the row to be removed, and CI on ``1f25274`` failed on that item alone. The row was removed, and ``signoff/pending`` is empty.
+
+What changed
+------------
+
+The mutants numbered 9 (bit 2 of the third trial's constant in the first quotient step of ``rtl/aoi_edge.sv``), 13 (``!second_beat_q`` stuck at 1 in ``head_pop`` of ``rtl/aoi_outport.sv``) and 30 (bit 3 of the ``bit_in_word`` constant in ``rtl/aoi_track.sv``) were survivors in the runs of releases 1.1 and 1.1.1, where the top caught 23 of 30. Here the proofs of 9 and 30 end with "Networks are equivalent" after 1.99 s and 1.91 s, and 13 is proved equivalent as well, so all three are replaced, and the drawn replacements are caught by the main bench. The tb/README's table of mutants that no input reaches gave each of the three a reason why no input of the Interface manual reaches it; the proofs now show that no input at all does.
+
+The draw, the RTL, the bench and the cases are unchanged, and the tools report the versions that ``tools/README.rst`` lists, with ``signoff`` at 1.6d. The whole top run of 1.0's first sign-off spent 793 s on its mutant check, against 150 to 200 s here, so the processors of this machine are several times faster. The proof logs of the earlier runs were not kept, so whether those three proofs ran into the 20 s limit there was not read; that is the likely cause, but it is not shown.
+
+The remaining survivors of the top are 15 (the ``aoi_sync`` stage never reset), 20 (the ``test_mode`` form of the partition's scan-shift signal), 25 (``free_q`` of map word 24 never reset) and 26 (``pool_lw_zero[3]`` stuck at 0) among the drawn mutants, and 95 (``line_cut_left`` never reset) and 97 (``header_free``) among the control mutants, with 96 and 110 caught only by the overload testbench. The partition's are those of release 1.1.1. Every one has its row in ``tb/README.rst``.
+
+Since the proofs run under a processor-time limit, a slower machine can leave the three mutants undecided again and return the top to 23 of 30. The release that follows this record was run on this machine.
