@@ -879,9 +879,32 @@ def case_shift():
     return case
 
 
+# free numbers below full words. The first line opens 0 to 447, the second
+# closes 0 to 31 and continues 32 to 447, and the third opens 33 runs left of
+# them: they take 0 to 31, and the last must step over words 1 to 13, which
+# are all in use, to 448. A word taken as free when it is full gives that run
+# a number in use.
+def case_free_word():
+    case = Case("free_word", 25)
+    case.identity(2048)
+    case.write(model.THR_LOW, 1000, 1000)
+    first = [3 * k + 6 for k in range(448)]
+    case.line(spikes(first))
+    case.idle(1500)
+    case.line(spikes(first[32:]))
+    case.idle(1500)
+    case.line(spikes([3 * j + 3 for j in range(33)] + first[32:]))
+    case.idle(1500)
+    case.line([0] * 2048)
+    case.idle(800)
+    case.reads(model.LINE_COUNT, model.DROP_TRACK)
+    case.end()
+    return case
+
+
 CASES = [case_workload, case_resets, case_config, case_frames, case_gaps, case_cut,
          case_split_merge, case_tracks, case_backpressure, case_angle, case_boundary, case_budget,
-         case_shift]
+         case_shift, case_free_word]
 
 
 def build(function, out_dir, verbose=False):
