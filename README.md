@@ -6,9 +6,11 @@ Svendborg-AOI is a 3D copper-profile design-rule checker for laser-triangulation
 
 ## Status
 
-Release 1.1.1 is release 1.1 with a new clock tree in the chip top and the top's hold repaired on extracted wires, built from commit `feb48e2` (tag `v1.1.1`) in a clean checkout on an empty build folder (`runs/release_1_1_1.rst`). `make signoff` gave SIGNOFF PASS (29 checks passed) for the partition `aoi_tracker` and SIGNOFF OPEN (29 passed, the mutant check open) for the chip top `svendborg_aoi`, and every own check passed. `signoff run --release` gave SIGNOFF PASS for the partition and SIGNOFF FAIL for the top, whose open mutant check fails since a release allows no open item. The figures below come from that run.
+Release 1.1.1 is release 1.1 with a new clock tree in the chip top and the top's hold repaired on extracted wires, built from commit `feb48e2` (tag `v1.1.1`) in a clean checkout on an empty build folder (`runs/release_1_1_1.rst`). There `make signoff` gave SIGNOFF PASS (29 checks passed) for the partition `aoi_tracker` and SIGNOFF OPEN (29 passed, the mutant check open) for the chip top `svendborg_aoi`, every own check passed, and `signoff run --release` passed the partition and failed the top on its mutant check alone. The figures below come from that run.
 
-**Closed:** both power goals of release 1.1 (partition 16.0 mW against at most 29.6, chip less pads 37.4 mW against at most 57.5), and at both levels timing in both modes at every corner, clock insertion (2.41 ns from the `clk_core` pad at the slow corner against 3.5 ns; 3.52 ns in release 1.1), port budgets and the board timing sheet, IR drop in both modes, DRC, LVS and antennas, coverage, the four-state run, scan shift through every chain, the pad list, the die and its notch. **Open:** the top's mutant check. The top's main bench catches 23 of the 30 drawn mutants, three short of the bar of 26. The clock gates of release 1.1 changed the text of many expressions and with it the draw, and none of the seven survivors changes a port under an input that the interface manual defines (`tb/README.rst`). The bench is locked, so the shortfall stands in `signoff/pending`, and the top's release run therefore cannot pass. The overload testbench, an extra bench that drives the chip past the manual's limits, catches two of the top's control survivors, which counts outside a release only.
+On the build machine of 22 December the same sources give the top's mutant check 26 of 30 drawn mutants caught, at the bar: three of the seven former survivors are now proved equivalent within the check's processor limit, and the drawn replacements are caught (`runs/mutant_proofs.rst`). The pending row was removed, and `signoff/pending` is empty. `make signoff` on an empty build folder in the working checkout of commit `1f25274` with that row removed (14:23 to 15:18, eight threads) gave SIGNOFF PASS for `aoi_tracker` (30 passed) and for `svendborg_aoi` (31 passed), with every own check passing and every figure below unchanged to the digit. The release runs of both levels on that build are recorded in `runs/mutant_proofs.rst`.
+
+**Closed:** both power goals of release 1.1 (partition 16.0 mW against at most 29.6, chip less pads 37.4 mW against at most 57.5), and at both levels timing in both modes at every corner, clock insertion (2.41 ns from the `clk_core` pad at the slow corner against 3.5 ns; 3.52 ns in release 1.1), port budgets and the board timing sheet, IR drop in both modes, DRC, LVS and antennas, coverage, mutants (on the build machine of 22 December), the four-state run, scan shift through every chain, the pad list, the die and its notch. **Open:** no sign-off item. The mutant figure rests on proofs under a processor-time limit, so a slower machine can leave three mutants undecided and the top at 23 of 30, as on the machine of release 1.1.1. The overload testbench and the free_word run catch survivors that the locked bench misses, which counts outside a release only or not at all (`tb/README.rst`).
 
 Release 1.1 (tag `v1.1`, `runs/release_1_1.rst`) missed the clock insertion by 16 ps: a fixed distance between clock buffers had made the trunk from the `clk_core` pad a chain of 24 inverters. The tree builder now chooses that distance under a skew bound of 0.2 ns, and the top's routing takes vias at the technology LEF's resistance, which the platform's wire values had cut to a tenth, and repairs hold on extracted wires (`runs/clock_insertion.rst`). Releases 1.0 and 1.1 stay buildable from their tags.
 
@@ -37,16 +39,16 @@ The RTL was frozen at commit `d7874d7` and changed twice after the freeze: for t
 | Notch free of cells, macros, grid and routing | empty | empty | empty | empty | floorplan check, CI run |
 | Standard cells at synthesis, estimate | about 31,000 | 34,668 (16,879 partition, 17,789 top) | 34,668 (16,879 partition, 17,789 top) | 37,309 | sign-off `size` |
 | Clock gates |  | as in 1.1 | 72 in the partition, 121 in the top, 6,528 of 7,581 flops behind them | none | `runs/clock_gates.rst` |
-| Mutants caught by the main bench, top / partition | 26 of 30 drawn, 14 of 20 control | 23 and 16 / 26 and 18 (top control 18 with the overload testbench) | 23 and 16 / 26 and 18 | 26 and 17 / 26 and 19 | sign-off `mutants` |
+| Mutants caught by the main bench, top / partition | 26 of 30 drawn, 14 of 20 control | 23 and 16 / 26 and 18 (top control 18 with the overload testbench); 26 and 16 / 26 and 18 on the build machine of 22 December | 23 and 16 / 26 and 18 | 26 and 17 / 26 and 19 | sign-off `mutants` |
 | Coverage, lines and branches | 90% | 99.6% and 99.1% (top), 100% (partition) | 99.6% and 99.1% (top), 100% (partition) | 99.5% and 98.9% (top), 100% (partition) | sign-off `coverage` |
 | DRC, LVS, antennas | clean | clean at both levels, density judged as in 1.1 | clean at both levels; density is judged by the top's deck over the whole chip, since the chip's fill covers the partition, and the partition's own run does not judge it | same | sign-off |
 | Antennas by the stricter deck (diodes only, as a driver joined only above does not count) | ratio 200 | no marker in the top's GDS (44 minutes, layout of the release) | no marker in the top's GDS, which holds the partition (31 rules, 52 minutes) | not run | own run, `runs/release_1_1.rst` |
 
 ## Open items and weaknesses
 
-`signoff/pending` holds one row, the top's drawn mutants, with its figure and cause. These weaknesses remain, and the plan, the design review and the integration notes give them in full.
+`signoff/pending` is empty. These weaknesses remain, and the plan, the design review and the integration notes give them in full.
 
-- **Mutants below the bar at the top.** 23 of 30 drawn, with seven survivors that no input within the interface manual's limits reaches. The overload testbench, which goes past those limits, reaches none of them, and an extra bench would not count at a release.
+- **Mutants at the bar.** The top's 26 of 30 depends on proofs that finish within the sign-off's processor limit on the current build machine; the release 1.1.1 machine gave 23. Survivors that a legal input reaches are caught only outside the sign-off's bench: the partition's `free_q` of map word 13 stuck at 1 by the free_word run of `make bench`, since the sign-off's bench holds twelve runs and an extra bench of the partition does not build the chip's pads.
 - **The partition's vias.** The platform's wire values take every via at a tenth of the technology LEF's resistance. The top's routing restores the LEF's values, but the partition's flow does not and keeps 0.3 ns of setup margin instead; the partition was signed off on its release 1.1 layout and was not rebuilt.
 - **The tracker's line boundary.** The worst 512-run pair takes 1,024 cycles by the line's count, but 1,025 to 1,026 cycles from one line's end to the next, since the load cycle between lines is in neither line's count (design review, T1). At the sensor's 1,178-cycle line period no overrun follows.
 - **Size.** The design is about 12% over the statement of work's estimate of 31,000 cells (20% in 1.0; the gates took the load muxes off their registers). No function was cut to approach it.
