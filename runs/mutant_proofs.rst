@@ -54,3 +54,28 @@ The draw, the RTL, the bench and the cases are unchanged, and the tools report t
 The remaining survivors of the top are 15 (the ``aoi_sync`` stage never reset), 20 (the ``test_mode`` form of the partition's scan-shift signal), 25 (``free_q`` of map word 24 never reset) and 26 (``pool_lw_zero[3]`` stuck at 0) among the drawn mutants, and 95 (``line_cut_left`` never reset) and 97 (``header_free``) among the control mutants, with 96 and 110 caught only by the overload testbench. The partition's are those of release 1.1.1. Every one has its row in ``tb/README.rst``.
 
 Since the proofs run under a processor-time limit, a slower machine can leave the three mutants undecided again and return the top to 23 of 30. The release that follows this record was run on this machine.
+
+Release runs on this machine
+----------------------------
+
+``make signoff`` ran on an empty build folder in the working checkout of ``1f25274`` with the pending row removed (14:23 to 15:18, eight threads). The build's inputs are those of ``feb48e2`` (release 1.1.1), since the commits after it change documents and records only, and every recorded figure came out unchanged to the digit. After the commits that removed the row and added the free_word case for ``make bench`` (neither touches a build input), the release runs were made on that build at commit ``8bcb037``, both levels side by side, each into a folder of its own, and then ``make views`` at ``a2aa37b``:
+
+.. code-block:: text
+
+   make signoff
+   SIGNOFF PASS aoi_tracker: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS svendborg_aoi: 31 passed; not applicable: frozen, rebuilt, faults
+   8 passed, 0 failed        (flat timing: func +0.847 / +0.074 ns, shift +3.227 / +0.066 ns)
+   12 passed, 0 failed       (clock check: clk_core insertion 2.411 ns at the slow corner)
+
+   signoff run signoff/aoi_tracker.toml --release     (17:18 to 17:30)
+   SIGNOFF PASS aoi_tracker: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/svendborg_aoi.toml --release   (17:18 to 18:05)
+   PASS  mutants      2 of 2 items passed, 1201 s
+   SIGNOFF PASS svendborg_aoi: 31 passed; not applicable: frozen, rebuilt, faults
+
+   make views
+   PASS views aoi_tracker: 12 files in build/views/aoi_tracker, commit a2aa37b76e, 1 s
+   PASS views svendborg_aoi: 12 files in build/views/svendborg_aoi, commit a2aa37b76e, 7 s
+
+CI (``.ci/run`` with an empty HOME, six threads, beside the top's release run) passed on ``a2aa37b`` in 6 minutes. These runs were not made from a separate clean clone, as the releases 1.0 to 1.1.1 were, and no tag was set for them: the next release from a clean checkout should repeat them. Not run here: ``make own-checks-faults`` and the stricter antenna deck, whose last runs were on the identical layouts of release 1.1.1.

@@ -57,3 +57,5 @@ top_tree_free_distance,2026-12-22,svendborg_aoi,sign-off slack electrical power,
 top_routed_hold_repair,2026-12-22,svendborg_aoi,sign-off slack electrical power,0.847,0.000,0.087,,0,,36929c9
 release_1_1_1,2026-12-22,aoi_tracker,sign-off,0.866,0.000,0.066,0,0,393195,feb48e2
 release_1_1_1,2026-12-22,svendborg_aoi,sign-off,0.847,0.000,0.087,0,0,423947,feb48e2
+mutant_proofs_release,2026-12-22,svendborg_aoi,sign-off release,0.847,0.000,0.087,0,0,423947,8bcb037
+mutant_proofs_release,2026-12-22,aoi_tracker,sign-off release,0.866,0.000,0.066,0,0,393195,8bcb037

@@ -8,7 +8,7 @@ Svendborg-AOI is a 3D copper-profile design-rule checker for laser-triangulation
 
 Release 1.1.1 is release 1.1 with a new clock tree in the chip top and the top's hold repaired on extracted wires, built from commit `feb48e2` (tag `v1.1.1`) in a clean checkout on an empty build folder (`runs/release_1_1_1.rst`). There `make signoff` gave SIGNOFF PASS (29 checks passed) for the partition `aoi_tracker` and SIGNOFF OPEN (29 passed, the mutant check open) for the chip top `svendborg_aoi`, every own check passed, and `signoff run --release` passed the partition and failed the top on its mutant check alone. The figures below come from that run.
 
-On the build machine of 22 December the same sources give the top's mutant check 26 of 30 drawn mutants caught, at the bar: three of the seven former survivors are now proved equivalent within the check's processor limit, and the drawn replacements are caught (`runs/mutant_proofs.rst`). The pending row was removed, and `signoff/pending` is empty. `make signoff` on an empty build folder in the working checkout of commit `1f25274` with that row removed (14:23 to 15:18, eight threads) gave SIGNOFF PASS for `aoi_tracker` (30 passed) and for `svendborg_aoi` (31 passed), with every own check passing and every figure below unchanged to the digit. The release runs of both levels on that build are recorded in `runs/mutant_proofs.rst`.
+On the build machine of 22 December the same sources give the top's mutant check 26 of 30 drawn mutants caught, at the bar: three of the seven former survivors are now proved equivalent within the check's processor limit, and the drawn replacements are caught (`runs/mutant_proofs.rst`). The pending row was removed, and `signoff/pending` is empty. `make signoff` on an empty build folder in the working checkout of commit `1f25274` with that row removed (14:23 to 15:18, eight threads) gave SIGNOFF PASS for `aoi_tracker` (30 passed) and for `svendborg_aoi` (31 passed), with every own check passing and every figure below unchanged to the digit. On that build `signoff run --release` then gave SIGNOFF PASS at both levels (partition 30 passed, top 31 passed), and `make views` passed (`runs/mutant_proofs.rst`); these runs were made in the working checkout, not a separate clean clone, and no tag was set.
 
 **Closed:** both power goals of release 1.1 (partition 16.0 mW against at most 29.6, chip less pads 37.4 mW against at most 57.5), and at both levels timing in both modes at every corner, clock insertion (2.41 ns from the `clk_core` pad at the slow corner against 3.5 ns; 3.52 ns in release 1.1), port budgets and the board timing sheet, IR drop in both modes, DRC, LVS and antennas, coverage, mutants (on the build machine of 22 December), the four-state run, scan shift through every chain, the pad list, the die and its notch. **Open:** no sign-off item. The mutant figure rests on proofs under a processor-time limit, so a slower machine can leave three mutants undecided and the top at 23 of 30, as on the machine of release 1.1.1. The overload testbench and the free_word run catch survivors that the locked bench misses, which counts outside a release only or not at all (`tb/README.rst`).
 
