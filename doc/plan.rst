@@ -582,3 +582,82 @@ Scan and test
 -------------
 
 Four scan chains of about equal length are stitched by location after the first global placement, each with a segment inside the partition, with a lockup latch wherever a chain passes between clocks and no chain ending on a synchronizer's first stage. A branch behind a clock gate counts as its gate's clock, since every gate passes every edge in shift. A short simulation shifts a pattern through every chain on the final netlist and gives the activity for the ``shift`` IR analysis.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a later fix can be made in the metal layers alone. Each group holds the cell types that the synthesized netlists use most, in rough proportion to their use, with at least one of each kind that a small fix needs.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in the partition's netlist
+   * - ``sg13g2_inv_1``
+     - 3
+     - 2,426
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 984 and 1,908
+   * - ``sg13g2_a22oi_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 2 each
+     - 1,957, 1,662 and 1,476
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - 184 and 167
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - 75 and 87
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 6 (the top's scan muxes are of this type)
+   * - ``sg13g2_buf_2``
+     - 1
+     - 452
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 3,648 (every register after the scan swap)
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - 72
+   * - ``sg13g2_tielo``
+     - 7
+     - 56 inputs at a fanout of 8
+
+A group is 29 cells and 386 um2, of which 127 um2 are the two flip-flops. Every input is tied low through the group's tie cells, with at most eight inputs on a tie cell, which is the library's fanout limit. A flip-flop's reset is held, so its output is a known 0 in the four-state run, and its clock is tied, so it joins no clock tree and no scan chain. Outputs stay open. Every spare is named ``spare_g<group>_<cell>_<index>``.
+
+A fix should find a group within about 150 um of any register, where one spare gate adds a wire of some 0.1 ns at the slow corner. The groups are placed from a first, rough global placement, before the placement proper. The core is cut into square tiles of 180 um, so every point of a tile lies within 127 um of the tile's middle. Each tile that holds free rows and registers of the rough placement gets a group at the middle of its free rows, and one more for every 400 of its registers, at their middle, so the groups follow the logic's density. A register of a pad fence is counted at the nearest point of its fence, where the placement proper puts it. A tile with less than 5% of its area in free rows gets no group, since its registers lie within reach of a neighbour's.
+
+Groups stand in free rows only, out of the macros' halos, the partition and the notch, and 10 um inside the rows' ends and the core's edge. In the top they also keep 60 um clear of the pad fences and of the core's west and east edges, where the paths from the fences to the pads run with tight budgets. A first layout with groups against the east fence missed the output budget of ``out_data[3:0]`` by 0.17 to 0.33 ns at the flow's routed timing. The groups are fixed before the placement proper, so the placer, the repairs and the tree work around them. The utilization figures include them.
+
+.. list-table:: Spare cells at each level (placed layouts)
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Area (um2)
+     - Share of the level's cell area
+     - Worst reach (um)
+   * - ``aoi_tracker``
+     - 19
+     - 551
+     - 7,343
+     - 2.1%
+     - 138.7
+   * - ``svendborg_aoi``
+     - to follow
+     -
+     -
+     -
+     -
+
+The project's spare check (``scripts/spare_reach.py``) holds each final layout to the reach and to the tie-offs.
+
+Metal-only fixes
+----------------
+
+A fix after tape-out changes only Metal1 to Metal5 and their vias. The frozen release's database is rebuilt by make, and the fix is a script on its routed top. The script finds its spares by query (the nearest free group of the wanted type to the changed register), disconnects them from their tie cells, connects them into the changed nets, destroys the wires of exactly the touched nets, and reroutes them incrementally, with every other wire kept. Fill on the changed layers is redone and the GDS is written again. The RTL, model, test and interface changes of the fix are a patch that make applies to a copy of the sources. The fix has its own sign-off configuration, which takes the top's limits unchanged and compares the layout with the release's routed top: the same cells in the same places, fill included, the same pins, outline and clock tree, and changes on Metal1 to Metal5 alone, with no cell added or moved.
+
+The first such fix widens ``status[3]``. It rises for every line that loses data in the tracker, which is a line discarded by an overrun or a run discarded beyond 512 in a line. The RTL change is one term in the sticky flag's update (``run_overflow_pulse_q`` beside ``overrun_q``), which is clocked without a gate, and both registers sit in the top's configuration unit, so the partition is not touched.

@@ -690,9 +690,14 @@ def check_scan(report, design, masters, level, partition_segments=None):
             problems.append(f"chain {index} ends on output {end}")
         chains[index] = elements
 
+    # spare flops have a tied clock and stay off the chains
     registers = {name for name in design["components"] if netlist.kind(name) in ("scan", "flop")}
+    spares = {name for name in registers if name.startswith("spare_")}
+    registers -= spares
     plain = sorted(name for name in registers if netlist.kind(name) == "flop")
     chained = {instance for elements in chains.values() for instance, _ in elements}
+    if spares & chained:
+        problems.append(f"{len(spares & chained)} spare flops on a chain ({', '.join(sorted(spares & chained)[:3])})")
     lengths, summary = {}, {}
     for index, elements in chains.items():
         flops = [i for i, _ in elements if netlist.kind(i) == "scan"]

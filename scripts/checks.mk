@@ -276,6 +276,30 @@ timing-sheet-pads:
 
 own-checks: timing-sheet timing-sheet-pads
 
+# spare groups: reach from every register and tie-offs, on the final layouts
+
+SPARE_LEFS = $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef
+SPARE_REACH ?= 150
+
+# $(1) level, $(2) DEF, $(3) reach
+spare_reach = $(PYTHON) scripts/spare_reach.py --level $(1) --def $(2) --lef $(SPARE_LEFS) --reach $(3)
+
+.PHONY: spares-aoi_tracker spares-svendborg_aoi fault-spares
+spares-aoi_tracker spares-svendborg_aoi: spares-%: $(BUILD)/%/final.def
+	$(call spare_reach,$*,$<,$(SPARE_REACH))
+
+own-checks: spares-aoi_tracker spares-svendborg_aoi
+
+# a reach of 10 um, and one spare input cut from its tie net
+fault-spares: $(BUILD)/aoi_tracker/final.def
+	@$(call expect_failure,spare-reach,$(call spare_reach,aoi_tracker,$<,10),FAIL spares aoi_tracker: .* registers beyond)
+	@mkdir -p $(FAULT_DIR)
+	sed '0,/( spare_g0_inv_1_0 A )/s///' $< > $(FAULT_DIR)/aoi_tracker_loose_spare.def
+	@! cmp -s $< $(FAULT_DIR)/aoi_tracker_loose_spare.def || { echo "FAIL fault spares: no spare_g0_inv_1_0 A in $<"; false; }
+	@$(call expect_failure,spare-tie,$(call spare_reach,aoi_tracker,$(FAULT_DIR)/aoi_tracker_loose_spare.def,$(SPARE_REACH)),spare inputs not on a tie net)
+
+own-checks-faults: fault-spares
+
 # Register loads and memory selects on the workload run, for every flop of
 # the synthesized netlists, from a dump of the chip in the testbench. This is
 # a measurement and stays out of own-checks.

@@ -31,7 +31,10 @@ export TRACK_PITCH_Y = 0.42
 # The repair margins serve every repair from the floorplan on, so they stand
 # in the first group that uses them.
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.3
+# With the cuts at the technology LEF's resistance, sign-off read the worst
+# endpoint 0.59 ns below the post-tree repair's estimate (0.381 against
+# 0.967 ns, free number search of the tracker), so that repair keeps 0.6 ns.
+export SETUP_SLACK_MARGIN = 0.6
 export RUN_LIST_MASTER = RM_IHPSG13_1P_512x64_c2_bm_bist
 export RUN_LIST_INSTANCES = u_list*
 export TRACK_STATE_MASTER = RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -54,7 +57,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_LEVEL_DIR)/place_start.tcl
+include $(FLOW_COMMON)/spares.mk
 export SCAN_REPORT = $(LEVEL_BUILD)/scan_chains.txt
 export PRE_IO_PLACEMENT_TCL = $(FLOW_LEVEL_DIR)/pins.tcl
 

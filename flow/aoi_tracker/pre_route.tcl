@@ -1,3 +1,5 @@
+source $::env(FLOW_COMMON)/via_resistance.tcl
+
 # Sign-off read a track-state address net at an antenna ratio of 256 against
 # 200 where the router's own check found none, so each signal input of the
 # SRAMs gets a diode beside it before global routing.

@@ -65,6 +65,9 @@ export PAD_REACH = 190
 export PAD_FENCE_DEPTH = 40
 export NORTH_CELLS = u_core.u_config.* u_core.u_clkrst.u_core_reset_sync.*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_LEVEL_DIR)/scan.tcl
+include $(FLOW_COMMON)/spares.mk
+# no spares beside the west and east pads, where the fences' paths run
+export SPARE_SIDE = 60
 export SCAN_IN = u_pad_prof_a_0/p2c u_pad_prof_a_1/p2c u_pad_prof_a_2/p2c u_pad_prof_a_3/p2c
 export SCAN_OUT_PADS = u_pad_out_data_0 u_pad_out_data_1 u_pad_out_data_2 u_pad_out_data_3
 export SCAN_MUX_CELL = sg13g2_mux2_1 A0 A1 S X

@@ -47,7 +47,7 @@ $(eval $(call content_stamp,$(SVENDBORG)/floorplan.stamp,$(SVENDBORG)/synth.v $(
   $(svendborg_aoi_FLOW_SDC) $(SVENDBORG_PARTITION) $(wildcard flow/common/*.tcl) \
   $(addprefix flow/svendborg_aoi/,floorplan.tcl pad.tcl macro_place.tcl rows.tcl pdn.tcl pdn_bond_pads.tcl fastroute.tcl scan_swap.tcl),\
   $(call svendborg_aoi_config_before,placement)))
-$(eval $(call content_stamp,$(SVENDBORG)/place.stamp,flow/svendborg_aoi/regions.tcl flow/svendborg_aoi/scan.tcl,\
+$(eval $(call content_stamp,$(SVENDBORG)/place.stamp,flow/svendborg_aoi/regions.tcl flow/svendborg_aoi/scan.tcl flow/common/spares.tcl flow/common/spares.mk,\
   $(call svendborg_aoi_config_before,clock tree)))
 $(eval $(call content_stamp,$(SVENDBORG)/route.stamp,flow/svendborg_aoi/pre_route.tcl flow/svendborg_aoi/antennas.tcl flow/common/antennas.tcl flow/common/via_resistance.tcl flow/svendborg_aoi/rules.mk $(ROUTER_STEPS),\
   $(call svendborg_aoi_config_before,finishing)))
@@ -93,17 +93,21 @@ $(SVENDBORG)/route.done: $(SVENDBORG)/route.stamp $(SVENDBORG)/placed.def
 # seal ring, the own fill up to Metal5 and the kit's TopMetal fill
 SVENDBORG_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_DIR)/libs.tech/klayout klayout -n sg13g2 -zz
 SVENDBORG_KIT_SCRIPTS = $(KIT_DIR)/libs.tech/klayout/tech/scripts
+
+# $(1) the flow's results, $(2) folder of the level's files
+svendborg_aoi_finish_gds = for stem in def v sdc; do cp $(1)/6_final.$$stem $(2)/final.$$stem; done \
+  && $(SVENDBORG_KLAYOUT) -r $(SVENDBORG_KIT_SCRIPTS)/sealring.py -rd input=$(1)/6_final.gds -rd output=$(2)/sealed.gds \
+    $$(awk '/^export DIE_AREA/ { print "-rd width=" $$6 " -rd height=" $$7 }' $(SVENDBORG)/die_size.mk) > $(2)/sealring.log 2>&1 \
+    || { tail -30 $(2)/sealring.log; exit 1; }; \
+  $(SVENDBORG_KLAYOUT) -r flow/svendborg_aoi/fill.py -rd input=$(2)/sealed.gds -rd output=$(2)/filled.gds \
+    > $(2)/fill.log 2>&1 || { tail -30 $(2)/fill.log; exit 1; }; \
+  $(SVENDBORG_KLAYOUT) -r $(SVENDBORG_KIT_SCRIPTS)/filler.py -rd output_file=$(2)/top_filled.gds -rd no_activ -rd no_metal \
+    $(2)/filled.gds > $(2)/filler.log 2>&1 || { tail -30 $(2)/filler.log; exit 1; }; \
+  mv $(2)/top_filled.gds $(2)/final.gds
+
 $(SVENDBORG)/final.gds: $(SVENDBORG)/final.stamp $(SVENDBORG)/route.done
 	$(SVENDBORG_FLOW) do-finish do-gds > $(SVENDBORG)/final.log 2>&1 || { tail -30 $(SVENDBORG)/final.log; exit 1; }
-	for stem in def v sdc; do cp $(SVENDBORG_RESULTS)/6_final.$$stem $(SVENDBORG)/final.$$stem; done
-	$(SVENDBORG_KLAYOUT) -r $(SVENDBORG_KIT_SCRIPTS)/sealring.py -rd input=$(SVENDBORG_RESULTS)/6_final.gds -rd output=$(SVENDBORG)/sealed.gds \
-	  $$(awk '/^export DIE_AREA/ { print "-rd width=" $$6 " -rd height=" $$7 }' $(SVENDBORG)/die_size.mk) > $(SVENDBORG)/sealring.log 2>&1 \
-	  || { tail -30 $(SVENDBORG)/sealring.log; exit 1; }
-	$(SVENDBORG_KLAYOUT) -r flow/svendborg_aoi/fill.py -rd input=$(SVENDBORG)/sealed.gds -rd output=$(SVENDBORG)/filled.gds \
-	  > $(SVENDBORG)/fill.log 2>&1 || { tail -30 $(SVENDBORG)/fill.log; exit 1; }
-	$(SVENDBORG_KLAYOUT) -r $(SVENDBORG_KIT_SCRIPTS)/filler.py -rd output_file=$(SVENDBORG)/top_filled.gds -rd no_activ -rd no_metal \
-	  $(SVENDBORG)/filled.gds > $(SVENDBORG)/filler.log 2>&1 || { tail -30 $(SVENDBORG)/filler.log; exit 1; }
-	mv $(SVENDBORG)/top_filled.gds $@
+	$(call svendborg_aoi_finish_gds,$(SVENDBORG_RESULTS),$(SVENDBORG))
 
 # static IR drop of the routed top, fed at the supply pads, in each mode; the
 # top's share of the drop is 2% of each rail

@@ -3,6 +3,9 @@
 global_placement -density [place_density_with_lb_addon] \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 
+# spares first, so that the chains pass them by
+source $::env(FLOW_COMMON)/spares.tcl
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set test_mode [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]

@@ -1,0 +1,3 @@
+# spares first, so that the chains pass them by
+source $::env(FLOW_COMMON)/spares.tcl
+source $::env(FLOW_COMMON)/scan_stitch.tcl
