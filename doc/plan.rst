@@ -576,7 +576,7 @@ At the slow corner an SRAM gives read data 6.4 to 6.7 ns after its clock, about 
 
 Profile inputs are valid from 4.5 ns after a ``clk_prof`` edge at its pin to 1.0 ns after the next one, and are captured on the next edge. With a data path delay D from the pin to the capture register and a clock insertion delay C, setup needs 4.5 + D <= 10.0 + C - 0.30 - t\ :sub:`setup` and hold needs 1.0 + D >= C + 0.05 + t\ :sub:`hold` at the fast corner. Setup has more than 5 ns to spare, so the ``clk_prof`` tree is kept short (the capture registers stand beside the pads) and hold is met by data delay where C exceeds D by more than about 0.9 ns.
 
-``out_data`` and ``out_valid`` are launched on the core edge at which ``clk_out`` falls, half a ``clk_out`` period (8.695 ns) before it rises. With the 7.0 ns output delay and 0.26 ns of uncertainty, 1.43 ns are left for the difference between the data and the clock paths from their registers through the pads into 10 pF. Both paths start at registers on the same core edge and pass the same pad type, so the difference is the on-chip wire and buffering, which the placement of the divider and the output registers beside the ``clk_out`` pad keeps small. Hold has the whole half period. Clock insertion from the pad is at most 3.5 ns for ``clk_core`` and ``clk_prof``, the partition's own tree included.
+``out_data`` and ``out_valid`` are launched on the core edge at which ``clk_out`` falls, half a ``clk_out`` period (8.695 ns) before it rises. With the 7.0 ns output delay and 0.26 ns of uncertainty, 1.43 ns are left for the difference between the data and the clock paths from their registers through the pads into 10 pF. Both paths start at registers on the same core edge and pass the same pad type, so the difference is the on-chip wire and buffering, which the placement of the divider and the output registers beside the ``clk_out`` pad keeps small. Hold has the whole half period. Clock insertion from the pad is at most 3.5 ns for ``clk_core`` and ``clk_prof``, the partition's own tree included. The host reads ``status[3:0]`` at any time, so each status pin comes straight from its register and is bounded at 15 ns from it, with no hold check.
 
 Scan and test
 -------------
@@ -617,7 +617,7 @@ Both levels carry groups of spare cells, so that a later fix can be made in the 
      - 452
    * - ``sg13g2_sdfrbpq_1``
      - 2
-     - 3,648 (every register after the scan swap)
+     - 3,655 registers (3,648 ``dfrbpq_1`` and 7 ``dfrbpq_2``), each a scan flip-flop after the scan swap
    * - ``sg13g2_slgcp_1``
      - 1
      - 72
@@ -625,13 +625,13 @@ Both levels carry groups of spare cells, so that a later fix can be made in the 
      - 7
      - 56 inputs at a fanout of 8
 
-A group is 29 cells and 386 um2, of which 127 um2 are the two flip-flops. Every input is tied low through the group's tie cells, with at most eight inputs on a tie cell, which is the library's fanout limit. A flip-flop's reset is held, so its output is a known 0 in the four-state run, and its clock is tied, so it joins no clock tree and no scan chain. Outputs stay open. Every spare is named ``spare_g<group>_<cell>_<index>``.
+The top's netlist leads with the same types (``a22oi_1`` 3,161, ``inv_1`` 2,461, ``nand2_1`` 1,196, ``o21ai_1`` 1,136) and has more XOR and XNOR (997), so the same mix serves both levels. A group is 29 cells and 386 um2, of which 127 um2 are the two flip-flops. Every input is tied low through the group's tie cells, with at most eight inputs on a tie cell, which is the library's fanout limit. A flip-flop's reset is held, so its output is a known 0 in the four-state run, and its clock is tied, so it joins no clock tree and no scan chain. Outputs stay open. Every spare is named ``spare_g<group>_<cell>_<index>``.
 
-A fix should find a group within about 150 um of any register, where one spare gate adds a wire of some 0.1 ns at the slow corner. The groups are placed from a first, rough global placement, before the placement proper. The core is cut into square tiles of 180 um, so every point of a tile lies within 127 um of the tile's middle. Each tile that holds free rows and registers of the rough placement gets a group at the middle of its free rows, and one more for every 400 of its registers, at their middle, so the groups follow the logic's density. A register of a pad fence is counted at the nearest point of its fence, where the placement proper puts it. A tile with less than 5% of its area in free rows gets no group, since its registers lie within reach of a neighbour's.
+Every register must have a group within 150 um, measured in a straight line between the register's centre and the middle of the group, which is what the project's spare check holds each final layout to. The wires of a fix run along the axes, up to 1.4 times that distance, so a gate taken at the limit adds about 0.2 to 0.3 ns at the slow corner on each new wire, which a path into a sticky flag or a counter can afford but a path near the clock period cannot. The groups are placed from a first, rough global placement, before the placement proper. The core is cut into square tiles of 180 um, so every point of a tile lies within 127 um of the tile's middle. Each tile that holds free rows and registers of the rough placement gets a group at the middle of its free rows, and one more for every 400 of its registers, at their middle, so the groups follow the logic's density. A register of a pad fence is counted at the nearest point of its fence, where the placement proper puts it. A tile with less than 5% of its area in free rows gets no group, since its registers lie within reach of a neighbor's. The extra groups fall in the top, where tiles of edge extraction and of the input FIFO hold more than 400 registers; in the partition no tile holds that many.
 
-Groups stand in free rows only, out of the macros' halos, the partition and the notch, and 10 um inside the rows' ends and the core's edge. In the top they also keep 60 um clear of the pad fences and of the core's west and east edges, where the paths from the fences to the pads run with tight budgets. A first layout with groups against the east fence missed the output budget of ``out_data[3:0]`` by 0.17 to 0.33 ns at the flow's routed timing. The groups are fixed before the placement proper, so the placer, the repairs and the tree work around them. The utilization figures include them.
+Groups stand in free rows only, out of the macros' halos, the partition and the notch, and 10 um inside the rows' ends and the core's edge. In the top they also keep 60 um clear of the pad fences (40 um deep along the core's edge) and of the core's west and east edges, where the paths from the fences to the pads run with tight budgets. A first layout with groups against the east fence missed the output budget of ``out_data[3:0]`` by 0.17 to 0.33 ns at the flow's routed timing (``runs/spare_cells.rst``). The groups are fixed before the placement proper, so the placer, the repairs and the tree work around them. The utilization figures include them.
 
-.. list-table:: Spare cells at each level (placed layouts)
+.. list-table:: Spare cells at each level (final layouts of release 1.2)
    :header-rows: 1
 
    * - Level
@@ -641,19 +641,19 @@ Groups stand in free rows only, out of the macros' halos, the partition and the 
      - Share of the level's cell area
      - Worst reach (um)
    * - ``aoi_tracker``
-     - 19
-     - 551
-     - 7,343
-     - 2.1%
-     - 138.7
+     - 27
+     - 783
+     - 10,435
+     - 2.6%
+     - 117.0
    * - ``svendborg_aoi``
-     - to follow
-     -
-     -
-     -
-     -
+     - 79
+     - 2,291
+     - 30,531
+     - 6.8%
+     - 145.1
 
-The project's spare check (``scripts/spare_reach.py``) holds each final layout to the reach and to the tie-offs.
+The project's spare check (``scripts/spare_reach.py``) holds each final layout to the reach and holds every input of a spare that no fix has taken to a tie net. A spare flip-flop or clock gate that a fix takes adds a sink to a clock tree, which the fix's comparison of the tree refuses, so such a fix needs a configuration that does not keep the clock tree and rests instead on the clock-tree check, hold at the fast corner and the scan shift simulation, and its register stays off the chains.
 
 Metal-only fixes
 ----------------

@@ -1,5 +1,7 @@
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= $(THREADS)
+# --release at a release, so that make signoff applies the release bars
+SIGNOFF_FLAGS ?=
 PYTHON ?= python3
 
 .PHONY: signoff-aoi_tracker signoff-svendborg_aoi early
@@ -7,10 +9,10 @@ PYTHON ?= python3
 
 # whole runs, the partition first since the top's levels check reads its run
 signoff-aoi_tracker:
-	$(SIGNOFF) run signoff/aoi_tracker.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/aoi_tracker.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-svendborg_aoi:
-	$(SIGNOFF) run signoff/svendborg_aoi.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/svendborg_aoi.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # constraints and their limits on the synthesized netlists (a phony target
 # would skip this pattern)

@@ -6,11 +6,11 @@ Svendborg-AOI is a 3D copper-profile design-rule checker for laser-triangulation
 
 ## Status
 
-Release 1.1.1 is release 1.1 with a new clock tree in the chip top and the top's hold repaired on extracted wires, built from commit `feb48e2` (tag `v1.1.1`) in a clean checkout on an empty build folder (`runs/release_1_1_1.rst`). There `make signoff` gave SIGNOFF PASS (29 checks passed) for the partition `aoi_tracker` and SIGNOFF OPEN (29 passed, the mutant check open) for the chip top `svendborg_aoi`, every own check passed, and `signoff run --release` passed the partition and failed the top on its mutant check alone. The figures below come from that run.
+Release 1.2 adds groups of spare cells to both levels for metal-only fixes (27 groups in the partition, 79 in the top, `runs/spare_cells.rst`), and routes the partition with the technology LEF's via resistance, as the top already was. It changes no function and passes the locked testbench as it stands. Release 1.2.1, a metal-only fix on release 1.2's routed top that widens `status[3]`, follows it (`runs/eco_status_run_overflow.rst`). The release runs of both, each in a clean clone on an empty build folder, are recorded in `runs/release_1_2.rst` and `runs/release_1_2_1.rst` once made; until then the figures of 1.2 below come from the working build of the commit tagged `v1.2`, whose sign-off runs were made with `--record`: the partition gave SIGNOFF PASS (29 passed), and the top passed every check but the mutant check (23 of 30 drawn mutants caught, 26 needed), which stands in `signoff/pending` as a fault of the command on this machine: three equivalent mutants that an earlier build machine proved equivalent in about 2 s each are left undecided here, two at the proofs' 20 s processor limit and one at their frame limit (`tb/README.rst`, Mutant figures).
 
-On the build machine of 22 December the same sources give the top's mutant check 26 of 30 drawn mutants caught, at the bar: three of the seven former survivors are now proved equivalent within the check's processor limit, and the drawn replacements are caught (`runs/mutant_proofs.rst`). The pending row was removed, and `signoff/pending` is empty. `make signoff` on an empty build folder in the working checkout of commit `1f25274` with that row removed (14:23 to 15:18, eight threads) gave SIGNOFF PASS for `aoi_tracker` (30 passed) and for `svendborg_aoi` (31 passed), with every own check passing and every figure below unchanged to the digit. On that build `signoff run --release` then gave SIGNOFF PASS at both levels (partition 30 passed, top 31 passed), and `make views` passed (`runs/mutant_proofs.rst`); these runs were made in the working checkout, not a separate clean clone, and no tag was set.
+Release 1.1.1 is release 1.1 with a new clock tree in the chip top and the top's hold repaired on extracted wires, built from commit `feb48e2` (tag `v1.1.1`) in a clean checkout on an empty build folder (`runs/release_1_1_1.rst`). There `make signoff` gave SIGNOFF PASS (29 checks passed) for the partition `aoi_tracker` and SIGNOFF OPEN (29 passed, the mutant check open) for the chip top `svendborg_aoi`, every own check passed, and `signoff run --release` passed the partition and failed the top on its mutant check alone. The 1.1.1 figures below come from that run. On the build machine of an earlier session on 22 December the same sources gave the top's mutant check 26 of 30, with SIGNOFF PASS at both levels in `make signoff` and `signoff run --release` in a working checkout (`runs/mutant_proofs.rst`).
 
-**Closed:** both power goals of release 1.1 (partition 16.0 mW against at most 29.6, chip less pads 37.4 mW against at most 57.5), and at both levels timing in both modes at every corner, clock insertion (2.41 ns from the `clk_core` pad at the slow corner against 3.5 ns; 3.52 ns in release 1.1), port budgets and the board timing sheet, IR drop in both modes, DRC, LVS and antennas, coverage, mutants (on the build machine of 22 December), the four-state run, scan shift through every chain, the pad list, the die and its notch. **Open:** no sign-off item. The mutant figure rests on proofs under a processor-time limit, so a slower machine can leave three mutants undecided and the top at 23 of 30, as on the machine of release 1.1.1. The overload testbench and the free_word run catch survivors that the locked bench misses, which counts outside a release only or not at all (`tb/README.rst`).
+**Closed in release 1.1.1:** both power goals of release 1.1 (partition 16.0 mW against at most 29.6, chip less pads 37.4 mW against at most 57.5), and at both levels timing in both modes at every corner, clock insertion (2.41 ns from the `clk_core` pad at the slow corner), port budgets and the board timing sheet, IR drop in both modes, DRC, LVS and antennas, coverage, the four-state run, scan shift through every chain, the pad list, the die and its notch; the top's mutant check passed only on the build machine of the earlier 22 December session. **Release 1.2 on its working build:** every sign-off check of both levels passes but the top's mutant check (pending, a fault of the command on this machine); the partition's setup slack is +0.931 ns and hold +0.061 ns, the top's +0.646 ns and +0.058 ns, the partition's power 15.8 mW; the project's own checks and the release bars are judged in the release run. The table below gives releases 1.1.1 and earlier.
 
 Release 1.1 (tag `v1.1`, `runs/release_1_1.rst`) missed the clock insertion by 16 ps: a fixed distance between clock buffers had made the trunk from the `clk_core` pad a chain of 24 inverters. The tree builder now chooses that distance under a skew bound of 0.2 ns, and the top's routing takes vias at the technology LEF's resistance, which the platform's wire values had cut to a tenth, and repairs hold on extracted wires (`runs/clock_insertion.rst`). Releases 1.0 and 1.1 stay buildable from their tags.
 
@@ -46,10 +46,10 @@ The RTL was frozen at commit `d7874d7` and changed twice after the freeze: for t
 
 ## Open items and weaknesses
 
-`signoff/pending` is empty. These weaknesses remain, and the plan, the design review and the integration notes give them in full.
+`signoff/pending` holds one row, the top's mutant check (a fault of the command on this build machine, see Status); the project's own checks stand in the Makefile as before. These weaknesses remain, and the plan, the design review and the integration notes give them in full.
 
-- **Mutants at the bar.** The top's 26 of 30 depends on proofs that finish within the sign-off's processor limit on the current build machine; the release 1.1.1 machine gave 23. Survivors that a legal input reaches are caught only outside the sign-off's bench: the partition's `free_q` of map word 13 stuck at 1 by the free_word run of `make bench`, since the sign-off's bench holds twelve runs and an extra bench of the partition does not build the chip's pads.
-- **The partition's vias.** The platform's wire values take every via at a tenth of the technology LEF's resistance. The top's routing restores the LEF's values, but the partition's flow does not and keeps 0.3 ns of setup margin instead; the partition was signed off on its release 1.1 layout and was not rebuilt.
+- **Mutants at the bar.** The top's count depends on proofs that finish within the sign-off's processor limit: 26 of 30 on the build machine of an earlier session, 23 on the machines of release 1.1.1 and of releases 1.2 and 1.2.1. Survivors that a legal input reaches are caught only outside the sign-off's bench: the partition's `free_q` of map word 13 stuck at 1 by the free_word run of `make bench`, since the sign-off's bench holds twelve runs and an extra bench of the partition does not build the chip's pads.
+- **Spare flip-flops and the spare clock gate** can be taken by a fix only under a configuration that does not keep the clock tree, since a new sink changes it (design review, E4); no such fix has been made.
 - **The tracker's line boundary.** The worst 512-run pair takes 1,024 cycles by the line's count, but 1,025 to 1,026 cycles from one line's end to the next, since the load cycle between lines is in neither line's count (design review, T1). At the sensor's 1,178-cycle line period no overrun follows.
 - **Size.** The design is about 12% over the statement of work's estimate of 31,000 cells (20% in 1.0; the gates took the load muxes off their registers). No function was cut to approach it.
 - **Clock-gate enables that are too narrow** are in the RTL and the netlist alike, so the equivalence proof cannot see them; the bench sees them only where a lost load changes a record. The wide enables of the tracker have RTL assertions (design review P7).
