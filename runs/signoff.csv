@@ -15,7 +15,7 @@ aoi_tracker,wire_length_um,1.40433e+06
 svendborg_aoi,bench_line_cycles,853
 svendborg_aoi,cell_area_um2,446210
 svendborg_aoi,core_area_um2,3.98338e+06
-svendborg_aoi,core_power_mw,20.8014
+svendborg_aoi,core_power_mw,36.5828
 svendborg_aoi,die_area_um2,7.37666e+06
 svendborg_aoi,excepted_endpoints,13545
 svendborg_aoi,exceptions,27
@@ -23,7 +23,7 @@ svendborg_aoi,hold_slack_ns,0.057943
 svendborg_aoi,max_delays_ns,33
 svendborg_aoi,multicycles,1
 svendborg_aoi,period_ns,8.695
-svendborg_aoi,power_mw,92.6944
+svendborg_aoi,power_mw,108.476
 svendborg_aoi,setup_slack_ns,0.646227
 svendborg_aoi,synth_cells,17756
 svendborg_aoi,timed_endpoints,21633
