@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work began, by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through it and reported the faults that a case could show. A second reading of the plan found six more cases (S1 to S6). The plan as changed during implementation (the edge slots, the tracker machine with its two record ports, the record buffer) was then reviewed again in the same way, by a reviewer given only the requirements and the plan, which gave D1 to D9. The tracker's read-ahead was reviewed the same way (T1 to T10), and so was the clock gating of release 1.1 (P1 to P8), each by one reviewer given only the requirements and the changed plan. The table keeps each failing case, its severity, the fix taken into the plan or the reason for none, and the testbench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed against the statement of work before design work began, by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through it and reported the faults that a case could show. A second reading of the plan found six more cases (S1 to S6). The plan as changed during implementation (the edge slots, the tracker machine with its two record ports, the record buffer) was then reviewed again in the same way, by a reviewer given only the requirements and the plan, which gave D1 to D9. The tracker's read-ahead was reviewed the same way (T1 to T10), and so was the clock gating of release 1.1 (P1 to P8), each by one reviewer given only the requirements and the changed plan. The spare cells and the metal-only fix of releases 1.2 and 1.2.1 (plan sections Spare cells and Metal-only fixes) were reviewed the same way, which gave E1 to E13. The table keeps each failing case, its severity, the fix taken into the plan or the reason for none, and the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +252,68 @@ The change that starts a line's list reads during the previous line's last decis
      - medium
      - Fixed in the flow: a branch behind a gate counts as its gate's clock, so lockup latches stand only between clocks (the partition's first gated layout had 1,805 and now has none).
      - the scan reports of both levels and the project's shift check through every chain
+   * - E1
+     - Reach is taken in a straight line, but wires run along the axes: a register at a 180 um tile's corner is 127 um from the middle in a straight line and 180 um by wire, and the fix's OR2 needs three such wires, about 0.16 to 0.32 ns at the slow corner, not the plan's 0.1 ns. The rule bounds the distance to the changed register only.
+     - medium
+     - Fixed in the plan: the 150 um is a straight-line figure between centres, the check's measure, and each new wire at that limit costs 0.2 to 0.3 ns at the slow corner, which a path into a sticky flag can afford. The spare is chosen by the sum of its distances to all three pins.
+     - the spare check on both final layouts (worst 117.0 and 145.1 um); the fix's sign-off timing on the changed path
+   * - E2
+     - 1,995.8 um is 11 tiles of 180 um and a strip of 15.8 um, so the east and north strips get groups that the edge margins and the 60 um band push away; a fence register at a tile corner can then be beyond 150 um for fences deeper than 60 um, and the plan gave no fence depth.
+     - medium
+     - The fences are 40 um deep (stated in the plan). No rule for strips: the final layouts are held to the reach by the check instead.
+     - the spare check on the final layouts of 1.2, which passes at both levels
+   * - E3
+     - The rule gives at least 26 groups in the partition's channel, not the 19 stated, and the clause of one more group per 400 registers cannot fire there.
+     - medium
+     - Fixed: the plan's table gives the measured counts of release 1.2 (27 and 79 groups), and says that the extra groups fall in the top only.
+     - the flow's spare report at placement and the spare check
+   * - E4
+     - A spare flip-flop or clock gate that a fix takes adds a sink to a clock tree, which the fix's frozen comparison of the tree refuses; those cells are 41% of a group's area, and a used spare flop stays off the chains.
+     - medium
+     - No change to the mix, since a register or a gate is what a late fix most often needs. The plan states that such a fix needs a configuration that does not keep the clock tree and rests on the clock-tree check, fast-corner hold and the scan shift simulation.
+     - not run: the first fix takes a gate only; listed in the README's weaknesses
+   * - E5
+     - A long new wire into a spare's input can break the antenna ratio (an OR2 input of 0.18 um2 allows 36 um2 of metal), and no diode may be added; the kit's deck counts the driver's diffusion anywhere on the net.
+     - medium
+     - The fix's script runs the router's antenna repair, which hops layers with jumpers and adds no cell (it put one jumper on one net of the fix), and then the router's antenna check. No diode is put in the groups.
+     - the router's check in the fix's script (no violation), the sign-off's antenna check, and the stricter antenna deck on the fix's GDS at the release
+   * - E6
+     - Nothing shows that the rebuilt release is the layout that was taped out: a changed tool or kit can move cells, and the fix would pass its comparison against a rebuild that differs from the masks.
+     - high
+     - Each release records the tool and kit versions, and the fix's release clone rebuilds release 1.2 and compares the rebuilt top's DEF and the merged GDS's layers with those of the release 1.2 clone.
+     - the release record of 1.2.1 (checksums of both clones)
+   * - E7
+     - The frozen table compares the database, not the GDS: a new cell library or a fill step that also redraws Activ, GatPoly or TopMetal fill would change base masks while DRC, LVS and the table pass.
+     - high
+     - Added: an own check compares the fix's GDS with the release's on every layer outside Metal1 to Metal5 and Via1 to Via4, shape for shape after merging, and fails on any difference.
+     - ``scripts/gds_base_layers.py`` in the fix's own checks
+   * - E8
+     - The table lets any wire on Metal1 to Metal5 change and bounds only cells added and moved; the router may tear up and reroute neighbors, clock nets included, unchecked.
+     - medium
+     - The fix's script destroys the wires of the touched nets only, and the sign-off's figure of nets rerouted is recorded with the fix.
+     - the fix's sign-off figures (nets_rerouted) in the fix's record
+   * - E9
+     - The project's own checks were not among the fix's checks; a script that deleted a tie net would leave six spare inputs floating, which DRC, LVS and equivalence pass.
+     - medium
+     - Fixed: make signoff runs every own check on the fix's layout too, and the spare check counts a spare whose output drives a net as taken and requires every other spare input on a tie net.
+     - ``make own-checks-eco`` in make signoff
+   * - E10
+     - The status pins have no output budget in the plan, and the fix changes status[3].
+     - low
+     - Fixed in the plan: each status pin comes straight from its register and is bounded at 15 ns with no hold check, as the constraints of every mode already were.
+     - the sign-off's timing and exceptions checks in both modes
+   * - E11
+     - The 60 um band leaves out the south edge, which output pads also use, so groups may stand on the paths of those pads.
+     - low
+     - No change: the record output pads of ``out_data`` and ``out_valid`` stand on the east side; the output paths are timed at sign-off with the spares placed.
+     - the top's sign-off timing of every output port in both modes
+   * - E12
+     - The top's figures were missing, and the mix came from the partition's netlist only.
+     - medium
+     - Fixed: the top's groups are placed and measured (79 groups, 30,531 um2, utilization 53.3% over the L against 52 +- 3%), and the top's netlist is shown to lead with the same types.
+     - the floorplan check and the spare check on the top
+   * - E13
+     - Wording and figures: a British spelling, inexact figures, a register count that differs from the clock-gate section's, and an uncited run.
+     - low
+     - Fixed in the plan.
+     - the plan

@@ -6,7 +6,7 @@ Svendborg-AOI is a 3D copper-profile design-rule checker for laser-triangulation
 
 ## Status
 
-Release 1.2 adds groups of spare cells to both levels for metal-only fixes (27 groups in the partition, 79 in the top, `runs/spare_cells.rst`), and routes the partition with the technology LEF's via resistance, as the top already was. It changes no function and passes the locked testbench as it stands. Release 1.2.1, a metal-only fix on release 1.2's routed top that widens `status[3]`, follows it (`runs/eco_status_run_overflow.rst`). The release runs of both, each in a clean clone on an empty build folder, are recorded in `runs/release_1_2.rst` and `runs/release_1_2_1.rst` once made; until then the figures of 1.2 below come from the working build of the commit tagged `v1.2`, whose sign-off runs were made with `--record`: the partition gave SIGNOFF PASS (29 passed), and the top passed every check but the mutant check (23 of 30 drawn mutants caught, 26 needed), which stands in `signoff/pending` as a fault of the command on this machine: three equivalent mutants that an earlier build machine proved equivalent in about 2 s each are left undecided here, two at the proofs' 20 s processor limit and one at their frame limit (`tb/README.rst`, Mutant figures).
+Release 1.2 adds groups of spare cells to both levels for metal-only fixes (27 groups in the partition, 79 in the top, `runs/spare_cells.rst`), and routes the partition with the technology LEF's via resistance, as the top already was. It changes no function and passes the locked testbench as it stands. Release 1.2.1, a metal-only fix on release 1.2's routed top that widens `status[3]`, follows it (`runs/eco_status_run_overflow.rst`): one spare OR2 taken and four nets routed again, no cell added or moved. On the working build the fix's sign-off passed every check that was run (its frozen comparison, equivalence with the resynthesized patched RTL, bench, timing, power, IR drop, routing and coverage), its mutant check gave 23 of 30 as the top's does, and its DRC, LVS and antenna checks are judged in the release run. The release runs of both, each in a clean clone on an empty build folder, are recorded in `runs/release_1_2.rst` and `runs/release_1_2_1.rst` once made; until then the figures of 1.2 below come from the working build of the commit tagged `v1.2`, whose sign-off runs were made with `--record`: the partition gave SIGNOFF PASS (29 passed), and the top passed every check but the mutant check (23 of 30 drawn mutants caught, 26 needed), which stands in `signoff/pending` as a fault of the command on this machine: three equivalent mutants that an earlier build machine proved equivalent in about 2 s each are left undecided here, two at the proofs' 20 s processor limit and one at their frame limit (`tb/README.rst`, Mutant figures).
 
 Release 1.1.1 is release 1.1 with a new clock tree in the chip top and the top's hold repaired on extracted wires, built from commit `feb48e2` (tag `v1.1.1`) in a clean checkout on an empty build folder (`runs/release_1_1_1.rst`). There `make signoff` gave SIGNOFF PASS (29 checks passed) for the partition `aoi_tracker` and SIGNOFF OPEN (29 passed, the mutant check open) for the chip top `svendborg_aoi`, every own check passed, and `signoff run --release` passed the partition and failed the top on its mutant check alone. The 1.1.1 figures below come from that run. On the build machine of an earlier session on 22 December the same sources gave the top's mutant check 26 of 30, with SIGNOFF PASS at both levels in `make signoff` and `signoff run --release` in a working checkout (`runs/mutant_proofs.rst`).
 
@@ -44,6 +44,10 @@ The RTL was frozen at commit `d7874d7` and changed twice after the freeze: for t
 | DRC, LVS, antennas | clean | clean at both levels, density judged as in 1.1 | clean at both levels; density is judged by the top's deck over the whole chip, since the chip's fill covers the partition, and the partition's own run does not judge it | same | sign-off |
 | Antennas by the stricter deck (diodes only, as a driver joined only above does not count) | ratio 200 | no marker in the top's GDS (44 minutes, layout of the release) | no marker in the top's GDS, which holds the partition (31 rules, 52 minutes) | not run | own run, `runs/release_1_1.rst` |
 
+## Metal-only fixes
+
+A fix after tape-out is made on the routed top of the frozen release, which make rebuilds from the release's own sources. Its RTL, model, case and Interface manual changes form a patch in `eco/` that make applies to a copy (`make eco-src`, `make eco-bench`), and the patched RTL is synthesized for the equivalence proof (`make synth-svendborg_aoi_eco`). The layout step is a script on the release's database (`eco/status_run_overflow.tcl` for release 1.2.1): it finds the changed register and the spare by query, rewires the spare, destroys the wires of the touched nets alone and routes them again incrementally on Metal1 to Metal5; the flow's final report, GDS, seal ring and fill steps then run as a variant of their own (`make final-svendborg_aoi_eco`). The fix has its own sign-off configuration, `signoff/svendborg_aoi_eco.toml`, with the top's limits and checks and a `[frozen]` comparison with the release's routed top (no cell added or moved, the base layers, pins, outline and clock tree kept, at most the four touched nets rerouted), and the project's own checks run on its layout (`make own-checks-eco`), with a comparison of the fix's GDS against the release's on every layer outside Metal1 to Metal5 and their vias (`make base-layers-eco`). `make signoff` builds and signs off the release and then the fix.
+
 ## Open items and weaknesses
 
 `signoff/pending` holds one row, the top's mutant check (a fault of the command on this build machine, see Status); the project's own checks stand in the Makefile as before. These weaknesses remain, and the plan, the design review and the integration notes give them in full.
@@ -65,7 +69,7 @@ The project needs the machine's `signoff` command, which is its sign-off (only S
 
 - `make ci` is the test command, and `.ci/run` calls it. It runs the sign-off's design, bench and mutant checks, takes the partition through global placement with its checks and its equivalence proof, runs the sign-off's early checks at both levels, holds both placed layouts to the floorplan and scan targets, and sees the floorplan and pad list checks fail on their planted cases.
 - `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command at each level, the partition first, and then the project's own checks (`scripts/checks.mk`: scan shift through every chain, four-state run after reset, flat timing across both levels in both modes, clock insertion and skew, IR drop in scan shift, the IR summary of both modes, the pad list against the layout, and the board timing sheet). `make own-checks-faults` sees each own check fail on its planted fault.
-- `signoff run signoff/LEVEL.toml --release` applies the release bars at a level after `make signoff`.
+- `signoff run signoff/LEVEL.toml --release` applies the release bars at a level after `make signoff`, and `make signoff SIGNOFF_FLAGS=--release` applies them in the same pass, which is how releases 1.2 and 1.2.1 were run. After the release's own checks, `make signoff` builds the metal-only fix of release 1.2.1 and runs its sign-off (`signoff/svendborg_aoi_eco.toml`) and every own check on its layout.
 - `make views` writes the hand-off views of both levels under `build/views/` with a manifest (doc/integration.rst).
 - `make bench` runs the testbench in Verilator, `make overload` runs the overload testbench, and `python3 tests/cases/gen_cases.py` regenerates the main testbench's cases from the reference model.
 - `make load-share` measures each register's and memory port's activity in the workload run, and `make gate-list` lists every clock gate with its registers.
@@ -77,4 +81,4 @@ The project needs the machine's `signoff` command, which is its sign-off (only S
 - `doc/design_review.rst`: the review findings with their fixes and the runs that cover them.
 - `doc/integration.rst`, `doc/timing_sheet.rst` and `doc/ir_summary.rst`: package, supplies, clocks, scan test, views, board timing and IR results.
 - `tb/README.rst`: the testbenches, their runs and the mutants that no input reaches.
-- `runs/`: the run table (`runs/runs.csv`), a record of each run that decided something, the release records (`runs/release_1_0.rst`, `runs/release_1_1.rst`, `runs/release_1_1_1.rst`) and the recorded sign-off figures (`runs/signoff.csv`).
+- `runs/`: the spare cells (`runs/spare_cells.rst`), the metal-only fix (`runs/eco_status_run_overflow.rst`), the run table (`runs/runs.csv`), a record of each run that decided something, the release records (`runs/release_1_0.rst`, `runs/release_1_1.rst`, `runs/release_1_1_1.rst`) and the recorded sign-off figures (`runs/signoff.csv`).
