@@ -256,7 +256,7 @@ The change that starts a line's list reads during the previous line's last decis
      - Reach is taken in a straight line, but wires run along the axes: a register at a 180 um tile's corner is 127 um from the middle in a straight line and 180 um by wire, and the fix's OR2 needs three such wires, about 0.16 to 0.32 ns at the slow corner, not the plan's 0.1 ns. The rule bounds the distance to the changed register only.
      - medium
      - Fixed in the plan: the 150 um is a straight-line figure between centres, the check's measure, and each new wire at that limit costs 0.2 to 0.3 ns at the slow corner, which a path into a sticky flag can afford. The spare is chosen by the sum of its distances to all three pins.
-     - the spare check on both final layouts (worst 117.0 and 145.1 um); the fix's sign-off timing on the changed path
+     - the spare check on both final layouts (worst 117.0 and 142.8 um); the fix's sign-off timing on the changed path
    * - E2
      - 1,995.8 um is 11 tiles of 180 um and a strip of 15.8 um, so the east and north strips get groups that the edge margins and the 60 um band push away; a fence register at a tile corner can then be beyond 150 um for fences deeper than 60 um, and the plan gave no fence depth.
      - medium

@@ -651,7 +651,7 @@ Groups stand in free rows only, out of the macros' halos, the partition and the 
      - 2,291
      - 30,531
      - 6.8%
-     - 145.1
+     - 142.8
 
 The project's spare check (``scripts/spare_reach.py``) holds each final layout to the reach and holds every input of a spare that no fix has taken to a tie net. A spare flip-flop or clock gate that a fix takes adds a sink to a clock tree, which the fix's comparison of the tree refuses, so such a fix needs a configuration that does not keep the clock tree and rests instead on the clock-tree check, hold at the fast corner and the scan shift simulation, and its register stays off the chains.
 

@@ -34,7 +34,7 @@ Each run was judged at routing and by the project's spare check (``scripts/spare
      - top passes (79 groups, worst 145.1 um); 8 partition registers beyond reach (worst 160.2 um)
      - the 60 um band served only the top's pad fences and pushed the partition's groups away from its pin edges; the band was kept for the top only
    * - The same, band at the top only (release 1.2)
-     - partition 27 groups, worst 117.0 um; top 79 groups, worst 145.1 um; top routed -0.25 ns on ``out_data`` in the router's own timing, +0.646 ns at sign-off
+     - partition 27 groups, worst 117.0 um; top 79 groups, worst 142.8 um; top routed -0.25 ns on ``out_data`` in the router's own timing, +0.646 ns at sign-off
      - kept
 
 The router's internal error is a fault of the router's repair step, seen in its later rounds with the spares in place. Leaving out its design repair avoided it: the pads' pins under the board's load, which that step cannot mend, were the only limits it was called for.
@@ -61,7 +61,7 @@ Figures
      - 79, 2,291, 30,531 um2
    * - Worst reach, partition and top
      -
-     - 117.0 um and 145.1 um
+     - 117.0 um and 142.8 um
    * - Utilization over the L at placement
      - 52.1%
      - 53.3%
