@@ -61,3 +61,5 @@ mutant_proofs_release,2026-12-22,svendborg_aoi,sign-off release,0.847,0.000,0.08
 mutant_proofs_release,2026-12-22,aoi_tracker,sign-off release,0.866,0.000,0.066,0,0,393195,8bcb037
 spare_cells,2026-12-22,aoi_tracker,sign-off record,0.931,0.000,0.061,,0,403080,08a060f
 spare_cells,2026-12-22,svendborg_aoi,sign-off record,0.646,0.000,0.058,,0,446210,08a060f
+release_1_2,2026-12-22,aoi_tracker,sign-off release,0.931,0.000,0.061,0,0,403080,3995fab
+release_1_2,2026-12-22,svendborg_aoi,sign-off release,0.646,0.000,0.058,0,0,446210,3995fab

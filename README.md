@@ -6,43 +6,47 @@ Svendborg-AOI is a 3D copper-profile design-rule checker for laser-triangulation
 
 ## Status
 
-Release 1.2 adds groups of spare cells to both levels for metal-only fixes (27 groups in the partition, 79 in the top, `runs/spare_cells.rst`), and routes the partition with the technology LEF's via resistance, as the top already was. It changes no function and passes the locked testbench as it stands. Release 1.2.1, a metal-only fix on release 1.2's routed top that widens `status[3]`, follows it (`runs/eco_status_run_overflow.rst`): one spare OR2 taken and four nets routed again, no cell added or moved. On the working build the fix's sign-off passed every check that was run (its frozen comparison, equivalence with the resynthesized patched RTL, bench, timing, power, IR drop, routing and coverage), its mutant check gave 23 of 30 as the top's does, and its DRC, LVS and antenna checks are judged in the release run. The release runs of both, each in a clean clone on an empty build folder, are recorded in `runs/release_1_2.rst` and `runs/release_1_2_1.rst` once made; until then the figures of 1.2 below come from the working build of the commit tagged `v1.2`, whose sign-off runs were made with `--record`: the partition gave SIGNOFF PASS (29 passed), and the top passed every check but the mutant check (23 of 30 drawn mutants caught, 26 needed), which stands in `signoff/pending` as a fault of the command on this machine: three equivalent mutants that an earlier build machine proved equivalent in about 2 s each are left undecided here, two at the proofs' 20 s processor limit and one at their frame limit (`tb/README.rst`, Mutant figures).
+Release 1.2 adds groups of spare cells to both levels for metal-only fixes (27 groups in the partition, 79 in the top, `runs/spare_cells.rst`), and routes the partition with the technology LEF's via resistance, as the top already was. It changes no function and passes the locked testbench as it stands. Its release run was made from commit `3995fab` (tag `v1.2`) in a clean clone on an empty build folder, with the release bars applied in `make signoff` (`runs/release_1_2.rst`): the partition gave SIGNOFF PASS (30 passed), the top passed 30 checks and failed the mutant check alone, every own check passed, `make views` passed and every planted fault of `make own-checks-faults` was caught. The top's mutant check gave 23 of 30 drawn mutants caught, 26 needed, and stands in `signoff/pending` as a fault of the command on this build machine: three survivors are equivalent mutants that an earlier build machine proved equivalent in about 2 s each, and whose proofs end undecided at the check's processor and frame limits here (`tb/README.rst`, Mutant figures). Release 1.2 is therefore signed off at the partition and not at the top.
+
+Release 1.2.1, a metal-only fix on release 1.2's routed top that widens `status[3]`, follows it (`runs/eco_status_run_overflow.rst`): one spare OR2 taken and four nets routed again, no cell added or moved. Its release run, from commit `a059f7a` (tag `v1.2.1`) in a clean clone, rebuilds release 1.2 and then the fix, and is in progress; on the working build the fix's sign-off passed every check that was run (its frozen comparison, equivalence with the resynthesized patched RTL, bench, timing, power, IR drop, routing and coverage), and its mutant check gave 23 of 30 as the top's does.
 
 Release 1.1.1 is release 1.1 with a new clock tree in the chip top and the top's hold repaired on extracted wires, built from commit `feb48e2` (tag `v1.1.1`) in a clean checkout on an empty build folder (`runs/release_1_1_1.rst`). There `make signoff` gave SIGNOFF PASS (29 checks passed) for the partition `aoi_tracker` and SIGNOFF OPEN (29 passed, the mutant check open) for the chip top `svendborg_aoi`, every own check passed, and `signoff run --release` passed the partition and failed the top on its mutant check alone. The 1.1.1 figures below come from that run. On the build machine of an earlier session on 22 December the same sources gave the top's mutant check 26 of 30, with SIGNOFF PASS at both levels in `make signoff` and `signoff run --release` in a working checkout (`runs/mutant_proofs.rst`).
 
-**Closed in release 1.1.1:** both power goals of release 1.1 (partition 16.0 mW against at most 29.6, chip less pads 37.4 mW against at most 57.5), and at both levels timing in both modes at every corner, clock insertion (2.41 ns from the `clk_core` pad at the slow corner), port budgets and the board timing sheet, IR drop in both modes, DRC, LVS and antennas, coverage, the four-state run, scan shift through every chain, the pad list, the die and its notch; the top's mutant check passed only on the build machine of the earlier 22 December session. **Release 1.2 on its working build:** every sign-off check of both levels passes but the top's mutant check (pending, a fault of the command on this machine); the partition's setup slack is +0.931 ns and hold +0.061 ns, the top's +0.646 ns and +0.058 ns, the partition's power 15.8 mW; the project's own checks and the release bars are judged in the release run. The table below gives releases 1.1.1 and earlier.
+**Closed in release 1.1.1:** both power goals of release 1.1 (partition 16.0 mW against at most 29.6, chip less pads 37.4 mW against at most 57.5), and at both levels timing in both modes at every corner, clock insertion (2.41 ns from the `clk_core` pad at the slow corner), port budgets and the board timing sheet, IR drop in both modes, DRC, LVS and antennas, coverage, the four-state run, scan shift through every chain, the pad list, the die and its notch; the top's mutant check passed only on the build machine of the earlier 22 December session. **Closed in release 1.2 (release run):** the same at both levels, with the spare groups in place, except the top's mutant check, which is open on this build machine (pending). The table gives releases 1.2.1, 1.2 and 1.1.1; releases 1.1 and 1.0 are in their release records.
 
 Release 1.1 (tag `v1.1`, `runs/release_1_1.rst`) missed the clock insertion by 16 ps: a fixed distance between clock buffers had made the trunk from the `clk_core` pad a chain of 24 inverters. The tree builder now chooses that distance under a skew bound of 0.2 ns, and the top's routing takes vias at the technology LEF's resistance, which the platform's wire values had cut to a tenth, and repairs hold on extracted wires (`runs/clock_insertion.rst`). Releases 1.0 and 1.1 stay buildable from their tags.
 
 The RTL was frozen at commit `d7874d7` and changed twice after the freeze: for the tracker's read-ahead (`runs/tracker_read_ahead.rst`, design review T1 to T10) and for the clock gates of release 1.1 (`runs/clock_gating.rst`, plan section Power and clock gating, design review P1 to P8), each after a review of the changed plan.
 
-| Target | Limit | 1.1.1 (release run, `feb48e2`) | 1.1 (release run, `b9aedad`) | 1.0 (release run, `339f963`) | From |
+| Target | Limit | 1.2.1 (release run, `a059f7a`) | 1.2 (release run, `3995fab`) | 1.1.1 (release run, `feb48e2`) | From |
 |---|---|---|---|---|---|
-| Power on the workload, partition, typical corner | 29.6 mW (goal of 1.1) | 16.0 mW | 16.0 mW | 39.5 mW | partition sign-off `power` |
-| Power on the workload, chip less its pads | 57.5 mW (goal of 1.1) | 37.4 mW | 38.2 mW | 76.7 mW | top sign-off `power`, `goals` |
-| Power on the workload, whole chip |  | 109.3 mW (71.9 mW pads) | 110.1 mW (71.9 mW pads) | 148.6 mW | top sign-off `power` |
-| Core clock, setup at the slow corner, flat across both levels | 8.695 ns, 0.26 ns uncertainty, 5% OCV | +0.847 ns | +0.818 ns | +0.347 ns | own flat timing |
-| Hold at the fast corner, flat | 0.05 ns uncertainty | +0.074 ns | +0.074 ns | +0.061 ns | own flat timing |
-| Scan shift at 50 MHz, setup / hold, flat | 20.0 ns | +3.227 / +0.066 ns | +2.948 / +0.066 ns | +2.420 / +0.071 ns | own flat timing |
-| Partition alone, setup / hold |  | +0.866 / +0.066 ns | +0.866 / +0.066 ns | +0.707 / +0.061 ns | partition sign-off |
-| Top alone, setup / hold |  | +0.847 / +0.087 ns | +0.885 / +0.079 ns | +0.347 / +0.061 ns | top sign-off |
-| Profile inputs, setup / hold at the pin | 4.5 ns max, 1.0 ns min | +4.21 / +0.58 ns | +4.04 / +0.61 ns | +4.20 / +0.21 ns | timing sheet |
-| Output port against `clk_out` at its pin, setup / hold, 10 pF | 7.0 ns max, -1.0 ns min | +1.34 / +5.95 ns | +1.04 / +6.03 ns | +0.65 / +6.67 ns | timing sheet |
-| Clock insertion from the pad, `clk_core` / `clk_prof`, slow corner | 3.5 ns | 2.41 / 1.66 ns | **3.52** (miss, by 0.016 ns) / 1.91 ns | 2.64 / 1.32 ns | own clock check |
-| Static IR drop in function, top / partition / sum, worst rail | 2% / 1% / 3% | 0.359% / 0.059% / 0.415% | 0.405% / 0.059% / 0.461% | 0.370% / 0.093% / 0.446% | sign-off `ir`, IR summary |
-| Static IR drop in scan shift, top / partition / sum, worst rail | 2% / 1% / 3% | 0.288% / 0.061% / 0.344% | 0.315% / 0.061% / 0.370% | 0.444% / 0.070% / 0.514% (own solution then in error, see below) | own IR check, IR summary |
-| Tracker cycles for a 512-run line, worst pair (every run new or ending) | 1,024 | 1,024 | 1,024 | 1,024 | testbench, boundary run |
-| Tracker cycles for the worst line of the workload (`bench_line_cycles`) | 1,024 | 853 | 853 | 853 | testbench, workload run |
-| Run latency, completing word to run list | 20 cycles | 14, constant | 14, constant | 14 | RTL assertions |
-| Die area | 7.45e6 um2 | 7.377e6 um2 (2,716 um square) | 7.377e6 um2 (2,716 um square) | same | sign-off `goals` |
-| Utilization over the L-shaped core at placement | 52% | 52.1% (the placement of 1.1) | 52.1% (CI run of b9aedad) | 52.6% | floorplan check, CI run |
-| Notch free of cells, macros, grid and routing | empty | empty | empty | empty | floorplan check, CI run |
-| Standard cells at synthesis, estimate | about 31,000 | 34,668 (16,879 partition, 17,789 top) | 34,668 (16,879 partition, 17,789 top) | 37,309 | sign-off `size` |
-| Clock gates |  | as in 1.1 | 72 in the partition, 121 in the top, 6,528 of 7,581 flops behind them | none | `runs/clock_gates.rst` |
-| Mutants caught by the main bench, top / partition | 26 of 30 drawn, 14 of 20 control | 23 and 16 / 26 and 18 (top control 18 with the overload testbench); 26 and 16 / 26 and 18 on the build machine of 22 December | 23 and 16 / 26 and 18 | 26 and 17 / 26 and 19 | sign-off `mutants` |
-| Coverage, lines and branches | 90% | 99.6% and 99.1% (top), 100% (partition) | 99.6% and 99.1% (top), 100% (partition) | 99.5% and 98.9% (top), 100% (partition) | sign-off `coverage` |
-| DRC, LVS, antennas | clean | clean at both levels, density judged as in 1.1 | clean at both levels; density is judged by the top's deck over the whole chip, since the chip's fill covers the partition, and the partition's own run does not judge it | same | sign-off |
-| Antennas by the stricter deck (diodes only, as a driver joined only above does not count) | ratio 200 | no marker in the top's GDS (44 minutes, layout of the release) | no marker in the top's GDS, which holds the partition (31 rules, 52 minutes) | not run | own run, `runs/release_1_1.rst` |
+| Power on the workload, partition, typical corner | 29.6 mW (goal of 1.1) | release run in progress | 15.8 mW | 16.0 mW | partition sign-off `power` |
+| Power on the workload, chip less its pads | 57.5 mW (goal of 1.1) | release run in progress | 36.6 mW | 37.4 mW | top sign-off `power`, `goals` |
+| Power on the workload, whole chip |  | release run in progress | 108.5 mW (71.9 mW pads) | 109.3 mW (71.9 mW pads) | top sign-off `power` |
+| Core clock, setup at the slow corner, flat across both levels | 8.695 ns, 0.26 ns uncertainty, 5% OCV | release run in progress | +0.468 ns | +0.847 ns | own flat timing |
+| Hold at the fast corner, flat | 0.05 ns uncertainty | release run in progress | +0.058 ns | +0.074 ns | own flat timing |
+| Scan shift at 50 MHz, setup / hold, flat | 20.0 ns | release run in progress | +3.232 / +0.077 ns | +3.227 / +0.066 ns | own flat timing |
+| Partition alone, setup / hold |  | release run in progress | +0.931 / +0.061 ns | +0.866 / +0.066 ns | partition sign-off |
+| Top alone, setup / hold |  | release run in progress | +0.646 / +0.058 ns | +0.847 / +0.087 ns | top sign-off |
+| Profile inputs, setup / hold at the pin | 4.5 ns max, 1.0 ns min | release run in progress | +3.99 / +0.46 ns | +4.21 / +0.58 ns | timing sheet |
+| Output port against `clk_out` at its pin, setup / hold, 10 pF | 7.0 ns max, -1.0 ns min | release run in progress | +0.68 / +6.67 ns | +1.34 / +5.95 ns | timing sheet |
+| Clock insertion from the pad, `clk_core` / `clk_prof`, slow corner | 3.5 ns | release run in progress | 2.29 / 1.48 ns | 2.41 / 1.66 ns | own clock check |
+| Static IR drop in function, top / partition / sum, worst rail | 2% / 1% / 3% | release run in progress | 0.285% / 0.060% / 0.345% | 0.359% / 0.059% / 0.415% | sign-off `ir`, IR summary |
+| Static IR drop in scan shift, top / partition / sum, worst rail | 2% / 1% / 3% | release run in progress | 0.233% / 0.056% / 0.288% | 0.288% / 0.061% / 0.344% | own IR check, IR summary |
+| Tracker cycles for a 512-run line, worst pair (every run new or ending) | 1,024 | release run in progress | 1,024 | 1,024 | testbench, boundary run |
+| Tracker cycles for the worst line of the workload (`bench_line_cycles`) | 1,024 | release run in progress | 853 | 853 | testbench, workload run |
+| Run latency, completing word to run list | 20 cycles | release run in progress | 14, constant | 14, constant | RTL assertions |
+| Die area | 7.45e6 um2 | release run in progress | 7.377e6 um2 (2,716 um square) | 7.377e6 um2 (2,716 um square) | sign-off `goals` |
+| Utilization over the L-shaped core at placement | 52% | release run in progress | 53.3% (spares included) | 52.1% (the placement of 1.1) | floorplan check, CI run |
+| Notch free of cells, macros, grid and routing | empty | release run in progress | empty | empty | floorplan check, CI run |
+| Standard cells at synthesis, estimate | about 31,000 | release run in progress | 34,635 (16,879 partition, 17,756 top), spares not counted | 34,668 (16,879 partition, 17,789 top) | sign-off `size` |
+| Clock gates |  | release run in progress | as in 1.1 | as in 1.1 | `runs/clock_gates.rst` |
+| Mutants caught by the main bench, top / partition | 26 of 30 drawn, 14 of 20 control | release run in progress | 23 and 16 / 26 and 18 (top below the bar on this machine, pending) | 23 and 16 / 26 and 18 (top control 18 with the overload testbench); 26 and 16 / 26 and 18 on the build machine of 22 December | sign-off `mutants` |
+| Coverage, lines and branches | 90% | release run in progress | 99.6% and 99.1% (top), 100% (partition) | 99.6% and 99.1% (top), 100% (partition) | sign-off `coverage` |
+| DRC, LVS, antennas | clean | release run in progress | clean at both levels (the kit's extra rules left out at a release of over 10,000 cells) | clean at both levels, density judged as in 1.1 | sign-off |
+| Antennas by the stricter deck (diodes only, as a driver joined only above does not count) | ratio 200 | release run in progress | no marker in the top's GDS (31 rules, 42 minutes) | no marker in the top's GDS (44 minutes, layout of the release) | own run, `runs/release_1_1.rst` |
+| Spare groups, partition / top | within 150 um of every register | as 1.2 | 27 / 79 groups, 10,435 / 30,531 um2, worst reach 117.0 / 142.8 um | none | own spare check |
+| Metal-only fix: cells added / moved, nets rerouted | 0 / 0 | 0 / 0, 4 nets (working build) | | | fix sign-off `frozen`, `goals` |
 
 ## Metal-only fixes
 
