@@ -56,7 +56,7 @@ own-checks-eco: $(SVENDBORG_ECO)/final.gds
 	ln -s $(abspath $(SVENDBORG_ECO)) $(ECO_VIEW)/svendborg_aoi
 	ln -s $(abspath $(BUILD))/signoff/aoi_tracker $(ECO_VIEW)/signoff/aoi_tracker
 	ln -s $(abspath $(BUILD))/signoff/svendborg_aoi-eco $(ECO_VIEW)/signoff/svendborg_aoi
-	$(MAKE) -k own-checks BUILD=$(ECO_VIEW)
+	$(MAKE) -k own-checks BUILD=$(ECO_VIEW) IR_REPORT_DEF=svendborg_aoi=build/svendborg_aoi_eco/final.def
 	$(MAKE) base-layers-eco
 
 # the fix's GDS against the release's outside the layers that it may change

@@ -199,6 +199,9 @@ IR_TOTAL_LIMIT ?= 3.0
 # levels whose function-mode figures may come from a sign-off run of an
 # earlier build, which the summary then says; empty at a release
 IR_SUMMARY_EARLIER ?=
+# LEVEL=PATH where a level's sign-off run names its final DEF otherwise, as a
+# metal-only fix's does
+IR_REPORT_DEF ?=
 
 # $(1) shares of the levels, $(2) summary
 ir_summary = $(PYTHON) scripts/ir_summary.py --function svendborg_aoi=$(SIGNOFF_DIR)/svendborg_aoi/report.json \
@@ -206,7 +209,7 @@ ir_summary = $(PYTHON) scripts/ir_summary.py --function svendborg_aoi=$(SIGNOFF_
   --shift svendborg_aoi=$(OWN_DIR)/ir_svendborg_aoi/ir.log aoi_tracker=$(OWN_DIR)/ir_aoi_tracker/ir.log \
   --layout svendborg_aoi=$(IR_MAP_DEF) aoi_tracker=$(BUILD)/aoi_tracker/final.def --share $(1) --limit $(IR_TOTAL_LIMIT) \
   --maps $(IR_MAP_IMAGES)/ir_func.png $(IR_MAP_IMAGES)/ir_shift.png --map-logs $(IR_MAP_DIR)/func/ir.log $(IR_MAP_DIR)/shift/ir.log \
-  $(if $(IR_SUMMARY_EARLIER),--earlier $(IR_SUMMARY_EARLIER)) --commit $$(git describe --always --dirty) \
+  $(if $(IR_SUMMARY_EARLIER),--earlier $(IR_SUMMARY_EARLIER)) $(if $(IR_REPORT_DEF),--report-def $(IR_REPORT_DEF)) --commit $$(git describe --always --dirty) \
   --command "make ir-summary$(if $(IR_SUMMARY_EARLIER), IR_SUMMARY_EARLIER=$(IR_SUMMARY_EARLIER))" --out $(2)
 
 .PHONY: ir-summary fault-ir-summary

@@ -28,10 +28,11 @@ def pairs(values, what):
     return found
 
 
-def function_drops(report, level, layout, earlier):
+def function_drops(report, level, layout, earlier, report_def=None):
     """The sign-off's ir items of one level, from the run on this layout or, where allowed, an earlier one."""
     run = json.loads(read(report))
-    recorded = run.get("inputs", {}).get(f"build/{level}/final.def")
+    # the final DEF as the run names it: a metal-only fix's run names its own
+    recorded = run.get("inputs", {}).get(report_def or f"build/{level}/final.def")
     found = sha256(layout)
     if recorded != found and level not in earlier:
         raise Cannot(f"{report} was run on another {level} layout than {layout}")
@@ -99,6 +100,8 @@ def main():
     parser.add_argument("--map-logs", nargs=2, required=True, metavar=("FUNC", "SHIFT"), help="the maps' analysis logs")
     parser.add_argument("--earlier", nargs="*", default=[], metavar="LEVEL",
                         help="levels whose function-mode figures may come from a run on an earlier layout, said in the table")
+    parser.add_argument("--report-def", nargs="*", default=[], metavar="LEVEL=PATH",
+                        help="the final DEF as a level's sign-off run names it, where not build/LEVEL/final.def")
     parser.add_argument("--commit", required=True, help="the commit the layouts were read at")
     parser.add_argument("--command", required=True)
     parser.add_argument("--out", required=True)
@@ -108,7 +111,8 @@ def main():
         layouts = pairs(args.layout, "--layout")
         shares = {level: float(str(value)) for level, value in pairs(args.share, "--share").items()}
         earlier = dict.fromkeys(args.earlier)
-        function = {level: function_drops(path, level, layouts[level], earlier)
+        function = {level: function_drops(path, level, layouts[level], earlier,
+                                         dict(value.split("=", 1) for value in args.report_def).get(level))
                     for level, path in pairs(args.function, "--function").items()}
         earlier = {level: hashes for level, hashes in earlier.items() if hashes}
         shift = {level: shift_drops(path, layouts[level], args.volts) for level, path in pairs(args.shift, "--shift").items()}
