@@ -59,3 +59,32 @@ From the sign-off's extraction of the fix, with the function constraints (``make
      - +10.304 ns
 
 The pulse register now drives 146 fF at a slew of 0.92 ns at the slow corner, since the spare stands about 400 um from it; the sign-off's slew and capacitance checks pass.
+
+Sign-off of the fix
+-------------------
+
+In the release run of 1.2.1 (``runs/release_1_2_1.rst``) the fix's configuration gave SIGNOFF FAIL with 31 checks passed and the mutant check failed (23 of 30, as the top of release 1.2, pending as a fault of the command on this build machine). Every own check on the fix's layout passed, the IR summary after its script was corrected to read the fix's DEF under the fix's name.
+
+.. list-table:: Before and after the fix (sign-off and own checks)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.2.1
+   * - setup / hold, top alone, sign-off
+     - +0.646227 / +0.057943 ns
+     - +0.646236 / +0.057943 ns
+   * - flat setup (slow) / hold (fast), function
+     - +0.468 / +0.058 ns
+     - +0.468 / +0.058 ns
+   * - power, chip / less pads
+     - 108.48 / 36.58 mW
+     - 108.48 / 36.58 mW
+   * - signal wire length, vias
+     - 1,659,040 um, 203,636
+     - 1,659,805 um, 203,650
+   * - synthesized top cells
+     - 17,756
+     - 17,760
+
+The fix adds 765 um of wire and 14 vias. The rest of the layout, clock tree included, is release 1.2's, so setup and hold elsewhere are unchanged to the picosecond.

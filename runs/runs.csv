@@ -63,3 +63,5 @@ spare_cells,2026-12-22,aoi_tracker,sign-off record,0.931,0.000,0.061,,0,403080,0
 spare_cells,2026-12-22,svendborg_aoi,sign-off record,0.646,0.000,0.058,,0,446210,08a060f
 release_1_2,2026-12-22,aoi_tracker,sign-off release,0.931,0.000,0.061,0,0,403080,3995fab
 release_1_2,2026-12-22,svendborg_aoi,sign-off release,0.646,0.000,0.058,0,0,446210,3995fab
+release_1_2_1,2026-12-22,aoi_tracker,sign-off release,0.931,0.000,0.061,0,0,403080,a059f7a
+release_1_2_1,2026-12-22,svendborg_aoi-eco,sign-off release,0.646,0.000,0.058,0,0,446210,a059f7a

@@ -8,11 +8,11 @@ Svendborg-AOI is a 3D copper-profile design-rule checker for laser-triangulation
 
 Release 1.2 adds groups of spare cells to both levels for metal-only fixes (27 groups in the partition, 79 in the top, `runs/spare_cells.rst`), and routes the partition with the technology LEF's via resistance, as the top already was. It changes no function and passes the locked testbench as it stands. Its release run was made from commit `3995fab` (tag `v1.2`) in a clean clone on an empty build folder, with the release bars applied in `make signoff` (`runs/release_1_2.rst`): the partition gave SIGNOFF PASS (30 passed), the top passed 30 checks and failed the mutant check alone, every own check passed, `make views` passed and every planted fault of `make own-checks-faults` was caught. The top's mutant check gave 23 of 30 drawn mutants caught, 26 needed, and stands in `signoff/pending` as a fault of the command on this build machine: three survivors are equivalent mutants that an earlier build machine proved equivalent in about 2 s each, and whose proofs end undecided at the check's processor and frame limits here (`tb/README.rst`, Mutant figures). Release 1.2 is therefore signed off at the partition and not at the top.
 
-Release 1.2.1, a metal-only fix on release 1.2's routed top that widens `status[3]`, follows it (`runs/eco_status_run_overflow.rst`): one spare OR2 taken and four nets routed again, no cell added or moved. Its release run, from commit `a059f7a` (tag `v1.2.1`) in a clean clone, rebuilds release 1.2 and then the fix, and is in progress; on the working build the fix's sign-off passed every check that was run (its frozen comparison, equivalence with the resynthesized patched RTL, bench, timing, power, IR drop, routing and coverage), and its mutant check gave 23 of 30 as the top's does.
+Release 1.2.1, a metal-only fix on release 1.2's routed top that widens `status[3]`, follows it (`runs/eco_status_run_overflow.rst`): one spare OR2 taken and four nets routed again, no cell added or moved, the base layers equal to release 1.2's on every layer outside Metal1 to Metal5 and their vias. Its release run was made from commit `a059f7a` (tag `v1.2.1`) in a clean clone, where `make signoff` rebuilt release 1.2 (the same final DEF files and GDS layers as the release 1.2 clone) and then made the fix (`runs/release_1_2_1.rst`). The fix's sign-off configuration passed 31 checks, its frozen comparison and goals among them, and failed the mutant check alone (23 of 30, pending like the top's). Every own check on the fix's layout passed, the IR summary after a fault of its script was corrected in the next commit (it looked for the fix's DEF under the release's name). Release 1.2.1 is therefore signed off neither at the top nor as a fix, for the mutant check alone; its partition is release 1.2's, signed off.
 
 Release 1.1.1 is release 1.1 with a new clock tree in the chip top and the top's hold repaired on extracted wires, built from commit `feb48e2` (tag `v1.1.1`) in a clean checkout on an empty build folder (`runs/release_1_1_1.rst`). There `make signoff` gave SIGNOFF PASS (29 checks passed) for the partition `aoi_tracker` and SIGNOFF OPEN (29 passed, the mutant check open) for the chip top `svendborg_aoi`, every own check passed, and `signoff run --release` passed the partition and failed the top on its mutant check alone. The 1.1.1 figures below come from that run. On the build machine of an earlier session on 22 December the same sources gave the top's mutant check 26 of 30, with SIGNOFF PASS at both levels in `make signoff` and `signoff run --release` in a working checkout (`runs/mutant_proofs.rst`).
 
-**Closed in release 1.1.1:** both power goals of release 1.1 (partition 16.0 mW against at most 29.6, chip less pads 37.4 mW against at most 57.5), and at both levels timing in both modes at every corner, clock insertion (2.41 ns from the `clk_core` pad at the slow corner), port budgets and the board timing sheet, IR drop in both modes, DRC, LVS and antennas, coverage, the four-state run, scan shift through every chain, the pad list, the die and its notch; the top's mutant check passed only on the build machine of the earlier 22 December session. **Closed in release 1.2 (release run):** the same at both levels, with the spare groups in place, except the top's mutant check, which is open on this build machine (pending). The table gives releases 1.2.1, 1.2 and 1.1.1; releases 1.1 and 1.0 are in their release records.
+**Closed in release 1.1.1:** both power goals of release 1.1 (partition 16.0 mW against at most 29.6, chip less pads 37.4 mW against at most 57.5), and at both levels timing in both modes at every corner, clock insertion (2.41 ns from the `clk_core` pad at the slow corner), port budgets and the board timing sheet, IR drop in both modes, DRC, LVS and antennas, coverage, the four-state run, scan shift through every chain, the pad list, the die and its notch; the top's mutant check passed only on the build machine of the earlier 22 December session. **Closed in releases 1.2 and 1.2.1 (release runs):** the same at both levels, with the spare groups in place and, in 1.2.1, the fix's frozen comparison, except the top's mutant check, which is open on this build machine (pending). The table gives releases 1.2.1, 1.2 and 1.1.1; releases 1.1 and 1.0 are in their release records.
 
 Release 1.1 (tag `v1.1`, `runs/release_1_1.rst`) missed the clock insertion by 16 ps: a fixed distance between clock buffers had made the trunk from the `clk_core` pad a chain of 24 inverters. The tree builder now chooses that distance under a skew bound of 0.2 ns, and the top's routing takes vias at the technology LEF's resistance, which the platform's wire values had cut to a tenth, and repairs hold on extracted wires (`runs/clock_insertion.rst`). Releases 1.0 and 1.1 stay buildable from their tags.
 
@@ -20,33 +20,33 @@ The RTL was frozen at commit `d7874d7` and changed twice after the freeze: for t
 
 | Target | Limit | 1.2.1 (release run, `a059f7a`) | 1.2 (release run, `3995fab`) | 1.1.1 (release run, `feb48e2`) | From |
 |---|---|---|---|---|---|
-| Power on the workload, partition, typical corner | 29.6 mW (goal of 1.1) | release run in progress | 15.8 mW | 16.0 mW | partition sign-off `power` |
-| Power on the workload, chip less its pads | 57.5 mW (goal of 1.1) | release run in progress | 36.6 mW | 37.4 mW | top sign-off `power`, `goals` |
-| Power on the workload, whole chip |  | release run in progress | 108.5 mW (71.9 mW pads) | 109.3 mW (71.9 mW pads) | top sign-off `power` |
-| Core clock, setup at the slow corner, flat across both levels | 8.695 ns, 0.26 ns uncertainty, 5% OCV | release run in progress | +0.468 ns | +0.847 ns | own flat timing |
-| Hold at the fast corner, flat | 0.05 ns uncertainty | release run in progress | +0.058 ns | +0.074 ns | own flat timing |
-| Scan shift at 50 MHz, setup / hold, flat | 20.0 ns | release run in progress | +3.232 / +0.077 ns | +3.227 / +0.066 ns | own flat timing |
-| Partition alone, setup / hold |  | release run in progress | +0.931 / +0.061 ns | +0.866 / +0.066 ns | partition sign-off |
-| Top alone, setup / hold |  | release run in progress | +0.646 / +0.058 ns | +0.847 / +0.087 ns | top sign-off |
-| Profile inputs, setup / hold at the pin | 4.5 ns max, 1.0 ns min | release run in progress | +3.99 / +0.46 ns | +4.21 / +0.58 ns | timing sheet |
-| Output port against `clk_out` at its pin, setup / hold, 10 pF | 7.0 ns max, -1.0 ns min | release run in progress | +0.68 / +6.67 ns | +1.34 / +5.95 ns | timing sheet |
-| Clock insertion from the pad, `clk_core` / `clk_prof`, slow corner | 3.5 ns | release run in progress | 2.29 / 1.48 ns | 2.41 / 1.66 ns | own clock check |
-| Static IR drop in function, top / partition / sum, worst rail | 2% / 1% / 3% | release run in progress | 0.285% / 0.060% / 0.345% | 0.359% / 0.059% / 0.415% | sign-off `ir`, IR summary |
-| Static IR drop in scan shift, top / partition / sum, worst rail | 2% / 1% / 3% | release run in progress | 0.233% / 0.056% / 0.288% | 0.288% / 0.061% / 0.344% | own IR check, IR summary |
-| Tracker cycles for a 512-run line, worst pair (every run new or ending) | 1,024 | release run in progress | 1,024 | 1,024 | testbench, boundary run |
-| Tracker cycles for the worst line of the workload (`bench_line_cycles`) | 1,024 | release run in progress | 853 | 853 | testbench, workload run |
-| Run latency, completing word to run list | 20 cycles | release run in progress | 14, constant | 14, constant | RTL assertions |
-| Die area | 7.45e6 um2 | release run in progress | 7.377e6 um2 (2,716 um square) | 7.377e6 um2 (2,716 um square) | sign-off `goals` |
-| Utilization over the L-shaped core at placement | 52% | release run in progress | 53.3% (spares included) | 52.1% (the placement of 1.1) | floorplan check, CI run |
-| Notch free of cells, macros, grid and routing | empty | release run in progress | empty | empty | floorplan check, CI run |
-| Standard cells at synthesis, estimate | about 31,000 | release run in progress | 34,635 (16,879 partition, 17,756 top), spares not counted | 34,668 (16,879 partition, 17,789 top) | sign-off `size` |
-| Clock gates |  | release run in progress | as in 1.1 | as in 1.1 | `runs/clock_gates.rst` |
-| Mutants caught by the main bench, top / partition | 26 of 30 drawn, 14 of 20 control | release run in progress | 23 and 16 / 26 and 18 (top below the bar on this machine, pending) | 23 and 16 / 26 and 18 (top control 18 with the overload testbench); 26 and 16 / 26 and 18 on the build machine of 22 December | sign-off `mutants` |
-| Coverage, lines and branches | 90% | release run in progress | 99.6% and 99.1% (top), 100% (partition) | 99.6% and 99.1% (top), 100% (partition) | sign-off `coverage` |
-| DRC, LVS, antennas | clean | release run in progress | clean at both levels (the kit's extra rules left out at a release of over 10,000 cells) | clean at both levels, density judged as in 1.1 | sign-off |
-| Antennas by the stricter deck (diodes only, as a driver joined only above does not count) | ratio 200 | release run in progress | no marker in the top's GDS (31 rules, 42 minutes) | no marker in the top's GDS (44 minutes, layout of the release) | own run, `runs/release_1_1.rst` |
-| Spare groups, partition / top | within 150 um of every register | as 1.2 | 27 / 79 groups, 10,435 / 30,531 um2, worst reach 117.0 / 142.8 um | none | own spare check |
-| Metal-only fix: cells added / moved, nets rerouted | 0 / 0 | 0 / 0, 4 nets (working build) | | | fix sign-off `frozen`, `goals` |
+| Power on the workload, partition, typical corner | 29.6 mW (goal of 1.1) | 15.8 mW | 15.8 mW | 16.0 mW | partition sign-off `power` |
+| Power on the workload, chip less its pads | 57.5 mW (goal of 1.1) | 36.6 mW | 36.6 mW | 37.4 mW | top sign-off `power`, `goals` |
+| Power on the workload, whole chip |  | 108.5 mW (71.9 mW pads) | 108.5 mW (71.9 mW pads) | 109.3 mW (71.9 mW pads) | top sign-off `power` |
+| Core clock, setup at the slow corner, flat across both levels | 8.695 ns, 0.26 ns uncertainty, 5% OCV | +0.468 ns | +0.468 ns | +0.847 ns | own flat timing |
+| Hold at the fast corner, flat | 0.05 ns uncertainty | +0.058 ns | +0.058 ns | +0.074 ns | own flat timing |
+| Scan shift at 50 MHz, setup / hold, flat | 20.0 ns | +3.230 / +0.077 ns | +3.232 / +0.077 ns | +3.227 / +0.066 ns | own flat timing |
+| Partition alone, setup / hold |  | +0.931 / +0.061 ns (the partition of 1.2) | +0.931 / +0.061 ns | +0.866 / +0.066 ns | partition sign-off |
+| Top alone, setup / hold |  | +0.646 / +0.058 ns | +0.646 / +0.058 ns | +0.847 / +0.087 ns | top sign-off |
+| Profile inputs, setup / hold at the pin | 4.5 ns max, 1.0 ns min | +3.99 / +0.46 ns | +3.99 / +0.46 ns | +4.21 / +0.58 ns | timing sheet |
+| Output port against `clk_out` at its pin, setup / hold, 10 pF | 7.0 ns max, -1.0 ns min | +0.68 / +6.67 ns | +0.68 / +6.67 ns | +1.34 / +5.95 ns | timing sheet |
+| Clock insertion from the pad, `clk_core` / `clk_prof`, slow corner | 3.5 ns | 2.29 / 1.48 ns | 2.29 / 1.48 ns | 2.41 / 1.66 ns | own clock check |
+| Static IR drop in function, top / partition / sum, worst rail | 2% / 1% / 3% | 0.285% / 0.060% / 0.345% | 0.285% / 0.060% / 0.345% | 0.359% / 0.059% / 0.415% | sign-off `ir`, IR summary |
+| Static IR drop in scan shift, top / partition / sum, worst rail | 2% / 1% / 3% | 0.233% / 0.056% / 0.288% | 0.233% / 0.056% / 0.288% | 0.288% / 0.061% / 0.344% | own IR check, IR summary |
+| Tracker cycles for a 512-run line, worst pair (every run new or ending) | 1,024 | 1,024 | 1,024 | 1,024 | testbench, boundary run |
+| Tracker cycles for the worst line of the workload (`bench_line_cycles`) | 1,024 | 853 | 853 | 853 | testbench, workload run |
+| Run latency, completing word to run list | 20 cycles | 14, constant | 14, constant | 14, constant | RTL assertions |
+| Die area | 7.45e6 um2 | 7.377e6 um2 (2,716 um square) | 7.377e6 um2 (2,716 um square) | 7.377e6 um2 (2,716 um square) | sign-off `goals` |
+| Utilization over the L-shaped core at placement | 52% | 53.3% (as 1.2) | 53.3% (spares included) | 52.1% (the placement of 1.1) | floorplan check, CI run |
+| Notch free of cells, macros, grid and routing | empty | empty | empty | empty | floorplan check, CI run |
+| Standard cells at synthesis, estimate | about 31,000 | 34,639 (17,760 top from the patched RTL) | 34,635 (16,879 partition, 17,756 top), spares not counted | 34,668 (16,879 partition, 17,789 top) | sign-off `size` |
+| Clock gates |  | as in 1.1 | as in 1.1 | as in 1.1 | `runs/clock_gates.rst` |
+| Mutants caught by the main bench, top / partition | 26 of 30 drawn, 14 of 20 control | 23 and 16 / 26 and 18 (top below the bar on this machine, pending) | 23 and 16 / 26 and 18 (top below the bar on this machine, pending) | 23 and 16 / 26 and 18 (top control 18 with the overload testbench); 26 and 16 / 26 and 18 on the build machine of 22 December | sign-off `mutants` |
+| Coverage, lines and branches | 90% | 99.6% and 99.1% (top), 100% (partition) | 99.6% and 99.1% (top), 100% (partition) | 99.6% and 99.1% (top), 100% (partition) | sign-off `coverage` |
+| DRC, LVS, antennas | clean | clean at both levels (extra rules left out at a release) | clean at both levels (the kit's extra rules left out at a release of over 10,000 cells) | clean at both levels, density judged as in 1.1 | sign-off |
+| Antennas by the stricter deck (diodes only, as a driver joined only above does not count) | ratio 200 | no marker in the fix's GDS (31 rules, 37 minutes) | no marker in the top's GDS (31 rules, 42 minutes) | no marker in the top's GDS (44 minutes, layout of the release) | own run, `runs/release_1_1.rst` |
+| Spare groups, partition / top | within 150 um of every register | as 1.2, one OR2 of the top taken | 27 / 79 groups, 10,435 / 30,531 um2, worst reach 117.0 / 142.8 um | none | own spare check |
+| Metal-only fix: cells added / moved, nets rerouted | 0 / 0 | 0 / 0, 4 nets | | | fix sign-off `frozen`, `goals` |
 
 ## Metal-only fixes
 
@@ -54,7 +54,7 @@ A fix after tape-out is made on the routed top of the frozen release, which make
 
 ## Open items and weaknesses
 
-`signoff/pending` holds one row, the top's mutant check (a fault of the command on this build machine, see Status); the project's own checks stand in the Makefile as before. These weaknesses remain, and the plan, the design review and the integration notes give them in full.
+`signoff/pending` holds two rows, the mutant checks of the top and of the fix (a fault of the command on this build machine, see Status); the project's own checks stand in the Makefile as before. These weaknesses remain, and the plan, the design review and the integration notes give them in full.
 
 - **Mutants at the bar.** The top's count depends on proofs that finish within the sign-off's processor limit: 26 of 30 on the build machine of an earlier session, 23 on the machines of release 1.1.1 and of releases 1.2 and 1.2.1. Survivors that a legal input reaches are caught only outside the sign-off's bench: the partition's `free_q` of map word 13 stuck at 1 by the free_word run of `make bench`, since the sign-off's bench holds twelve runs and an extra bench of the partition does not build the chip's pads.
 - **Spare flip-flops and the spare clock gate** can be taken by a fix only under a configuration that does not keep the clock tree, since a new sink changes it (design review, E4); no such fix has been made.
@@ -85,4 +85,4 @@ The project needs the machine's `signoff` command, which is its sign-off (only S
 - `doc/design_review.rst`: the review findings with their fixes and the runs that cover them.
 - `doc/integration.rst`, `doc/timing_sheet.rst` and `doc/ir_summary.rst`: package, supplies, clocks, scan test, views, board timing and IR results.
 - `tb/README.rst`: the testbenches, their runs and the mutants that no input reaches.
-- `runs/`: the spare cells (`runs/spare_cells.rst`), the metal-only fix (`runs/eco_status_run_overflow.rst`), the run table (`runs/runs.csv`), a record of each run that decided something, the release records (`runs/release_1_0.rst`, `runs/release_1_1.rst`, `runs/release_1_1_1.rst`) and the recorded sign-off figures (`runs/signoff.csv`).
+- `runs/`: the spare cells (`runs/spare_cells.rst`), the metal-only fix (`runs/eco_status_run_overflow.rst`), the run table (`runs/runs.csv`), a record of each run that decided something, the release records (`runs/release_1_0.rst`, `runs/release_1_1.rst`, `runs/release_1_1_1.rst`, `runs/release_1_2.rst`, `runs/release_1_2_1.rst`) and the recorded sign-off figures (`runs/signoff.csv`).
