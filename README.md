@@ -6,7 +6,7 @@ Svendborg-AOI is a 3D copper-profile design-rule checker for laser-triangulation
 
 ## Status
 
-Release 1.2 adds groups of spare cells to both levels for metal-only fixes (27 groups in the partition, 79 in the top, `runs/spare_cells.rst`), and routes the partition with the technology LEF's via resistance, as the top already was. It changes no function and passes the locked testbench as it stands. Its release run was made from commit `3995fab` (tag `v1.2`) in a clean clone on an empty build folder, with the release bars applied in `make signoff` (`runs/release_1_2.rst`): the partition gave SIGNOFF PASS (30 passed), the top passed 30 checks and failed the mutant check alone, every own check passed, `make views` passed and every planted fault of `make own-checks-faults` was caught. The top's mutant check gave 23 of 30 drawn mutants caught, 26 needed, and stands in `signoff/pending` as a fault of the command on this build machine: three survivors are equivalent mutants that an earlier build machine proved equivalent in about 2 s each, and whose proofs end undecided at the check's processor and frame limits here (`tb/README.rst`, Mutant figures). Release 1.2 is therefore signed off at the partition and not at the top.
+Release 1.2 adds groups of spare cells to both levels for metal-only fixes (27 groups in the partition, 79 in the top, `runs/spare_cells.rst`), and routes the partition with the technology LEF's via resistance, as the top already was. It changes no function and passes the locked testbench as it stands. Its release run was made from commit `3995fab` (tag `v1.2`) in a clean clone on an empty build folder, with the release bars applied in `make signoff` (`runs/release_1_2.rst`): the partition gave SIGNOFF PASS (30 passed), the top passed 30 checks and failed the mutant check alone, every own check passed, `make views` passed and every planted fault of `make own-checks-faults` was caught. The top's mutant check gave 23 of 30 drawn mutants caught, 26 needed, and stands in `signoff/pending` as a fault of the command on this build machine: three survivors are equivalent mutants that an earlier build machine proved equivalent in about 2 s each, and whose proofs end undecided at the check's processor and frame limits here (`tb/README.rst`, Mutant figures). No own check stands in for those proofs; the earlier machine's proofs are recorded in `runs/mutant_proofs.rst`. Release 1.2 is therefore signed off at the partition and not at the top.
 
 Release 1.2.1, a metal-only fix on release 1.2's routed top that widens `status[3]`, follows it (`runs/eco_status_run_overflow.rst`): one spare OR2 taken and four nets routed again, no cell added or moved, the base layers equal to release 1.2's on every layer outside Metal1 to Metal5 and their vias. Its release run was made from commit `a059f7a` (tag `v1.2.1`) in a clean clone, where `make signoff` rebuilt release 1.2 (the same final DEF files and GDS layers as the release 1.2 clone) and then made the fix (`runs/release_1_2_1.rst`). The fix's sign-off configuration passed 31 checks, its frozen comparison and goals among them, and failed the mutant check alone (23 of 30, pending like the top's). Every own check on the fix's layout passed, the IR summary after a fault of its script was corrected in the next commit (it looked for the fix's DEF under the release's name). Release 1.2.1 is therefore signed off neither at the top nor as a fix, for the mutant check alone; its partition is release 1.2's, signed off.
 
@@ -14,9 +14,9 @@ Release 1.1.1 is release 1.1 with a new clock tree in the chip top and the top's
 
 **Closed in release 1.1.1:** both power goals of release 1.1 (partition 16.0 mW against at most 29.6, chip less pads 37.4 mW against at most 57.5), and at both levels timing in both modes at every corner, clock insertion (2.41 ns from the `clk_core` pad at the slow corner), port budgets and the board timing sheet, IR drop in both modes, DRC, LVS and antennas, coverage, the four-state run, scan shift through every chain, the pad list, the die and its notch; the top's mutant check passed only on the build machine of the earlier 22 December session. **Closed in releases 1.2 and 1.2.1 (release runs):** the same at both levels, with the spare groups in place and, in 1.2.1, the fix's frozen comparison, except the top's mutant check, which is open on this build machine (pending). The table gives releases 1.2.1, 1.2 and 1.1.1; releases 1.1 and 1.0 are in their release records.
 
-Release 1.1 (tag `v1.1`, `runs/release_1_1.rst`) missed the clock insertion by 16 ps: a fixed distance between clock buffers had made the trunk from the `clk_core` pad a chain of 24 inverters. The tree builder now chooses that distance under a skew bound of 0.2 ns, and the top's routing takes vias at the technology LEF's resistance, which the platform's wire values had cut to a tenth, and repairs hold on extracted wires (`runs/clock_insertion.rst`). Releases 1.0 and 1.1 stay buildable from their tags.
+Release 1.1 (tag `v1.1`, `runs/release_1_1.rst`) missed the clock insertion by 16 ps: a fixed distance between clock buffers had made the trunk from the `clk_core` pad a chain of 24 inverters. The tree builder now chooses that distance under a skew bound of 0.2 ns, and the top's routing takes vias at the technology LEF's resistance, which the platform's wire values had cut to a tenth, and repairs hold on extracted wires (`runs/clock_insertion.rst`). Releases 1.0, 1.1 and 1.1.1 stay buildable from their tags; none of them was rebuilt in the session of releases 1.2 and 1.2.1.
 
-The RTL was frozen at commit `d7874d7` and changed twice after the freeze: for the tracker's read-ahead (`runs/tracker_read_ahead.rst`, design review T1 to T10) and for the clock gates of release 1.1 (`runs/clock_gating.rst`, plan section Power and clock gating, design review P1 to P8), each after a review of the changed plan.
+The RTL was frozen at commit `d7874d7` and changed twice after the freeze: for the tracker's read-ahead (`runs/tracker_read_ahead.rst`, design review T1 to T10) and for the clock gates of release 1.1 (`runs/clock_gating.rst`, plan section Power and clock gating, design review P1 to P8), each after a review of the changed plan. The metal-only fix of release 1.2.1 changes the RTL only in a patch applied to a copy (`eco/`), so the frozen RTL still builds release 1.2; its plan sections (Spare cells, Metal-only fixes) were reviewed the same way (design review E1 to E13).
 
 | Target | Limit | 1.2.1 (release run, `a059f7a`) | 1.2 (release run, `3995fab`) | 1.1.1 (release run, `feb48e2`) | From |
 |---|---|---|---|---|---|
@@ -58,6 +58,9 @@ A fix after tape-out is made on the routed top of the frozen release, which make
 
 - **Mutants at the bar.** The top's count depends on proofs that finish within the sign-off's processor limit: 26 of 30 on the build machine of an earlier session, 23 on the machines of release 1.1.1 and of releases 1.2 and 1.2.1. Survivors that a legal input reaches are caught only outside the sign-off's bench: the partition's `free_q` of map word 13 stuck at 1 by the free_word run of `make bench`, since the sign-off's bench holds twelve runs and an extra bench of the partition does not build the chip's pads.
 - **Spare flip-flops and the spare clock gate** can be taken by a fix only under a configuration that does not keep the clock tree, since a new sink changes it (design review, E4); no such fix has been made.
+- **Spare reach** is measured in a straight line between centres (at most 150 um, worst 142.8 um in the top); a fix's wires run along the axes, up to 1.4 times that, and the groups hold no antenna diode, so a long new wire relies on the router's layer hops (design review, E1 and E5).
+- **Smaller margins with the spares.** The flat setup slack fell from +0.847 to +0.468 ns and the output port's from +1.34 to +0.68 ns, and the router's own timing read the `out_data[3:0]` paths below zero before sign-off; all stay inside their budgets at sign-off.
+- **The routed repair** of the top runs without its design repair step, which stopped with an internal error of the router in its later rounds on the layouts with spares; the pads' pins under the board's load, which that step cannot mend, were the only limits it was called for (`runs/spare_cells.rst`).
 - **The tracker's line boundary.** The worst 512-run pair takes 1,024 cycles by the line's count, but 1,025 to 1,026 cycles from one line's end to the next, since the load cycle between lines is in neither line's count (design review, T1). At the sensor's 1,178-cycle line period no overrun follows.
 - **Size.** The design is about 12% over the statement of work's estimate of 31,000 cells (20% in 1.0; the gates took the load muxes off their registers). No function was cut to approach it.
 - **Clock-gate enables that are too narrow** are in the RTL and the netlist alike, so the equivalence proof cannot see them; the bench sees them only where a lost load changes a record. The wide enables of the tracker have RTL assertions (design review P7).
