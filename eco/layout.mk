@@ -42,7 +42,8 @@ $(SVENDBORG_ECO)/final.gds: $(SVENDBORG_ECO)/eco.stamp $(SVENDBORG)/final.gds
 	cp $(SVENDBORG)/scan_chains.txt $(SVENDBORG)/die_size.mk $(SVENDBORG_ECO)/
 
 # the fix's sign-off, and the project's own checks on its layout, which see
-# the fix's top in place of the release's through a folder of links
+# the fix's top in place of the release's through a folder of links; the GDS
+# comparison runs whatever the other checks gave
 ECO_VIEW = $(BUILD)/eco_view
 
 .PHONY: signoff-svendborg_aoi_eco own-checks-eco
@@ -56,8 +57,9 @@ own-checks-eco: $(SVENDBORG_ECO)/final.gds
 	ln -s $(abspath $(SVENDBORG_ECO)) $(ECO_VIEW)/svendborg_aoi
 	ln -s $(abspath $(BUILD))/signoff/aoi_tracker $(ECO_VIEW)/signoff/aoi_tracker
 	ln -s $(abspath $(BUILD))/signoff/svendborg_aoi-eco $(ECO_VIEW)/signoff/svendborg_aoi
-	$(MAKE) -k own-checks BUILD=$(ECO_VIEW) IR_REPORT_DEF=svendborg_aoi=build/svendborg_aoi_eco/final.def
-	$(MAKE) base-layers-eco
+	$(MAKE) -k own-checks BUILD=$(ECO_VIEW) IR_REPORT_DEF=svendborg_aoi=build/svendborg_aoi_eco/final.def; status=$$?; \
+	$(MAKE) base-layers-eco || status=1; \
+	exit $$status
 
 # the fix's GDS against the release's outside the layers that it may change
 ECO_METAL_LAYERS = 8,19,10,29,30,49,50,66,67
