@@ -24,7 +24,7 @@ The release was made from commit ``a059f7a`` (tag ``v1.2.1``) in a clean clone o
 
 The fix's sign-off passed every check but the mutant check, as the top's did: its frozen comparison, the goals (no cell added or moved, four nets rerouted), equivalence with the resynthesized patched RTL and with the patched RTL, the patched bench with the run_overflow run, coverage, timing in both modes at every corner, DRC, LVS, antennas, IR drop and the recorded figures. Its mutant check drew the same 30 mutants on the patched RTL and caught 23; the proofs of the three equivalent ones ran to 17.8, 16.9 and 9.6 s in their spread step and ended undecided. Both are pending rows (``signoff/pending``).
 
-Every own check on the fix's layout passed except the IR summary, which stopped because it looked for the fix's final DEF in the sign-off report under the release's name. That was a fault of the summary script, not of the layout: the script now takes the name from ``IR_REPORT_DEF``, which the fix's own checks set, and run again on this clone's build from the corrected script (commit after ``v1.2.1``) it passed (function sum 0.345% and scan shift sum 0.288% on the worst rail, against 3%), and it still fails when the fix's run is read against release 1.2's layout. ``make signoff`` stopped the fix's own checks at that failure, so the GDS comparison was run after it from the tag's sources (``make base-layers-eco``): 33 layers equal outside Metal1 to Metal5 and their vias. ``make views`` passed for the release (build folder) and for the fix (its folder of links, 12 files a level), and ``make own-checks-faults`` caught all 16 planted faults and cases, the fix's GDS comparison with no layer allowed to change among them (``FAIL base layers: 8/0 differs``). The timing sheet, the IR summary and the IR maps in ``doc/`` are those of the fix's layout, written by this run, the IR summary by the corrected script.
+Every own check on the fix's layout passed except the IR summary, which stopped because it looked for the fix's final DEF in the sign-off report under the release's name. That was a fault of the summary script, not of the layout: the script now takes the name from ``IR_REPORT_DEF``, which the fix's own checks set, and run again on this clone's build from the corrected script (commit after ``v1.2.1``) it passed (function sum 0.345% and scan shift sum 0.288% on the worst rail, against 3%), and it still fails when the fix's run is read against release 1.2's layout. ``make signoff`` stopped the fix's own checks at that failure, so the GDS comparison was run after it from the tag's sources (``make base-layers-eco``): 33 layers equal outside Metal1 to Metal5 and their vias. Since commit ``96f8891`` the fix's own checks run the comparison whatever the other checks give. ``make views`` passed for the release (build folder) and for the fix (its folder of links, 12 files a level), and ``make own-checks-faults`` caught all 16 planted faults and cases, the fix's GDS comparison with no layer allowed to change among them (``FAIL base layers: 8/0 differs``). The timing sheet, the IR summary and the IR maps in ``doc/`` are those of the fix's layout, written by this run, the IR summary by the corrected script.
 
 The stricter antenna deck found no marker in the fix's GDS, the one that ships (31 rules, 37 minutes).
 
