@@ -13,6 +13,7 @@ include tb/overload.mk
 include signoff/signoff.mk
 -include scripts/checks.mk
 include scripts/views.mk
+include scripts/area.mk
 include eco/eco.mk
 include eco/layout.mk
 

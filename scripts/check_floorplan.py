@@ -18,11 +18,15 @@ KIT_LEFS = [
 ]
 
 # targets
-# Utilization is held to 52% +- 3 points at placement. The tree and the
-# repairs after it add 15 to 20% of cell area, about 3 points here, so a
-# placement above 55% leaves the routed core too full, and one below 49%
-# means an outline sized from stale figures.
-UTILIZATION = (52.0, 3.0)
+# Utilization at placement, after its repairs, over the L-shaped core with
+# the SRAMs and the spares counted: at most 52.0%, the statement of work's
+# figure. From release 1.3 the outline is kept (the next revision keeps the
+# die and package), so the lower bound no longer sizes anything; it stands
+# 3 points below, 106,000 um2 of cells, more than any recovery of area in
+# release 1.3 gave and about the logic of the tracker, so that a placement
+# under it means logic lost on the way (a unit swept away, a netlist cut
+# short) and not a better layout.
+UTILIZATION = (49.0, 52.0)
 CHANNEL_UM = 40.0
 GRID_UM = 0.005
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
@@ -386,10 +390,10 @@ def check_utilization(report, design, partition, masters, core, notch):
     part_cells, part_srams = cell_area(partition, masters)
     l_area = (core[2] - core[0]) * (core[3] - core[1]) - (notch[2] - notch[0]) * (notch[3] - notch[1])
     value = 100 * (top_cells + part_cells + top_srams + part_srams) / l_area
-    target, tolerance = UTILIZATION
-    report.item("utilization", abs(value - target) <= tolerance,
-                f"{value:.1f}% over the L ({(top_cells + part_cells) / 1e6:.3f} mm2 of cells, {(top_srams + part_srams) / 1e6:.3f} mm2 of SRAM,"
-                f" {l_area / 1e6:.3f} mm2), target {target:.0f} +- {tolerance:.0f}%")
+    low, high = UTILIZATION
+    report.item("utilization", low <= value <= high,
+                f"{value:.2f}% over the L ({(top_cells + part_cells) / 1e6:.3f} mm2 of cells, {(top_srams + part_srams) / 1e6:.3f} mm2 of SRAM,"
+                f" {l_area / 1e6:.3f} mm2), allowed {low:.1f} to {high:.1f}%")
 
 
 def pad_list(path):

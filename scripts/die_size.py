@@ -95,6 +95,8 @@ def main():
     parser.add_argument('--partition-netlist', help="the partition's netlist, while it has no placed DEF")
     parser.add_argument('--partition-limits', help='planned cell count, while the partition has neither')
     parser.add_argument('--sram-total', type=float, default=1.071e6, help="all SRAMs of the plan, um2")
+    parser.add_argument('--core-height', type=float,
+                        help='the core height of a kept outline, um, on the grid of three rows; without it the outline follows the area')
     parser.add_argument('--lef', action='append', required=True)
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
@@ -119,7 +121,12 @@ def main():
     side = math.sqrt(total / (UTILIZATION * 8.0 / 9.0))
     # rows in thirds of the height and sites in thirds of the width, so that the notch lies on both grids,
     # with the width within a site step of the height
-    core_h = snap_up(side, 3 * ROW_Y)
+    if args.core_height:
+        core_h = args.core_height
+        if abs(core_h / (3 * ROW_Y) - round(core_h / (3 * ROW_Y))) > 1e-6:
+            sys.exit(f'die_size: a core height of {core_h} um is not a multiple of three rows')
+    else:
+        core_h = snap_up(side, 3 * ROW_Y)
     core_w = snap_up(core_h, 3 * SITE_X)
 
     margin = SEAL_OFFSET + BOND_PAD + PAD_DEPTH + RING_BAND
@@ -134,7 +141,8 @@ def main():
     lines = [
         f'# top cells {top_count} ({top_cells:.0f} um2 with scan flops), top SRAMs {top_srams:.0f} um2',
         f'# partition cells {part_count} ({part_cells:.0f} um2, {source}), partition SRAMs {part_srams:.0f} um2',
-        f'# S {side:.1f} um, pad-limited die {pad_limited:.0f} um',
+        f'# S {side:.1f} um, pad-limited die {pad_limited:.0f} um'
+        + (f', core height kept at {core_h:.2f} um' if args.core_height else ''),
         f'export DIE_AREA = 0 0 {die:.2f} {die:.2f}',
         f'export CORE_AREA = {core_x:.2f} {core_y:.2f} {core_x + core_w:.2f} {core_y + core_h:.2f}',
         f'export NOTCH_AREA = {notch_x:.2f} {notch_y:.2f} {core_x + core_w:.2f} {core_y + core_h:.2f}',

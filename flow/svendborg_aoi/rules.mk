@@ -34,9 +34,14 @@ SVENDBORG_LEFS = $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_
 # written by the partition's placement
 $(BUILD)/aoi_tracker/scan_chains.txt: $(BUILD)/aoi_tracker/placed.def
 
-# core side and die from the synthesized area
-$(SVENDBORG)/die_size.mk: $(SVENDBORG)/synth.v $(BUILD)/aoi_tracker/placed.def scripts/die_size.py
+# Die and core outline. Up to release 1.2 the core side followed the
+# synthesized area at 52% utilization; from release 1.3 the outline of
+# release 1.2 is kept (the next revision keeps its die and package), and the
+# script gives the estimate of utilization on it.
+SVENDBORG_CORE_HEIGHT = 1995.84
+$(SVENDBORG)/die_size.mk: $(SVENDBORG)/synth.v $(BUILD)/aoi_tracker/placed.def scripts/die_size.py flow/svendborg_aoi/rules.mk
 	python3 scripts/die_size.py --netlist $(SVENDBORG)/synth.v --partition-def $(BUILD)/aoi_tracker/placed.def \
+	  --core-height $(SVENDBORG_CORE_HEIGHT) \
 	  $(foreach lef,$(SVENDBORG_LEFS),--lef $(lef)) --out $@.new
 	mv $@.new $@
 

@@ -1,0 +1,4 @@
+export CORE_AREA = 300 300 360 360
+export NOTCH_AREA = 340 340 360 360
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
