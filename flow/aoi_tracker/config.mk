@@ -53,7 +53,7 @@ export PDN_TCL = $(FLOW_LEVEL_DIR)/pdn.tcl
 export SCAN_ENABLE = scan_en
 export SCAN_IN = scan_in[0] scan_in[1] scan_in[2] scan_in[3]
 export SCAN_OUT = scan_out[0] scan_out[1] scan_out[2] scan_out[3]
-export POST_FLOORPLAN_TCL = $(FLOW_LEVEL_DIR)/post_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
 
 # placement
 export PLACE_DENSITY = 0.62

@@ -21,8 +21,8 @@ AOI_TRACKER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 aoi_tracker_config_before = sed -n '/^\# $(1)$$$$/q;p' $(AOI_TRACKER_CONFIG)
 
 $(eval $(call content_stamp,$(AOI_TRACKER)/floorplan.stamp,$(AOI_TRACKER)/synth.v $(aoi_tracker_FLOW_SDC) \
-  $(addprefix flow/common/,macros.tcl scan.tcl scan_swap.tcl ties.tcl tracks.tcl) \
-  $(addprefix flow/aoi_tracker/,floorplan.tcl post_floorplan.tcl macro_place.tcl rows.tcl pdn.tcl fastroute.tcl),\
+  $(addprefix flow/common/,macros.tcl scan.tcl scan_swap.tcl tracks.tcl) \
+  $(addprefix flow/aoi_tracker/,floorplan.tcl macro_place.tcl rows.tcl pdn.tcl fastroute.tcl),\
   $(call aoi_tracker_config_before,placement)))
 $(eval $(call content_stamp,$(AOI_TRACKER)/place.stamp,flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/spares.mk flow/aoi_tracker/place_start.tcl flow/aoi_tracker/pins.tcl,\
   $(call aoi_tracker_config_before,clock tree)))

@@ -55,7 +55,7 @@ export MESH_WIDTH = 10.0
 export MESH_PITCH = 40.0
 
 export SCAN_ENABLE = scan_en_c
-export POST_FLOORPLAN_TCL = $(FLOW_LEVEL_DIR)/post_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_LEVEL_DIR)/scan_swap.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
