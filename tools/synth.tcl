@@ -38,7 +38,7 @@ foreach box [setting SYNTH_BLACKBOXES] {
 read_rtl {*}$rtl_options {*}[setting SYNTH_RTL]
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 
-synthesize -stages [setting SYNTH_STAGES]
+synthesize -effort max -stages [setting SYNTH_STAGES]
 
 set reports [setting SYNTH_REPORTS]
 file mkdir $reports
