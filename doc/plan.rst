@@ -26,7 +26,7 @@ Profile words enter on ``clk_prof``, cross into ``clk_core`` through an asynchro
    * - Segmentation lanes
      - ``aoi_seg_lane`` (two)
      - top
-     - calibration bank access, offset and gain, smoothing, classification. Lane A takes even columns, lane B odd ones
+     - calibration bank access, offset and gain, smoothing, classification. Lane A takes even columns, lane B odd ones, and lane A's stage flags and threshold copies serve both
    * - Edge extraction
      - ``aoi_edge``
      - top
@@ -253,6 +253,10 @@ The window size W is the plan's sizing parameter. A trial synthesis of the parti
 
 A window of two leaves one cycle of the 1,024-cycle budget on ordinary lines, because a decision then finds the covering entry in the window only every other cycle. A window of three is the nearest size to the estimate that keeps the budget with a margin on such lines, so W = 3. The trial counts above are from the tracker before its read-ahead. With the window of three, the project's synthesis gives 18,682 partition cells before the read-ahead and 19,852 with it (the bypass and the one-cycle free map), and 17,457 in the top, 37,309 in all. The design is therefore about 20% over the estimate, and no function was cut or added to approach it. The clock gates of release 1.1 take the load muxes off the gated registers: synthesis then gives 16,883 partition cells and 17,823 in the top, 34,706 in all, about 12% over the estimate.
 
+Release 1.3 removes registers that hold a constant or always equal another register, which synthesis had built because it keeps every register by name. Lane B uses lane A's stage flags and threshold copies, and the configuration unit takes its line-cycle figure from the rule checker's first line-end stage. The constant fields of the read replies, the line-end and violation records and the calibration words are not stored, and neither are bit 0 of the line length, which the interface manual has a write ignore, the third bit of the buffer's drop count, which never exceeds three, and bit 0 of the edge divider's triple divisor, which equals the divisor's. In the partition five pairs of registers that always agree share one register each. This takes 243 of release 1.2's 3,890 registers and nine clock gates out of the top and 15 of its 3,655 registers out of the partition. Synthesis then gives 16,671 partition cells and 17,214 in the top, 33,885 in all, and at its highest effort, which release 1.3 uses, 16,059 and 16,870, 32,929 in all, about 6% over the estimate. Each removed register was found constant or equal to its partner by synthesis's analysis of the release 1.2 RTL, or, for lane B's copies, by having the same inputs as lane A's, and every testbench run gives the same values at the chip's and the partition's pins, cycle by cycle, on both RTL versions.
+
+The SRAM wrappers of release 1.3 drive the write masks from the write enable (port A of the two-port macros from its port enable) and the read port's unused write data and mask from the write data, where release 1.2 tied the masks high and the read port's inputs low. A mask counts only in a write and the read port never writes, so no stored or read value changes, and the layout no longer needs a tie cell for each of these 544 inputs, since the router's repair gives every tied macro input a tie cell of its own. The masks are now timed inputs like the write data, and a single-port mask net can toggle in scan shift with its write enable while the select is held low. The test inputs, the enables of the unused port directions and the delay selects stay tied (test inputs and the read port's write enable low, the write port's read enable low, the delay selects high). A test input driven by a signal would be an endpoint without a timing check, since its checks refer to the test clock, which is tied.
+
 Front pipeline latency
 ----------------------
 
@@ -345,7 +349,9 @@ The core is a square of side S less its northeast square of side S/3, which is k
      - 9
      - 1.071
 
-At 52% utilization, S = sqrt((A\ :sub:`cells` + 1.071 mm2) / (0.52 x 8/9)). The first estimate of 0.63 to 0.75 mm2 of standard cells gives S of 1.92 to 1.98 mm. The die adds the pad ring (180 um pad cells, bond pads and the seal ring) on each side. The outline is fixed from the measured area at RTL freeze, and the flow derives S and the die from the synthesized area (``scripts/die_size.py``). At the freeze the top's cells took 0.371 mm2 with scan flops and the placed partition's 0.385 mm2, which with the SRAMs gives S = 1,988.1 um. The flow rounds the core to 1,995.8 um on the site grid, with a notch of 665.3 um, and the placed design fills the L to 52.2%. The die is 2,716 um, set by the core and the ring of pad cells, bond pads and seal ring around it, since 20 pads a side alone would allow 2,240 um.
+At 52% utilization, S = sqrt((A\ :sub:`cells` + 1.071 mm2) / (0.52 x 8/9)). The first estimate of 0.63 to 0.75 mm2 of standard cells gives S of 1.92 to 1.98 mm. The die adds the pad ring (180 um pad cells, bond pads and the seal ring) on each side. The outline was fixed from the measured area at RTL freeze, and up to release 1.2 the flow derived S and the die from the synthesized area (``scripts/die_size.py``). From release 1.3 the outline of release 1.2 is kept, since the next revision keeps this die and package: the flow passes the core height of 1,995.84 um to the script, which then only estimates the utilization on it. At the freeze the top's cells took 0.371 mm2 with scan flops and the placed partition's 0.385 mm2, which with the SRAMs gives S = 1,988.1 um. The flow rounds the core to 1,995.8 um on the site grid, with a notch of 665.3 um, and the placed design fills the L to 52.2%. The die is 2,716 um, set by the core and the ring of pad cells, bond pads and seal ring around it, since 20 pads a side alone would allow 2,240 um.
+
+Utilization is judged at placement, after the placement's repairs and with the spare groups placed, and must be 52.0% at most. The floorplan check also fails below 49.0%: with the outline kept, a placement that far below the target would mean a gross loss of logic, 106,000 um2 of cells, more than any unit of the top holds. A smaller loss, such as a lane, passes this bound, and the equivalence proofs and the testbench are what catch it. The spare groups of release 1.2 raised the placement from 52.1% to 53.3% on the same outline. Release 1.3 recovers area from the logic and keeps the groups as they are. It places at 52.5%, so the bound is missed by half a point and stands as an open item of the floorplan check. The figures, the causes found and the attempts are in ``runs/area_recovery.rst``. The partition's outline still follows its synthesized area and is one row lower in release 1.3 (1,550.9 by 850.5 um).
 
 The data flow runs up the west side, across the middle and out at the east.
 
@@ -476,10 +482,10 @@ Every gate is the wrapper ``aoi_clk_gate`` around the library's scan clock gate:
 - The test enable of every gate is ``test_mode`` and ``scan_en``, the same condition that holds the SRAM selects low. In ``shift`` every gate passes every edge, so the chains shift as before and keep their count and balance. In capture (``test_mode`` without ``scan_en``) and in function the gates follow their enables. ``test_mode`` and ``scan_en`` change only with the clocks stopped, as for the scan muxes: neither mode times a change of a gate's test enable, and the tester's patterns must keep to that.
 - The scan chains are stitched with the branches behind gates counted as their gate's clock, so a chain needs a lockup latch only where it passes between clocks, not between a gate's branch and a free one. In shift all of them are one balanced tree.
 - An enable that is wider than its registers' load condition (run queue, staging, window) has an assertion in the RTL that a closed gate moves no entry that is read later, which every testbench run checks. An enable that is too narrow is in the RTL and the netlist alike, so the equivalence proof cannot see it; the testbench sees it wherever a lost load changes a record.
-- A gate is open while the reset of its registers is low, and a gate's registers share one reset. The registers reset asynchronously in any case, but a gate that opens in reset gives them an edge in reset, as an ungated register has, which a simulation that starts with the reset already low needs. The reset of a gate is the reset of the registers that it holds: the configuration registers and the lanes' and edge unit's threshold copies, which a soft reset keeps, have gates on the chip reset alone (``rst_core_hw_n``), the rest of the core's gates open under ``rst_core_n``, which the soft reset also drives, and the FIFO's write-side gates open under the profile domain's reset. Registers without a reset of their own (FIFO words, record-buffer entries, the output queue's capture) sit behind a gate on ``rst_core_n`` only where nothing reads them after a reset before they are written again, since they load their inputs while it lasts. In function the reset's release is synchronous to the gate's clock, so the enable that follows it is timed like any other. In test mode the resets come straight from ``rst_n``, and the tester releases ``rst_n`` with the clock stopped.
+- A gate is open while the reset of its registers is low, and a gate's registers share one reset. The registers reset asynchronously in any case, but a gate that opens in reset gives them an edge in reset, as an ungated register has, which a simulation that starts with the reset already low needs. The reset of a gate is the reset of the registers that it holds: the configuration registers and the threshold copies of lane A and the edge unit, which a soft reset keeps, have gates on the chip reset alone (``rst_core_hw_n``), the rest of the core's gates open under ``rst_core_n``, which the soft reset also drives, and the FIFO's write-side gates open under the profile domain's reset. Registers without a reset of their own (FIFO words, record-buffer entries, the output queue's capture) sit behind a gate on ``rst_core_n`` only where nothing reads them after a reset before they are written again, since they load their inputs while it lasts. In function the reset's release is synchronous to the gate's clock, so the enable that follows it is timed like any other. In test mode the resets come straight from ``rst_n``, and the tester releases ``rst_n`` with the clock stopped.
 - Never gated: the synchronizer stages (``aoi_sync``, ``aoi_reset_sync``, the FIFO's pointer crossings), the clock and reset logic in ``aoi_clkrst``, the output port's registers on ``clk_out``'s phase, the profile capture registers beside the pads, and the partition's output registers, so that the ports' budgets and the partition's timing views keep a clock path without a gate.
 
-The gates of the partition, with the flops behind each gate counted in the synthesized netlist (3,050 of its 3,655 flops):
+The gates of the partition, with the flops behind each gate counted in the synthesized netlist (3,050 of its 3,640 flops):
 
 .. list-table:: Clock gates of ``aoi_tracker``
    :header-rows: 1
@@ -542,17 +548,17 @@ The top's gates follow the same rules. Where a register used to load in every cy
      - the 32 crossing FIFO words on ``clk_prof`` (25 flops each), the FIFO's output register, the frame parser's word count and slots, its header fields and its line length
      - a write to the word (2.9% each); the FIFO holds a word (81%); a word at the head (81%); a header (0.25%); a write of register 0 (0.03%)
    * - segmentation lanes
-     - 16 and 15
-     - the token stages of the calibration write and register read pipeline, the bank address and data, the column stages (selected sample, calibrated sample, products, height), the kept column and the threshold copies
+     - 16 and 7
+     - the token stages of the calibration write and register read pipeline (lane A), the bank address and data, the column stages (selected sample, calibrated sample, products, height), the kept column and the threshold copies (lane A)
      - a write or read token entering the stage (0.1%); a data or calibration slot (80%); a calibration write (5%); the stage's data flag (70%); their own load conditions
    * - edge extraction
      - 10
-     - the column fields of three stages (286 flops), the token fields, the kept pair and the threshold copies
+     - the column fields of three stages (284 flops), the token fields, the kept pair and the threshold copies
      - the entry's valid flag (70%); a write or read token (0.1%); their own load conditions
    * - configuration
-     - 21
-     - the eight configuration registers, the two limit sets, the read replies, the line-cycle figure and the counters
-     - a write of that register (0% in the workload); a line end or an accepted header (0.1%); a read token or a reply (0.2%); a line end (0.07%); each counter's step (0 to 9%)
+     - 20
+     - the eight configuration registers, the two limit sets, the read replies and the counters
+     - a write of that register (0% in the workload); a line end or an accepted header (0.1%); a read token or a reply (0.2%); each counter's step (0 to 9%)
    * - rule checker
      - 17
      - the track, line-end and violation record stages, the run capture and its limit copy, the test stage, and the eight record-buffer entries
@@ -562,7 +568,7 @@ The top's gates follow the same rules. Where a register used to load in every cy
      - the entry count, the write pointer, address and data, the written and read pointers, the read capture and the head
      - a record at the queue or a pop (9 to 16%); a write or a read (9%); a captured read (9%)
 
-The top holds 121 gates after synthesis (two of its registers merge), with 3,478 of its 3,926 flops behind them: 891 in the input unit, 388 and 287 in the lanes, 461 in edge extraction, 505 in configuration, 802 in the rule checker and 144 in the output queue. Left ungated: the edge bus and its flags, which the partition reads in every cycle, the lanes' smoothing and column outputs, which are zero in bubbles, the slot index and address (80% busy), and the groups of fewer than eight flops.
+The top holds 112 gates after synthesis, with 3,265 of its 3,647 flops behind them: 891 in the input unit, 380 and 153 in the lanes, 459 in edge extraction, 457 in configuration, 781 in the rule checker and 144 in the output queue. Left ungated: the edge bus and its flags, which the partition reads in every cycle, the lanes' smoothing and column outputs, which are zero in bubbles, the slot index and address (80% busy), and the groups of fewer than eight flops.
 
 Power grid and IR drop
 ----------------------
@@ -586,7 +592,7 @@ Four scan chains of about equal length are stitched by location after the first 
 Spare cells
 -----------
 
-Both levels carry groups of spare cells, so that a later fix can be made in the metal layers alone. Each group holds the cell types that the synthesized netlists use most, in rough proportion to their use, with at least one of each kind that a small fix needs.
+Both levels carry groups of spare cells, so that a later fix can be made in the metal layers alone. Each group holds the cell types that the synthesized netlists use most, in rough proportion to their use, with at least one of each kind that a small fix needs. The mix was taken from release 1.2's synthesized partition, whose counts the table gives, and release 1.3 keeps it.
 
 .. list-table:: Spare group
    :header-rows: 1

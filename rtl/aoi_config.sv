@@ -12,10 +12,11 @@ module aoi_config (
   input  logic        stat_overrun,
   input  logic        stat_run_overflow,
   input  logic        trk_line_end,
-  input  logic [10:0] trk_cycles,
+  input  logic        line_end_delayed,
+  input  logic [10:0] line_cycles_delayed,
   input  logic        line_done,
   input  logic        buffer_drop_violation,
-  input  logic [2:0]  buffer_drop_track,
+  input  logic [1:0]  buffer_drop_track,
   input  logic        queue_drop_violation,
   input  logic        queue_drop_track,
   input  logic        queue_drop_reply,
@@ -41,7 +42,7 @@ module aoi_config (
   logic        write_token;
   logic        read_token;
 
-  logic [11:0] line_length_q;
+  logic [11:1] line_length_q;
   logic [11:0] thr_low_q;
   logic [11:0] thr_high_q;
   logic [14:0] width_min_q;
@@ -70,14 +71,14 @@ module aoi_config (
   logic [2:0]  open_lines_q;
   logic [2:0]  open_lines_next;
   logic [4:0]  reply_index_q [REPLY_DEPTH];
-  logic [23:0] reply_value_q [REPLY_DEPTH];
+  logic [14:0] reply_value_q [REPLY_DEPTH];
   logic [2:0]  reply_wait_q [REPLY_DEPTH];
   logic [2:0]  reply_count_q;
   logic [4:0]  reply_index_next [REPLY_DEPTH];
-  logic [23:0] reply_value_next [REPLY_DEPTH];
+  logic [14:0] reply_value_next [REPLY_DEPTH];
   logic [2:0]  reply_wait_next [REPLY_DEPTH];
   logic [2:0]  reply_count_next;
-  logic [23:0] read_value;
+  logic [14:0] read_value;
   logic        reply_drop;
   logic        reply_load;
   logic        wait_load;
@@ -95,14 +96,11 @@ module aoi_config (
   logic        in_error_q;
   logic        overrun_q;
   logic        run_overflow_pulse_q;
-  logic        line_end_q;
-  logic [10:0] line_cycles_q;
   logic        buffer_violation_q;
-  logic [2:0]  buffer_track_q;
+  logic [1:0]  buffer_track_q;
   logic        reply_drop_q;
   logic        any_drop;
   logic [3:0]  status_q;
-  logic        clk_line_cycles;
   logic [7:0]  counter_step;
   logic [7:0]  clk_counter;
 
@@ -142,11 +140,13 @@ module aoi_config (
     );
   end
 
+  // lengths are even, so bit 0 is not held, and 1024 here stands for the
+  // reset length of 2,048
   always_ff @(posedge clk_register[0] or negedge rst_core_hw_n) begin
     if (!rst_core_hw_n) begin
-      line_length_q <= 12'd2048;
+      line_length_q <= 11'd1024;
     end else if (register_write[0]) begin
-      line_length_q <= clamped_length;
+      line_length_q <= clamped_length[11:1];
     end
   end
 
@@ -271,18 +271,18 @@ module aoi_config (
 
   assign {limit_width_min, limit_width_max, limit_height_min, limit_height_max, limit_gap_min} = limit_head_q;
 
-  // configuration value at the read token
+  // configuration value at the read token, as wide as the widest register
   always_comb begin
     case (tok_addr)
-      5'd0: read_value = {12'd0, line_length_q};
-      5'd1: read_value = {12'd0, thr_low_q};
-      5'd2: read_value = {12'd0, thr_high_q};
-      5'd3: read_value = {9'd0, width_min_q};
-      5'd4: read_value = {9'd0, width_max_q};
-      5'd5: read_value = {12'd0, height_min_q};
-      5'd6: read_value = {12'd0, height_max_q};
-      5'd7: read_value = {9'd0, gap_min_q};
-      default: read_value = 24'd0;
+      5'd0: read_value = {3'd0, line_length_q, 1'b0};
+      5'd1: read_value = {3'd0, thr_low_q};
+      5'd2: read_value = {3'd0, thr_high_q};
+      5'd3: read_value = width_min_q;
+      5'd4: read_value = width_max_q;
+      5'd5: read_value = {3'd0, height_min_q};
+      5'd6: read_value = {3'd0, height_max_q};
+      5'd7: read_value = gap_min_q;
+      default: read_value = 15'd0;
     endcase
   end
 
@@ -372,7 +372,7 @@ module aoi_config (
   end
 
   assign reply_valid  = reply_count_q != 3'd0 && reply_wait_q[0] == 3'd0;
-  assign reply_record = {3'd7, reply_index_q[0], reply_value_q[0]};
+  assign reply_record = {3'd7, reply_index_q[0], 9'd0, reply_value_q[0]};
 
   // counter steps
   // buffer drops are counted a cycle late. the buffer refuses a record only
@@ -383,32 +383,17 @@ module aoi_config (
       in_error_q           <= 1'b0;
       overrun_q            <= 1'b0;
       run_overflow_pulse_q <= 1'b0;
-      line_end_q           <= 1'b0;
       buffer_violation_q   <= 1'b0;
-      buffer_track_q       <= 3'd0;
+      buffer_track_q       <= 2'd0;
       reply_drop_q         <= 1'b0;
     end else begin
       in_error_q           <= in_error;
       overrun_q            <= stat_overrun;
       run_overflow_pulse_q <= stat_run_overflow;
-      line_end_q           <= trk_line_end;
       buffer_violation_q   <= buffer_drop_violation;
       buffer_track_q       <= buffer_drop_track;
       reply_drop_q         <= reply_drop;
     end
-  end
-
-  // the cycle count is read only in the cycle after a line end
-  aoi_clk_gate u_line_cycles_gate (
-    .clk        (clk_core),
-    .reset_n    (rst_core_n),
-    .enable     (trk_line_end),
-    .test_enable(gate_test),
-    .gated_clk  (clk_line_cycles)
-  );
-
-  always_ff @(posedge clk_line_cycles) begin
-    line_cycles_q <= trk_cycles;
   end
 
   // counters
@@ -418,11 +403,11 @@ module aoi_config (
   assign counter_step[0] = line_token;
   assign counter_step[1] = in_error_q;
   assign counter_step[2] = queue_rec_valid | buffer_violation_q;
-  assign counter_step[3] = queue_rec_valid | (buffer_track_q != 3'd0);
+  assign counter_step[3] = queue_rec_valid | (buffer_track_q != 2'd0);
   assign counter_step[4] = queue_rec_valid | reply_drop_q;
   assign counter_step[5] = overrun_q;
   assign counter_step[6] = run_overflow_pulse_q;
-  assign counter_step[7] = line_end_q;
+  assign counter_step[7] = line_end_delayed;
 
   for (genvar c = 0; c < 8; c++) begin : g_counter
     aoi_clk_gate u_counter_gate (
@@ -465,8 +450,8 @@ module aoi_config (
       drop_track_q <= 16'd0;
     end else begin
       drop_track_q <= queue_drop_track ?
-          saturate_add(drop_track_q, buffer_track_q + 3'd1) :
-          saturate_add(drop_track_q, buffer_track_q);
+          saturate_add(drop_track_q, {1'b0, buffer_track_q} + 3'd1) :
+          saturate_add(drop_track_q, {1'b0, buffer_track_q});
     end
   end
 
@@ -499,8 +484,8 @@ module aoi_config (
   always_ff @(posedge clk_counter[7] or negedge rst_core_n) begin
     if (!rst_core_n) begin
       max_line_cycles_q <= 11'd0;
-    end else if (line_end_q && line_cycles_q > max_line_cycles_q) begin
-      max_line_cycles_q <= line_cycles_q;
+    end else if (line_end_delayed && line_cycles_delayed > max_line_cycles_q) begin
+      max_line_cycles_q <= line_cycles_delayed;
     end
   end
 
@@ -521,7 +506,7 @@ module aoi_config (
   assign drop_fields = {drop_violation_q[5:0], drop_track_q[5:0], drop_reply_q[5:0]};
 
   // status pins
-  assign any_drop = buffer_violation_q || buffer_track_q != 3'd0 || reply_drop_q || queue_drop_violation || queue_drop_track || queue_drop_reply;
+  assign any_drop = buffer_violation_q || buffer_track_q != 2'd0 || reply_drop_q || queue_drop_violation || queue_drop_track || queue_drop_reply;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin

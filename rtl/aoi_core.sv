@@ -75,6 +75,13 @@ module aoi_core (
   logic [4:0]  lane_addr;
   logic [23:0] lane_wdata;
 
+  // lane A's stage flags and threshold copies, read by both lanes
+  logic [4:0]  lead_data;
+  logic        lead_start;
+  logic        lead_end;
+  logic [11:0] lead_thr_low;
+  logic [11:0] lead_thr_high;
+
   aoi_input u_input (
     .clk_prof     (clk_prof_tree),
     .rst_prof_n   (rst_prof_n),
@@ -120,6 +127,16 @@ module aoi_core (
     .height_kept  (even_height_kept),
     .other_now    (odd_height_now),
     .other_kept   (odd_height_kept),
+    .stage_data   (lead_data),
+    .stage_start  (lead_start),
+    .stage_end    (lead_end),
+    .thr_low      (lead_thr_low),
+    .thr_high     (lead_thr_high),
+    .lead_data    (lead_data),
+    .lead_start   (lead_start),
+    .lead_end     (lead_end),
+    .lead_thr_low (lead_thr_low),
+    .lead_thr_high(lead_thr_high),
     .column_valid (even_valid),
     .column_height(even_height),
     .column_top   (even_top),
@@ -152,6 +169,16 @@ module aoi_core (
     .height_kept  (odd_height_kept),
     .other_now    (even_height_now),
     .other_kept   (even_height_kept),
+    .stage_data   (),
+    .stage_start  (),
+    .stage_end    (),
+    .thr_low      (),
+    .thr_high     (),
+    .lead_data    (lead_data),
+    .lead_start   (lead_start),
+    .lead_end     (lead_end),
+    .lead_thr_low (lead_thr_low),
+    .lead_thr_high(lead_thr_high),
     .column_valid (odd_valid),
     .column_height(odd_height),
     .column_top   (odd_top),
@@ -307,11 +334,13 @@ module aoi_core (
   logic [31:0] reply_record;
   logic        reply_take;
   logic        line_done;
+  logic        line_end_delayed;
+  logic [10:0] line_cycles_delayed;
   logic [2:0]  counter_select;
   logic [15:0] counter_value;
   logic [17:0] drop_fields;
   logic        buffer_drop_violation;
-  logic [2:0]  buffer_drop_track;
+  logic [1:0]  buffer_drop_track;
   logic        queue_drop_violation;
   logic        queue_drop_track;
   logic        queue_drop_reply;
@@ -335,7 +364,8 @@ module aoi_core (
     .stat_overrun         (stat_overrun),
     .stat_run_overflow    (stat_run_overflow),
     .trk_line_end         (trk_line_end),
-    .trk_cycles           (trk_cycles),
+    .line_end_delayed     (line_end_delayed),
+    .line_cycles_delayed  (line_cycles_delayed),
     .line_done            (line_done),
     .buffer_drop_violation(buffer_drop_violation),
     .buffer_drop_track    (buffer_drop_track),
@@ -395,6 +425,8 @@ module aoi_core (
     .drop_fields          (drop_fields),
     .reply_take           (reply_take),
     .line_done            (line_done),
+    .line_end_delayed     (line_end_delayed),
+    .line_cycles_delayed  (line_cycles_delayed),
     .buffer_drop_violation(buffer_drop_violation),
     .buffer_drop_track    (buffer_drop_track),
     .counter_select       (counter_select),

@@ -64,8 +64,8 @@ module aoi_edge (
     logic [11:0] height1;
     logic [11:0] divisor0;
     logic [11:0] divisor1;
-    logic [13:0] triple0;
-    logic [13:0] triple1;
+    logic [13:1] triple0;
+    logic [13:1] triple1;
     logic [11:0] remainder0;
     logic [11:0] remainder1;
     logic [4:0]  quotient0;
@@ -260,9 +260,13 @@ module aoi_edge (
   end
 
   // quotient bits 4 and 3 from 2n, where 3d can never fit
+  // 3d is odd exactly when d is, so its bit 0 is taken from the divisor
+  // and not stored
   always_comb begin
     logic [13:0] pair0;
     logic [13:0] pair1;
+    logic [13:0] triple0;
+    logic [13:0] triple1;
     stage_d[0] = first;
     stage_d[1] = stage_q[0];
     pair0 = divide_pair({1'b0, stage_q[0].column.remainder0, 1'b0}, stage_q[0].column.divisor0, 14'h3fff);
@@ -271,8 +275,10 @@ module aoi_edge (
     stage_d[1].column.quotient1  = {3'b0, pair1[13:12]};
     stage_d[1].column.remainder0 = pair0[11:0];
     stage_d[1].column.remainder1 = pair1[11:0];
-    stage_d[1].column.triple0    = {2'b0, stage_q[0].column.divisor0} + {1'b0, stage_q[0].column.divisor0, 1'b0};
-    stage_d[1].column.triple1    = {2'b0, stage_q[0].column.divisor1} + {1'b0, stage_q[0].column.divisor1, 1'b0};
+    triple0 = {2'b0, stage_q[0].column.divisor0} + {1'b0, stage_q[0].column.divisor0, 1'b0};
+    triple1 = {2'b0, stage_q[0].column.divisor1} + {1'b0, stage_q[0].column.divisor1, 1'b0};
+    stage_d[1].column.triple0    = triple0[13:1];
+    stage_d[1].column.triple1    = triple1[13:1];
   end
 
   // quotient bits 2 and 1
@@ -280,8 +286,10 @@ module aoi_edge (
     logic [13:0] pair0;
     logic [13:0] pair1;
     stage_d[2] = stage_q[1];
-    pair0 = divide_pair({stage_q[1].column.remainder0, 2'b0}, stage_q[1].column.divisor0, stage_q[1].column.triple0);
-    pair1 = divide_pair({stage_q[1].column.remainder1, 2'b0}, stage_q[1].column.divisor1, stage_q[1].column.triple1);
+    pair0 = divide_pair({stage_q[1].column.remainder0, 2'b0}, stage_q[1].column.divisor0,
+                        {stage_q[1].column.triple0, stage_q[1].column.divisor0[0]});
+    pair1 = divide_pair({stage_q[1].column.remainder1, 2'b0}, stage_q[1].column.divisor1,
+                        {stage_q[1].column.triple1, stage_q[1].column.divisor1[0]});
     stage_d[2].column.quotient0  = {1'b0, stage_q[1].column.quotient0[1:0], pair0[13:12]};
     stage_d[2].column.quotient1  = {1'b0, stage_q[1].column.quotient1[1:0], pair1[13:12]};
     stage_d[2].column.remainder0 = pair0[11:0];

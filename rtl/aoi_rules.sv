@@ -36,8 +36,10 @@ module aoi_rules (
   input  logic [17:0] drop_fields,
   output logic        reply_take,
   output logic        line_done,
+  output logic        line_end_delayed,
+  output logic [10:0] line_cycles_delayed,
   output logic        buffer_drop_violation,
-  output logic [2:0]  buffer_drop_track,
+  output logic [1:0]  buffer_drop_track,
   output logic [2:0]  counter_select,
   output logic        rec_valid,
   output logic [31:0] rec_data
@@ -62,12 +64,12 @@ module aoi_rules (
   logic [31:0] head_record;
   logic [31:0] dec_record;
   logic [31:0] track_record;
-  logic [31:0] end_record;
+  logic [28:3] end_record;
 
   logic        track_valid_q [STAGES];
   logic [31:0] track_record_stage [STAGES];
   logic        end_valid_q [STAGES];
-  logic [31:0] end_record_stage [STAGES];
+  logic [28:3] end_record_stage [STAGES];
   logic [10:0] end_cycles_stage [STAGES];
 
   logic        run_valid_q;
@@ -108,7 +110,7 @@ module aoi_rules (
   logic        height_fail;
 
   logic        violation_valid_q;
-  logic [31:0] violation_record_q;
+  logic [28:0] violation_record_q;
   logic        violation_refused;
 
   logic        clk_run;
@@ -149,7 +151,7 @@ module aoi_rules (
 
   // the tracker gives one track record a cycle at most
   assign track_record = trk_head_valid ? head_record : dec_record;
-  assign end_record   = {TYPE_LINE_END, trk_line, trk_runs, 3'd0};
+  assign end_record   = {trk_line, trk_runs};
 
   // event delay, as long as the rule tests
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -175,10 +177,10 @@ module aoi_rules (
     logic        clk_track;
     logic        clk_end;
     logic [31:0] track_record_d;
-    logic [31:0] end_record_d;
+    logic [28:3] end_record_d;
     logic [10:0] end_cycles_d;
     logic [31:0] track_record_q;
-    logic [31:0] end_record_q;
+    logic [28:3] end_record_q;
     logic [10:0] end_cycles_q;
 
     if (i == 0) begin : g_first
@@ -224,6 +226,10 @@ module aoi_rules (
       end_cycles_q <= end_cycles_d;
     end
   end
+
+  // the configuration unit takes its line-cycle figure from the first stage
+  assign line_end_delayed    = end_valid_q[0];
+  assign line_cycles_delayed = end_cycles_stage[0];
 
   // run capture
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -327,7 +333,7 @@ module aoi_rules (
   );
 
   always_ff @(posedge clk_violation) begin
-    violation_record_q <= {TYPE_VIOLATION, test_width_fail_q, height_fail, test_gap_fail_q, test_track_q, test_column_q, test_line_q};
+    violation_record_q <= {test_width_fail_q, height_fail, test_gap_fail_q, test_track_q, test_column_q, test_line_q};
   end
 
   // records of one cycle in order
@@ -342,8 +348,8 @@ module aoi_rules (
                        violation_valid_q && !violation_refused,
                        track_valid_q[STAGES-1]};
   assign slot_record[0] = track_record_stage[STAGES-1];
-  assign slot_record[1] = violation_record_q;
-  assign slot_record[2] = end_record_stage[STAGES-1];
+  assign slot_record[1] = {TYPE_VIOLATION, violation_record_q};
+  assign slot_record[2] = {TYPE_LINE_END, end_record_stage[STAGES-1], 3'd0};
   assign slot_record[3] = {TYPE_STATS, end_cycles_stage[STAGES-1], 18'd0};
   assign slot_record[4] = reply_record;
 
@@ -368,9 +374,9 @@ module aoi_rules (
   // drains, and are then counted in their class.
   assign reply_take            = slot_write[4];
   assign buffer_drop_violation = violation_refused || (slot_valid[1] && !slot_write[1]);
-  assign buffer_drop_track     = {2'd0, slot_valid[0] && !slot_write[0]}
-                               + {2'd0, slot_valid[2] && !slot_write[2]}
-                               + {2'd0, slot_valid[3] && !slot_write[3]};
+  assign buffer_drop_track     = {1'b0, slot_valid[0] && !slot_write[0]}
+                               + {1'b0, slot_valid[2] && !slot_write[2]}
+                               + {1'b0, slot_valid[3] && !slot_write[3]};
   assign line_done             = end_valid_q[STAGES-1];
 
   always_comb begin

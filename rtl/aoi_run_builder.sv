@@ -56,7 +56,6 @@ module aoi_run_builder (
   // input slot register
   logic        slot_valid;
   logic        slot_start;
-  logic        slot_accept;
   logic        slot_bank;
   logic        slot_end;
   logic        slot_rise0;
@@ -74,7 +73,6 @@ module aoi_run_builder (
     if (!rst_core_n) begin
       slot_valid <= 1'b0;
       slot_start <= 1'b0;
-      slot_accept <= 1'b0;
       slot_bank <= 1'b0;
       slot_end <= 1'b0;
       slot_rise0 <= 1'b0;
@@ -90,7 +88,6 @@ module aoi_run_builder (
     end else begin
       slot_valid <= edge_valid;
       slot_start <= edge_start;
-      slot_accept <= edge_start & header_free;
       slot_bank <= header_bank;
       slot_end <= edge_end;
       slot_rise0 <= edge_rise0;
@@ -295,7 +292,7 @@ module aoi_run_builder (
       // new line
       if (slot_start) begin
         line_open <= 1'b1;
-        line_keep <= slot_accept;
+        line_keep <= stat_accept;
         line_bank <= slot_bank;
         first_slot <= 1'b1;
         run_index <= 10'd0;

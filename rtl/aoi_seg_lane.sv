@@ -20,6 +20,16 @@ module aoi_seg_lane #(
   output logic [11:0] height_kept,
   input  logic [11:0] other_now,
   input  logic [11:0] other_kept,
+  output logic [4:0]  stage_data,
+  output logic        stage_start,
+  output logic        stage_end,
+  output logic [11:0] thr_low,
+  output logic [11:0] thr_high,
+  input  logic [4:0]  lead_data,
+  input  logic        lead_start,
+  input  logic        lead_end,
+  input  logic [11:0] lead_thr_low,
+  input  logic [11:0] lead_thr_high,
   output logic        column_valid,
   output logic [11:0] column_height,
   output logic        column_top,
@@ -45,13 +55,13 @@ module aoi_seg_lane #(
 
   logic        bank_slot;
   logic        bank_write;
+  logic        bank_read;
   logic        clk_bank_addr;
   logic        clk_bank_wdata;
-  logic        bank_read_q;
   logic        bank_write_q;
   logic        bank_hi_q;
   logic [8:0]  bank_addr_q;
-  logic [31:0] bank_wdata_q;
+  logic [23:0] bank_wdata_q;
   logic [31:0] rdata_lo;
   logic [31:0] rdata_hi;
   logic        select_hi_q;
@@ -151,16 +161,23 @@ module aoi_seg_lane #(
     end
   end
 
+  // lane A's stage flags and threshold copies serve both lanes, so lane B
+  // leaves its own unread and they are not built
+  assign stage_data  = data_q;
+  assign stage_start = start_q[4];
+  assign stage_end   = end_q[4];
+  assign thr_low     = thr_low_q;
+  assign thr_high    = thr_high_q;
+
   // bank access
   assign bank_slot  = slot_data | slot_cal;
   assign bank_write = slot_cal & (slot_index[0] == ODD);
+  assign bank_read  = lead_data[0];
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      bank_read_q  <= 1'b0;
       bank_write_q <= 1'b0;
     end else begin
-      bank_read_q  <= slot_data;
       bank_write_q <= bank_write;
     end
   end
@@ -202,7 +219,7 @@ module aoi_seg_lane #(
     if (!rst_core_n) begin
       bank_wdata_q <= '0;
     end else begin
-      bank_wdata_q <= {8'b0, slot_b, slot_a};
+      bank_wdata_q <= {slot_b, slot_a};
     end
   end
 
@@ -210,20 +227,20 @@ module aoi_seg_lane #(
   aoi_sram_1p_512x32 u_bank_lo (
     .clk     (clk_core),
     .sram_off(sram_off),
-    .enable  ((bank_read_q | bank_write_q) & ~bank_hi_q),
+    .enable  ((bank_read | bank_write_q) & ~bank_hi_q),
     .write   (bank_write_q),
     .addr    (bank_addr_q),
-    .wdata   (bank_wdata_q),
+    .wdata   ({8'd0, bank_wdata_q}),
     .rdata   (rdata_lo)
   );
 
   aoi_sram_1p_512x32 u_bank_hi (
     .clk     (clk_core),
     .sram_off(sram_off),
-    .enable  ((bank_read_q | bank_write_q) & bank_hi_q),
+    .enable  ((bank_read | bank_write_q) & bank_hi_q),
     .write   (bank_write_q),
     .addr    (bank_addr_q),
-    .wdata   (bank_wdata_q),
+    .wdata   ({8'd0, bank_wdata_q}),
     .rdata   (rdata_hi)
   );
 
@@ -231,7 +248,7 @@ module aoi_seg_lane #(
   aoi_clk_gate u_read_gate (
     .clk        (clk_core),
     .reset_n    (rst_core_n),
-    .enable     (data_q[0]),
+    .enable     (lead_data[0]),
     .test_enable(gate_test),
     .gated_clk  (clk_read)
   );
@@ -239,7 +256,7 @@ module aoi_seg_lane #(
   aoi_clk_gate u_calibration_gate (
     .clk        (clk_core),
     .reset_n    (rst_core_n),
-    .enable     (data_q[1]),
+    .enable     (lead_data[1]),
     .test_enable(gate_test),
     .gated_clk  (clk_calibration)
   );
@@ -247,7 +264,7 @@ module aoi_seg_lane #(
   aoi_clk_gate u_product_gate (
     .clk        (clk_core),
     .reset_n    (rst_core_n),
-    .enable     (data_q[2]),
+    .enable     (lead_data[2]),
     .test_enable(gate_test),
     .gated_clk  (clk_product)
   );
@@ -255,7 +272,7 @@ module aoi_seg_lane #(
   aoi_clk_gate u_height_gate (
     .clk        (clk_core),
     .reset_n    (rst_core_n),
-    .enable     (data_q[3]),
+    .enable     (lead_data[3]),
     .test_enable(gate_test),
     .gated_clk  (clk_height)
   );
@@ -322,19 +339,19 @@ module aoi_seg_lane #(
     if (ODD) begin
       smooth_left   = other_kept;
       smooth_center = kept_q;
-      smooth_right  = end_q[4] ? kept_q : other_now;
-      smooth_valid  = kept_valid_q & (data_q[4] | end_q[4]);
+      smooth_right  = lead_end ? kept_q : other_now;
+      smooth_valid  = kept_valid_q & (lead_data[4] | lead_end);
     end else begin
       smooth_left   = kept_valid_q ? other_kept : height_q;
       smooth_center = height_q;
       smooth_right  = other_now;
-      smooth_valid  = data_q[4];
+      smooth_valid  = lead_data[4];
     end
   end
 
   assign smooth_sum = {2'b0, smooth_left} + {1'b0, smooth_center, 1'b0} + {2'b0, smooth_right};
 
-  assign kept_load = start_q[4] | data_q[4];
+  assign kept_load = lead_start | lead_data[4];
 
   aoi_clk_gate u_kept_gate (
     .clk        (clk_core),
@@ -348,10 +365,10 @@ module aoi_seg_lane #(
     if (!rst_core_n) begin
       kept_q       <= '0;
       kept_valid_q <= 1'b0;
-    end else if (start_q[4]) begin
+    end else if (lead_start) begin
       kept_q       <= '0;
       kept_valid_q <= 1'b0;
-    end else if (data_q[4]) begin
+    end else if (lead_data[4]) begin
       kept_q       <= height_q;
       kept_valid_q <= 1'b1;
     end
@@ -404,7 +421,7 @@ module aoi_seg_lane #(
   end
 
   // classification
-  assign half_sum = {1'b0, thr_low_q} + {1'b0, thr_high_q};
+  assign half_sum = {1'b0, lead_thr_low} + {1'b0, lead_thr_high};
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -415,7 +432,7 @@ module aoi_seg_lane #(
     end else begin
       column_valid  <= smooth_valid_q;
       column_height <= smooth_q;
-      column_top    <= smooth_valid_q & (smooth_q >= thr_high_q);
+      column_top    <= smooth_valid_q & (smooth_q >= lead_thr_high);
       column_above  <= smooth_valid_q & (smooth_q >= half_sum[12:1]);
     end
   end

@@ -294,7 +294,6 @@ module aoi_track #(
   logic [1:0]  dec_out_type;
   logic [9:0]  dec_out_track;
   logic [9:0]  dec_out_other;
-  logic [10:0] dec_out_left;
 
   always_comb begin
     head_out_merge = 1'b0;
@@ -321,7 +320,6 @@ module aoi_track #(
     dec_out_type = DEC_OPEN;
     dec_out_track = free_number;
     dec_out_other = parent_track;
-    dec_out_left = c_lw;
     if (decide) begin
       if (has_candidate) begin
         dec_out_valid = cmin_valid & ~cont_cmin;
@@ -510,7 +508,6 @@ module aoi_track #(
     if (!rst_core_n) begin
       active <= 1'b0;
       track_bank <= 1'b0;
-      list_half <= 1'b0;
       list_count <= 10'd0;
       nc <= 10'd0;
       j <= 10'd0;
@@ -550,7 +547,6 @@ module aoi_track #(
       if (done) begin
         active <= 1'b0;
         track_bank <= ~track_bank;
-        list_half <= ~list_half;
         list_count <= nc;
       end
       if (load) begin
@@ -573,6 +569,9 @@ module aoi_track #(
       end
     end
   end
+
+  // the list halves turn with the tracked bank
+  assign list_half = track_bank;
 
   // reads in flight and read registers
   logic [1:0] list_capture;
@@ -885,14 +884,8 @@ module aoi_track #(
     end
   end
 
-  // new list entry
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= decide;
-    end
-  end
+  // new list entry, written in the cycle in which its run leaves
+  assign write_valid = run_valid;
 
   always_ff @(posedge clk_queue or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -1072,12 +1065,10 @@ module aoi_track #(
       trk_dec_type <= 2'd0;
       trk_dec_track <= 10'd0;
       trk_dec_other <= 10'd0;
-      trk_dec_left <= 11'd0;
       trk_line <= 16'd0;
       trk_line_end <= 1'b0;
       trk_runs <= 10'd0;
       trk_cycles <= 11'd0;
-      bank_release <= 1'b0;
       bank_release_id <= 1'b0;
     end else begin
       run_valid <= decide;
@@ -1098,14 +1089,17 @@ module aoi_track #(
       trk_dec_type <= dec_out_type;
       trk_dec_track <= dec_out_track;
       trk_dec_other <= dec_out_other;
-      trk_dec_left <= dec_out_left;
       trk_line <= line_number;
       trk_line_end <= done;
       trk_runs <= nc;
       trk_cycles <= cycles;
-      bank_release <= done;
       bank_release_id <= track_bank;
     end
   end
+
+  // the line end and the release of its bank share one register, as do the
+  // run's left column and the open record's
+  assign bank_release = trk_line_end;
+  assign trk_dec_left = run_left[14:4];
 
 endmodule

@@ -13,6 +13,8 @@ module aoi_sram_1p_512x32 (
   // held off in scan shift to cut shift power
   assign mem_enable = enable & ~sram_off;
 
+  // the mask counts only in a write, so it follows the write enable instead of
+  // a constant: layout gives every tied macro input a tie cell of its own
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
     .A_CLK      (clk),
     .A_MEN      (mem_enable),
@@ -22,7 +24,7 @@ module aoi_sram_1p_512x32 (
     .A_DIN      (wdata),
     .A_DLY      (1'b1),
     .A_DOUT     (rdata),
-    .A_BM       ({32{1'b1}}),
+    .A_BM       ({32{write}}),
     .A_BIST_CLK (1'b0),
     .A_BIST_EN  (1'b0),
     .A_BIST_MEN (1'b0),
