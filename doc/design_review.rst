@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work began, by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through it and reported the faults that a case could show. A second reading of the plan found six more cases (S1 to S6). The plan as changed during implementation (the edge slots, the tracker machine with its two record ports, the record buffer) was then reviewed again in the same way, by a reviewer given only the requirements and the plan, which gave D1 to D9. The tracker's read-ahead was reviewed the same way (T1 to T10), and so was the clock gating of release 1.1 (P1 to P8), each by one reviewer given only the requirements and the changed plan. The spare cells and the metal-only fix of releases 1.2 and 1.2.1 (plan sections Spare cells and Metal-only fixes) were reviewed the same way, which gave E1 to E13. The table keeps each failing case, its severity, the fix taken into the plan or the reason for none, and the testbench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed against the statement of work before design work began, by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through it and reported the faults that a case could show. A second reading of the plan found six more cases (S1 to S6). The plan as changed during implementation (the edge slots, the tracker machine with its two record ports, the record buffer) was then reviewed again in the same way, by a reviewer given only the requirements and the plan, which gave D1 to D9. The tracker's read-ahead was reviewed the same way (T1 to T10), and so was the clock gating of release 1.1 (P1 to P8), each by one reviewer given only the requirements and the changed plan. The spare cells and the metal-only fix of releases 1.2 and 1.2.1 (plan sections Spare cells and Metal-only fixes) were reviewed the same way, which gave E1 to E13. The area recovery of release 1.3 (plan sections Size, Data flow, Floorplan and Clock gates) was reviewed the same way, by one reviewer given the requirements and the changed plan, which gave A1 to A9. The table keeps each failing case, its severity, the fix taken into the plan or the reason for none, and the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -317,3 +317,48 @@ The change that starts a line's list reads during the previous line's last decis
      - low
      - Fixed in the plan.
      - the plan
+   * - A1
+     - With the outline and the spare groups kept, 52.0% at placement needs about 46,000 um2 less cell area than release 1.2's 53.3%, and the registers and ties that release 1.3 takes out give about half of that, so placement lands near 52.5%. The plan gives no expected figure.
+     - high
+     - Not met. The plan now gives release 1.3's figure (52.5%) and says that the bound is missed. The miss stands in ``signoff/pending`` as an open item of the floorplan check, with its figure and cause. Re-deriving the spare mix from the 1.3 netlists, as proposed, was left out, since the groups are kept as in release 1.2.
+     - the floorplan check on the placed top; ``runs/area_recovery.rst``
+   * - A2
+     - A register removed by mistake is missing from the RTL and the netlist alike, so the equivalence proofs cannot see it, and the plan does not say how the constants and pairs were found.
+     - high
+     - The plan now says how: synthesis's analysis of the release 1.2 RTL found each constant and each equal pair, and lane B's copies have lane A's inputs. Every run of the testbench and of the overload testbench was also compared between the release 1.2 RTL and the release 1.3 RTL with the register changes, at the chip's pins on both clock edges and at the partition's pins, and the traces are the same. A proof of the release 1.2 RTL against release 1.3's passed for the partition and ended undecided for the top, which is no pass. No assertion was added for the invariants.
+     - the trace comparison (16 runs); the partition's proof
+   * - A3
+     - Bit 0 of the line length is said to be always even without support: a host that writes 2,047 would read back 2,046 and lose a column.
+     - medium
+     - No change: the interface manual's register table has bit 0 of ``LINE_LENGTH`` ignored on a write, and the release 1.2 RTL already cleared it, which is why synthesis found it constant. The plan now cites the manual. No run writes an odd length.
+     - the interface manual; synthesis's analysis of release 1.2
+   * - A4
+     - The line-cycle figure now comes from the rule checker's first line-end stage, and the plan does not show that it loads, holds and resets as the configuration unit's own copy did, for a read after the line end has passed, a read after a soft reset, or a line end in the cycle of a reply.
+     - medium
+     - No change: the configuration unit's copy and the checker's stage loaded the same value under the same condition with the same reset, which is why synthesis found them equal, so every reply is the same in all three cases. The figure now crosses from the checker to configuration, a path that sign-off times.
+     - ``resets``, ``config``; the trace comparison; sign-off timing
+   * - A5
+     - The utilization bounds are judged after the placement's repairs, a point that CI might not reach.
+     - medium
+     - No change: ``make ci`` places both levels with their repairs (``place-aoi_tracker``, ``place-svendborg_aoi``) and runs the floorplan check on them, where the miss shows as open.
+     - ``make ci``
+   * - A6
+     - Driving the 544 macro inputs makes them timed and loaded nets: the write enable of a run list drives 64 mask pins, the masks get setup and hold checks, and a mask net can toggle in scan shift. The tied values, the pins that stay tied and the net saving are not stated.
+     - low
+     - Fixed in the plan: the tied values and the pins that stay tied are listed, with the reason for the test inputs, and the toggling in shift is stated. The saving at placement, after the buffers that repair adds, is in the area record.
+     - sign-off timing (setup and hold at both corners, both modes); the own IR check in scan shift; ``runs/area_recovery.rst``
+   * - A7
+     - The changed figures do not reconcile: the top's flops fall from 3,926 to 3,647 while 243 registers go, the partition's 15 are said to be five pairs, and the spare mix still gives 3,655 partition registers.
+     - low
+     - Fixed in the plan: the counts are given against release 1.2's 3,890 and 3,655 registers (3,926 was an older netlist's figure), the partition's pairs are words (the run's left edge, 11 bits, and four single bits), none of them an output register, and the spare mix is marked as taken from release 1.2's partition.
+     - the synthesized netlists' register counts
+   * - A8
+     - The reason given for the 49.0% floor does not hold: a loss smaller than 3.5 points passes it, such as a lane.
+     - low
+     - Fixed in the plan: the floor catches only a gross loss, and the equivalence proofs and the testbench catch a lost unit.
+     - the floorplan check's planted case
+   * - A9
+     - The plan leaves unclear whether the partition's outline is kept and what the metal-only fix of ``status[3]`` is made on.
+     - low
+     - Fixed in the plan: the partition's outline follows its synthesized area and is one row lower in release 1.3, and the fix is made again on release 1.3's routed top as release 1.3.1, with the same patch, which applies to the changed RTL.
+     - the fix's sign-off on release 1.3

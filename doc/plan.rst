@@ -253,7 +253,7 @@ The window size W is the plan's sizing parameter. A trial synthesis of the parti
 
 A window of two leaves one cycle of the 1,024-cycle budget on ordinary lines, because a decision then finds the covering entry in the window only every other cycle. A window of three is the nearest size to the estimate that keeps the budget with a margin on such lines, so W = 3. The trial counts above are from the tracker before its read-ahead. With the window of three, the project's synthesis gives 18,682 partition cells before the read-ahead and 19,852 with it (the bypass and the one-cycle free map), and 17,457 in the top, 37,309 in all. The design is therefore about 20% over the estimate, and no function was cut or added to approach it. The clock gates of release 1.1 take the load muxes off the gated registers: synthesis then gives 16,883 partition cells and 17,823 in the top, 34,706 in all, about 12% over the estimate.
 
-Release 1.3 removes registers that hold a constant or always equal another register, which synthesis had built because it keeps every register by name. Lane B uses lane A's stage flags and threshold copies, and the configuration unit takes its line-cycle figure from the rule checker's first line-end stage. The constant fields of the read replies, the line-end and violation records and the calibration words are not stored, and neither are bit 0 of the line length, which the interface manual has a write ignore, the third bit of the buffer's drop count, which never exceeds three, and bit 0 of the edge divider's triple divisor, which equals the divisor's. In the partition five pairs of registers that always agree share one register each. This takes 243 of release 1.2's 3,890 registers and nine clock gates out of the top and 15 of its 3,655 registers out of the partition. Synthesis then gives 16,671 partition cells and 17,214 in the top, 33,885 in all, and at its highest effort, which release 1.3 uses, 16,059 and 16,870, 32,929 in all, about 6% over the estimate. Each removed register was found constant or equal to its partner by synthesis's analysis of the release 1.2 RTL, or, for lane B's copies, by having the same inputs as lane A's, and every testbench run gives the same values at the chip's and the partition's pins, cycle by cycle, on both RTL versions.
+Release 1.3 removes registers that hold a constant or always equal another register, which synthesis had built because it keeps every register by name. Lane B uses lane A's stage flags and threshold copies, and the configuration unit takes its line-cycle figure from the rule checker's first line-end stage. The constant fields of the read replies, the line-end and violation records and the calibration words are not stored, and neither are bit 0 of the line length, which the interface manual has a write ignore, the third bit of the buffer's drop count, which never exceeds three, and bit 0 of the edge divider's triple divisor, which equals the divisor's. In the partition five pairs of registers that always agree share one register each. This takes 243 of release 1.2's 3,890 registers and nine clock gates out of the top and 15 of its 3,655 registers out of the partition. Synthesis then gives 16,671 partition cells and 17,214 in the top, 33,885 in all, and at its highest effort, which release 1.3 uses, 16,059 and 16,870, 32,929 in all, about 6% over the estimate. Each removed register was found constant or equal to its partner by synthesis's analysis of the release 1.2 RTL, or, for lane B's copies, by having the same inputs as lane A's, and every run of the testbench and of the overload testbench gives the same values at the chip's and the partition's pins, cycle by cycle, on the release 1.2 RTL and on the RTL with these register changes.
 
 The SRAM wrappers of release 1.3 drive the write masks from the write enable (port A of the two-port macros from its port enable) and the read port's unused write data and mask from the write data, where release 1.2 tied the masks high and the read port's inputs low. A mask counts only in a write and the read port never writes, so no stored or read value changes, and the layout no longer needs a tie cell for each of these 544 inputs, since the router's repair gives every tied macro input a tie cell of its own. The masks are now timed inputs like the write data, and a single-port mask net can toggle in scan shift with its write enable while the select is held low. The test inputs, the enables of the unused port directions and the delay selects stay tied (test inputs and the read port's write enable low, the write port's read enable low, the delay selects high). A test input driven by a signal would be an endpoint without a timing check, since its checks refer to the test clock, which is tied.
 
@@ -667,3 +667,5 @@ Metal-only fixes
 A fix after tape-out changes only Metal1 to Metal5 and their vias. The frozen release's database is rebuilt by make, and the fix is a script on its routed top. The script finds its spares by query (the nearest free group of the wanted type to the changed register), disconnects them from their tie cells, connects them into the changed nets, destroys the wires of exactly the touched nets, and reroutes them incrementally, with every other wire kept. Fill on the changed layers is redone and the GDS is written again. The RTL, model, test and interface changes of the fix are a patch that make applies to a copy of the sources. The fix has its own sign-off configuration, which takes the top's limits unchanged and compares the layout with the release's routed top: the same cells in the same places, fill included, the same pins, outline and clock tree, and changes on Metal1 to Metal5 alone, with no cell added or moved.
 
 The first such fix widens ``status[3]``. It rises for every line that loses data in the tracker, which is a line discarded by an overrun or a run discarded beyond 512 in a line. The RTL change is one term in the sticky flag's update (``run_overflow_pulse_q`` beside ``overrun_q``), which is clocked without a gate, and both registers sit in the top's configuration unit, so the partition is not touched.
+
+Release 1.2.1 made this fix on release 1.2's routed top. Release 1.3.1 makes the same fix, with the same patch and the same layout script, on release 1.3's routed top; the patch applies to the release 1.3 RTL unchanged.
