@@ -360,5 +360,5 @@ The change that starts a line's list reads during the previous line's last decis
    * - A9
      - The plan leaves unclear whether the partition's outline is kept and what the metal-only fix of ``status[3]`` is made on.
      - low
-     - Fixed in the plan: the partition's outline follows its synthesized area and is one row lower in release 1.3, and the fix is made again on release 1.3's routed top as release 1.3.1, with the same patch, which applies to the changed RTL.
+     - Fixed in the plan: the partition keeps release 1.2's window channel and outline, since a channel sized from release 1.3's netlist lost a row and broke the top's 40 um macro channel, and the fix is made again on release 1.3's routed top as release 1.3.1, with the same patch, which applies to the changed RTL.
      - the fix's sign-off on release 1.3

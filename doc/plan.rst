@@ -351,7 +351,7 @@ The core is a square of side S less its northeast square of side S/3, which is k
 
 At 52% utilization, S = sqrt((A\ :sub:`cells` + 1.071 mm2) / (0.52 x 8/9)). The first estimate of 0.63 to 0.75 mm2 of standard cells gives S of 1.92 to 1.98 mm. The die adds the pad ring (180 um pad cells, bond pads and the seal ring) on each side. The outline was fixed from the measured area at RTL freeze, and up to release 1.2 the flow derived S and the die from the synthesized area (``scripts/die_size.py``). From release 1.3 the outline of release 1.2 is kept, since the next revision keeps this die and package: the flow passes the core height of 1,995.84 um to the script, which then only estimates the utilization on it. At the freeze the top's cells took 0.371 mm2 with scan flops and the placed partition's 0.385 mm2, which with the SRAMs gives S = 1,988.1 um. The flow rounds the core to 1,995.8 um on the site grid, with a notch of 665.3 um, and the placed design fills the L to 52.2%. The die is 2,716 um, set by the core and the ring of pad cells, bond pads and seal ring around it, since 20 pads a side alone would allow 2,240 um.
 
-Utilization is judged at placement, after the placement's repairs and with the spare groups placed, and must be 52.0% at most. The floorplan check also fails below 49.0%: with the outline kept, a placement that far below the target would mean a gross loss of logic, 106,000 um2 of cells, more than any unit of the top holds. A smaller loss, such as a lane, passes this bound, and the equivalence proofs and the testbench are what catch it. The spare groups of release 1.2 raised the placement from 52.1% to 53.3% on the same outline. Release 1.3 recovers area from the logic and keeps the groups as they are. It places at 52.5%, so the bound is missed by half a point and stands as an open item of the floorplan check. The figures, the causes found and the attempts are in ``runs/area_recovery.rst``. The partition's outline still follows its synthesized area and is one row lower in release 1.3 (1,550.9 by 850.5 um).
+Utilization is judged at placement, after the placement's repairs and with the spare groups placed, and must be 52.0% at most. The floorplan check also fails below 49.0%: with the outline kept, a placement that far below the target would mean a gross loss of logic, 106,000 um2 of cells, more than any unit of the top holds. A smaller loss, such as a lane, passes this bound, and the equivalence proofs and the testbench are what catch it. The spare groups of release 1.2 raised the placement from 52.1% to 53.3% on the same outline. Release 1.3 recovers area from the logic and keeps the groups as they are. It places at 52.5%, so the bound is missed by half a point and stands as an open item of the floorplan check. The figures, the causes found and the attempts are in ``runs/area_recovery.rst``. The partition keeps release 1.2's window channel of 368.4 um and so its outline: sized from release 1.3's smaller netlist, the channel lost a row, and the top's output queue SRAM then stood 37.8 um from the partition, under the 40 um channel.
 
 The data flow runs up the west side, across the middle and out at the east.
 
@@ -362,7 +362,7 @@ The data flow runs up the west side, across the middle and out at the east.
 - The rule checker, output queue and output port sit in the east part below the notch, with the ``clk_out`` divider and the output registers within 200 um of the ``clk_out`` pad.
 - Configuration, the reset synchronizers and the ``clk_core`` entry sit near the north pads.
 
-The partition is 784.48 + 40 + 685.49 um of macros and channel wide, plus 20 um halos, so about 1.55 mm. Its run lists stand in its west column and its track-state macros in its east column, the upper row with pins down and the lower row mirrored with pins up, around a horizontal central channel whose middle holds the window logic. The height follows from the central channel, which must hold the partition's cells at 70% row density. The first estimate of 0.75 mm left 270 um of channel, in which global placement needed 101% of the rows, so the flow sizes the channel from the synthesized cell area, which gives 1,550.9 by 869.4 um. Every SRAM has its pins on one edge, which faces the logic, and macros keep channels of at least 40 um. The partition routes on Metal1 to Metal5, with Metal5 straps over its own SRAMs, and top-level signals go around it through the channels at its south and east sides.
+The partition is 784.48 + 40 + 685.49 um of macros and channel wide, plus 20 um halos, so about 1.55 mm. Its run lists stand in its west column and its track-state macros in its east column, the upper row with pins down and the lower row mirrored with pins up, around a horizontal central channel whose middle holds the window logic. The height follows from the central channel, which must hold the partition's cells at 70% row density. The first estimate of 0.75 mm left 270 um of channel, in which global placement needed 101% of the rows, so the flow sized the channel from the synthesized cell area, which gave 1,550.9 by 854.3 um in release 1.2. From release 1.3 that channel of 368.4 um is kept as a setting. Every SRAM has its pins on one edge, which faces the logic, and macros keep channels of at least 40 um. The partition routes on Metal1 to Metal5, with Metal5 straps over its own SRAMs, and top-level signals go around it through the channels at its south and east sides.
 
 Power and clock gating
 ----------------------

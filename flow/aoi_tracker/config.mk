@@ -43,6 +43,11 @@ export MACRO_HALO = 20
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_CHANNEL = 40
 export WINDOW_UTILIZATION = 0.7
+# The window channel of release 1.2 is kept, so that the outline and the top's
+# floorplan stay as signed off: sized from release 1.3's smaller netlist, the
+# channel lost a row, and the top's output queue SRAM stood 37.8 um from the
+# partition, under the 40 um channel.
+export WINDOW_CHANNEL = 368.4
 export PRE_FLOORPLAN_TCL = $(FLOW_LEVEL_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_LEVEL_DIR)/fastroute.tcl

@@ -39,6 +39,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set row_width [expr { $east_offset + $east_width }]
 set window [expr { $cell_area / ($::env(WINDOW_UTILIZATION) * $row_width) + 2 * $halo }]
+if { [info exists ::env(WINDOW_CHANNEL)] } {
+  set window $::env(WINDOW_CHANNEL)
+}
 set core_height [snap_up [expr { 2 * max($west_height, $east_height) + $window }] $row_height]
 puts [format "outline: %.0f um2 of cells, window channel %.1f um" $cell_area $window]
 
