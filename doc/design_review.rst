@@ -345,7 +345,7 @@ The change that starts a line's list reads during the previous line's last decis
    * - A6
      - Driving the 544 macro inputs makes them timed and loaded nets: the write enable of a run list drives 64 mask pins, the masks get setup and hold checks, and a mask net can toggle in scan shift. The tied values, the pins that stay tied and the net saving are not stated.
      - low
-     - Fixed in the plan: the tied values and the pins that stay tied are listed, with the reason for the test inputs, and the toggling in shift is stated. The saving at placement, after the buffers that repair adds, is in the area record.
+     - Fixed in the design and the plan: the masks and the read port's inputs now follow the inverted shift hold-off, which is static in function and in capture, so they neither toggle with the writes (which had raised the partition's power by 1.05 mW) nor in shift but for its start and end. The tied values and the pins that stay tied are listed, with the reason for the test inputs. The saving at placement, after the buffers that repair adds, is in the area record.
      - sign-off timing (setup and hold at both corners, both modes); the own IR check in scan shift; ``runs/area_recovery.rst``
    * - A7
      - The changed figures do not reconcile: the top's flops fall from 3,926 to 3,647 while 243 registers go, the partition's 15 are said to be five pairs, and the spare mix still gives 3,655 partition registers.

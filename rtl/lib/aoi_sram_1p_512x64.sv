@@ -13,8 +13,9 @@ module aoi_sram_1p_512x64 (
   // held off in scan shift to cut shift power
   assign mem_enable = enable & ~sram_off;
 
-  // the mask counts only in a write, so it follows the write enable instead of
-  // a constant: layout gives every tied macro input a tie cell of its own
+  // the mask is held high by the shift hold-off, not by a constant, because
+  // layout gives every tied macro input a tie cell of its own; it is low only
+  // while the select is held off
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK      (clk),
     .A_MEN      (mem_enable),
@@ -24,7 +25,7 @@ module aoi_sram_1p_512x64 (
     .A_DIN      (wdata),
     .A_DLY      (1'b1),
     .A_DOUT     (rdata),
-    .A_BM       ({64{write}}),
+    .A_BM       ({64{~sram_off}}),
     .A_BIST_CLK (1'b0),
     .A_BIST_EN  (1'b0),
     .A_BIST_MEN (1'b0),

@@ -17,9 +17,10 @@ module aoi_sram_2p_512x32 (
   assign read_men  = read_enable & ~sram_off;
 
   // port A writes and port B reads; the macro has no collision logic
-  // port A's mask follows its enable and port B's unused write data and mask
-  // take the write data, not constants: a mask counts only in a write, port B
-  // never writes, and layout gives every tied macro input a tie cell of its own
+  // port A's mask and port B's unused write data and mask are held high by the
+  // shift hold-off, not by constants, because layout gives every tied macro
+  // input a tie cell of its own; they are low only while the selects are held
+  // off, and port B never writes
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK      (clk),
     .A_MEN      (write_men),
@@ -29,7 +30,7 @@ module aoi_sram_2p_512x32 (
     .A_DIN      (wdata),
     .A_DLY      (1'b1),
     .A_DOUT     (),
-    .A_BM       ({32{write_men}}),
+    .A_BM       ({32{~sram_off}}),
     .A_BIST_CLK (1'b0),
     .A_BIST_EN  (1'b0),
     .A_BIST_MEN (1'b0),
@@ -43,10 +44,10 @@ module aoi_sram_2p_512x32 (
     .B_WEN      (1'b0),
     .B_REN      (1'b1),
     .B_ADDR     (read_addr),
-    .B_DIN      (wdata),
+    .B_DIN      ({32{~sram_off}}),
     .B_DLY      (1'b1),
     .B_DOUT     (rdata),
-    .B_BM       (wdata),
+    .B_BM       ({32{~sram_off}}),
     .B_BIST_CLK (1'b0),
     .B_BIST_EN  (1'b0),
     .B_BIST_MEN (1'b0),
