@@ -253,7 +253,7 @@ The window size W is the plan's sizing parameter. A trial synthesis of the parti
 
 A window of two leaves one cycle of the 1,024-cycle budget on ordinary lines, because a decision then finds the covering entry in the window only every other cycle. A window of three is the nearest size to the estimate that keeps the budget with a margin on such lines, so W = 3. The trial counts above are from the tracker before its read-ahead. With the window of three, the project's synthesis gives 18,682 partition cells before the read-ahead and 19,852 with it (the bypass and the one-cycle free map), and 17,457 in the top, 37,309 in all. The design is therefore about 20% over the estimate, and no function was cut or added to approach it. The clock gates of release 1.1 take the load muxes off the gated registers: synthesis then gives 16,883 partition cells and 17,823 in the top, 34,706 in all, about 12% over the estimate.
 
-Release 1.3 removes registers that hold a constant or always equal another register, which synthesis had built because it keeps every register by name. Lane B uses lane A's stage flags and threshold copies, and the configuration unit takes its line-cycle figure from the rule checker's first line-end stage. The constant fields of the read replies, the line-end and violation records and the calibration words are not stored, and neither are bit 0 of the line length, which the interface manual has a write ignore, the third bit of the buffer's drop count, which never exceeds three, and bit 0 of the edge divider's triple divisor, which equals the divisor's. In the partition five pairs of registers that always agree share one register each. This takes 243 of release 1.2's 3,890 registers and nine clock gates out of the top and 15 of its 3,655 registers out of the partition. Synthesis then gives 16,671 partition cells and 17,214 in the top, 33,885 in all, and at its highest effort, which release 1.3 uses, 16,059 and 16,870, 32,929 in all, about 6% over the estimate. Each removed register was found constant or equal to its partner by synthesis's analysis of the release 1.2 RTL, or, for lane B's copies, by having the same inputs as lane A's, and every run of the testbench and of the overload testbench gives the same values at the chip's and the partition's pins, cycle by cycle, on the release 1.2 RTL and on the RTL with these register changes.
+Release 1.3 removes registers that hold a constant or always equal another register, which synthesis had built because it keeps every register by name. Lane B uses lane A's stage flags and threshold copies, and the configuration unit takes its line-cycle figure from the rule checker's first line-end stage. The constant fields of the read replies, the line-end and violation records and the calibration words are not stored, and neither are bit 0 of the line length, which the interface manual has a write ignore, the third bit of the buffer's drop count, which never exceeds three, and bit 0 of the edge divider's triple divisor, which equals the divisor's. In the partition five pairs of registers that always agree share one register each. This takes 243 of release 1.2's 3,890 registers and nine clock gates out of the top and 15 of its 3,655 registers out of the partition. Synthesis then gives 16,671 partition cells and 17,214 in the top, 33,885 in all, and with the SRAM wrappers below and synthesis at its highest effort, as release 1.3 is built, 16,217 and 16,901, 33,118 in all, about 7% over the estimate. Each removed register was found constant or equal to its partner by synthesis's analysis of the release 1.2 RTL, or, for lane B's copies, by having the same inputs as lane A's, and every run of the testbench and of the overload testbench gives the same values at the chip's and the partition's pins, cycle by cycle, on the release 1.2 RTL and on the RTL with these register changes.
 
 The SRAM wrappers of release 1.3 drive the write masks and the read port's unused write data and mask from the inverted shift hold-off (``sram_off``), where release 1.2 tied the masks high and the read port's inputs low. In function and in capture the hold-off is low, so the masks are high as before, and in scan shift it is high only while the selects are held low, so no stored or read value changes. The layout then needs no tie cell for each of these 544 inputs, since the router's repair gives every tied macro input a tie cell of its own. The masks could also follow the write enable, but then they toggle with every write, which raised the partition's power by 1.05 mW (macro power 7.90 to 8.95 mW) on the workload. The test inputs, the enables of the unused port directions and the delay selects stay tied (test inputs and the read port's write enable low, the write port's read enable low, the delay selects high). A test input driven by a signal would be an endpoint without a timing check, since its checks refer to the test clock, which is tied.
 
