@@ -295,7 +295,9 @@ class Report:
         self.counts, self.seen = {"PASS": 0, "FAIL": 0, "OPEN": 0}, set()
 
     def item(self, name, good, detail):
-        key = f"{self.level}:floorplan:{name}"
+        # the project's own rows: the sign-off takes a row under a configuration's
+        # name for one of its own checks, so these go under the check's name
+        key = f"floorplan:{self.level}:{name}"
         self.seen.add(key)
         state = "PASS" if good else "FAIL"
         if key in self.pending:
@@ -310,7 +312,7 @@ class Report:
 
     def close(self):
         for key in sorted(set(self.pending) - self.seen):
-            if key.startswith(f"{self.level}:floorplan:"):
+            if key.startswith(f"floorplan:{self.level}:"):
                 self.counts["FAIL"] += 1
                 print(f"FAIL {key.split(':', 2)[2]}: pending row names no item of this check")
         passed = self.counts["PASS"] + self.counts["OPEN"]
