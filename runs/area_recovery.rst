@@ -167,7 +167,7 @@ The runs differ at the partition's reset input, whose recovery path through the 
 Result
 ------
 
-Release 1.3 places at 52.51% (788,277 um2 of cells and 1,071,035 um2 of SRAM over 3,540,779 um2), against 53.28% for release 1.2. Routed, with every cell but fill and decap, it fills 53.73% against 54.23%. Of the 27,245 um2 recovered at placement, 16,400 um2 are scan flip-flops (15,500 um2 in the top), 6,100 um2 logic, 3,900 um2 tie cells and 1,900 um2 the five spare groups that the same placement rule gives fewer in the top, since the top's tiles hold fewer registers. The spare rule, its mix and its reach are those of release 1.2, and every register lies within 150 um of a group.
+Release 1.3 places at 52.51% (788,277 um2 of cells and 1,071,035 um2 of SRAM over 3,540,779 um2), against 53.28% for release 1.2. Routed, with every cell but fill and decap, it fills 53.73% against 54.23%. Of the 27,245 um2 recovered at placement, 16,400 um2 are scan flip-flops (15,500 um2 in the top), 6,100 um2 logic, 3,900 um2 tie cells and 1,900 um2 the five spare groups that the same placement rule gives fewer in the top, since the top's tiles hold fewer registers. The spare rule and its mix are those of release 1.2, but its reach is not: in release 1.3's top, 30 registers lie beyond 150 um of a group (worst 187.7 um, the rule checker's line-end records), which the spare check found in the release runs (``runs/release_1_3.rst``). The spare check was not run on the working layouts of this record, which is how the miss got through to the release.
 
 The remaining 18,100 um2 would have to come from the scan flip-flops and logic that the function needs, or from the spares, which stay. The repairs' buffers over the least trees (about 14,000 um2) are the largest share left that the function does not fix, and the router gave no setting that took them out: every attempt on them came out within 2,000 um2 of release 1.2 or above it. The miss stands in ``signoff/pending`` with its figure and cause.
 

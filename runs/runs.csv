@@ -65,3 +65,9 @@ release_1_2,2026-12-22,aoi_tracker,sign-off release,0.931,0.000,0.061,0,0,403080
 release_1_2,2026-12-22,svendborg_aoi,sign-off release,0.646,0.000,0.058,0,0,446210,3995fab
 release_1_2_1,2026-12-22,aoi_tracker,sign-off release,0.931,0.000,0.061,0,0,403080,a059f7a
 release_1_2_1,2026-12-22,svendborg_aoi-eco,sign-off release,0.646,0.000,0.058,0,0,446210,a059f7a
+area_recovery,2026-12-23,aoi_tracker,router final (release 1.3 sources),1.110,0.000,,,,401215,a17a341
+area_recovery,2026-12-23,svendborg_aoi,router final (release 1.3 sources),0.340,0.000,,,,430263,a17a341
+release_1_3,2026-12-23,aoi_tracker,sign-off release,0.644,0.000,0.063,0,0,401215,b887df9
+release_1_3,2026-12-23,svendborg_aoi,sign-off release,0.354,0.000,0.061,0,0,430263,b887df9
+release_1_3_1,2026-12-23,aoi_tracker,sign-off release,0.644,0.000,0.063,0,0,401215,b887df9
+release_1_3_1,2026-12-23,svendborg_aoi-eco,sign-off release,0.354,0.000,0.061,0,0,430263,b887df9

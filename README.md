@@ -6,63 +6,72 @@ Svendborg-AOI is a 3D copper-profile design-rule checker for laser-triangulation
 
 ## Status
 
-Release 1.2 adds groups of spare cells to both levels for metal-only fixes (27 groups in the partition, 79 in the top, `runs/spare_cells.rst`), and routes the partition with the technology LEF's via resistance, as the top already was. It changes no function and passes the locked testbench as it stands. Its release run was made from commit `3995fab` (tag `v1.2`) in a clean clone on an empty build folder, with the release bars applied in `make signoff` (`runs/release_1_2.rst`): the partition gave SIGNOFF PASS (30 passed), the top passed 30 checks and failed the mutant check alone, every own check passed, `make views` passed and every planted fault of `make own-checks-faults` was caught. The top's mutant check gave 23 of 30 drawn mutants caught, 26 needed, and stands in `signoff/pending` as a fault of the command on this build machine: three survivors are equivalent mutants that an earlier build machine proved equivalent in about 2 s each, and whose proofs end undecided at the check's processor and frame limits here (`tb/README.rst`, Mutant figures). No own check stands in for those proofs; the earlier machine's proofs are recorded in `runs/mutant_proofs.rst`. Release 1.2 is therefore signed off at the partition and not at the top.
+Release 1.3 recovers standard-cell area on the outline of release 1.2, which the next revision keeps with its die and package (`runs/area_recovery.rst`). Registers that held a constant or always equalled another are no longer built (243 in the top, 15 in the partition), the SRAM wrappers drive the masks and the read ports' unused inputs from the shift hold-off, which saves a tie cell on each of 544 macro inputs, and synthesis runs at its highest effort. The function is unchanged, and the locked testbench passes as it stands. The design now places at 52.51% over the L-shaped core with every spare group in place, against 53.28% for release 1.2, which misses the statement of work's 52.0% by 0.51 points: the miss stands as an open item of the floorplan check in `signoff/pending`, with its figure and cause, after the attempts that the area record lists.
 
-Release 1.2.1, a metal-only fix on release 1.2's routed top that widens `status[3]`, follows it (`runs/eco_status_run_overflow.rst`): one spare OR2 taken and four nets routed again, no cell added or moved, the base layers equal to release 1.2's on every layer outside Metal1 to Metal5 and their vias. Its release run was made from commit `a059f7a` (tag `v1.2.1`) in a clean clone, where `make signoff` rebuilt release 1.2 (the same final DEF files and GDS layers as the release 1.2 clone) and then made the fix (`runs/release_1_2_1.rst`). The fix's sign-off configuration passed 31 checks, its frozen comparison and goals among them, and failed the mutant check alone (23 of 30, pending like the top's). Every own check on the fix's layout passed, the IR summary after a fault of its script was corrected in the next commit (it looked for the fix's DEF under the release's name). Release 1.2.1 is therefore signed off neither at the top nor as a fix, for the mutant check alone; its partition is release 1.2's, signed off.
+Release 1.3.1 makes the metal-only fix of release 1.2.1, which widens `status[3]`, again on release 1.3's routed top, with the same patch, layout script and sign-off configuration (`runs/release_1_3_1.rst`).
 
-Release 1.1.1 is release 1.1 with a new clock tree in the chip top and the top's hold repaired on extracted wires, built from commit `feb48e2` (tag `v1.1.1`) in a clean checkout on an empty build folder (`runs/release_1_1_1.rst`). There `make signoff` gave SIGNOFF PASS (29 checks passed) for the partition `aoi_tracker` and SIGNOFF OPEN (29 passed, the mutant check open) for the chip top `svendborg_aoi`, every own check passed, and `signoff run --release` passed the partition and failed the top on its mutant check alone. The 1.1.1 figures below come from that run. On the build machine of an earlier session on 22 December the same sources gave the top's mutant check 26 of 30, with SIGNOFF PASS at both levels in `make signoff` and `signoff run --release` in a working checkout (`runs/mutant_proofs.rst`).
+Both releases were made in clean clones on empty build folders from commit `b887df9` (`runs/release_1_3.rst`, `runs/release_1_3_1.rst`). In those runs the partition gave SIGNOFF PASS with the release bars. The top of release 1.3 passed 30 checks and the fix of release 1.3.1 passed 31, its frozen comparison and goals among them (one spare OR2 taken, four nets routed again, no cell added or moved, the base layers equal outside Metal1 to Metal5), and both failed the mutant check alone: 24 of 30 drawn mutants caught, 26 needed, with two equivalent mutants whose proofs end undecided at the check's limits on this build machine (`tool:` rows in `signoff/pending`). Every own check passed but one: **the top's spare check found 30 registers beyond the 150 um reach** (worst 187.7 um, in the rule checker's line-end records), because the same placement rule gave 74 groups in the top in place of 79 on the smaller netlist. That miss was found in the release runs, was not corrected in this session, and holds for both releases. The stricter antenna deck found no marker in either GDS. So the partition is signed off, and neither the top of release 1.3 nor release 1.3.1 is.
 
-**Closed in release 1.1.1:** both power goals of release 1.1 (partition 16.0 mW against at most 29.6, chip less pads 37.4 mW against at most 57.5), and at both levels timing in both modes at every corner, clock insertion (2.41 ns from the `clk_core` pad at the slow corner), port budgets and the board timing sheet, IR drop in both modes, DRC, LVS and antennas, coverage, the four-state run, scan shift through every chain, the pad list, the die and its notch; the top's mutant check passed only on the build machine of the earlier 22 December session. **Closed in releases 1.2 and 1.2.1 (release runs):** the same at both levels, with the spare groups in place and, in 1.2.1, the fix's frozen comparison, except the top's mutant check, which is open on this build machine (pending). The table gives releases 1.2.1, 1.2 and 1.1.1; releases 1.1 and 1.0 are in their release records.
+**Closed in releases 1.3 and 1.3.1 (release runs):** at both levels timing in both modes at every corner, flat timing, clock insertion, port budgets and the board timing sheet, IR drop in both modes, DRC, LVS and antennas, coverage, the four-state run, scan shift through every chain, the pad list, the die and its notch, both power goals of release 1.1, and the fix's frozen comparison. **Open:** utilization at placement (52.51% against at most 52.0%, pending), the top's mutant check (pending, `tool:`), and the top's spare reach (30 registers beyond 150 um, not pending, a miss of the release).
 
-Release 1.1 (tag `v1.1`, `runs/release_1_1.rst`) missed the clock insertion by 16 ps: a fixed distance between clock buffers had made the trunk from the `clk_core` pad a chain of 24 inverters. The tree builder now chooses that distance under a skew bound of 0.2 ns, and the top's routing takes vias at the technology LEF's resistance, which the platform's wire values had cut to a tenth, and repairs hold on extracted wires (`runs/clock_insertion.rst`). Releases 1.0, 1.1 and 1.1.1 stay buildable from their tags; none of them was rebuilt in the session of releases 1.2 and 1.2.1.
+The releases and the commits that build them (the tags are not part of a clone):
 
-The RTL was frozen at commit `d7874d7` and changed twice after the freeze: for the tracker's read-ahead (`runs/tracker_read_ahead.rst`, design review T1 to T10) and for the clock gates of release 1.1 (`runs/clock_gating.rst`, plan section Power and clock gating, design review P1 to P8), each after a review of the changed plan. The metal-only fix of release 1.2.1 changes the RTL only in a patch applied to a copy (`eco/`), so the frozen RTL still builds release 1.2; its plan sections (Spare cells, Metal-only fixes) were reviewed the same way (design review E1 to E13).
+| Release | Commit | Record |
+|---|---|---|
+| 1.0 | `339f963` | `runs/release_1_0.rst` |
+| 1.1 | `b9aedad` | `runs/release_1_1.rst` |
+| 1.1.1 | `feb48e2` | `runs/release_1_1_1.rst` |
+| 1.2 | `3995fab` | `runs/release_1_2.rst` |
+| 1.2.1 | `a059f7a` | `runs/release_1_2_1.rst` |
+| 1.3 and 1.3.1 | `b887df9` | `runs/release_1_3.rst`, `runs/release_1_3_1.rst` |
 
-| Target | Limit | 1.2.1 (release run, `a059f7a`) | 1.2 (release run, `3995fab`) | 1.1.1 (release run, `feb48e2`) | From |
+Releases 1.0 to 1.2.1 build from their commits as before; none of them was rebuilt in the session of release 1.3. The RTL was frozen at commit `d7874d7` and changed after the freeze for the tracker's read-ahead (`runs/tracker_read_ahead.rst`, design review T1 to T10), for the clock gates of release 1.1 (`runs/clock_gating.rst`, P1 to P8) and for the area of release 1.3 (`runs/area_recovery.rst`, A1 to A9), each after a review of the changed plan. The metal-only fixes change the RTL only in a patch applied to a copy (`eco/`).
+
+| Target | Limit | 1.3.1 (release run, `b887df9`) | 1.3 (release run, `b887df9`) | 1.2.1 (release run, `a059f7a`) | From |
 |---|---|---|---|---|---|
-| Power on the workload, partition, typical corner | 29.6 mW (goal of 1.1) | 15.8 mW | 15.8 mW | 16.0 mW | partition sign-off `power` |
-| Power on the workload, chip less its pads | 57.5 mW (goal of 1.1) | 36.6 mW | 36.6 mW | 37.4 mW | top sign-off `power`, `goals` |
-| Power on the workload, whole chip |  | 108.5 mW (71.9 mW pads) | 108.5 mW (71.9 mW pads) | 109.3 mW (71.9 mW pads) | top sign-off `power` |
-| Core clock, setup at the slow corner, flat across both levels | 8.695 ns, 0.26 ns uncertainty, 5% OCV | +0.468 ns | +0.468 ns | +0.847 ns | own flat timing |
-| Hold at the fast corner, flat | 0.05 ns uncertainty | +0.058 ns | +0.058 ns | +0.074 ns | own flat timing |
-| Scan shift at 50 MHz, setup / hold, flat | 20.0 ns | +3.230 / +0.077 ns | +3.232 / +0.077 ns | +3.227 / +0.066 ns | own flat timing |
-| Partition alone, setup / hold |  | +0.931 / +0.061 ns (the partition of 1.2) | +0.931 / +0.061 ns | +0.866 / +0.066 ns | partition sign-off |
-| Top alone, setup / hold |  | +0.646 / +0.058 ns | +0.646 / +0.058 ns | +0.847 / +0.087 ns | top sign-off |
-| Profile inputs, setup / hold at the pin | 4.5 ns max, 1.0 ns min | +3.99 / +0.46 ns | +3.99 / +0.46 ns | +4.21 / +0.58 ns | timing sheet |
-| Output port against `clk_out` at its pin, setup / hold, 10 pF | 7.0 ns max, -1.0 ns min | +0.68 / +6.67 ns | +0.68 / +6.67 ns | +1.34 / +5.95 ns | timing sheet |
-| Clock insertion from the pad, `clk_core` / `clk_prof`, slow corner | 3.5 ns | 2.29 / 1.48 ns | 2.29 / 1.48 ns | 2.41 / 1.66 ns | own clock check |
-| Static IR drop in function, top / partition / sum, worst rail | 2% / 1% / 3% | 0.285% / 0.060% / 0.345% | 0.285% / 0.060% / 0.345% | 0.359% / 0.059% / 0.415% | sign-off `ir`, IR summary |
-| Static IR drop in scan shift, top / partition / sum, worst rail | 2% / 1% / 3% | 0.233% / 0.056% / 0.288% | 0.233% / 0.056% / 0.288% | 0.288% / 0.061% / 0.344% | own IR check, IR summary |
-| Tracker cycles for a 512-run line, worst pair (every run new or ending) | 1,024 | 1,024 | 1,024 | 1,024 | testbench, boundary run |
+| Power on the workload, partition, typical corner | 29.6 mW (goal of 1.1) | 15.7 mW (the partition of 1.3) | 15.7 mW | 15.8 mW | partition sign-off `power` |
+| Power on the workload, chip less its pads | 57.5 mW (goal of 1.1) | 37.0 mW | 37.0 mW | 36.6 mW | top sign-off `power`, `goals` |
+| Power on the workload, whole chip |  | 108.9 mW (71.9 mW pads) | 108.9 mW (71.9 mW pads) | 108.5 mW (71.9 mW pads) | top sign-off `power` |
+| Core clock, setup at the slow corner, flat across both levels | 8.695 ns, 0.26 ns uncertainty, 5% OCV | +0.354 ns | +0.354 ns | +0.468 ns | own flat timing |
+| Hold at the fast corner, flat | 0.05 ns uncertainty | +0.061 ns | +0.061 ns | +0.058 ns | own flat timing |
+| Scan shift at 50 MHz, setup / hold, flat | 20.0 ns | +3.389 / +0.082 ns | +3.389 / +0.082 ns | +3.230 / +0.077 ns | own flat timing |
+| Partition alone, setup / hold |  | +0.644 / +0.063 ns | +0.644 / +0.063 ns | +0.931 / +0.061 ns | partition sign-off |
+| Top alone, setup / hold |  | +0.354 / +0.061 ns | +0.354 / +0.061 ns | +0.646 / +0.058 ns | top sign-off |
+| Profile inputs, setup / hold at the pin | 4.5 ns max, 1.0 ns min | +4.18 / +0.49 ns | +4.18 / +0.49 ns | +3.99 / +0.46 ns | timing sheet |
+| Output ports against `clk_out` at their pins, setup / hold, 10 pF | 7.0 ns max, -1.0 ns min | +0.90 / +1.50 ns | +0.90 / +1.50 ns | +0.68 / +6.67 ns | timing sheet |
+| Clock insertion from the pad, `clk_core` / `clk_prof`, slow corner | 3.5 ns | 2.58 / 1.75 ns | 2.58 / 1.75 ns | 2.29 / 1.48 ns | own clock check |
+| Static IR drop in function, top / partition / sum, worst rail | 2% / 1% / 3% | 0.338% / 0.059% / 0.397% | 0.338% / 0.059% / 0.397% | 0.285% / 0.060% / 0.345% | sign-off `ir`, IR summary |
+| Static IR drop in scan shift, top / partition / sum, worst rail | 2% / 1% / 3% | 0.346% / 0.057% / 0.402% | 0.346% / 0.057% / 0.402% | 0.233% / 0.056% / 0.288% | own IR check, IR summary |
 | Tracker cycles for the worst line of the workload (`bench_line_cycles`) | 1,024 | 853 | 853 | 853 | testbench, workload run |
-| Run latency, completing word to run list | 20 cycles | 14, constant | 14, constant | 14, constant | RTL assertions |
-| Die area | 7.45e6 um2 | 7.377e6 um2 (2,716 um square) | 7.377e6 um2 (2,716 um square) | 7.377e6 um2 (2,716 um square) | sign-off `goals` |
-| Utilization over the L-shaped core at placement | 52% | 53.3% (as 1.2) | 53.3% (spares included) | 52.1% (the placement of 1.1) | floorplan check, CI run |
-| Notch free of cells, macros, grid and routing | empty | empty | empty | empty | floorplan check, CI run |
-| Standard cells at synthesis, estimate | about 31,000 | 34,639 (17,760 top from the patched RTL) | 34,635 (16,879 partition, 17,756 top), spares not counted | 34,668 (16,879 partition, 17,789 top) | sign-off `size` |
-| Clock gates |  | as in 1.1 | as in 1.1 | as in 1.1 | `runs/clock_gates.rst` |
-| Mutants caught by the main bench, top / partition | 26 of 30 drawn, 14 of 20 control | 23 and 16 / 26 and 18 (top below the bar on this machine, pending) | 23 and 16 / 26 and 18 (top below the bar on this machine, pending) | 23 and 16 / 26 and 18 (top control 18 with the overload testbench); 26 and 16 / 26 and 18 on the build machine of 22 December | sign-off `mutants` |
-| Coverage, lines and branches | 90% | 99.6% and 99.1% (top), 100% (partition) | 99.6% and 99.1% (top), 100% (partition) | 99.6% and 99.1% (top), 100% (partition) | sign-off `coverage` |
-| DRC, LVS, antennas | clean | clean at both levels (extra rules left out at a release) | clean at both levels (the kit's extra rules left out at a release of over 10,000 cells) | clean at both levels, density judged as in 1.1 | sign-off |
-| Antennas by the stricter deck (diodes only, as a driver joined only above does not count) | ratio 200 | no marker in the fix's GDS (31 rules, 37 minutes) | no marker in the top's GDS (31 rules, 42 minutes) | no marker in the top's GDS (44 minutes, layout of the release) | own run, `runs/release_1_1.rst` |
-| Spare groups, partition / top | within 150 um of every register | as 1.2, one OR2 of the top taken | 27 / 79 groups, 10,435 / 30,531 um2, worst reach 117.0 / 142.8 um | none | own spare check |
-| Metal-only fix: cells added / moved, nets rerouted | 0 / 0 | 0 / 0, 4 nets | | | fix sign-off `frozen`, `goals` |
+| Die area | 7.45e6 um2 | 7.377e6 um2 (2,716 um square) | 7.377e6 um2 (2,716 um square) | 7.377e6 um2 | sign-off `goals` |
+| Utilization over the L-shaped core at placement, spares and SRAMs counted | 52.0% at most | 52.51% (as 1.3) | 52.51% (open, pending) | 53.28% | floorplan check |
+| Utilization over the L when routed, every cell but fill and decap |  | 53.73% (as 1.3) | 53.73% | 54.23% | area tables (`runs/area_recovery.rst`) |
+| Notch free of cells, macros, grid and routing | empty | empty | empty | empty | floorplan check |
+| Standard cells at synthesis, estimate | about 31,000 | 33,400 (17,187 top from the patched RTL) | 33,082 (16,213 partition, 16,869 top) | 34,639 | sign-off `size` |
+| Mutants caught by the main bench, top / partition | 26 of 30 drawn, 14 of 20 control | 24 and 16 / 26 and 18 (top below the bar on this machine, pending) | 24 and 16 / 26 and 18 (pending) | 23 and 16 / 26 and 18 | sign-off `mutants` |
+| Coverage, lines and branches | 90% | 99.6% and 99.1% (top), 100% (partition) | 99.6% and 99.1% (top), 100% (partition) | as 1.3 | sign-off `coverage` |
+| DRC, LVS, antennas | clean | clean at both levels (extra rules left out at a release) | clean at both levels (extra rules left out at a release) | clean | sign-off |
+| Antennas by the stricter deck (diodes only, as a driver joined only above does not count) | ratio 200 | no marker in the fix's GDS (31 rules, 44 minutes) | no marker in the top's GDS (31 rules, 50 minutes) | no marker | own run |
+| Spare groups, partition / top | within 150 um of every register | as 1.3, one OR2 of the top taken | 27 / 74 groups, worst reach 118.6 / **187.7 um, 30 top registers beyond** | 27 / 79, worst 117.0 / 142.8 um | own spare check |
+| Metal-only fix: cells added / moved, nets rerouted | 0 / 0 | 0 / 0, 4 nets |  | 0 / 0, 4 nets | fix sign-off `frozen`, `goals` |
 
 ## Metal-only fixes
 
-A fix after tape-out is made on the routed top of the frozen release, which make rebuilds from the release's own sources. Its RTL, model, case and Interface manual changes form a patch in `eco/` that make applies to a copy (`make eco-src`, `make eco-bench`), and the patched RTL is synthesized for the equivalence proof (`make synth-svendborg_aoi_eco`). The layout step is a script on the release's database (`eco/status_run_overflow.tcl` for release 1.2.1): it finds the changed register and the spare by query, rewires the spare, destroys the wires of the touched nets alone and routes them again incrementally on Metal1 to Metal5; the flow's final report, GDS, seal ring and fill steps then run as a variant of their own (`make final-svendborg_aoi_eco`). The fix has its own sign-off configuration, `signoff/svendborg_aoi_eco.toml`, with the top's limits and checks and a `[frozen]` comparison with the release's routed top (no cell added or moved, the base layers, pins, outline and clock tree kept, at most the four touched nets rerouted), and the project's own checks run on its layout (`make own-checks-eco`), with a comparison of the fix's GDS against the release's on every layer outside Metal1 to Metal5 and their vias (`make base-layers-eco`). `make signoff` builds and signs off the release and then the fix.
+A fix after tape-out is made on the routed top of the frozen release, which make rebuilds from the release's own sources. Its RTL, model, case and Interface manual changes form a patch in `eco/` that make applies to a copy (`make eco-src`, `make eco-bench`), and the patched RTL is synthesized for the equivalence proof (`make synth-svendborg_aoi_eco`). The layout step is a script on the release's database (`eco/status_run_overflow.tcl`, for releases 1.2.1 and 1.3.1): it finds the changed register and the spare by query, rewires the spare, destroys the wires of the touched nets alone and routes them again incrementally on Metal1 to Metal5; the flow's final report, GDS, seal ring and fill steps then run as a variant of their own (`make final-svendborg_aoi_eco`). The fix has its own sign-off configuration, `signoff/svendborg_aoi_eco.toml`, with the top's limits and checks and a `[frozen]` comparison with the release's routed top (no cell added or moved, the base layers, pins, outline and clock tree kept, at most the four touched nets rerouted), and the project's own checks run on its layout (`make own-checks-eco`), with a comparison of the fix's GDS against the release's on every layer outside Metal1 to Metal5 and their vias (`make base-layers-eco`). `make signoff` builds and signs off the release and then the fix.
 
 ## Open items and weaknesses
 
-`signoff/pending` holds two rows, the mutant checks of the top and of the fix (a fault of the command on this build machine, see Status); the project's own checks stand in the Makefile as before. These weaknesses remain, and the plan, the design review and the integration notes give them in full.
+`signoff/pending` holds three rows: the mutant checks of the top and of the fix (a fault of the command on this build machine, see Status) and the floorplan check's utilization (`floorplan:svendborg_aoi:utilization`, the project's own row). The project's own checks stand in the Makefile as before. These weaknesses remain, and the plan, the design review and the integration notes give them in full.
 
-- **Mutants at the bar.** The top's count depends on proofs that finish within the sign-off's processor limit: 26 of 30 on the build machine of an earlier session, 23 on the machines of release 1.1.1 and of releases 1.2 and 1.2.1. Survivors that a legal input reaches are caught only outside the sign-off's bench: the partition's `free_q` of map word 13 stuck at 1 by the free_word run of `make bench`, since the sign-off's bench holds twelve runs and an extra bench of the partition does not build the chip's pads.
+- **Utilization.** Release 1.3 places at 52.51% over the L against at most 52.0%. The outline and the spare groups are kept, synthesis already maps the logic for area, and most of the remaining buffers serve the library's fanout limit of eight; the attempts and the causes are in `runs/area_recovery.rst`.
+- **Spare reach in the top.** In release 1.3's layout, and so in 1.3.1's, 30 registers of the top lie beyond 150 um of a spare group (worst 187.7 um, the rule checker's line-end records): the same placement rule gave 74 groups in place of 79 on the smaller netlist. The spare check was first run on this layout in the release runs. The fix needs a change of the rule's figure or of the groups' places and new release runs.
+- **Mutants at the bar.** The top's count depends on proofs that finish within the sign-off's processor limit: 26 of 30 on the build machine of an earlier session, 23 on the machines of release 1.1.1 and of releases 1.2 and 1.2.1, and 24 in release 1.3 on the same machine as 1.2. Survivors that a legal input reaches are caught only outside the sign-off's bench: the partition's `free_q` of map word 13 stuck at 1 by the free_word run of `make bench`, since the sign-off's bench holds twelve runs and an extra bench of the partition does not build the chip's pads.
 - **Spare flip-flops and the spare clock gate** can be taken by a fix only under a configuration that does not keep the clock tree, since a new sink changes it (design review, E4); no such fix has been made.
-- **Spare reach** is measured in a straight line between centres (at most 150 um, worst 142.8 um in the top); a fix's wires run along the axes, up to 1.4 times that, and the groups hold no antenna diode, so a long new wire relies on the router's layer hops (design review, E1 and E5).
-- **Smaller margins with the spares.** The flat setup slack fell from +0.847 to +0.468 ns and the output port's from +1.34 to +0.68 ns, and the router's own timing read the `out_data[3:0]` paths below zero before sign-off; all stay inside their budgets at sign-off.
+- **Spare reach** is measured in a straight line between centres (at most 150 um); a fix's wires run along the axes, up to 1.4 times that, and the groups hold no antenna diode, so a long new wire relies on the router's layer hops (design review, E1 and E5).
+- **Smaller margins.** The flat setup slack fell from +0.847 ns (1.1.1) to +0.468 ns with the spares (1.2) and to +0.354 ns in release 1.3, on the path from the rule checker's record buffer to the output queue; the partition's own setup fell from +0.931 to +0.644 ns on its reset's recovery path. The router's own timing read the `out_data[3:0]` paths at or below zero before sign-off; all stay inside their budgets at sign-off.
 - **The routed repair** of the top runs without its design repair step, which stopped with an internal error of the router in its later rounds on the layouts with spares; the pads' pins under the board's load, which that step cannot mend, were the only limits it was called for (`runs/spare_cells.rst`).
 - **The tracker's line boundary.** The worst 512-run pair takes 1,024 cycles by the line's count, but 1,025 to 1,026 cycles from one line's end to the next, since the load cycle between lines is in neither line's count (design review, T1). At the sensor's 1,178-cycle line period no overrun follows.
-- **Size.** The design is about 12% over the statement of work's estimate of 31,000 cells (20% in 1.0; the gates took the load muxes off their registers). No function was cut to approach it.
+- **Size.** The design is about 7% over the statement of work's estimate of 31,000 cells (33,082 at synthesis in release 1.3; 20% over in 1.0 and 12% in 1.2). No function was cut to approach it.
 - **Clock-gate enables that are too narrow** are in the RTL and the netlist alike, so the equivalence proof cannot see them; the bench sees them only where a lost load changes a record. The wide enables of the tracker have RTL assertions (design review P7).
 - **Test pins.** `test_mode`, `scan_en` and, in test mode, `rst_n` must change with the clocks stopped; no mode times a change of a gate's test enable (design review P3).
 - **Memory access in scan shift** is checked only by `make bench`, whose memory watch looks inside the design, which the sign-off's bench may not.
@@ -76,7 +85,8 @@ The project needs the machine's `signoff` command, which is its sign-off (only S
 
 - `make ci` is the test command, and `.ci/run` calls it. It runs the sign-off's design, bench and mutant checks, takes the partition through global placement with its checks and its equivalence proof, runs the sign-off's early checks at both levels, holds both placed layouts to the floorplan and scan targets, and sees the floorplan and pad list checks fail on their planted cases.
 - `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command at each level, the partition first, and then the project's own checks (`scripts/checks.mk`: scan shift through every chain, four-state run after reset, flat timing across both levels in both modes, clock insertion and skew, IR drop in scan shift, the IR summary of both modes, the pad list against the layout, and the board timing sheet). `make own-checks-faults` sees each own check fail on its planted fault.
-- `signoff run signoff/LEVEL.toml --release` applies the release bars at a level after `make signoff`, and `make signoff SIGNOFF_FLAGS=--release` applies them in the same pass, which is how releases 1.2 and 1.2.1 were run. After the release's own checks, `make signoff` builds the metal-only fix of release 1.2.1 and runs its sign-off (`signoff/svendborg_aoi_eco.toml`) and every own check on its layout.
+- `signoff run signoff/LEVEL.toml --release` applies the release bars at a level after `make signoff`, and `make signoff SIGNOFF_FLAGS=--release` applies them in the same pass. After the release's own checks, `make signoff` builds the metal-only fix (release 1.3.1 on release 1.3) and runs its sign-off (`signoff/svendborg_aoi_eco.toml`) and every own check on its layout. Releases 1.3 and 1.3.1 ran these steps as `make -k` targets in two clones (`runs/release_1_3.rst`).
+- `make area-table` writes the standard-cell area of each level by class and by stage (`scripts/area_table.py`).
 - `make views` writes the hand-off views of both levels under `build/views/` with a manifest (doc/integration.rst).
 - `make bench` runs the testbench in Verilator, `make overload` runs the overload testbench, and `python3 tests/cases/gen_cases.py` regenerates the main testbench's cases from the reference model.
 - `make load-share` measures each register's and memory port's activity in the workload run, and `make gate-list` lists every clock gate with its registers.
@@ -88,4 +98,4 @@ The project needs the machine's `signoff` command, which is its sign-off (only S
 - `doc/design_review.rst`: the review findings with their fixes and the runs that cover them.
 - `doc/integration.rst`, `doc/timing_sheet.rst` and `doc/ir_summary.rst`: package, supplies, clocks, scan test, views, board timing and IR results.
 - `tb/README.rst`: the testbenches, their runs and the mutants that no input reaches.
-- `runs/`: the spare cells (`runs/spare_cells.rst`), the metal-only fix (`runs/eco_status_run_overflow.rst`), the run table (`runs/runs.csv`), a record of each run that decided something, the release records (`runs/release_1_0.rst`, `runs/release_1_1.rst`, `runs/release_1_1_1.rst`, `runs/release_1_2.rst`, `runs/release_1_2_1.rst`) and the recorded sign-off figures (`runs/signoff.csv`).
+- `runs/`: the spare cells (`runs/spare_cells.rst`), the metal-only fix (`runs/eco_status_run_overflow.rst`), the run table (`runs/runs.csv`), a record of each run that decided something, the area recovery (`runs/area_recovery.rst`, with the area tables in `runs/area_tables/`), the release records (`runs/release_1_0.rst` to `runs/release_1_3_1.rst`) and the recorded sign-off figures (`runs/signoff.csv`).
