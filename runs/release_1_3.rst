@@ -27,7 +27,10 @@ The release was made in a clean clone on an empty build folder, with eight threa
    make views
    PASS views aoi_tracker / svendborg_aoi: 12 files each in build/views/, commit b887df9013 (tree not clean)
 
-The top's sign-off failed on its mutant check alone, 24 of 30 drawn mutants caught against 26, which stands in ``signoff/pending`` as a fault of the command on this build machine (the two undecided proofs below). Its record check passed on all 18 figures. Every own check passed but one: the spare check of the top found 30 registers beyond the 150 um reach, the worst at 187.7 um, in the rule checker's line-end records. The same placement rule as release 1.2 gave the top 74 groups in place of 79, since the rough placement of release 1.3's netlist, with 243 registers fewer, left fewer tiles with 400 registers or more, and no group stands near those records. The spare check was not run on the working layouts before the release, so the miss was first seen here. It is a miss of release 1.3 and of release 1.3.1, which share the layout. A first try after the release runs, on a working build, lowered the least share of free rows that a tile needs for a group from 5% to 2% in the top: it gave 75 groups and still left 27 registers beyond reach (worst 181.0 um, in the rule checker's violation record), so the cause is the registers' drift between the rough placement and the placement proper, which release 1.2's record of the spare cells met too, and not the tiles' free rows. Correcting it needs a rule that follows the placement proper, a new layout and new release runs, which this session had no time left for. The tree was not clean for ``make views``, because the own checks write the timing sheet, the IR summary and the IR maps into ``doc/``; those files are committed from this clone. ``make own-checks-faults`` is given below.
+   make own-checks-faults
+   16 planted faults and cases, each failing its check as planted, none passing
+
+The top's sign-off failed on its mutant check alone, 24 of 30 drawn mutants caught against 26, which stands in ``signoff/pending`` as a fault of the command on this build machine (the two undecided proofs below). Its record check passed on all 18 figures. Every own check passed but one: the spare check of the top found 30 registers beyond the 150 um reach, the worst at 187.7 um, in the rule checker's line-end records. The same placement rule as release 1.2 gave the top 74 groups in place of 79, since the rough placement of release 1.3's netlist, with 243 registers fewer, left fewer tiles with 400 registers or more, and no group stands near those records. The spare check was not run on the working layouts before the release, so the miss was first seen here. It is a miss of release 1.3 and of release 1.3.1, which share the layout. A first try after the release runs, on a working build, lowered the least share of free rows that a tile needs for a group from 5% to 2% in the top: it gave 75 groups and still left 27 registers beyond reach (worst 181.0 um, in the rule checker's violation record), so the cause is the registers' drift between the rough placement and the placement proper, which release 1.2's record of the spare cells met too, and not the tiles' free rows. Correcting it needs a rule that follows the placement proper, a new layout and new release runs, which this session had no time left for. The tree was not clean for ``make views``, because the own checks write the timing sheet, the IR summary and the IR maps into ``doc/``; those files are committed from this clone. ``make own-checks-faults`` saw every one of its 16 planted faults and cases fail its check.
 
 The partition's and the top's final DEF files have the same SHA-256 checksums in both clones and in the working build (partition ``a94be166...``, top ``9f64b2e0...``). The stricter antenna deck (``signoff help closing``, IHP section) found no marker in the top's GDS, which holds the partition (31 rules, 50 minutes, on the GDS of the release 1.3.1 clone, whose DEF files are the same). The floorplan check on the placed layouts gave 52.51% utilization over the L, open in ``signoff/pending`` against its 52.0% bound, and passed every other item.
 
