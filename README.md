@@ -42,7 +42,9 @@ Releases 1.0 to 1.2.1 build from their commits as before; none of them was rebui
 | Clock insertion from the pad, `clk_core` / `clk_prof`, slow corner | 3.5 ns | 2.58 / 1.75 ns | 2.58 / 1.75 ns | 2.29 / 1.48 ns | own clock check |
 | Static IR drop in function, top / partition / sum, worst rail | 2% / 1% / 3% | 0.338% / 0.059% / 0.397% | 0.338% / 0.059% / 0.397% | 0.285% / 0.060% / 0.345% | sign-off `ir`, IR summary |
 | Static IR drop in scan shift, top / partition / sum, worst rail | 2% / 1% / 3% | 0.346% / 0.057% / 0.402% | 0.346% / 0.057% / 0.402% | 0.233% / 0.056% / 0.288% | own IR check, IR summary |
+| Tracker cycles for a 512-run line, worst pair (every run new or ending) | 1,024 | 1,024 | 1,024 | 1,024 | testbench, boundary run (sign-off `bench`, 16 of 16) |
 | Tracker cycles for the worst line of the workload (`bench_line_cycles`) | 1,024 | 853 | 853 | 853 | testbench, workload run |
+| Run latency, completing word to run list | 20 cycles | 14, constant | 14, constant | 14, constant | RTL assertions in every bench run |
 | Die area | 7.45e6 um2 | 7.377e6 um2 (2,716 um square) | 7.377e6 um2 (2,716 um square) | 7.377e6 um2 | sign-off `goals` |
 | Utilization over the L-shaped core at placement, spares and SRAMs counted | 52.0% at most | 52.51% (as 1.3) | 52.51% (open, pending) | 53.28% | floorplan check |
 | Utilization over the L when routed, every cell but fill and decap |  | 53.73% (as 1.3) | 53.73% | 54.23% | area tables (`runs/area_recovery.rst`) |
