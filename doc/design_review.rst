@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work began, by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through it and reported the faults that a case could show. A second reading of the plan found six more cases (S1 to S6). The plan as changed during implementation (the edge slots, the tracker machine with its two record ports, the record buffer) was then reviewed again in the same way, by a reviewer given only the requirements and the plan, which gave D1 to D9. The tracker's read-ahead was reviewed the same way (T1 to T10), and so was the clock gating of release 1.1 (P1 to P8), each by one reviewer given only the requirements and the changed plan. The spare cells and the metal-only fix of releases 1.2 and 1.2.1 (plan sections Spare cells and Metal-only fixes) were reviewed the same way, which gave E1 to E13. The area recovery of release 1.3 (plan sections Size, Data flow, Floorplan and Clock gates) was reviewed the same way, by one reviewer given the requirements and the changed plan, which gave A1 to A9. The table keeps each failing case, its severity, the fix taken into the plan or the reason for none, and the testbench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed against the statement of work before design work began, by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through it and reported the faults that a case could show. A second reading of the plan found six more cases (S1 to S6). The plan as changed during implementation (the edge slots, the tracker machine with its two record ports, the record buffer) was then reviewed again in the same way, by a reviewer given only the requirements and the plan, which gave D1 to D9. The tracker's read-ahead was reviewed the same way (T1 to T10), and so was the clock gating of release 1.1 (P1 to P8), each by one reviewer given only the requirements and the changed plan. The spare cells and the metal-only fix of releases 1.2 and 1.2.1 (plan sections Spare cells and Metal-only fixes) were reviewed the same way, which gave E1 to E13. The area recovery of release 1.3 (plan sections Size, Data flow, Floorplan and Clock gates) was reviewed the same way, by one reviewer given the requirements and the changed plan, which gave A1 to A9. The second pass of spare groups of release 1.3.2 (plan section Spare cells) was reviewed the same way, by one reviewer given the requirements and the changed plan, which gave G1 to G8. The table keeps each failing case, its severity, the fix taken into the plan or the reason for none, and the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -362,3 +362,43 @@ The change that starts a line's list reads during the previous line's last decis
      - low
      - Fixed in the plan: the partition keeps release 1.2's window channel and outline, since a channel sized from release 1.3's netlist lost a row and broke the top's 40 um macro channel, and the fix is made again on release 1.3's routed top as release 1.3.1, with the same patch, which applies to the changed RTL.
      - the fix's sign-off on release 1.3
+   * - G1
+     - The 40 um channel between the output queue's SRAM and the east edge lies inside the edge band, so no group can stand there, and its registers, up to 188 um from a group, would stop the layout at the pass's 145 um.
+     - high
+     - The 188 um were the first rule's alone. The pass's groups stand at the channel's two ends (the SRAM's 219.8 um side lies along the edge), which brings its registers to 140.6 um before legalisation. The plan now says so and gives the figures.
+     - the top's placement log of release 1.3.2 (the pass's lines), the spare check on both final layouts
+   * - G2
+     - The stop at 145 um leaves a register 5 um of the 15 um that the plan keeps for legalisation and the clock tree, and no displacement was measured.
+     - medium
+     - The plan now says that the registers at the stop's edge have 5 um and that the spare check on the final layout holds them. A stop at 140 um would halt the layout on the channel's registers, which no free point brings nearer. In the working build of release 1.3.2 the farthest register went from 140.6 um before legalisation to 139.3 um on the final layout.
+     - the spare check on both final layouts
+   * - G3
+     - A span of 20 um of one row holds about 76 um2, against a group's 386 um2, and "free" is not defined while the cells still overlap.
+     - medium
+     - Fixed in the plan: the 20 um span only places the group's point, and its cells then take the free sites nearest that point one by one, as in the first rule. Before legalisation a site is free of the fixed cells, the macros' halos, the fences' margins and the edge bands, and legalisation moves the standard cells off the new groups.
+     - the flow's legalisation report, the floorplan check's notch and macro items, the spare check
+   * - G4
+     - The procedure leaves open whether a register brought nearer but not within 135 um draws group after group, how ties are broken and how many groups may be added.
+     - medium
+     - Fixed in the plan and the script: a register draws one group at most, the cells are taken in the database's order, and the pass stops the layout after 40 groups.
+     - the final DEF checksums of the working build and of the release clones of release 1.3.2
+   * - G5
+     - The new groups land on logic that is placed and repaired, so legalisation moves cells after the repairs, and the channel's groups stand near the output queue and the output port, whose budget a spare group once broke.
+     - medium
+     - No change to the rule. The clock tree's repairs and the routed repair follow legalisation, and the sign-off timing of release 1.3.2 is compared with release 1.3's in its record.
+     - the top's sign-off (setup, hold and port budgets in every mode) and the timing sheet of release 1.3.2
+   * - G6
+     - The pass raises utilization, which already misses 52.0%, and a layout that passed the check (release 1.2's top at 142.8 um) would still get groups.
+     - medium
+     - The plan gives the figure with the pass's groups counted, 52.58% at placement, and the open item in ``signoff/pending`` was updated to it. A group costs about 0.011 point of utilization, and the target of 135 um is kept for the margin that G2 gives.
+     - the floorplan check on the placed top
+   * - G7
+     - A pass whose query matched nothing would add no group and look like a good result.
+     - medium
+     - Fixed in the script and the plan: the pass stops the layout where it finds no group or no flip-flop, and it reports the flip-flops that it measured and the farthest distance (3,647 in the top and 3,640 in the partition, the spare check's counts). CI lays out the partition to its final layout and the top to placement, so the pass runs there at both levels.
+     - the placement logs of both levels, the spare check's register counts
+   * - G8
+     - The plan does not say which release carries the pass, and the metal-only fix takes the nearest free spare with no limit on its distance.
+     - low
+     - Fixed in the plan: the pass is part of release 1.3.2's flow, and release 1.3.3 is the fix of ``status[3]`` on release 1.3.2's routed top, compared with its rebuilt database. The fix's log gives the distance from the spare to the pins that it joins, and its sign-off judges the changed path's timing.
+     - the fix's sign-off on release 1.3.2 (frozen, goals, slack)

@@ -351,7 +351,7 @@ The core is a square of side S less its northeast square of side S/3, which is k
 
 At 52% utilization, S = sqrt((A\ :sub:`cells` + 1.071 mm2) / (0.52 x 8/9)). The first estimate of 0.63 to 0.75 mm2 of standard cells gives S of 1.92 to 1.98 mm. The die adds the pad ring (180 um pad cells, bond pads and the seal ring) on each side. The outline was fixed from the measured area at RTL freeze, and up to release 1.2 the flow derived S and the die from the synthesized area (``scripts/die_size.py``). From release 1.3 the outline of release 1.2 is kept, since the next revision keeps this die and package: the flow passes the core height of 1,995.84 um to the script, which then only estimates the utilization on it. At the freeze the top's cells took 0.371 mm2 with scan flops and the placed partition's 0.385 mm2, which with the SRAMs gives S = 1,988.1 um. The flow rounds the core to 1,995.8 um on the site grid, with a notch of 665.3 um, and the placed design fills the L to 52.2%. The die is 2,716 um, set by the core and the ring of pad cells, bond pads and seal ring around it, since 20 pads a side alone would allow 2,240 um.
 
-Utilization is judged at placement, after the placement's repairs and with the spare groups placed, and must be 52.0% at most. The floorplan check also fails below 49.0%: with the outline kept, a placement that far below the target would mean a gross loss of logic, 106,000 um2 of cells, more than any unit of the top holds. A smaller loss, such as a lane, passes this bound, and the equivalence proofs and the testbench are what catch it. The spare groups of release 1.2 raised the placement from 52.1% to 53.3% on the same outline. Release 1.3 recovers area from the logic and keeps the groups as they are. It places at 52.5%, so the bound is missed by half a point and stands as an open item of the floorplan check. The figures, the causes found and the attempts are in ``runs/area_recovery.rst``. The partition keeps release 1.2's window channel of 368.4 um and so its outline: sized from release 1.3's smaller netlist, the channel lost a row, and the top's output queue SRAM then stood 37.8 um from the partition, under the 40 um channel.
+Utilization is judged at placement, after the placement's repairs and with the spare groups placed, and must be 52.0% at most. The floorplan check also fails below 49.0%: with the outline kept, a placement that far below the target would mean a gross loss of logic, 106,000 um2 of cells, more than any unit of the top holds. A smaller loss, such as a lane, passes this bound, and the equivalence proofs and the testbench are what catch it. The spare groups of release 1.2 raised the placement from 52.1% to 53.3% on the same outline. Release 1.3 recovers area from the logic and keeps the groups' rule. It places at 52.5%, and release 1.3.2, whose second pass of spare groups adds six groups to the top (Spare cells), at 52.6%, so the bound is missed by about half a point and stands as an open item of the floorplan check. The figures, the causes found and the attempts are in ``runs/area_recovery.rst``. The partition keeps release 1.2's window channel of 368.4 um and so its outline: sized from release 1.3's smaller netlist, the channel lost a row, and the top's output queue SRAM then stood 37.8 um from the partition, under the 40 um channel.
 
 The data flow runs up the west side, across the middle and out at the east.
 
@@ -635,7 +635,9 @@ The top's netlist leads with the same types (``a22oi_1`` 3,161, ``inv_1`` 2,461,
 
 Every register must have a group within 150 um, measured in a straight line between the register's centre and the middle of the group, which is what the project's spare check holds each final layout to. The wires of a fix run along the axes, up to 1.4 times that distance, so a gate taken at the limit adds about 0.2 to 0.3 ns at the slow corner on each new wire, which a path into a sticky flag or a counter can afford but a path near the clock period cannot. The groups are placed from a first, rough global placement, before the placement proper. The core is cut into square tiles of 180 um, so every point of a tile lies within 127 um of the tile's middle. Each tile that holds free rows and registers of the rough placement gets a group at the middle of its free rows, and one more for every 400 of its registers, at their middle, so the groups follow the logic's density. A register of a pad fence is counted at the nearest point of its fence, where the placement proper puts it. A tile with less than 5% of its area in free rows gets no group, since its registers lie within reach of a neighbor's. The extra groups fall in the top, where tiles of edge extraction and of the input FIFO hold more than 400 registers; in the partition no tile holds that many.
 
-Groups stand in free rows only, out of the macros' halos, the partition and the notch, and 10 um inside the rows' ends and the core's edge. In the top they also keep 60 um clear of the pad fences (40 um deep along the core's edge) and of the core's west and east edges, where the paths from the fences to the pads run with tight budgets. A first layout with groups against the east fence missed the output budget of ``out_data[3:0]`` by 0.17 to 0.33 ns at the flow's routed timing (``runs/spare_cells.rst``). The groups are fixed before the placement proper, so the placer, the repairs and the tree work around them. The utilization figures include them.
+The placement proper then moves registers away from where the rough placement had them. With release 1.3's netlist the first rule gave the top 74 groups, and 30 registers of the rule checker's records ended up to 188 um from a group, most of them in the 40 um channel between the output queue's SRAM and the core's east edge, where the edge band bars spares. So from release 1.3.2 a second pass follows the placement proper at both levels. Once it has placed the cells and made its repairs, and before legalisation, it measures every flip-flop against the middles of the groups there. The flip-flop farthest from any group, if beyond 135 um, draws a new group at the middle of the flip-flops beyond 135 um within 135 um of it. Where that middle is taken, the group moves to the nearest point that has 20 um of free row, and its cells then take the free sites nearest that point one by one, as in the first rule, so they gather in a few rows there. A flip-flop draws one group at most. One that no free point brings nearer (one inside that channel) keeps the distance it has. The pass stops the layout where such a distance exceeds 145 um, where it finds no group or no flip-flop, or after 40 groups, and it reports the flip-flops that it measured and the farthest distance. The 15 um below the check's 150 um is for the cells that legalisation and the clock tree's repairs still move. The flip-flops at the stop's edge have 5 um, and the spare check on the final layout is what holds them. The pass gives the same mix and numbers its groups on from the first rule's. It takes the cells in the database's order, so a layout repeats exactly at a fixed thread count. Where the first rule already reaches every flip-flop within 135 um it adds nothing, as in the partition. In release 1.3.2 it adds six groups to the top (80 in all), the farthest flip-flop stands 140.6 um from a group before legalisation and 139.3 um on the final layout, and utilization at placement, which counts every group, rises from 52.51% to 52.58%.
+
+Groups stand in free rows only, out of the macros' halos, the partition and the notch, and 10 um inside the rows' ends and the core's edge. In the top they also keep 60 um clear of the pad fences (40 um deep along the core's edge) and of the core's west and east edges, where the paths from the fences to the pads run with tight budgets. A first layout with groups against the east fence missed the output budget of ``out_data[3:0]`` by 0.17 to 0.33 ns at the flow's routed timing (``runs/spare_cells.rst``). The first rule's groups are fixed before the placement proper, so the placer, the repairs and the tree work around them. The second pass's groups are fixed before legalisation, which moves the cells that they cover. The utilization figures include them.
 
 .. list-table:: Spare cells at each level (final layouts of release 1.2)
    :header-rows: 1

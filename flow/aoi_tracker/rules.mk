@@ -24,7 +24,7 @@ $(eval $(call content_stamp,$(AOI_TRACKER)/floorplan.stamp,$(AOI_TRACKER)/synth.
   $(addprefix flow/common/,macros.tcl scan.tcl scan_swap.tcl tracks.tcl) \
   $(addprefix flow/aoi_tracker/,floorplan.tcl macro_place.tcl rows.tcl pdn.tcl fastroute.tcl),\
   $(call aoi_tracker_config_before,placement)))
-$(eval $(call content_stamp,$(AOI_TRACKER)/place.stamp,flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/spares.mk flow/aoi_tracker/place_start.tcl flow/aoi_tracker/pins.tcl,\
+$(eval $(call content_stamp,$(AOI_TRACKER)/place.stamp,flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/spares_complete.tcl flow/common/spares.mk flow/aoi_tracker/place_start.tcl flow/aoi_tracker/pins.tcl,\
   $(call aoi_tracker_config_before,clock tree)))
 $(eval $(call content_stamp,$(AOI_TRACKER)/route.stamp,flow/common/cts_repair.tcl flow/common/antennas.tcl flow/common/via_resistance.tcl flow/aoi_tracker/pre_route.tcl flow/aoi_tracker/rules.mk,\
   $(call aoi_tracker_config_before,finishing)))

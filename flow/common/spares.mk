@@ -8,3 +8,5 @@ export SPARE_TILE = 180
 export SPARE_REGISTERS_PER_GROUP = 400
 export SPARE_EDGE = 10
 export SPARE_FENCE_HALO = 60
+export SPARE_REACH_TARGET = 135
+export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/spares_complete.tcl

@@ -270,13 +270,64 @@ proc spares::centres { } {
   return $centres
 }
 
-proc spares::insert { } {
+# one group of the mix at (x, y), with its tie cells: cells and area
+proc spares::make_group { stem x y } {
   set db [ord::get_db]
   set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
   lassign [setting SPARE_TIE {sg13g2_tielo L_LO}] tie_cell tie_pin
   set fanout [setting SPARE_TIE_FANOUT 8]
   set mix $::env(SPARE_CELLS)
+  set cells 0
+  set area 0
+  set loads {}
+  set untouched {}
+  foreach {master_name count} $mix {
+    set master [$db findMaster $master_name]
+    if { $master eq "NULL" } {
+      error "spares: no cell $master_name"
+    }
+    set kind [regsub {^sg13g2_} $master_name ""]
+    for { set copy 0 } { $copy < $count } { incr copy } {
+      set inst [odb::dbInst_create $block $master "${stem}_${kind}_$copy"]
+      place $inst $x $y
+      if { ![$master isSequential] } {
+        lappend untouched $inst
+      }
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if { [$mterm getIoType] eq "INPUT" && [lsearch -exact {POWER GROUND} [$mterm getSigType]] < 0 } {
+          lappend loads $iterm
+        }
+      }
+      incr cells
+      set area [expr { $area + [$master getWidth] * [$master getHeight] }]
+    }
+  }
+
+  # tie cells, each with at most its fanout of inputs
+  set tie_master [$db findMaster $tie_cell]
+  for { set first 0; set tie 0 } { $first < [llength $loads] } { incr first $fanout; incr tie } {
+    set inst [odb::dbInst_create $block $tie_master "${stem}_tie_$tie"]
+    place $inst $x $y
+    lappend untouched $inst
+    set net [odb::dbNet_create $block "${stem}_low_$tie"]
+    [$inst findITerm $tie_pin] connect $net
+    foreach iterm [lrange $loads $first [expr { $first + $fanout - 1 }]] {
+      $iterm connect $net
+    }
+    incr cells
+    set area [expr { $area + [$tie_master getWidth] * [$tie_master getHeight] }]
+  }
+  foreach inst $untouched {
+    $inst setDoNotTouch 1
+  }
+  return [list $cells $area]
+}
+
+# the groups of the first placement
+proc spares::insert { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
   collect_rows
 
   set group 0
@@ -284,50 +335,9 @@ proc spares::insert { } {
   set area 0
   foreach centre [centres] {
     lassign $centre x y registers
-    set stem "spare_g${group}"
-
-    set loads {}
-    set untouched {}
-    foreach {master_name count} $mix {
-      set master [$db findMaster $master_name]
-      if { $master eq "NULL" } {
-        error "spares: no cell $master_name"
-      }
-      set kind [regsub {^sg13g2_} $master_name ""]
-      for { set copy 0 } { $copy < $count } { incr copy } {
-        set inst [odb::dbInst_create $block $master "${stem}_${kind}_$copy"]
-        place $inst $x $y
-        if { ![$master isSequential] } {
-          lappend untouched $inst
-        }
-        foreach iterm [$inst getITerms] {
-          set mterm [$iterm getMTerm]
-          if { [$mterm getIoType] eq "INPUT" && [lsearch -exact {POWER GROUND} [$mterm getSigType]] < 0 } {
-            lappend loads $iterm
-          }
-        }
-        incr cells
-        set area [expr { $area + [$master getWidth] * [$master getHeight] }]
-      }
-    }
-
-    # tie cells, each with at most its fanout of inputs
-    set tie_master [$db findMaster $tie_cell]
-    for { set first 0; set tie 0 } { $first < [llength $loads] } { incr first $fanout; incr tie } {
-      set inst [odb::dbInst_create $block $tie_master "${stem}_tie_$tie"]
-      place $inst $x $y
-      lappend untouched $inst
-      set net [odb::dbNet_create $block "${stem}_low_$tie"]
-      [$inst findITerm $tie_pin] connect $net
-      foreach iterm [lrange $loads $first [expr { $first + $fanout - 1 }]] {
-        $iterm connect $net
-      }
-      incr cells
-      set area [expr { $area + [$tie_master getWidth] * [$tie_master getHeight] }]
-    }
-    foreach inst $untouched {
-      $inst setDoNotTouch 1
-    }
+    lassign [make_group "spare_g${group}" $x $y] group_cells group_area
+    incr cells $group_cells
+    set area [expr { $area + $group_area }]
     puts [format "spares: group %d at %.1f %.1f um for %d registers" $group \
       [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] $registers]
     incr group
@@ -336,4 +346,150 @@ proc spares::insert { } {
   puts [format "spares: %d groups, %d cells, %.0f um2" $group $cells [expr { double($area) / $dbu / $dbu }]]
 }
 
-spares::insert
+# Registers move between the first placement and the placement proper. Once
+# the placement proper has put them (before legalisation), every register
+# that lies farther than SPARE_REACH_TARGET um from the centre of a group
+# gets one more group: the register farthest from any group is taken first,
+# and the new group stands at the middle of the registers beyond reach
+# within that distance of it. The target stays below the spare check's reach
+# of 150 um by what legalisation and the clock tree may still move cells.
+proc spares::complete { } {
+  variable rows
+  variable row_height
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set target [expr { [setting SPARE_REACH_TARGET 135] * $dbu }]
+  set most [setting SPARE_MOST_ADDED 40]
+  collect_rows
+
+  set last -1
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+    if { [regexp {^spare_g([0-9]+)_} $name -> group] } {
+      lappend members($group) [list $x $y]
+      set last [expr { max($last, $group) }]
+    } elseif { [regexp {^sg13g2_s?df} [[$inst getMaster] getName]] } {
+      lappend registers [list $x $y]
+    }
+  }
+  if { $last < 0 || ![info exists registers] } {
+    error "spares: no group or no register in the placement"
+  }
+  set centres {}
+  foreach group [lsort -integer [array names members]] {
+    lappend centres [middle $members($group)]
+  }
+
+  # A register that no free span brings within the target (one in a
+  # channel between a macro and the core's edge, where the edge band bars
+  # spares) is left at the distance that it has, if that stays within
+  # SPARE_REACH_MOST um.
+  set bound [expr { [setting SPARE_REACH_MOST 145] * $dbu }]
+  set span [expr { round([setting SPARE_ANCHOR_SPAN 20] * $dbu) }]
+  set added 0
+  set left {}
+  while { 1 } {
+    set beyond {}
+    set worst ""
+    foreach point $registers {
+      set distance [nearest $point $centres]
+      if { $distance > $target && [lsearch -exact $left $point] < 0 } {
+        lappend beyond $point
+        if { $worst eq "" || $distance > [lindex $worst 0] } {
+          set worst [list $distance {*}$point]
+        }
+      }
+    }
+    if { $beyond eq {} } {
+      break
+    }
+    if { $added >= $most } {
+      error "spares: [llength $beyond] registers still beyond reach after $added added groups"
+    }
+    lassign $worst distance seed_x seed_y
+    set share {}
+    foreach point $beyond {
+      if { hypot([lindex $point 0] - $seed_x, [lindex $point 1] - $seed_y) <= $target } {
+        lappend share $point
+      }
+    }
+    lassign [middle $share] x y
+    # where that middle is taken, the group stands at the nearest free span,
+    # so that its cells gather on one side
+    lassign [nearest_site [expr { round($x) - $span / 2 }] [expr { round($y) }] $span] index position
+    lassign [lindex $rows $index] row_x0 row_y
+    set x [expr { $position + $span / 2 }]
+    set y [expr { $row_y + $row_height / 2 }]
+    if { hypot($x - $seed_x, $y - $seed_y) > $distance - $span } {
+      # no group nearer than the ones there
+      if { $distance > $bound } {
+        error [format "spares: a register at %.1f %.1f um lies %.1f um from the nearest group, and no free span is nearer" \
+          [expr { $seed_x / $dbu }] [expr { $seed_y / $dbu }] [expr { $distance / $dbu }]]
+      }
+      lappend left [list $seed_x $seed_y]
+      puts [format "spares: a register at %.1f %.1f um stays %.1f um from the nearest group" \
+        [expr { $seed_x / $dbu }] [expr { $seed_y / $dbu }] [expr { $distance / $dbu }]]
+      continue
+    }
+    set group [expr { $last + 1 + $added }]
+    set stem "spare_g${group}"
+    make_group $stem $x $y
+    set placed {}
+    foreach inst [$block getInsts] {
+      if { [string match "${stem}_*" [$inst getName]] } {
+        set box [$inst getBBox]
+        lappend placed [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+      }
+    }
+    set centre [middle $placed]
+    lappend centres $centre
+    puts [format "spares: group %d added at %.1f %.1f um for %d registers beyond %.0f um (worst %.1f um)" \
+      $group [expr { [lindex $centre 0] / $dbu }] [expr { [lindex $centre 1] / $dbu }] \
+      [llength $share] [expr { $target / $dbu }] [expr { $distance / $dbu }]]
+    incr added
+
+    # each register draws one group at most
+    set distance [nearest [list $seed_x $seed_y] $centres]
+    if { $distance > $target } {
+      if { $distance > $bound } {
+        error [format "spares: a register at %.1f %.1f um stays %.1f um from the nearest group" \
+          [expr { $seed_x / $dbu }] [expr { $seed_y / $dbu }] [expr { $distance / $dbu }]]
+      }
+      lappend left [list $seed_x $seed_y]
+    }
+  }
+  set worst 0
+  foreach point $registers {
+    set worst [expr { max($worst, [nearest $point $centres]) }]
+  }
+  puts [format "spares: %d registers, the farthest %.1f um from a group" [llength $registers] [expr { $worst / $dbu }]]
+  if { $added > 0 } {
+    global_connect
+  }
+  puts [format "spares: %d groups added after the placement proper" $added]
+}
+
+proc spares::middle { points } {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr { $sum_x + [lindex $point 0] }]
+    set sum_y [expr { $sum_y + [lindex $point 1] }]
+  }
+  return [list [expr { $sum_x / [llength $points] }] [expr { $sum_y / [llength $points] }]]
+}
+
+proc spares::nearest { point centres } {
+  lassign $point x y
+  set best ""
+  foreach centre $centres {
+    set distance [expr { hypot($x - [lindex $centre 0], $y - [lindex $centre 1]) }]
+    if { $best eq "" || $distance < $best } {
+      set best $distance
+    }
+  }
+  return $best
+}

@@ -52,7 +52,7 @@ $(eval $(call content_stamp,$(SVENDBORG)/floorplan.stamp,$(SVENDBORG)/synth.v $(
   $(svendborg_aoi_FLOW_SDC) $(SVENDBORG_PARTITION) $(wildcard flow/common/*.tcl) \
   $(addprefix flow/svendborg_aoi/,floorplan.tcl pad.tcl macro_place.tcl rows.tcl pdn.tcl pdn_bond_pads.tcl fastroute.tcl scan_swap.tcl),\
   $(call svendborg_aoi_config_before,placement)))
-$(eval $(call content_stamp,$(SVENDBORG)/place.stamp,flow/svendborg_aoi/regions.tcl flow/svendborg_aoi/scan.tcl flow/common/spares.tcl flow/common/spares.mk,\
+$(eval $(call content_stamp,$(SVENDBORG)/place.stamp,flow/svendborg_aoi/regions.tcl flow/svendborg_aoi/scan.tcl flow/common/spares.tcl flow/common/spares_complete.tcl flow/common/spares.mk,\
   $(call svendborg_aoi_config_before,clock tree)))
 $(eval $(call content_stamp,$(SVENDBORG)/route.stamp,flow/svendborg_aoi/pre_route.tcl flow/svendborg_aoi/antennas.tcl flow/common/antennas.tcl flow/common/via_resistance.tcl flow/svendborg_aoi/rules.mk $(ROUTER_STEPS),\
   $(call svendborg_aoi_config_before,finishing)))

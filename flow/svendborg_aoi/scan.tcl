@@ -5,6 +5,7 @@ global_placement -density [place_density_with_lb_addon] \
 
 # spares first, so that the chains pass them by
 source $::env(FLOW_COMMON)/spares.tcl
+spares::insert
 
 set block [ord::get_db_block]
 set db [ord::get_db]
