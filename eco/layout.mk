@@ -14,7 +14,6 @@ svendborg_aoi_eco_CLOCKS = $(svendborg_aoi_CLOCKS)
 svendborg_aoi_eco_EQ_CONSTANTS = $(svendborg_aoi_EQ_CONSTANTS)
 svendborg_aoi_eco_SCAN_OUTPUTS =
 $(eval $(call synth_level,svendborg_aoi_eco))
-$(BUILD)/svendborg_aoi_eco/synth.v: $(BUILD)/aoi_tracker/aoi_tracker_slow.lib
 
 # the layout: the script on the routed top, then the flow's final report and
 # GDS as a variant of its own, then seal ring and fill as for the release

@@ -14,7 +14,6 @@ svendborg_aoi_CLOCKS = clk_core clk_prof
 svendborg_aoi_EQ_CONSTANTS = {scan_en: 0, test_mode: 0}
 svendborg_aoi_SCAN_OUTPUTS =
 $(eval $(call synth_level,svendborg_aoi))
-$(BUILD)/svendborg_aoi/synth.v: $(BUILD)/aoi_tracker/aoi_tracker_slow.lib
 
 SVENDBORG = $(BUILD)/svendborg_aoi
 SVENDBORG_CONFIG = flow/svendborg_aoi/config.mk
@@ -43,7 +42,7 @@ $(SVENDBORG)/die_size.mk: $(SVENDBORG)/synth.v $(BUILD)/aoi_tracker/placed.def s
 	python3 scripts/die_size.py --netlist $(SVENDBORG)/synth.v --partition-def $(BUILD)/aoi_tracker/placed.def \
 	  --core-height $(SVENDBORG_CORE_HEIGHT) \
 	  $(foreach lef,$(SVENDBORG_LEFS),--lef $(lef)) --out $@.new
-	mv $@.new $@
+	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 # the config's groups up to a stage
 svendborg_aoi_config_before = sed -n '/^\# $(1)$$$$/q;p' $(SVENDBORG_CONFIG)
@@ -68,7 +67,7 @@ place-svendborg_aoi: $(SVENDBORG)/placed.def
 route-svendborg_aoi: $(SVENDBORG)/route.done
 final-svendborg_aoi: $(SVENDBORG)/final.gds
 
-$(SVENDBORG)/floorplan.done: $(SVENDBORG)/floorplan.stamp $(SVENDBORG)/synth.v $(SVENDBORG)/die_size.mk $(SVENDBORG_PARTITION)
+$(SVENDBORG)/floorplan.done: $(SVENDBORG)/floorplan.stamp $(SVENDBORG)/synth.v $(SVENDBORG)/die_size.mk | $(SVENDBORG_PARTITION)
 	rm -rf $(SVENDBORG_WORK)
 	mkdir -p $(SVENDBORG_RESULTS)
 	cp $(SVENDBORG)/synth.v $(SVENDBORG_RESULTS)/1_2_yosys.v
