@@ -670,4 +670,4 @@ A fix after tape-out changes only Metal1 to Metal5 and their vias. The frozen re
 
 The first such fix widens ``status[3]``. It rises for every line that loses data in the tracker, which is a line discarded by an overrun or a run discarded beyond 512 in a line. The RTL change is one term in the sticky flag's update (``run_overflow_pulse_q`` beside ``overrun_q``), which is clocked without a gate, and both registers sit in the top's configuration unit, so the partition is not touched.
 
-Release 1.2.1 made this fix on release 1.2's routed top. Release 1.3.1 makes the same fix, with the same patch and the same layout script, on release 1.3's routed top; the patch applies to the release 1.3 RTL unchanged.
+Release 1.2.1 made this fix on release 1.2's routed top. Release 1.3.1 makes the same fix, with the same patch and the same layout script, on release 1.3's routed top, and release 1.3.3 on release 1.3.2's. The patch applies to the release 1.3 RTL unchanged, which release 1.3.2 keeps.

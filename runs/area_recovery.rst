@@ -172,3 +172,32 @@ Release 1.3 places at 52.51% (788,277 um2 of cells and 1,071,035 um2 of SRAM ove
 The remaining 18,100 um2 would have to come from the scan flip-flops and logic that the function needs, or from the spares, which stay. The repairs' buffers over the least trees (about 14,000 um2) are the largest share left that the function does not fix, and the router gave no setting that took them out: every attempt on them came out within 2,000 um2 of release 1.2 or above it. The miss stands in ``signoff/pending`` with its figure and cause.
 
 Cells at synthesis against the estimate of 31,000: 16,217 in the partition and 16,901 in the top, 33,118 in all, about 7% over (release 1.2: 16,883 and 17,788, 34,671, about 12% over). These are the synthesis results' counts, pads and tie cells included; the sign-off's size check gives its own figures in the release record.
+
+Release 1.3.2: spare groups after the placement proper
+------------------------------------------------------
+
+Release 1.3.2 keeps release 1.3's logic and adds a second pass of spare groups after the placement proper (plan, Spare cells), so that every register of the top has a group within reach again. In a working build at commit ``ff42b5e`` it added six groups to the top, 2,318 um2, and none to the partition, whose final DEF is the same as release 1.3's. The top's table is ``runs/area_tables/release_1_3_2_svendborg_aoi.rst``.
+
+.. list-table:: Top, release 1.3 and 1.3.2 (working builds, um2)
+   :header-rows: 1
+
+   * - Figure
+     - 1.3
+     - 1.3.2
+   * - spare groups, worst reach on the final layout
+     - 74, 187.7 um
+     - 80, 139.3 um
+   * - placed cells, after the placement's repairs
+     - 407,224
+     - 409,543
+   * - routed cells, every cell but fill and decap
+     - 430,263
+     - 430,160
+   * - utilization at placement over the L
+     - 52.51%
+     - 52.58%
+   * - utilization routed over the L
+     - 53.73%
+     - 53.73%
+
+The routed top came out 103 um2 smaller than release 1.3's in spite of the new groups, since the repairs after placement added less. Utilization at placement misses the 52.0% bound by 0.58 points, about 20,500 um2, and the open item in ``signoff/pending`` gives the new figure.
