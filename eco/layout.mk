@@ -19,7 +19,7 @@ $(eval $(call synth_level,svendborg_aoi_eco))
 # GDS as a variant of its own, then seal ring and fill as for the release
 SVENDBORG_ECO = $(BUILD)/svendborg_aoi_eco
 SVENDBORG_ECO_RESULTS = $(SVENDBORG_WORK)/results/ihp-sg13g2/svendborg_aoi/eco
-SVENDBORG_ECO_SETTINGS = ECO_SPARE_CELL=sg13g2_or2_1 ECO_BOTTOM_LAYER=Metal2 ECO_TOP_LAYER=Metal5
+SVENDBORG_ECO_SETTINGS = ECO_SPARE_CELL=sg13g2_or2_1 ECO_BOTTOM_LAYER=Metal2 ECO_TOP_LAYER=Metal5 ECO_HOLD_MARGIN=30
 
 $(eval $(call content_stamp,$(SVENDBORG_ECO)/eco.stamp,eco/status_run_overflow.tcl eco/layout.mk flow/svendborg_aoi/rules.mk,\
   echo '$(SVENDBORG_ECO_SETTINGS)'))

@@ -86,8 +86,67 @@ foreach net $touched {
 }
 
 global_route -end_incremental
+
+# The router makes way by moving other nets' wires (in release 1.3.3 it put
+# a via pair into limit_head_q[53]), so every other wire within reach of the
+# touched nets is held as special wiring while they are routed, and given
+# back afterwards.
+set margin [expr { round($::env(ECO_HOLD_MARGIN) * $dbu) }]
+set reach [odb::Rect]
+set first 1
+foreach net $touched {
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    if { $first } {
+      $reach init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      set first 0
+    } else {
+      $reach merge [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+$reach bloat $margin $reach
+set held {}
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { [$net isSpecial] || $wire eq "NULL" || [lsearch -exact $touched $net] >= 0 } {
+    continue
+  }
+  set box [$wire getBBox]
+  if { [$box xMin] > [$reach xMax] || [$box xMax] < [$reach xMin] || [$box yMin] > [$reach yMax] || [$box yMax] < [$reach yMin] } {
+    continue
+  }
+  set special [odb::dbSWire_create $net ROUTED]
+  $shapes begin $wire
+  while { [$shapes next $shape] } {
+    if { [$shape isVia] } {
+      lassign [$shape getViaXY] x y
+      set via [$shape getTechVia]
+      if { $via eq "NULL" } {
+        set via [$shape getVia]
+      }
+      odb::dbSBox_create $special $via $x $y NONE
+    } else {
+      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  $wire detach
+  $net setSpecial
+  lappend held [list $net $wire $special]
+}
+puts "eco: [llength $held] nets held as they are"
+
 detailed_route -bottom_routing_layer $::env(ECO_BOTTOM_LAYER) -top_routing_layer $::env(ECO_TOP_LAYER) \
   -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
+
+foreach entry $held {
+  lassign $entry net wire special
+  odb::dbSWire_destroy $special
+  $net clearSpecial
+  $wire attach $net
+}
 
 check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.rpt
 write_db $::env(ECO_RESULT)
