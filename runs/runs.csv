@@ -71,3 +71,5 @@ release_1_3,2026-12-23,aoi_tracker,sign-off release,0.644,0.000,0.063,0,0,401215
 release_1_3,2026-12-23,svendborg_aoi,sign-off release,0.354,0.000,0.061,0,0,430263,b887df9
 release_1_3_1,2026-12-23,aoi_tracker,sign-off release,0.644,0.000,0.063,0,0,401215,b887df9
 release_1_3_1,2026-12-23,svendborg_aoi-eco,sign-off release,0.354,0.000,0.061,0,0,430263,b887df9
+release_1_3_2,2026-12-23,aoi_tracker,sign-off release,0.644,0.000,0.063,0,0,401215,bf961c1
+release_1_3_2,2026-12-23,svendborg_aoi,sign-off release,0.577,0.000,0.066,0,0,430160,bf961c1
