@@ -12,7 +12,7 @@ Both releases were made in clean clones on empty build folders (`runs/release_1_
 
 The design places at 52.58% over the L-shaped core with every spare group in place (52.51% in release 1.3, 53.28% in release 1.2), which misses the statement of work's 52.0%. The miss stands as an open item of the floorplan check in `signoff/pending`, with its figure and cause, after the attempts that the area record lists.
 
-**Closed in releases 1.3.2 and 1.3.3 (release runs):** at both levels timing in both modes at every corner, flat timing, clock insertion, port budgets and the board timing sheet, IR drop in both modes, DRC, LVS and antennas, coverage, the four-state run, scan shift through every chain, the pad list, the die and its notch, the spare check, both power goals of release 1.1, and the fix's frozen comparison and goals. **Open:** utilization at placement (52.58% against at most 52.0%, pending) and the top's mutant check (pending, `tool:`).
+**Closed in releases 1.3.2 and 1.3.3 (release runs):** at both levels timing in both modes at every corner, flat timing, clock insertion, port budgets and the board timing sheet, IR drop in both modes, DRC, LVS and antennas, coverage, the four-state run, scan shift through every chain, the pad list, the die and its notch, the spare check, both power goals of release 1.1, and the fix's frozen comparison and goals. **Open:** utilization at placement (52.58% against at most 52.0%, pending) and the top's mutant check (pending, `tool:`). CI (`.ci/run`, empty HOME) last ran on `b887df9`, and not on the commits of releases 1.3.2 and 1.3.3.
 
 The releases and the commits that build them (the tags are not part of a clone):
 
@@ -53,7 +53,7 @@ Releases 1.0 to 1.3.1 build from their commits as before; none of them was rebui
 | Notch free of cells, macros, grid and routing | empty | as 1.3.2 | empty | empty | empty | floorplan check |
 | Standard cells at synthesis, estimate | about 31,000 | 33,400 (17,187 top from the patched RTL) | 33,082 (16,213 partition, 16,869 top) | 33,082 (16,213 partition, 16,869 top) | 34,639 | sign-off `size` |
 | Mutants caught by the main bench, top / partition | 26 of 30 drawn, 14 of 20 control | 24 and 16 (pending) | 24 and 16 / 26 and 18 (top below the bar on this machine, pending) | 24 and 16 / 26 and 18 (pending) | 23 and 16 / 26 and 18 | sign-off `mutants` |
-| Coverage, lines and branches | 90% | as 1.3.2 | 99.6% and 99.3% (top), 100% (partition) | 99.6% and 99.1% (top), 100% (partition) | as 1.3 | sign-off `coverage` |
+| Coverage, lines and branches | 90% | 99.6% and 99.1% (top, patched RTL), 100% (partition) | 99.6% and 99.3% (top), 100% (partition) | 99.6% and 99.1% (top), 100% (partition) | as 1.3 | sign-off `coverage` |
 | DRC, LVS, antennas | clean | as 1.3.2 | clean at both levels (extra rules left out at a release) | clean at both levels (extra rules left out at a release) | clean | sign-off |
 | Antennas by the stricter deck (diodes only, as a driver joined only above does not count) | ratio 200 | no marker in the fix's GDS (31 rules, 38 minutes) | no marker in the top's GDS (31 rules, 39 minutes) | no marker in the top's GDS (31 rules, 50 minutes) | no marker | own run |
 | Spare groups, partition / top | within 150 um of every register | as 1.3.2, one OR2 of the top taken | 27 / 80 groups, worst reach 118.6 / 139.3 um | 27 / 74 groups, worst reach 118.6 / **187.7 um, 30 top registers beyond** | 27 / 79, worst 117.0 / 142.8 um | own spare check |
