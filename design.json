@@ -34,7 +34,7 @@
     "files": ["tb/tb_svendborg_aoi.sv"],
     "inc": [],
     "data": ["tests/cases/*.stim.hex", "tests/cases/*.exp.hex"],
-    "plusargs": ["+test=workload", "+test=resets", "+test=config", "+test=frames", "+test=gaps", "+test=cut", "+test=split_merge", "+test=tracks", "+test=backpressure", "+test=angle", "+test=boundary", "+test=shift"]
+    "plusargs": ["+test=workload", "+test=resets", "+test=config", "+test=frames", "+test=gaps", "+test=cut", "+test=split_merge", "+test=tracks", "+test=backpressure", "+test=run_overflow", "+test=boundary", "+test=shift"]
   },
   "spec": "doc/plan.rst",
   "model": "model/aoi_model.py",

@@ -35,7 +35,7 @@
     "inc": [],
     "data": ["tests/cases/*.stim.hex", "tests/cases/*.exp.hex"],
     "instance": "dut.u_core.u_tracker",
-    "plusargs": ["+test=workload", "+test=resets", "+test=config", "+test=frames", "+test=gaps", "+test=cut", "+test=split_merge", "+test=tracks", "+test=backpressure", "+test=angle", "+test=boundary", "+test=shift"]
+    "plusargs": ["+test=workload", "+test=resets", "+test=config", "+test=frames", "+test=gaps", "+test=cut", "+test=split_merge", "+test=tracks", "+test=backpressure", "+test=run_overflow", "+test=boundary", "+test=shift"]
   },
   "spec": "doc/plan.rst",
   "model": "model/aoi_model.py",

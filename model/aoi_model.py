@@ -957,8 +957,8 @@ class Chip:
 
     def status(self, epoch, lines):
         errors = len(epoch.errors) > 0
-        overrun = any(line.accepted is False for line in lines)
-        epoch.status = 1 | (int(errors) << 1) | (int(overrun) << 3)
+        lost = any(line.accepted is False or line.overflow for line in lines)
+        epoch.status = 1 | (int(errors) << 1) | (int(lost) << 3)
         epoch.status_mask = 0xB if epoch.drops_possible else 0xF
 
 

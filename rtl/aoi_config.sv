@@ -515,7 +515,7 @@ module aoi_config (
       status_q[0] <= 1'b1;
       status_q[1] <= status_q[1] | in_error_q;
       status_q[2] <= status_q[2] | any_drop;
-      status_q[3] <= status_q[3] | overrun_q;
+      status_q[3] <= status_q[3] | overrun_q | run_overflow_pulse_q;
     end
   end
 

@@ -1,6 +1,6 @@
 # testbench: one build, one run per case, each from the project's root
 BENCH_TOP := tb_svendborg_aoi
-BENCH_RUNS := workload resets config frames gaps cut split_merge tracks backpressure angle boundary free_word shift
+BENCH_RUNS := workload resets config frames gaps cut split_merge tracks backpressure angle boundary free_word run_overflow shift
 BENCH_DIR := $(BUILD)/tb
 BENCH_SOURCES := -f tb/rtl.f -f tb/kit.f tb/tb_svendborg_aoi.sv tb/tb_sram_watch.sv
 BENCH_DEPS := tb/tb_svendborg_aoi.sv tb/tb_sram_watch.sv tb/rtl.f tb/kit.f $(shell cat tb/rtl.f 2>/dev/null)

@@ -636,6 +636,12 @@ def case_backpressure():
 # Then one run over three tracks numbered right to left.
 def case_angle():
     case = Case("angle", 20)
+    angled(case)
+    case.end()
+    return case
+
+
+def angled(case):
     case.identity(256)
     case.write(model.LINE_LENGTH, 256)
     case.write(model.WIDTH_MAX, 80)
@@ -652,8 +658,6 @@ def case_angle():
     case.line(case.profile(conductors + [(170, 234)], 256))
     case.idle(200)
     case.reads(model.LINE_COUNT)
-    case.end()
-    return case
 
 
 # the shortest and longest lines, the length register's clamps and ignored bit 0, a
@@ -902,9 +906,33 @@ def case_free_word():
     return case
 
 
+# status[3] from a run overflow alone. The angle run comes first with its own
+# seed, so its records are those of the angle run and this run can take its
+# place in the sign-off's bench, which holds twelve runs. Then 2,048-column
+# lines of one-column runs at a pitch of three: 512 runs, which all fit, and
+# 513, whose last run is discarded, each with RUN_OVERFLOW and OVERRUNS read
+# behind it, and a short line after them. Every line is accepted, so the flag
+# rises with the one discarded run and must stay high to the end.
+def case_run_overflow():
+    case = Case("run_overflow", 20)
+    angled(case)
+    case.write(model.LINE_LENGTH, 2048)
+    case.write(model.WIDTH_MAX, 32767)
+    case.identity(2048)
+    for count in (512, 513):
+        case.line(case.profile(pitch(0, count, 3, 1)))
+        case.idle(1500)
+        case.reads(model.RUN_OVERFLOW, model.OVERRUNS)
+    case.line(case.profile(pitch(8, 20, 40, 4)))
+    case.idle(800)
+    case.reads(model.LINE_COUNT, model.RUN_OVERFLOW, model.OVERRUNS)
+    case.end()
+    return case
+
+
 CASES = [case_workload, case_resets, case_config, case_frames, case_gaps, case_cut,
          case_split_merge, case_tracks, case_backpressure, case_angle, case_boundary, case_budget,
-         case_shift, case_free_word]
+         case_shift, case_free_word, case_run_overflow]
 
 
 def build(function, out_dir, verbose=False):
