@@ -52,10 +52,11 @@ set record_outputs [get_ports {out_valid out_data[*]}]
 set_output_delay -clock clk_out -max 7.0 $record_outputs
 set_output_delay -clock clk_out -min -1.0 $record_outputs
 
-# The pad registers load only on the core edge at which clk_out falls, as an
-# assertion in the output port holds them to, so the edge that raises clk_out
-# launches nothing and hold is checked against the next launch instead. A soft
-# reset can clear them on any edge, and the host drops the record that it cuts.
+# The pad registers load only on the core edge at which clk_out falls, a soft
+# reset's clear included, and only the chip reset clears them at once. An
+# assertion in the output port holds them to this outside the chip reset, so
+# the edge that raises clk_out launches nothing and hold is checked against
+# the next launch instead.
 set_multicycle_path -hold 1 -from [get_clocks clk_core] -to $record_outputs
 
 # asynchronous inputs

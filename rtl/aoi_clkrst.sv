@@ -11,6 +11,7 @@ module aoi_clkrst (
   output logic rst_prof_n,
   output logic clk_out,
   output logic out_launch,
+  output logic soft_reset_on,
   output logic sram_off
 );
 
@@ -52,6 +53,7 @@ module aoi_clkrst (
 
   assign rst_core_hw_n = core_sync_n;
   assign rst_core_n    = core_sync_n & (~soft_reset_q | test_mode);
+  assign soft_reset_on = soft_reset_q;
 
   // clk_out divider; data leave on the core edge at which clk_out falls
   always_ff @(posedge clk_core or negedge core_sync_n) begin

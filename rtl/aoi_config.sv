@@ -7,7 +7,7 @@ module aoi_config (
   input  logic [1:0]  tok_kind,
   input  logic [4:0]  tok_addr,
   input  logic [23:0] tok_wdata,
-  input  logic        in_error,
+  input  logic [1:0]  in_error,
   input  logic        stat_accept,
   input  logic        stat_overrun,
   input  logic        stat_run_overflow,
@@ -93,7 +93,7 @@ module aoi_config (
   logic [15:0] overruns_q;
   logic [15:0] run_overflow_q;
   logic [10:0] max_line_cycles_q;
-  logic        in_error_q;
+  logic [1:0]  in_error_q;
   logic        overrun_q;
   logic        run_overflow_pulse_q;
   logic        buffer_violation_q;
@@ -380,7 +380,7 @@ module aoi_config (
   // fields leaves well after the count.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      in_error_q           <= 1'b0;
+      in_error_q           <= '0;
       overrun_q            <= 1'b0;
       run_overflow_pulse_q <= 1'b0;
       buffer_violation_q   <= 1'b0;
@@ -401,7 +401,7 @@ module aoi_config (
   // between two sums that start from registers. their clock gates open on
   // any record at the queue instead, since a drop comes late in the cycle.
   assign counter_step[0] = line_token;
-  assign counter_step[1] = in_error_q;
+  assign counter_step[1] = in_error_q != 2'd0;
   assign counter_step[2] = queue_rec_valid | buffer_violation_q;
   assign counter_step[3] = queue_rec_valid | (buffer_track_q != 2'd0);
   assign counter_step[4] = queue_rec_valid | reply_drop_q;
@@ -431,7 +431,7 @@ module aoi_config (
     if (!rst_core_n) begin
       input_errors_q <= 16'd0;
     end else begin
-      input_errors_q <= saturate_add(input_errors_q, {2'd0, in_error_q});
+      input_errors_q <= saturate_add(input_errors_q, {1'b0, in_error_q});
     end
   end
 
@@ -513,7 +513,7 @@ module aoi_config (
       status_q <= 4'd0;
     end else begin
       status_q[0] <= 1'b1;
-      status_q[1] <= status_q[1] | in_error_q;
+      status_q[1] <= status_q[1] | (in_error_q != 2'd0);
       status_q[2] <= status_q[2] | any_drop;
       status_q[3] <= status_q[3] | overrun_q | run_overflow_pulse_q;
     end
@@ -522,7 +522,7 @@ module aoi_config (
   assign status = status_q;
 
   // at most two accepted lines wait for their limits
-  assert property (@(posedge clk_core) disable iff (!rst_core_n) !(stat_accept && limit_tail_valid_q && !trk_line_end));
-  assert property (@(posedge clk_core) disable iff (!rst_core_n) !(line_done && open_lines_q == 3'd0));
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || gate_test) !(stat_accept && limit_tail_valid_q && !trk_line_end));
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || gate_test) !(line_done && open_lines_q == 3'd0));
 
 endmodule

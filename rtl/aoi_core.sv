@@ -21,6 +21,7 @@ module aoi_core (
   logic        rst_core_n;
   logic        rst_prof_n;
   logic        out_launch;
+  logic        soft_reset_on;
   logic        scan_shift;
   logic [15:0] port_data;
 
@@ -42,7 +43,7 @@ module aoi_core (
   logic [1:0]  tok_kind;
   logic [4:0]  tok_addr;
   logic [23:0] tok_wdata;
-  logic        in_error;
+  logic [1:0]  in_error;
   logic        soft_reset;
 
   // front end slots
@@ -243,6 +244,7 @@ module aoi_core (
     .rst_prof_n   (rst_prof_n),
     .clk_out      (clk_out),
     .out_launch   (out_launch),
+    .soft_reset_on(soft_reset_on),
     .sram_off     (scan_shift)
   );
 
@@ -450,15 +452,18 @@ module aoi_core (
   );
 
   aoi_outport u_outport (
-    .clk_core  (clk_core),
-    .rst_core_n(rst_core_n),
-    .out_launch(out_launch),
-    .host_ready(host_ready),
-    .head_valid(queue_head_valid),
-    .head_data (queue_head_data),
-    .head_pop  (queue_head_pop),
-    .out_valid (out_valid),
-    .out_data  (port_data)
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .rst_core_hw_n(rst_core_hw_n),
+    .gate_test    (scan_shift),
+    .out_launch   (out_launch),
+    .soft_reset_on(soft_reset_on),
+    .host_ready   (host_ready),
+    .head_valid   (queue_head_valid),
+    .head_data    (queue_head_data),
+    .head_pop     (queue_head_pop),
+    .out_valid    (out_valid),
+    .out_data     (port_data)
   );
 
 

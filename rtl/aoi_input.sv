@@ -19,7 +19,7 @@ module aoi_input (
   output logic [4:0]  slot_addr,
   output logic [11:0] slot_a,
   output logic [11:0] slot_b,
-  output logic        in_error,
+  output logic [1:0]  in_error,
   output logic        soft_reset
 );
 
@@ -73,7 +73,9 @@ module aoi_input (
   logic        cal_d;
   logic        write_d;
   logic        read_d;
-  logic        error_pulse_d;
+  logic        close_error;
+  logic        header_error;
+  logic        word_error;
   logic [10:0] index_d;
   logic [4:0]  addr_d;
   logic [8:0]  register_index;
@@ -125,7 +127,9 @@ module aoi_input (
     .rd_empty (fifo_empty)
   );
 
-  assert property (@(posedge clk_prof) disable iff (!rst_prof_n) !(capture_valid_q && fifo_full));
+  // function mode only: in shift the profile domain runs on clk_core and
+  // the words on the port are of no account
+  assert property (@(posedge clk_prof) disable iff (!rst_prof_n || gate_test) !(capture_valid_q && fifo_full));
 
   assign head_valid = ~fifo_empty;
   assign head_sol   = head[24];
@@ -145,42 +149,47 @@ module aoi_input (
   assign column         = {1'b0, base_q} + {5'b0, count_q[7:0]};
 
   // frame parsing
+  // A header closes the open frame and is taken in the same cycle, and a
+  // full line's end slot goes with the next word, so that the FIFO is read
+  // every cycle whatever the frames' lengths. A slot can then carry a line
+  // end with a start, a read or an error.
   always_comb begin
-    pop           = 1'b0;
-    frame_d       = frame_q;
-    end_due_d     = 1'b0;
-    error_d       = error_q;
-    count_d       = count_q;
-    total_d       = total_q;
-    base_d        = base_q;
-    line_words_d  = line_words_q;
-    soft_count_d  = soft_count_q - {2'b0, hold};
-    data_d        = 1'b0;
-    start_d       = 1'b0;
-    end_d         = 1'b0;
-    cal_d         = 1'b0;
-    write_d       = 1'b0;
-    read_d        = 1'b0;
-    error_pulse_d = 1'b0;
-    index_d       = '0;
-    addr_d        = '0;
+    pop          = 1'b0;
+    frame_d      = frame_q;
+    end_due_d    = 1'b0;
+    error_d      = error_q;
+    count_d      = count_q;
+    total_d      = total_q;
+    base_d       = base_q;
+    line_words_d = line_words_q;
+    soft_count_d = soft_count_q - {2'b0, hold};
+    data_d       = 1'b0;
+    start_d      = 1'b0;
+    end_d        = end_due_q;
+    cal_d        = 1'b0;
+    write_d      = 1'b0;
+    read_d       = 1'b0;
+    close_error  = 1'b0;
+    header_error = 1'b0;
+    word_error   = 1'b0;
+    index_d      = '0;
+    addr_d       = '0;
 
-    if (end_due_q) begin
-      end_d = 1'b1;
-    end else if (head_valid && head_sol) begin
-      if (hold) begin
-        pop = 1'b0;
-      end else if (frame_q == FRAME_LINE) begin
-        // close a short line first and take the header next cycle
-        end_d         = 1'b1;
-        error_pulse_d = 1'b1;
-        error_d       = 1'b1;
-        frame_d       = FRAME_DONE;
+    if (head_valid && head_sol && !hold) begin
+      // close a frame cut short
+      if (frame_q == FRAME_LINE) begin
+        end_d       = 1'b1;
+        close_error = 1'b1;
+        error_d     = 1'b1;
+        frame_d     = FRAME_DONE;
       end else if (frame_q == FRAME_WRITE || frame_q == FRAME_CAL) begin
-        error_pulse_d = 1'b1;
-        error_d       = 1'b1;
-        frame_d       = FRAME_DONE;
-      end else if (settled || !soft_header) begin
+        close_error = 1'b1;
+        error_d     = 1'b1;
+        frame_d     = FRAME_DONE;
+      end
+
+      // take the header
+      if (settled || !soft_header) begin
         pop     = 1'b1;
         count_d = '0;
         total_d = head_a[7:0];
@@ -195,9 +204,9 @@ module aoi_input (
             case (head_a[9:8])
               2'd0: begin
                 if (head_b >= 12'd32) begin
-                  error_pulse_d = 1'b1;
-                  error_d       = 1'b1;
-                  frame_d       = FRAME_SKIP;
+                  header_error = 1'b1;
+                  error_d      = 1'b1;
+                  frame_d      = FRAME_SKIP;
                 end else if (head_a[7:0] == 8'd0) begin
                   frame_d = FRAME_DONE;
                 end else begin
@@ -206,9 +215,9 @@ module aoi_input (
               end
               2'd1: begin
                 if (head_b >= 12'd32) begin
-                  error_pulse_d = 1'b1;
-                  error_d       = 1'b1;
-                  frame_d       = FRAME_SKIP;
+                  header_error = 1'b1;
+                  error_d      = 1'b1;
+                  frame_d      = FRAME_SKIP;
                 end else begin
                   read_d  = 1'b1;
                   addr_d  = head_b[4:0];
@@ -229,13 +238,13 @@ module aoi_input (
             endcase
           end
           default: begin
-            error_pulse_d = 1'b1;
-            error_d       = 1'b1;
-            frame_d       = FRAME_SKIP;
+            header_error = 1'b1;
+            error_d      = 1'b1;
+            frame_d      = FRAME_SKIP;
           end
         endcase
       end
-    end else if (head_valid) begin
+    end else if (head_valid && !head_sol) begin
       pop = 1'b1;
       case (frame_q)
         FRAME_LINE: begin
@@ -272,8 +281,8 @@ module aoi_input (
         end
         FRAME_DONE: begin
           // words past the end count once per frame
-          error_pulse_d = ~error_q;
-          error_d       = 1'b1;
+          word_error = ~error_q;
+          error_d    = 1'b1;
         end
         default: begin
         end
@@ -354,7 +363,7 @@ module aoi_input (
       slot_read  <= 1'b0;
       slot_index <= '0;
       slot_addr  <= '0;
-      in_error   <= 1'b0;
+      in_error   <= '0;
     end else begin
       slot_data  <= data_d;
       slot_start <= start_d;
@@ -364,7 +373,7 @@ module aoi_input (
       slot_read  <= read_d;
       slot_index <= index_d;
       slot_addr  <= addr_d;
-      in_error   <= error_pulse_d;
+      in_error   <= {1'b0, close_error} + {1'b0, header_error} + {1'b0, word_error};
     end
   end
 

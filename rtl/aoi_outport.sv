@@ -1,7 +1,10 @@
 module aoi_outport (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        rst_core_hw_n,
+  input  logic        gate_test,
   input  logic        out_launch,
+  input  logic        soft_reset_on,
   input  logic        host_ready,
   input  logic        head_valid,
   input  logic [31:0] head_data,
@@ -44,12 +47,18 @@ module aoi_outport (
   end
 
   // pad registers
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  // Only the chip reset clears them at once. A soft reset starts at any core
+  // edge, so it clears them on the next launch edge, to keep every change out
+  // of the host's hold window after a rising clk_out.
+  always_ff @(posedge clk_core or negedge rst_core_hw_n) begin
+    if (!rst_core_hw_n) begin
       out_valid_q <= 1'b0;
       out_data_q  <= 16'd0;
     end else if (out_launch) begin
-      if (second_beat_q) begin
+      if (soft_reset_on) begin
+        out_valid_q <= 1'b0;
+        out_data_q  <= 16'd0;
+      end else if (second_beat_q) begin
         out_valid_q <= 1'b1;
         out_data_q  <= low_half_q;
       end else if (head_pop) begin
@@ -62,7 +71,7 @@ module aoi_outport (
   end
 
   // the hold multicycle from these registers to the output pads rests on this
-  assert property (@(posedge clk_core) disable iff (!rst_core_n) !$past(out_launch) |-> ($stable(out_data_q) && $stable(out_valid_q)));
+  assert property (@(posedge clk_core) disable iff (!rst_core_hw_n || gate_test) !$past(out_launch) |-> ($stable(out_data_q) && $stable(out_valid_q)));
 
   assign out_valid = out_valid_q;
   assign out_data  = out_data_q;

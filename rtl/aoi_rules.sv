@@ -458,7 +458,7 @@ module aoi_rules (
 
   assign rec_valid = pop;
 
-  assert property (@(posedge clk_core) disable iff (!rst_core_n) !(trk_head_valid && trk_dec_valid));
-  assert property (@(posedge clk_core) disable iff (!rst_core_n) !(trk_dec_valid && trk_dec_type == 2'd3));
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || gate_test) !(trk_head_valid && trk_dec_valid));
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || gate_test) !(trk_dec_valid && trk_dec_type == 2'd3));
 
 endmodule

@@ -416,13 +416,17 @@ module aoi_run_builder (
         write_history[i] <= write_history[i - 1];
       end
 
-      // every write lands a fixed time after its slot
-      assert (list_write == write_history[WRITE_LATENCY-3]);
-      assert (!(list_write[list_read_bank] && list_read));
+      // function mode only, since shift leaves any state behind
+      if (!gate_test) begin
 
-      // one fall a slot, and no run left open by the line end
-      assert (!(close0 && close1));
-      assert (!(line_open && slot_end && in_after));
+        // every write lands a fixed time after its slot
+        assert (list_write == write_history[WRITE_LATENCY-3]);
+        assert (!(list_write[list_read_bank] && list_read));
+
+        // one fall a slot, and no run left open by the line end
+        assert (!(close0 && close1));
+        assert (!(line_open && slot_end && in_after));
+      end
     end
   end
 

@@ -190,20 +190,24 @@ module aoi_seg_lane #(
     .gated_clk  (clk_bank_addr)
   );
 
+  // The banks keep their words through every reset, and a reset tree falls
+  // at any phase of clk_core, so the select, address and data of a write have
+  // no reset and a reset can drop only the requests.
+  always_ff @(posedge clk_bank_addr) begin
+    if (slot_data) begin
+      bank_hi_q   <= slot_index[0];
+      bank_addr_q <= slot_index[9:1];
+    end else begin
+      bank_hi_q   <= slot_index[1];
+      bank_addr_q <= slot_index[10:2];
+    end
+  end
+
   always_ff @(posedge clk_bank_addr or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      bank_hi_q   <= 1'b0;
-      bank_addr_q <= '0;
-      sample_q    <= '0;
+      sample_q <= '0;
     end else begin
-      if (slot_data) begin
-        bank_hi_q   <= slot_index[0];
-        bank_addr_q <= slot_index[9:1];
-      end else begin
-        bank_hi_q   <= slot_index[1];
-        bank_addr_q <= slot_index[10:2];
-      end
-      sample_q    <= ODD ? slot_b : slot_a;
+      sample_q <= ODD ? slot_b : slot_a;
     end
   end
 
@@ -215,12 +219,8 @@ module aoi_seg_lane #(
     .gated_clk  (clk_bank_wdata)
   );
 
-  always_ff @(posedge clk_bank_wdata or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      bank_wdata_q <= '0;
-    end else begin
-      bank_wdata_q <= {slot_b, slot_a};
-    end
+  always_ff @(posedge clk_bank_wdata) begin
+    bank_wdata_q <= {slot_b, slot_a};
   end
 
   // calibration banks
