@@ -12,6 +12,7 @@ include tb/bench.mk
 include tb/overload.mk
 include signoff/signoff.mk
 -include scripts/checks.mk
+include scripts/bank_reset.mk
 include scripts/views.mk
 include scripts/area.mk
 
