@@ -75,7 +75,7 @@ equiv-placed-aoi_tracker: $(BUILD)/aoi_tracker/placed_netlist.v
 # The test command of .ci/run. Make takes the prerequisites in order, so each
 # level's netlist and the partition's views are built ahead of the stages
 # that hash them.
-ci: design-svendborg_aoi mutants-svendborg_aoi \
+ci: bank-reset-check design-svendborg_aoi mutants-svendborg_aoi \
   synth-aoi_tracker place-aoi_tracker floorplan-check-aoi_tracker equiv-placed-aoi_tracker early-aoi_tracker \
   final-aoi_tracker synth-svendborg_aoi early-svendborg_aoi $(BUILD)/svendborg_aoi/die_size.mk place-svendborg_aoi \
   floorplan-check-svendborg_aoi floorplan-cases padlist-cases
