@@ -16,6 +16,21 @@ bank_reset_check = mkdir -p $(2) && rm -f $(2)/cones.json \
 # The banks keep their words through a chip reset, whose clear reaches the
 # registers at any phase of the clock. A register on that reset may therefore
 # only hold a bank's enables off, and none may reach its address or data.
-.PHONY: bank-reset-check
+.PHONY: bank-reset-check fault-bank-reset
 bank-reset-check:
 	@$(call bank_reset_check,tb/rtl.f,$(BANK_RESET_DIR))
+
+# The patch puts the bank select of the mended lane back on the reset. It
+# applies only to the mended RTL, and says so where it does not.
+BANK_RESET_FAULT = tests/cases/bank_reset/select_on_reset.patch
+
+fault-bank-reset:
+	@mkdir -p $(FAULT_DIR)/bank_reset
+	patch -s -F 0 -r - -o - rtl/aoi_seg_lane.sv $(BANK_RESET_FAULT) > $(FAULT_DIR)/bank_reset/aoi_seg_lane.sv \
+	  || { rm -f $(FAULT_DIR)/bank_reset/aoi_seg_lane.sv; echo "FAIL fault bank-reset: $(BANK_RESET_FAULT) does not apply to rtl/aoi_seg_lane.sv"; false; }
+	sed 's|^rtl/aoi_seg_lane.sv$$|$(FAULT_DIR)/bank_reset/aoi_seg_lane.sv|' tb/rtl.f > $(FAULT_DIR)/bank_reset/rtl.f
+	@grep -q '^$(FAULT_DIR)/bank_reset/aoi_seg_lane.sv$$' $(FAULT_DIR)/bank_reset/rtl.f \
+	  || { echo "FAIL fault bank-reset: no rtl/aoi_seg_lane.sv in tb/rtl.f"; false; }
+	@$(call expect_failure,bank-reset,$(call bank_reset_check,$(FAULT_DIR)/bank_reset/rtl.f,$(FAULT_DIR)/bank_reset),FAIL u_lane_a.u_bank_lo enable: u_lane_a.bank_hi_q)
+
+own-checks-faults: fault-bank-reset
