@@ -74,7 +74,7 @@ All signal pads are 3.3 V I/O cells of the kit. Inputs use ``sg13g2_IOPadIn``. T
 
 Inputs are captured on the rising edge of ``clk_prof``, valid from 4.5 ns after one rising edge at the pin to 1.0 ns after the next. Outputs change on the falling edge of ``clk_out`` and are valid at its rising edge at the board, with 7.0 ns of setup and -1.0 ns of hold into 10 pF.
 
-``status[0]`` is high once the core domain is out of reset. Bits 1 to 3 are sticky flags, cleared by reset and by a soft reset. ``status[3]`` is set by every line that loses data in the tracker: a line discarded by an overrun, counted in ``OVERRUNS``, and an accepted line whose runs beyond 512 are discarded, counted in ``RUN_OVERFLOW``.
+``status[0]`` is low during a chip reset and during a soft reset, and high otherwise. Bits 1 to 3 are sticky flags, cleared by a chip reset and by a soft reset. ``status[3]`` is set by every line that loses data in the tracker: a line discarded by an overrun, counted in ``OVERRUNS``, and an accepted line whose runs beyond 512 are discarded, counted in ``RUN_OVERFLOW``.
 
 Pad list
 --------
@@ -301,9 +301,15 @@ Clocks and resets
 
 ``rst_n`` asserts both domains at once and each domain leaves reset two of its own clock edges after ``rst_n`` rises. The profile domain leaves reset only while ``clk_prof`` runs, so the core can leave reset first. While the profile domain is in reset the crossing FIFO reports empty to the core. After either domain leaves reset the core discards profile words until a word with ``prof_sol`` high, so the first frame that is accepted is the first one that starts after both domains are out of reset.
 
-A soft reset (configuration opcode 3) resets the core datapath, the tracker, the record path and the output queue, and clears the counters and the sticky status flags. It keeps the configuration registers, the calibration banks and both crossing FIFO pointers. It takes effect when the command's header leaves the crossing FIFO and lasts four core cycles. During the soft reset and afterwards the core keeps reading the FIFO and discards every word that is not a header, so a command is never replayed and no old word reaches the datapath. A header that arrives during the soft reset waits in the FIFO until the reset ends and is then taken, so a frame sent right after the command is accepted. ``out_valid`` is low during any core reset, and a record that was half sent is not completed.
+A soft reset (configuration opcode 3) resets the core datapath, the tracker, the record path and the output queue, and clears the counters and the sticky status flags. It keeps the configuration registers, the calibration banks and both crossing FIFO pointers. It takes effect when the command's header leaves the crossing FIFO and lasts four core cycles. A command that follows register writes or calibration loads waits in the FIFO until they have been applied, up to 12 core cycles after the last of their words has left the FIFO, so they are kept. During the soft reset and afterwards the core keeps reading the FIFO and discards every word that is not a header, so a command is never replayed and no old word reaches the datapath. A header that arrives during the soft reset waits in the FIFO until the reset ends and is then taken, so a frame sent right after the command is accepted. ``out_valid`` is low during a chip reset. A soft reset lowers ``out_valid`` and clears ``out_data`` at the first falling edge of ``clk_out`` after it takes effect, and ``out_valid`` stays low to the end of the reset, so the host sees a record's beat or ``out_valid`` low at every sampling edge. A record that was half sent is not completed.
+
+Every command holds the headers behind it in the 32-word crossing FIFO during its reset, and behind writes or loads also during its wait, while the sensor keeps delivering words. The host therefore sends at most one soft reset command in any 256 ``clk_prof`` cycles. A faster series of commands can fill the FIFO, and the words that it refuses are lost without a flag.
 
 The profile domain has no reset of its own. When ``rst_n`` is released while ``clk_prof`` is stopped, the core leaves reset first and runs with an empty FIFO, and the profile domain leaves reset two ``clk_prof`` edges after the clock starts. The first frame accepted is then the first that starts after both domains are out of reset.
+
+``clk_prof`` may stop between frames once two rising edges have followed the last word of a frame: the first captures the word and the second writes it into the crossing FIFO, from which the core takes it with ``clk_core`` alone. A frame whose last word has seen fewer edges waits until the clock runs again.
+
+The calibration banks are not cleared by any reset. A chip reset during a calibration load leaves the columns of that frame undefined, and the host loads the frame again. Columns loaded by earlier frames keep their values.
 
 Frames
 ------
@@ -350,7 +356,7 @@ A line frame's header is followed by the line's data words. Data word k carries 
      - none
      - soft reset of the core, see Clocks and resets
 
-A configuration frame with fewer payload words than its count applies the words received and counts one input error. Words beyond the count are discarded and count one input error. Register indexes are 0 to 31, and a register write or read frame whose address is 32 or more is discarded and counts one input error. Writes to an unused or read-only index, or past index 31 in a multi-word write, are ignored. A calibration load past column 2,047 is ignored for those words. Read-only registers and unused indexes return 0 in a read except as listed below.
+A configuration frame with fewer payload words than its count applies the words received and counts one input error. Words beyond the count are discarded and count one input error. A register read has no payload, so any word after its header counts one input error for the frame. Words after a soft reset header are discarded and count no error. Register indexes are 0 to 31, and a register write or read frame whose address is 32 or more is discarded and counts one input error. Writes to an unused or read-only index, or past index 31 in a multi-word write, are ignored. A calibration load past column 2,047 is ignored for those words. Read-only registers and unused indexes return 0 in a read except as listed below.
 
 Registers
 ---------
@@ -369,7 +375,7 @@ Registers are 24 bits wide. Unused bits read as 0.
      - ``LINE_LENGTH``
      - rw
      - 2048
-     - line length in columns. Bit 0 is ignored, and values are clamped to 256 to 2,048
+     - line length in columns. Bit 0 is ignored, and values are clamped to 256 to 2,048. Reads return the even, clamped value in use (257 reads 256, 4,096 reads 2,048)
    * - 1
      - ``THR_LOW``
      - rw
@@ -409,7 +415,7 @@ Registers are 24 bits wide. Unused bits read as 0.
      - ``LINE_COUNT``
      - ro
      - 0
-     - [15:0] line frames received
+     - [15:0] line frames received, wrapping
    * - 17
      - ``INPUT_ERRORS``
      - ro
@@ -451,7 +457,7 @@ The rw registers keep their values through a soft reset. The ro registers are cl
 Records
 -------
 
-A record is 32 bits. Bits [31:29] give its type. Line numbers count line frames from reset, starting at 0, including lines discarded by an overrun. Fields named "line" carry the low bits of that number. Column fields are whole columns, and edges are in 1/16 column.
+A record is 32 bits. Bits [31:29] give its type. Line numbers count line frames from the last chip or soft reset, starting at 0, including lines discarded by an overrun. Fields named "line" carry the low bits of that number. Column fields are whole columns, and edges are in 1/16 column.
 
 .. list-table::
    :header-rows: 1
@@ -479,7 +485,7 @@ A record is 32 bits. Bits [31:29] give its type. Line numbers count line frames 
      - [28:13] line, [12:3] run count, [2:0] 0
    * - 6
      - line statistics
-     - [28:18] tracker cycles (saturating at 2,047), [17:12] ``DROP_VIOLATION`` [5:0], [11:6] ``DROP_TRACK`` [5:0], [5:0] ``DROP_REPLY`` [5:0]
+     - [28:18] tracker cycles (saturating at 2,047), [17:12] ``DROP_VIOLATION`` [5:0], [11:6] ``DROP_TRACK`` [5:0], [5:0] ``DROP_REPLY`` [5:0]. The counters are read as the record enters the output queue, so they can include drops of the next line's records
    * - 7
      - read reply
      - [28:24] register index, [23:0] value
@@ -489,12 +495,12 @@ The violation record names the run's track, its left edge rounded down to a whol
 Output port
 -----------
 
-``clk_out`` toggles on every rising edge of ``clk_core`` once the core is out of the chip reset, and keeps running through a soft reset. Each record leaves as two beats on consecutive ``clk_out`` cycles, high half first, with ``out_valid`` high on both. Records can follow back to back with ``out_valid`` high throughout, so the host frames them by counting beats from a rising ``out_valid``. ``out_data`` holds the last beat while ``out_valid`` is low. A record starts only while the synchronized ``host_ready`` is high, and once started it is always completed, so a record is never split across a stop. ``host_ready`` goes through a two-stage synchronizer, so the port can start one more record up to three ``clk_out`` cycles after ``host_ready`` falls. The port can send one record every two ``clk_out`` cycles, 28.75 M records/s.
+``clk_out`` toggles on every rising edge of ``clk_core`` once the core is out of the chip reset, and keeps running through a soft reset. Each record leaves as two beats on consecutive ``clk_out`` cycles, high half first, with ``out_valid`` high on both. Records can follow back to back with ``out_valid`` high throughout, so the host frames them by counting beats from a rising ``out_valid``. ``out_data`` holds the last beat while ``out_valid`` is low, and is 0 after a chip or soft reset. A record starts only at a falling edge of ``clk_out`` at which the synchronized ``host_ready`` is high, so ``host_ready`` must stay high for at least two ``clk_out`` cycles for a record to start. Once started, a record is always completed, so it is never split across a stop. ``host_ready`` goes through a two-stage synchronizer, so the port can start one more record up to three ``clk_out`` cycles after ``host_ready`` falls. The port can send one record every two ``clk_out`` cycles, 28.75 M records/s.
 
 Output queue and drops
 ----------------------
 
-Records wait in a 512-entry queue. A record is dropped instead of written when the queue holds at least the entries given for its class, and its class counter counts it. The ``status[2]`` flag is set by any drop. The host keeps at most four register reads outstanding, so read replies never find the queue full.
+Records wait in a 512-entry queue. A record is dropped instead of written when the queue holds at least the entries given for its class, and its class counter counts it. The ``status[2]`` flag is set by any drop. Which records are dropped while the queue is near a threshold is free, and the counters give how many. The host keeps at most four register reads outstanding, so read replies never find the queue full.
 
 .. list-table::
    :header-rows: 1
@@ -512,7 +518,7 @@ Records wait in a 512-entry queue. A record is dropped instead of written when t
      - type 7
      - 512 entries used
 
-In a cycle the tracker gives at most one track record and the rule checker at most one violation record, while the queue takes one record a cycle. A buffer of eight records in front of the queue takes them in that order. A violation record enters the buffer only while it has at least three free entries, and is otherwise dropped and counted in ``DROP_VIOLATION``. Track, line-end and line-statistics records always enter, and read replies enter only while the buffer is empty, so none of them is lost before the queue, where the class thresholds above apply. Records that are not dropped leave in the order given here and in the plan's Tracker section.
+In a cycle the tracker gives at most one track record and the rule checker at most one violation record, while the queue takes one record a cycle. A buffer of eight records in front of the queue takes them in that order. A violation record enters the buffer only while it has at least three free entries at the start of the cycle, counted before that cycle's track record enters and without the record that leaves in it, and is otherwise dropped and counted in ``DROP_VIOLATION``. Track, line-end and line-statistics records always enter, and read replies enter only while the buffer is empty, so none of them is lost before the queue, where the class thresholds above apply. Records that are not dropped leave in the order given here and in the plan's Tracker section.
 
 Ordering and shared resources
 -----------------------------
@@ -565,7 +571,7 @@ Partition ports
 
 The partition ``aoi_tracker`` holds the run builder, the tracker and their four memories. All its ports are on ``clk_core``. It takes no configuration register, so the ``cfg_*`` group of the plan is empty.
 
-The edge bus carries one slot a cycle. Slot k of a line carries column 2k-1 in position 0 and column 2k in position 1, so that every crossing in a slot is known once data word k has been read, and a run's falling edge always leaves a fixed number of cycles after the word that completes it. Slot 0 has no column in position 0, and the line's last slot, which comes with ``edge_end``, carries column L-1 in position 0 and nothing in position 1. Within a slot the run builder takes crossing 0, column 0, crossing 1, column 1, in that order. A line that starts on copper gives a rise in position 1 of slot 0 at 0. A run still open at the last column is closed by a fall in position 1 of the last slot at 16 (L-1), and the run builder marks as cut a rise in position 1 of slot 0 and a fall in position 1 of the slot that comes with ``edge_end``. An empty line gives ``edge_start`` and then ``edge_end`` alone.
+The edge bus carries one slot a cycle. Slot k of a line carries column 2k-1 in position 0 and column 2k in position 1, so that every crossing in a slot is known once data word k has been read, and a run's falling edge always leaves a fixed number of cycles after the word that completes it. Slot 0 has no column in position 0, and the line's last slot, which comes with ``edge_end``, carries column L-1 in position 0 and nothing in position 1. Within a slot the run builder takes crossing 0, column 0, crossing 1, column 1, in that order. A line that starts on copper gives a rise in position 1 of slot 0 at 0. A run still open at the last column is closed by a fall in position 1 of the last slot at 16 (L-1), and the run builder marks as cut a rise in position 1 of slot 0 and a fall in position 1 of the slot that comes with ``edge_end``. An empty line gives ``edge_start`` and then ``edge_end`` with no column. The slot that comes with a line's ``edge_end`` can also carry the next line's ``edge_start``, in which case the run builder closes the line and then opens the next one.
 
 ``trk_line_end`` can come in the same cycle as the line's last ``run_valid`` and last track records. Those are recorded first, then the line end and line statistics records.
 

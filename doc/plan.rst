@@ -56,7 +56,7 @@ Profile words enter on ``clk_prof``, cross into ``clk_core`` through an asynchro
      - top
      - reset synchronizers, soft reset, test clock mux, ``clk_out`` divider
 
-The front pipeline, from the FIFO's read side to the run builder, moves every cycle and never stalls. An empty FIFO gives an invalid slot (a bubble), and every stage passes it on. The smoothing and edge stages keep their neighbor columns across bubbles. Configuration tokens (register write, register read, calibration load) travel in the same slots as line data, so every unit sees them in stream order.
+The front pipeline, from the FIFO's read side to the run builder, moves every cycle and never stalls. The frame parser reads a word in every cycle in which the FIFO holds one, whatever the frames' lengths: a header closes the open frame and is taken in the same cycle, so a line's end slot can also carry the next line's start, a register read or an input error. Only a soft reset command, and the headers behind it, wait in the FIFO (Clocks and resets in the Interface manual). An empty FIFO gives an invalid slot (a bubble), and every stage passes it on. The smoothing and edge stages keep their neighbor columns across bubbles. Configuration tokens (register write, register read, calibration load) travel in the same slots as line data, so every unit sees them in stream order.
 
 Processing
 ----------
@@ -78,7 +78,7 @@ Runs. A run is a maximal range of columns a to b with y\ :sub:`c` >= M for every
 - left: 0 if a = 0 (cut), else 16 (a-1) + floor(16 (M - y\ :sub:`a-1`) / (y\ :sub:`a` - y\ :sub:`a-1`)), which lies in 16 (a-1) to 16 a;
 - right: 16 (L-1) if b = L-1 (cut), else 16 b + floor(16 (y\ :sub:`b` - M) / (y\ :sub:`b` - y\ :sub:`b+1`)), which lies in 16 b to 16 b + 15.
 
-Its height sum is the sum of y\ :sub:`c` over its top columns, and its count the number of its top columns. A run with no top column is discarded, since it never reached the conductor level. At most 512 runs a line are kept; later ones are discarded and counted in ``RUN_OVERFLOW``. Width and gap are measured along the profile line, so a conductor that crosses the line at an angle reads wider by the inverse cosine of that angle, and two conductors parallel to the line are never neighbors in one line.
+Its height sum is the sum of y\ :sub:`c` over its top columns, and its count the number of its top columns. A run with no top column is discarded, since it never reached the conductor level. At most 512 runs a line are kept. Later runs that have a top column are discarded and counted in ``RUN_OVERFLOW``. Width and gap are measured along the profile line, so a conductor that crosses the line at an angle reads wider by the inverse cosine of that angle, and two conductors parallel to the line are never neighbors in one line.
 
 Rules. For each kept run in column order, with width w = right - left and gap = left - (right of the kept run before it in the line):
 
