@@ -71,7 +71,7 @@ module aoi_outport (
   end
 
   // the hold multicycle from these registers to the output pads rests on this
-  assert property (@(posedge clk_core) disable iff (!rst_core_hw_n || gate_test) !$past(out_launch) |-> ($stable(out_data_q) && $stable(out_valid_q)));
+  assert property (@(posedge clk_core) disable iff (!rst_core_hw_n || gate_test) !out_launch |=> ($stable(out_data_q) && $stable(out_valid_q)));
 
   assign out_valid = out_valid_q;
   assign out_data  = out_data_q;
