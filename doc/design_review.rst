@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work began, by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through it and reported the faults that a case could show. A second reading of the plan found six more cases (S1 to S6). The plan as changed during implementation (the edge slots, the tracker machine with its two record ports, the record buffer) was then reviewed again in the same way, by a reviewer given only the requirements and the plan, which gave D1 to D9. The tracker's read-ahead was reviewed the same way (T1 to T10), and so was the clock gating of release 1.1 (P1 to P8), each by one reviewer given only the requirements and the changed plan. The spare cells and the metal-only fix of releases 1.2 and 1.2.1 (plan sections Spare cells and Metal-only fixes) were reviewed the same way, which gave E1 to E13. The area recovery of release 1.3 (plan sections Size, Data flow, Floorplan and Clock gates) was reviewed the same way, by one reviewer given the requirements and the changed plan, which gave A1 to A9. The second pass of spare groups of release 1.3.2 (plan section Spare cells) was reviewed the same way, by one reviewer given the requirements and the changed plan, which gave G1 to G8. The table keeps each failing case, its severity, the fix taken into the plan or the reason for none, and the testbench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed against the statement of work before design work began, by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through it and reported the faults that a case could show. A second reading of the plan found six more cases (S1 to S6). The plan as changed during implementation (the edge slots, the tracker machine with its two record ports, the record buffer) was then reviewed again in the same way, by a reviewer given only the requirements and the plan, which gave D1 to D9. The tracker's read-ahead was reviewed the same way (T1 to T10), and so was the clock gating of release 1.1 (P1 to P8), each by one reviewer given only the requirements and the changed plan. The spare cells and the metal-only fix of releases 1.2 and 1.2.1 (plan sections Spare cells and Metal-only fixes) were reviewed the same way, which gave E1 to E13. The area recovery of release 1.3 (plan sections Size, Data flow, Floorplan and Clock gates) was reviewed the same way, by one reviewer given the requirements and the changed plan, which gave A1 to A9. The second pass of spare groups of release 1.3.2 (plan section Spare cells) was reviewed the same way, by one reviewer given the requirements and the changed plan, which gave G1 to G8. The frame parser that reads the FIFO in every cycle and the reset changes of release 1.4 (plan sections Data flow and Processing, with the reset behaviour of the output port and of the calibration banks as stated in the Interface manual) were reviewed the same way, by one reviewer given the requirements and the changed plan, which gave W1 to W14. The table keeps each failing case, its severity, the fix taken into the plan or the reason for none, and the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -402,3 +402,73 @@ The change that starts a line's list reads during the previous line's last decis
      - low
      - Fixed in the plan: the pass is part of release 1.3.2's flow, and release 1.3.3 is the fix of ``status[3]`` on release 1.3.2's routed top, compared with its rebuilt database. The fix's log gives the distance from the spare to the pins that it joins, and its sign-off judges the changed path's timing.
      - the fix's sign-off on release 1.3.2 (frozen, goals, slack)
+   * - W1
+     - The plan does not say how a complete line ends. If it ended only at the next header, its last run would wait for that header; if by count, its end needs a slot after the last word, which a bubble cannot give.
+     - medium
+     - Fixed in the plan (Data flow): a complete line ends by its count, and its end slot follows the last data word in the next cycle, with the next word or alone. The parser gives the end slot whether or not the FIFO holds a word, and a data word after a complete line counts one input error.
+     - ``frames``, ``short_lines`` (overload bench), run latency assertion
+   * - W2
+     - In a slot that carries a line's end and the next header, a stage that clears its neighbor columns first would smooth the last column wrongly, and a read in that slot could see a count before or after the closing line.
+     - medium
+     - Fixed in the plan: every stage finishes the old line with its old state and then takes the header. The lanes smooth the last column from the kept column before the start clears it, the run builder closes the line before it opens the next, and a read waits for every line accepted before it (Interface manual, Ordering and shared resources).
+     - ``short_lines`` (reads behind short lines), ``frames``
+   * - W3
+     - A register write cut by a bad header makes two input errors in one slot, and the plan does not say whether a bad header closes the open frame or whether the counter can step by two.
+     - medium
+     - Fixed in the plan: every header closes the open frame, the words received are applied (Interface manual, Configuration frames), and ``INPUT_ERRORS`` adds up to two a cycle.
+     - ``short_writes`` (overload bench), ``frames``
+   * - W4
+     - Lines of 0 to 2 data words at the full rate come faster than the tracker frees a bank, so many are discarded as overruns, and the plan gives no turnaround figure or shortest safe line.
+     - medium
+     - No change: the plan and the manual state that short lines after another can be discarded whole and are counted in ``OVERRUNS``. Which ones are discarded depends on the tracker's cycles, so the overload runs check the counters and the replies, not the records of each short line.
+     - ``short_lines`` (overload bench)
+   * - W5
+     - If a register write committed in the configuration unit ahead of the accept of a short line's header, that line would take the new limits.
+     - medium
+     - No change: a write token comes two slots after a line's start at the soonest, since the write's header takes a slot, and the limit set is copied in the accept cycle one slot after the start.
+     - ``config``, ``short_lines``
+   * - W6
+     - If the soft reset command stayed at the FIFO's head through the reset, or the read pointer took the soft reset, the command would repeat or old words would be parsed again.
+     - high
+     - Fixed in the plan: the command is read in the cycle in which it starts the reset, and the FIFO's read side is reset by the chip reset alone, as the RTL already does and the Interface manual states (a command is never replayed).
+     - ``resets``, ``soft_reset_port`` (overload bench)
+   * - W7
+     - A write still in the front pipeline when the soft reset falls would be lost, and the plan bounds neither the command's wait nor the FIFO's backlog after it.
+     - medium
+     - Fixed in the plan and the Interface manual: the command waits at most 12 cycles for the writes and loads ahead of it, holds the core for four, and the host sends at most one command in any 256 ``clk_prof`` cycles.
+     - ``resets``, ``soft_reset_spacing`` (overload bench)
+   * - W8
+     - A soft reset that clears the output pad registers at any core edge changes ``out_valid`` and ``out_data`` inside the host's hold window after a rising ``clk_out``.
+     - high
+     - Fixed in the RTL and the Interface manual: the chip reset alone clears the pad registers at once, a soft reset clears them at the next launch edge, and the ``clk_out`` divider is on the chip reset only. The output port's assertion stays on through the soft reset, so the output hold multicycle holds in every case.
+     - ``soft_reset_port`` (overload bench), the output port's assertion in every bench run
+   * - W9
+     - A calibration write whose address, data or macro select follows a register on the asynchronous reset can be redirected by a chip reset near a clock edge.
+     - medium
+     - Fixed in the RTL: the select, address and data registers of the write have no reset, so a reset drops only the request and loses at most the word in flight. A check on the RTL holds every calibration macro's pins to this.
+     - ``make bank-reset-check`` (in CI) and its planted fault
+   * - W10
+     - A calibration write that reached its bank later than a data read could meet the read on the single-port bank.
+     - low
+     - No change: a calibration slot's write and a data slot's read both use the bank one cycle after their slot, and a slot is one or the other.
+     - ``workload``, ``cut`` (loads between lines)
+   * - W11
+     - The plan says that ``status[3]`` marks lines that lose data in the tracker, though both losses happen at the run builder, and does not say whether a discarded line's runs count in ``RUN_OVERFLOW``.
+     - low
+     - Fixed in the plan and the Interface manual: losses at the run builder, and only runs of an accepted line count in ``RUN_OVERFLOW``.
+     - ``run_overflow``
+   * - W12
+     - The plan does not name the release that carries the parser change.
+     - low
+     - Fixed in the plan and the release records: release 1.4 is a new layout from the changed RTL, with the ``status[3]`` change in it, and its size, utilization and power are measured again.
+     - release 1.4's runs
+   * - W13
+     - In scan capture, with ``test_mode`` high and ``scan_en`` low, the function-mode assertions see scan-loaded state.
+     - low
+     - No change: capture is simulated only on netlists, which carry no assertions.
+     - none needed
+   * - W14
+     - Read frames at the full rate could give more replies than the configuration unit holds.
+     - low
+     - No change: the host keeps at most four reads outstanding (Interface manual, Output queue and drops), and a fifth read is dropped and counted in ``DROP_REPLY``.
+     - ``reply_flood`` (overload bench)

@@ -74,7 +74,7 @@ All signal pads are 3.3 V I/O cells of the kit. Inputs use ``sg13g2_IOPadIn``. T
 
 Inputs are captured on the rising edge of ``clk_prof``, valid from 4.5 ns after one rising edge at the pin to 1.0 ns after the next. Outputs change on the falling edge of ``clk_out`` and are valid at its rising edge at the board, with 7.0 ns of setup and -1.0 ns of hold into 10 pF.
 
-``status[0]`` is low during a chip reset and during a soft reset, and high otherwise. Bits 1 to 3 are sticky flags, cleared by a chip reset and by a soft reset. ``status[3]`` is set by every line that loses data in the tracker: a line discarded by an overrun, counted in ``OVERRUNS``, and an accepted line whose runs beyond 512 are discarded, counted in ``RUN_OVERFLOW``.
+``status[0]`` is low during a chip reset and during a soft reset, and high otherwise. Bits 1 to 3 are sticky flags, cleared by a chip reset and by a soft reset. ``status[3]`` is set by every line that loses data at the run builder: a line discarded by an overrun, counted in ``OVERRUNS``, and an accepted line whose runs beyond 512 are discarded, counted in ``RUN_OVERFLOW``.
 
 Pad list
 --------

@@ -56,7 +56,7 @@ Profile words enter on ``clk_prof``, cross into ``clk_core`` through an asynchro
      - top
      - reset synchronizers, soft reset, test clock mux, ``clk_out`` divider
 
-The front pipeline, from the FIFO's read side to the run builder, moves every cycle and never stalls. The frame parser reads a word in every cycle in which the FIFO holds one, whatever the frames' lengths: a header closes the open frame and is taken in the same cycle, so a line's end slot can also carry the next line's start, a register read or an input error. Only a soft reset command, and the headers behind it, wait in the FIFO (Clocks and resets in the Interface manual). An empty FIFO gives an invalid slot (a bubble), and every stage passes it on. The smoothing and edge stages keep their neighbor columns across bubbles. Configuration tokens (register write, register read, calibration load) travel in the same slots as line data, so every unit sees them in stream order.
+The front pipeline, from the FIFO's read side to the run builder, moves every cycle and never stalls. The frame parser reads a word in every cycle in which the FIFO holds one, whatever the frames' lengths: a header closes the open frame and is taken in the same cycle, so a line's end slot can also carry the next line's start, a register read or an input error. A complete line ends by its count, and its end slot follows its last data word in the next cycle, with the next word or alone. In a slot that carries both, every stage finishes the old line with its old state and then takes the header, and an end with no column in it gives no column. A cut frame and a bad header can meet in one slot, so ``INPUT_ERRORS`` adds up to two a cycle. Only a soft reset command and the headers behind it wait in the FIFO. The command waits until the register writes and calibration loads ahead of it have left the front pipeline, at most 12 cycles, is then read, and holds the core in reset for four cycles, during which headers wait. The FIFO's read side is reset by the chip reset alone (Clocks and resets in the Interface manual). An empty FIFO gives an invalid slot (a bubble), and every stage passes it on. The smoothing and edge stages keep their neighbor columns across bubbles. Configuration tokens (register write, register read, calibration load) travel in the same slots as line data, so every unit sees them in stream order.
 
 Processing
 ----------
@@ -78,7 +78,7 @@ Runs. A run is a maximal range of columns a to b with y\ :sub:`c` >= M for every
 - left: 0 if a = 0 (cut), else 16 (a-1) + floor(16 (M - y\ :sub:`a-1`) / (y\ :sub:`a` - y\ :sub:`a-1`)), which lies in 16 (a-1) to 16 a;
 - right: 16 (L-1) if b = L-1 (cut), else 16 b + floor(16 (y\ :sub:`b` - M) / (y\ :sub:`b` - y\ :sub:`b+1`)), which lies in 16 b to 16 b + 15.
 
-Its height sum is the sum of y\ :sub:`c` over its top columns, and its count the number of its top columns. A run with no top column is discarded, since it never reached the conductor level. At most 512 runs a line are kept. Later runs that have a top column are discarded and counted in ``RUN_OVERFLOW``. Width and gap are measured along the profile line, so a conductor that crosses the line at an angle reads wider by the inverse cosine of that angle, and two conductors parallel to the line are never neighbors in one line.
+Its height sum is the sum of y\ :sub:`c` over its top columns, and its count the number of its top columns. A run with no top column is discarded, since it never reached the conductor level. At most 512 runs a line are kept. Later runs of an accepted line that have a top column are discarded and counted in ``RUN_OVERFLOW``. Width and gap are measured along the profile line, so a conductor that crosses the line at an angle reads wider by the inverse cosine of that angle, and two conductors parallel to the line are never neighbors in one line.
 
 Rules. For each kept run in column order, with width w = right - left and gap = left - (right of the kept run before it in the line):
 
@@ -668,6 +668,6 @@ Metal-only fixes
 
 A fix after tape-out changes only Metal1 to Metal5 and their vias. The frozen release's database is rebuilt by make, and the fix is a script on its routed top. The script finds its spares by query (the nearest free group of the wanted type to the changed register), disconnects them from their tie cells, connects them into the changed nets, destroys the wires of exactly the touched nets, and reroutes them incrementally, with every other wire kept. Fill on the changed layers is redone and the GDS is written again. The RTL, model, test and interface changes of the fix are a patch that make applies to a copy of the sources. The fix has its own sign-off configuration, which takes the top's limits unchanged and compares the layout with the release's routed top: the same cells in the same places, fill included, the same pins, outline and clock tree, and changes on Metal1 to Metal5 alone, with no cell added or moved.
 
-The first such fix widens ``status[3]``. It rises for every line that loses data in the tracker, which is a line discarded by an overrun or a run discarded beyond 512 in a line. The RTL change is one term in the sticky flag's update (``run_overflow_pulse_q`` beside ``overrun_q``), which is clocked without a gate, and both registers sit in the top's configuration unit, so the partition is not touched.
+The first such fix widens ``status[3]``. It rises for every line that loses data at the run builder, which is a line discarded by an overrun or a run discarded beyond 512 in a line. The RTL change is one term in the sticky flag's update (``run_overflow_pulse_q`` beside ``overrun_q``), which is clocked without a gate, and both registers sit in the top's configuration unit, so the partition is not touched.
 
-Release 1.2.1 made this fix on release 1.2's routed top. Release 1.3.1 makes the same fix, with the same patch and the same layout script, on release 1.3's routed top, and release 1.3.3 on release 1.3.2's. The patch applies to the release 1.3 RTL unchanged, which release 1.3.2 keeps.
+Release 1.2.1 made this fix on release 1.2's routed top, release 1.3.1 on release 1.3's and release 1.3.3 on release 1.3.2's, with the same patch and layout script. From release 1.4 the change is part of the RTL and of the layout.
