@@ -8,6 +8,7 @@ module tb_overload;
   localparam int FIFO_SLOTS = 32;
   localparam int WATCHDOG_US = 100;
   localparam int OVERFLOW_WATCHDOG_US = 200;
+  localparam real SHIFT_PERIOD = 20.0;
   localparam logic [11:0] GAIN_ONE = 12'h800;
   localparam logic [11:0] COPPER = 12'd2000;
   localparam logic [31:0] ALL_BITS = 32'hffff_ffff;
@@ -19,7 +20,7 @@ module tb_overload;
   logic        host_ready = 1'b1;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
-  logic        clk_prof = 1'b0;
+  wire         clk_prof;
   logic        prof_sol = 1'b0;
   logic        prof_valid = 1'b0;
   logic [11:0] prof_a = 12'd0;
@@ -46,9 +47,11 @@ module tb_overload;
     .status    (status)
   );
 
-  // clocks; clk_core stops low while core_run is low and restarts in phase
+  // clocks; each stops low while its run flag is low and restarts in phase
   real  core_period = 8.695;
   logic core_run = 1'b1;
+  logic prof_phase = 1'b0;
+  logic prof_run = 1'b1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) begin
@@ -62,9 +65,12 @@ module tb_overload;
   initial begin
     #3.3;
     forever begin
-      #5.0 clk_prof = ~clk_prof;
+      #5.0 prof_phase = ~prof_phase;
     end
   end
+
+  // clk_prof is stopped only while its phase is low, so every pulse is whole
+  assign clk_prof = prof_phase & prof_run;
 
   // verdict
   // print the verdict ahead of the first message, since Verilator's default
@@ -119,11 +125,17 @@ module tb_overload;
     return {3'd7, 5'(index), value};
   endfunction
 
+  // runs whose records cannot all be foretold keep them in a log instead
+  bit          log_records = 1'b0;
+  logic [31:0] record_log [$];
+
   task automatic take(input logic [31:0] record);
     logic [31:0] wanted;
     logic [31:0] mask;
     received++;
-    if (expect_value.size() == 0) begin
+    if (log_records) begin
+      record_log.push_back(record);
+    end else if (expect_value.size() == 0) begin
       miss($sformatf("record %0d (%08h) was not expected", received, record));
     end else begin
       wanted = expect_value.pop_front();
@@ -418,6 +430,531 @@ module tb_overload;
              first_slot, stall_slot, received);
   endtask
 
+  // short frames, back to back at the full clk_prof rate
+  localparam int SHORT_LINES = 120;
+  localparam int SHORT_WRITES = 150;
+  localparam int REPLY_WAIT_SLOTS = 2000;
+
+  function automatic int logged_replies();
+    int count;
+    count = 0;
+    foreach (record_log[i]) begin
+      if (record_log[i][31:29] == 3'd7) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic wait_replies(input int count);
+    string seen;
+    int    slots;
+    slots = 0;
+    while (logged_replies() < count) begin
+      if (slots == REPLY_WAIT_SLOTS) begin
+        seen = "";
+        foreach (record_log[i]) begin
+          if (record_log[i][31:29] == 3'd7) begin
+            seen = {seen, $sformatf(" %08h", record_log[i])};
+          end
+        end
+        miss($sformatf("%0d of %0d replies after %0d clk_prof cycles:%s", logged_replies(), count, slots, seen));
+      end
+      slots++;
+      next_slot();
+    end
+  endtask
+
+  // Overruns may discard any of the lines, so the log is checked for what
+  // every accepted line must give: a line end with no run and its statistics,
+  // in line order, all of them ahead of the replies.
+  task automatic short_lines();
+    logic [23:0] values [$];
+    logic [31:0] replies [$];
+    logic [31:0] record;
+    int          line;
+    int          last_line;
+    int          line_ends;
+    int          taken;
+    int          overruns;
+    bit          stats_due;
+
+    load_identity(0, 128);
+    load_identity(128, 128);
+    pause(100);
+    check_status(4'b0001, "before the lines");
+    log_records = 1'b1;
+    $display("short lines: frames from %0.1f ns", $realtime);
+
+    for (int i = 0; i < SHORT_LINES; i++) begin
+      send(1'b1, 12'd0, 12'd0);
+      repeat (i % 3) begin
+        send(1'b0, 12'd0, 12'd0);
+      end
+    end
+    values = '{24'(SHORT_LINES)};
+    write_registers(7, values);
+    read_register(7);
+    read_register(16);
+    read_register(17);
+    pause(1);
+    wait_replies(3);
+    pause(100);
+    read_register(19);
+    read_register(21);
+    pause(1);
+    wait_replies(5);
+    pause(20);
+
+    replies = '{reply_record(7, 24'(SHORT_LINES)), reply_record(16, 24'(SHORT_LINES)),
+                reply_record(17, 24'(SHORT_LINES)), reply_record(19, 24'd0)};
+    last_line = -1;
+    line_ends = 0;
+    taken = 0;
+    stats_due = 1'b0;
+    overruns = -1;
+    foreach (record_log[i]) begin
+      record = record_log[i];
+      case (record[31:29])
+        3'd5: begin
+          line = int'(record[28:13]);
+          if (stats_due || taken > 0) begin
+            miss($sformatf("record %0d: line end of line %0d out of order", i + 1, line));
+          end
+          if (line <= last_line || line >= SHORT_LINES) begin
+            miss($sformatf("record %0d: line end of line %0d after line %0d", i + 1, line, last_line));
+          end
+          if (record[12:0] != '0) begin
+            miss($sformatf("record %0d: line end of line %0d with %0d runs", i + 1, line, record[12:3]));
+          end
+          last_line = line;
+          line_ends++;
+          stats_due = 1'b1;
+        end
+        3'd6: begin
+          if (!stats_due) begin
+            miss($sformatf("record %0d: statistics record with no line end", i + 1));
+          end
+          if ((record & STATS_BITS) !== (stats_record(0) & STATS_BITS)) begin
+            miss($sformatf("record %0d: statistics record %08h with drops", i + 1, record));
+          end
+          stats_due = 1'b0;
+        end
+        3'd7: begin
+          if (stats_due) begin
+            miss($sformatf("record %0d: reply %08h between a line end and its statistics", i + 1, record));
+          end
+          if (taken < replies.size()) begin
+            if (record !== replies[taken]) begin
+              miss($sformatf("record %0d: reply expected %08h, got %08h", i + 1, replies[taken], record));
+            end
+          end else if (taken == replies.size() && record[28:24] == 5'd21) begin
+            overruns = int'(record[23:0]);
+          end else begin
+            miss($sformatf("record %0d: reply %08h was not expected", i + 1, record));
+          end
+          taken++;
+        end
+        default: begin
+          miss($sformatf("record %0d (%08h) was not expected", i + 1, record));
+        end
+      endcase
+    end
+    if (line_ends + overruns != SHORT_LINES) begin
+      miss($sformatf("%0d line ends and OVERRUNS %0d for %0d lines", line_ends, overruns, SHORT_LINES));
+    end
+    check_status({overruns != 0, 3'b011}, "at the end");
+    $display("short lines: %0d lines, %0d line ends, OVERRUNS %0d, LINE_COUNT and INPUT_ERRORS %0d", SHORT_LINES,
+             line_ends, overruns, SHORT_LINES);
+  endtask
+
+  task automatic short_writes();
+    logic [23:0] values [$];
+
+    $display("short writes: frames from %0.1f ns", $realtime);
+    for (int i = 0; i < SHORT_WRITES; i++) begin
+      send(1'b1, 12'd3, {4'b0100, 8'(2 + i % 3)});
+      send(1'b0, 12'd0, 12'(i));
+    end
+    expect_record(reply_record(7, 24'(SHORT_WRITES)), ALL_BITS);
+    expect_record(reply_record(3, 24'(SHORT_WRITES - 1)), ALL_BITS);
+    expect_record(reply_record(17, 24'(SHORT_WRITES)), ALL_BITS);
+    values = '{24'(SHORT_WRITES)};
+    write_registers(7, values);
+    read_register(7);
+    read_register(3);
+    read_register(17);
+    pause(1);
+    wait_records();
+    pause(100);
+    check_status(4'b0011, "at the end");
+    $display("short writes: %0d writes, %0d replies", SHORT_WRITES, received);
+  endtask
+
+  // Board view of the output port: the value ahead of each clk_core edge,
+  // which the host samples at a rising clk_out edge, is compared with the
+  // value just after the edge. status[0] falls at the core edge at which a
+  // soft reset takes effect and rises after it ends.
+  localparam int SOFT_RESETS = 16;
+  localparam logic [31:0] OPEN_BITS = 32'hffff_ff00;
+  localparam logic [31:0] END_BITS = 32'he000_1fff;
+
+  bit          board_on = 1'b0;
+  logic        board_clk = 1'b0;
+  logic        board_valid = 1'b0;
+  logic [15:0] board_data = 16'd0;
+  logic        board_ready = 1'b0;
+  bit          in_soft_reset = 1'b0;
+  bit          quiet_due = 1'b0;
+  bit          cut_allowed = 1'b0;
+  int          soft_resets_seen = 0;
+  int          resets_on_record = 0;
+  int          resets_rising = 0;
+  int          rising_changes = 0;
+  int          records_cut = 0;
+  string       first_change = "";
+
+  always @(negedge clk_core) begin
+    board_clk = clk_out;
+    board_valid = out_valid;
+    board_data = out_data;
+    board_ready = status[0];
+  end
+
+  always @(posedge clk_core) begin
+    if (board_on) begin
+      #1;
+      board_edge();
+    end
+  end
+
+  task automatic host_sample(input logic valid, input logic [15:0] data);
+    if (valid === 1'b1) begin
+      if (quiet_due) begin
+        miss($sformatf("out_valid high at a rising clk_out edge in soft reset %0d", soft_resets_seen));
+      end
+      if (^data === 1'bx) begin
+        miss("out_data unknown while out_valid is high");
+      end
+      if (!half) begin
+        high_beat = data;
+        half = 1'b1;
+      end else begin
+        half = 1'b0;
+        take({high_beat, data});
+      end
+    end else if (valid !== 1'b0) begin
+      miss("out_valid unknown");
+    end else if (half) begin
+      if (!cut_allowed) begin
+        miss("a record stopped after its first beat");
+      end
+      records_cut++;
+      half = 1'b0;
+      if (expect_value.size() != 0) begin
+        void'(expect_value.pop_front());
+        void'(expect_mask.pop_front());
+      end
+    end
+  endtask
+
+  task automatic board_edge();
+    bit rising;
+    bit falling;
+    bit effect;
+    bit ended;
+
+    rising = board_clk === 1'b0 && clk_out === 1'b1;
+    falling = board_clk === 1'b1 && clk_out === 1'b0;
+    effect = board_ready === 1'b1 && status[0] === 1'b0;
+    ended = in_soft_reset && board_ready === 1'b0 && status[0] === 1'b1;
+
+    if (rising && (out_valid !== board_valid || out_data !== board_data)) begin
+      rising_changes++;
+      if (rising_changes == 1) begin
+        first_change = $sformatf("at %0.3f ns in soft reset %0d, out_valid %b to %b and out_data %04h to %04h",
+                                 $realtime, soft_resets_seen + (effect ? 1 : 0), board_valid, out_valid,
+                                 board_data, out_data);
+      end
+    end
+
+    // the records of the cut line are lost, but for the one whose first
+    // beat the host has taken
+    if (effect) begin
+      soft_resets_seen++;
+      if (rising) begin
+        resets_rising++;
+        if (board_valid === 1'b1) begin
+          resets_on_record++;
+        end
+      end
+      in_soft_reset = 1'b1;
+      quiet_due = 1'b0;
+      cut_allowed = 1'b1;
+      while (expect_value.size() > (half ? 1 : 0)) begin
+        void'(expect_value.pop_back());
+        void'(expect_mask.pop_back());
+      end
+    end else if (in_soft_reset && falling) begin
+      quiet_due = 1'b1;
+    end
+
+    if (rising) begin
+      host_sample(board_valid, board_data);
+    end
+
+    if (ended) begin
+      in_soft_reset = 1'b0;
+      quiet_due = 1'b0;
+      cut_allowed = 1'b0;
+    end
+  endtask
+
+  // copper of 4,095 at every fourth column from column 0 gives 64 one-column
+  // runs, each smoothed to the top level with its neighbors below the half level
+  task automatic send_comb_line();
+    send(1'b1, 12'd0, 12'd0);
+    for (int k = 0; k < LINE_WORDS; k++) begin
+      send(1'b0, 12'd0, k % 2 == 0 ? 12'hfff : 12'd0);
+    end
+  endtask
+
+  task automatic expect_comb_line();
+    for (int m = 0; m < 2 * LINE_WORDS / 4; m++) begin
+      expect_record(open_record(m, m == 0 ? 0 : 4 * m - 1, 0), OPEN_BITS);
+    end
+    expect_record(end_record(0, 2 * LINE_WORDS / 4), END_BITS);
+    expect_record(stats_record(0), STATS_BITS);
+  endtask
+
+  task automatic soft_reset_port();
+    logic [23:0] values [$];
+
+    // the board view takes the records, since the capture on clk_out samples
+    // at the edge itself and races a change that the reset makes there
+    capture_on = 1'b0;
+    board_on = 1'b1;
+    values = '{24'd256};
+    prepare_lines(values);
+    pause(100);
+    check_status(4'b0001, "before the lines");
+
+    for (int k = 0; k < SOFT_RESETS; k++) begin
+      expect_comb_line();
+      send_comb_line();
+      pause(40 + k);
+      send(1'b1, 12'd0, 12'h700);
+      pause(60);
+      if (soft_resets_seen != k + 1) begin
+        miss($sformatf("soft reset %0d not seen on status[0]", k + 1));
+      end
+    end
+
+    pause(20);
+    expect_record(reply_record(0, 24'd256), ALL_BITS);
+    expect_record(reply_record(16, 24'd0), ALL_BITS);
+    read_register(0);
+    read_register(16);
+    pause(1);
+    wait_records();
+    pause(20);
+    check_status(4'b0001, "at the end");
+    $display("soft reset port: %0d soft resets, %0d at a rising clk_out edge, %0d of them with a record on the port",
+             soft_resets_seen, resets_rising, resets_on_record);
+    $display("soft reset port: %0d records received, %0d cut, %0d rising clk_out edges with a change on the port",
+             received, records_cut, rising_changes);
+    if (rising_changes != 0) begin
+      miss($sformatf("the port changed at %0d rising clk_out edges, first %s", rising_changes, first_change));
+    end
+  endtask
+
+  // scan shift, entered and left as for a tester, with the profile domain on
+  // clk_core and the calibration banks loaded before it
+  localparam int SHIFT_CYCLES = 400;
+  localparam int SHIFT_TAIL = 60;
+  localparam int SHIFT_RESET = 10;
+
+  task automatic expect_copper_line(input int line);
+    expect_record(open_record(0, 7, line), ALL_BITS);
+    expect_record(open_record(1, 23, line), ALL_BITS);
+    expect_record(open_record(2, 39, line), ALL_BITS);
+    expect_record(open_record(3, 89, line), ALL_BITS);
+    expect_record(end_record(line, 4), ALL_BITS);
+    expect_record(stats_record(0), STATS_BITS);
+  endtask
+
+  task automatic push_frame(inout logic [24:0] words [$], input logic [11:0] address, input logic [11:0] header,
+                            input logic [23:0] payload [$]);
+    words.push_back({1'b1, address, header});
+    foreach (payload[i]) begin
+      words.push_back({1'b0, payload[i]});
+    end
+  endtask
+
+  task automatic shift_frames();
+    logic [23:0] values [$];
+    logic [23:0] line_words [$];
+    logic [23:0] zero_gain [$];
+    logic [23:0] empty [$];
+    logic [24:0] words [$];
+    real         function_period;
+    int          driven;
+
+    values = '{24'd256};
+    prepare_lines(values);
+    pause(100);
+    check_status(4'b0001, "before the lines");
+
+    // two lines in function mode
+    expect_copper_line(0);
+    expect_record(close_record(0, 7, 1), ALL_BITS);
+    expect_record(close_record(1, 7, 1), ALL_BITS);
+    expect_record(close_record(2, 9, 1), ALL_BITS);
+    expect_record(close_record(3, 13, 1), ALL_BITS);
+    expect_record(end_record(1, 0), ALL_BITS);
+    expect_record(stats_record(0), STATS_BITS);
+    send_line(1'b1);
+    send_line(1'b0);
+    pause(20);
+    expect_record(reply_record(16, 24'd2), ALL_BITS);
+    read_register(16);
+    pause(1);
+    wait_records();
+    pause(20);
+
+    // frames for the stretch, most of them cut short by the next header as
+    // in a tester's pattern: lines over the first conductor, register writes
+    // and a read, a calibration load of gain 0 over the first conductor, and
+    // one soft reset
+    for (int k = 0; k < LINE_WORDS; k++) begin
+      line_words.push_back({copper_height(2 * k + 1), copper_height(2 * k)});
+    end
+    repeat (6) begin
+      zero_gain.push_back(24'd0);
+    end
+    for (int block = 0; words.size() < SHIFT_CYCLES; block++) begin
+      push_frame(words, 12'd0, 12'd0, line_words[4:6]);
+      values = '{24'd100, 24'd200};
+      push_frame(words, 12'd1, 12'h402, values);
+      push_frame(words, 12'd0, 12'd0, line_words[5:5]);
+      push_frame(words, 12'd0, 12'd0, empty);
+      push_frame(words, 12'd16, 12'h500, empty);
+      push_frame(words, 12'd8, 12'h680, zero_gain);
+      push_frame(words, 12'd0, 12'd0, line_words[4:5]);
+      push_frame(words, 12'd0, 12'd0, empty);
+      values = '{24'd512};
+      push_frame(words, 12'd0, 12'h401, values);
+      values = '{24'd300};
+      push_frame(words, 12'd7, 12'h401, values);
+      if (block == 6) begin
+        push_frame(words, 12'd0, 12'h700, empty);
+      end
+    end
+
+    // enter shift
+    capture_on = 1'b0;
+    half = 1'b0;
+    prof_valid = 1'b0;
+    prof_sol = 1'b0;
+    @(negedge prof_phase);
+    prof_run = 1'b0;
+    core_run = 1'b0;
+    wait (clk_core == 1'b0);
+    #(core_period / 2.0);
+    test_mode = 1'b1;
+    #5;
+    scan_en = 1'b1;
+    #5;
+    function_period = core_period;
+    core_period = SHIFT_PERIOD;
+    core_run = 1'b1;
+    $display("shift frames: scan shift from %0.1f ns", $realtime);
+
+    // words one a clk_core cycle, with every tenth cycle idle
+    driven = 0;
+    for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
+      @(posedge clk_core);
+      #3;
+      if (cycle % 10 != 9 && words.size() != 0) begin
+        {prof_sol, prof_b, prof_a} = words.pop_front();
+        prof_valid = 1'b1;
+        driven++;
+      end else begin
+        prof_valid = 1'b0;
+        prof_sol = 1'b0;
+      end
+    end
+    @(posedge clk_core);
+    #3;
+    prof_valid = 1'b0;
+    prof_sol = 1'b0;
+    repeat (SHIFT_TAIL) begin
+      @(posedge clk_core);
+    end
+
+    // leave shift through the chip reset
+    core_run = 1'b0;
+    wait (clk_core == 1'b0);
+    #(SHIFT_PERIOD / 2.0);
+    $display("shift frames: scan shift to %0.1f ns", $realtime);
+    rst_n = 1'b0;
+    #5;
+    scan_en = 1'b0;
+    #5;
+    test_mode = 1'b0;
+    #5;
+    core_period = function_period;
+    core_run = 1'b1;
+    @(negedge prof_phase);
+    prof_run = 1'b1;
+    repeat (SHIFT_RESET) begin
+      next_slot();
+    end
+    rst_n = 1'b1;
+    capture_on = 1'b1;
+    repeat (4) begin
+      next_slot();
+    end
+
+    // reset values, cleared counters and status
+    expect_record(reply_record(0, 24'd2048), ALL_BITS);
+    expect_record(reply_record(1, 24'd512), ALL_BITS);
+    expect_record(reply_record(2, 24'd1536), ALL_BITS);
+    expect_record(reply_record(7, 24'd0), ALL_BITS);
+    read_register(0);
+    read_register(1);
+    read_register(2);
+    read_register(7);
+    pause(1);
+    wait_records();
+    expect_record(reply_record(16, 24'd0), ALL_BITS);
+    expect_record(reply_record(17, 24'd0), ALL_BITS);
+    expect_record(reply_record(21, 24'd0), ALL_BITS);
+    expect_record(reply_record(23, 24'd0), ALL_BITS);
+    read_register(16);
+    read_register(17);
+    read_register(21);
+    read_register(23);
+    pause(1);
+    wait_records();
+    check_status(4'b0001, "after the shift and the reset");
+
+    // a line on the kept calibration, tracks from 0 again
+    values = '{24'd256};
+    write_registers(0, values);
+    expect_copper_line(0);
+    send_line(1'b1);
+    pause(20);
+    wait_records();
+    expect_record(reply_record(16, 24'd1), ALL_BITS);
+    read_register(16);
+    pause(1);
+    wait_records();
+    pause(20);
+    check_status(4'b0001, "at the end");
+    $display("shift frames: %0d shift cycles, %0d words driven, %0d records", SHIFT_CYCLES, driven, received);
+  endtask
+
   initial begin
     int watchdog_us;
 
@@ -445,7 +982,11 @@ module tb_overload;
     case (test_name)
       "reply_flood": reply_flood();
       "fifo_overflow": fifo_overflow();
-      default: miss("no such test, give +test=reply_flood or +test=fifo_overflow");
+      "short_lines": short_lines();
+      "short_writes": short_writes();
+      "soft_reset_port": soft_reset_port();
+      "shift_frames": shift_frames();
+      default: miss($sformatf("no such test %s", test_name));
     endcase
 
     if (expect_value.size() != 0) begin
