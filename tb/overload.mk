@@ -2,7 +2,7 @@
 BUILD ?= build
 THREADS ?= 4
 OVERLOAD_TOP := tb_overload
-OVERLOAD_RUNS := reply_flood fifo_overflow short_lines short_writes soft_reset_port shift_frames
+OVERLOAD_RUNS := reply_flood fifo_overflow short_lines short_writes soft_reset_port shift_frames soft_reset_spacing
 OVERLOAD_DIR := $(BUILD)/tb_overload
 OVERLOAD_SOURCES := -f tb/rtl.f -f tb/kit.f tb/tb_overload.sv
 OVERLOAD_DEPS := tb/tb_overload.sv tb/rtl.f tb/kit.f $(shell cat tb/rtl.f 2>/dev/null)

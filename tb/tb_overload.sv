@@ -7,7 +7,7 @@ module tb_overload;
   localparam int LINE_WORDS = 128;
   localparam int FIFO_SLOTS = 32;
   localparam int WATCHDOG_US = 100;
-  localparam int OVERFLOW_WATCHDOG_US = 200;
+  localparam int LONG_WATCHDOG_US = 200;
   localparam real SHIFT_PERIOD = 20.0;
   localparam logic [11:0] GAIN_ONE = 12'h800;
   localparam logic [11:0] COPPER = 12'd2000;
@@ -955,11 +955,130 @@ module tb_overload;
     $display("shift frames: %0d shift cycles, %0d words driven, %0d records", SHIFT_CYCLES, driven, received);
   endtask
 
+  // soft reset commands at the Interface manual's least spacing, at the full
+  // clk_prof rate
+  localparam int SPACED_RESETS = 60;
+  localparam int RESET_SPACING = 256;
+  localparam int GAP_MIN_INDEX = 7;
+  localparam logic [23:0] GAP_MIN_LAST = 24'h7abc;
+
+  int   status_falls = 0;
+  int   error_rises = 0;
+  logic status_ready = 1'b0;
+  logic status_error = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (status_ready === 1'b1 && status[0] === 1'b0) begin
+      status_falls++;
+    end
+    if (status_error === 1'b0 && status[1] === 1'b1) begin
+      error_rises++;
+    end
+    status_ready = status[0];
+    status_error = status[1];
+  end
+
+  // one-word writes of GAP_MIN; an odd number of words gives the first write
+  // a second word, which goes to the unused index 8
+  task automatic fill_writes(input int words, inout int value);
+    logic [23:0] values [$];
+    if (words % 2 == 1) begin
+      value++;
+      values = '{24'(value), 24'(value)};
+      write_registers(GAP_MIN_INDEX, values);
+      words -= 3;
+    end
+    for (; words > 0; words -= 2) begin
+      value++;
+      values = '{24'(value)};
+      write_registers(GAP_MIN_INDEX, values);
+    end
+  endtask
+
+  // Writes fill the time between commands, since a command behind a write
+  // waits for it to be applied and so holds the FIFO longest. The port is
+  // not watched while the commands cut its records.
+  task automatic soft_reset_spacing();
+    logic [23:0] values [$];
+    int          written;
+    int          falls;
+    int          errors;
+    int          slots;
+
+    load_identity(0, 128);
+    load_identity(128, 128);
+    pause(100);
+    check_status(4'b0001, "before the commands");
+    capture_on = 1'b0;
+    falls = status_falls;
+    errors = error_rises;
+    written = 0;
+    $display("soft reset spacing: %0d commands %0d clk_prof cycles apart from %0.1f ns", SPACED_RESETS,
+             RESET_SPACING, $realtime);
+
+    for (int i = 0; i < SPACED_RESETS; i++) begin
+      fill_writes(RESET_SPACING - 1, written);
+      send(1'b1, 12'd0, 12'h700);
+    end
+
+    // the write ahead of the last command is kept, and the frames right
+    // behind it are taken: a read, a write, a line cut short by three reads
+    expect_record(reply_record(GAP_MIN_INDEX, 24'(written)), ALL_BITS);
+    expect_record(end_record(0, 0), ALL_BITS);
+    expect_record(stats_record(0), STATS_BITS);
+    expect_record(reply_record(GAP_MIN_INDEX, GAP_MIN_LAST), ALL_BITS);
+    expect_record(reply_record(16, 24'd1), ALL_BITS);
+    expect_record(reply_record(17, 24'd1), ALL_BITS);
+    fork
+      begin
+        read_register(GAP_MIN_INDEX);
+        values = '{GAP_MIN_LAST};
+        write_registers(GAP_MIN_INDEX, values);
+        send(1'b1, 12'd0, 12'd0);
+        send(1'b0, 12'd0, 12'd0);
+        send(1'b0, 12'd0, 12'd0);
+        read_register(GAP_MIN_INDEX);
+        read_register(16);
+        read_register(17);
+        pause(1);
+      end
+      begin
+        // the replies can start before the last frame is sent, so the port
+        // is taken again as soon as the last soft reset has ended
+        slots = 0;
+        while (status_falls - falls < SPACED_RESETS || status_ready !== 1'b1) begin
+          if (slots == REPLY_WAIT_SLOTS) begin
+            miss($sformatf("%0d of %0d soft resets seen on status[0]", status_falls - falls, SPACED_RESETS));
+            break;
+          end
+          slots++;
+          @(negedge clk_core);
+        end
+        half = 1'b0;
+        capture_on = 1'b1;
+
+        // every frame ahead of the last command is whole, so an input error
+        // shows a word that the FIFO refused
+        if (error_rises != errors) begin
+          miss($sformatf("status[1] rose %0d times between the commands", error_rises - errors));
+        end
+      end
+    join
+    wait_records();
+    pause(100);
+    if (status_falls - falls != SPACED_RESETS) begin
+      miss($sformatf("%0d soft resets seen on status[0] for %0d commands", status_falls - falls, SPACED_RESETS));
+    end
+    check_status(4'b0011, "at the end");
+    $display("soft reset spacing: %0d soft resets seen, GAP_MIN %0d kept through the last, %0d records after it",
+             status_falls - falls, written, received);
+  endtask
+
   initial begin
     int watchdog_us;
 
     void'($value$plusargs("test=%s", test_name));
-    watchdog_us = test_name == "fifo_overflow" ? OVERFLOW_WATCHDOG_US : WATCHDOG_US;
+    watchdog_us = test_name inside {"fifo_overflow", "soft_reset_spacing"} ? LONG_WATCHDOG_US : WATCHDOG_US;
     fork
       begin
         #(watchdog_us * 1us);
@@ -986,6 +1105,7 @@ module tb_overload;
       "short_writes": short_writes();
       "soft_reset_port": soft_reset_port();
       "shift_frames": shift_frames();
+      "soft_reset_spacing": soft_reset_spacing();
       default: miss($sformatf("no such test %s", test_name));
     endcase
 
