@@ -7,40 +7,24 @@ aoi_tracker,excepted_endpoints,0
 aoi_tracker,exceptions,4
 aoi_tracker,hold_slack_ns,0.062629
 aoi_tracker,period_ns,8.695
-aoi_tracker,power_mw,15.7397
+aoi_tracker,power_mw,15.7398
 aoi_tracker,setup_slack_ns,0.643627
 aoi_tracker,synth_cells,16213
 aoi_tracker,timed_endpoints,22622
 aoi_tracker,wire_length_um,1.38286e+06
 svendborg_aoi,bench_line_cycles,853
-svendborg_aoi,cell_area_um2,430160
+svendborg_aoi,cell_area_um2,427621
 svendborg_aoi,core_area_um2,3.98338e+06
-svendborg_aoi,core_power_mw,36.8421
+svendborg_aoi,core_power_mw,36.4477
 svendborg_aoi,die_area_um2,7.37666e+06
-svendborg_aoi,excepted_endpoints,12695
+svendborg_aoi,excepted_endpoints,12567
 svendborg_aoi,exceptions,27
-svendborg_aoi,hold_slack_ns,0.066369
+svendborg_aoi,hold_slack_ns,0.060137
 svendborg_aoi,max_delays_ns,33
 svendborg_aoi,multicycles,1
 svendborg_aoi,period_ns,8.695
-svendborg_aoi,power_mw,108.74
-svendborg_aoi,setup_slack_ns,0.576765
-svendborg_aoi,synth_cells,16869
-svendborg_aoi,timed_endpoints,20379
-svendborg_aoi,wire_length_um,1.66978e+06
-svendborg_aoi-eco,bench_line_cycles,853
-svendborg_aoi-eco,cell_area_um2,430160
-svendborg_aoi-eco,core_area_um2,3.98338e+06
-svendborg_aoi-eco,core_power_mw,36.8421
-svendborg_aoi-eco,die_area_um2,7.37666e+06
-svendborg_aoi-eco,excepted_endpoints,12695
-svendborg_aoi-eco,exceptions,27
-svendborg_aoi-eco,hold_slack_ns,0.066369
-svendborg_aoi-eco,max_delays_ns,33
-svendborg_aoi-eco,multicycles,1
-svendborg_aoi-eco,period_ns,8.695
-svendborg_aoi-eco,power_mw,108.74
-svendborg_aoi-eco,setup_slack_ns,0.576765
-svendborg_aoi-eco,synth_cells,17187
-svendborg_aoi-eco,timed_endpoints,20379
-svendborg_aoi-eco,wire_length_um,1.67035e+06
+svendborg_aoi,power_mw,108.338
+svendborg_aoi,setup_slack_ns,0.357238
+svendborg_aoi,synth_cells,17072
+svendborg_aoi,timed_endpoints,20145
+svendborg_aoi,wire_length_um,1.67443e+06
