@@ -121,11 +121,12 @@ The partition's LEF and Liberty are the ones that its flow wrote, one corner per
 Known weaknesses
 ----------------
 
-``signoff/pending`` is empty. These weaknesses remain.
+``signoff/pending`` holds one row, the floorplan check's utilization: the top places at 52.55% over the L-shaped core against at most 52.0%. These weaknesses remain.
 
-- The top's main bench catches 26 of its 30 drawn mutants on the build machine of 22 December, at the bar of 26, and caught 23 on the machine of release 1.1.1: three mutants are proved equivalent only where their proofs finish within the sign-off's processor limit (run record of the mutant proofs). The partition catches 26 of 30. A partition survivor that a legal input reaches, ``free_q`` of map word 13 stuck at 1, is caught only by the free_word run of ``make bench`` (the testbench notes).
+- The top's main bench catches 26 of its 30 drawn mutants on the build machine of release 1.4, at the bar of 26, and caught 23 or 24 on the machines of releases 1.1.1 to 1.3.3: equivalent mutants are proved only where their proofs finish within the sign-off's processor limit (run record of the mutant proofs). The partition catches 26 of 30. A partition survivor that a legal input reaches, ``free_q`` of map word 13 stuck at 1, is caught only by the free_word run of ``make bench`` (the testbench notes).
 - The worst 512-run tracker pair takes 1,024 cycles by the line's count and 1,025 to 1,026 from one line's end to the next, since the load cycle between lines is in neither line's count (design review, T1). At the sensor's 1,178-cycle line period no overrun follows.
-- The design is about 12% over the statement of work's estimate of 31,000 cells (34,668 at synthesis).
+- The design is about 7% over the statement of work's estimate of 31,000 cells (33,285 at synthesis).
+- The host must send at most one soft reset command in any 256 ``clk_prof`` cycles, since a faster series can fill the crossing FIFO, whose refused words are lost without a flag (Interface manual, Clocks and resets).
 - A clock-gate enable that is too narrow is in the RTL and in the netlist alike, so the equivalence proof cannot see it, and the testbench sees it only where a lost load changes a record. The tracker's wide enables carry RTL assertions.
 - ``test_mode``, ``scan_en`` and, in test mode, ``rst_n`` are not timed against the clocks; the tester must change them with both clocks stopped.
 - The check that no memory is accessed in scan shift runs only in ``make bench``, since it looks inside the design.

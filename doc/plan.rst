@@ -351,7 +351,7 @@ The core is a square of side S less its northeast square of side S/3, which is k
 
 At 52% utilization, S = sqrt((A\ :sub:`cells` + 1.071 mm2) / (0.52 x 8/9)). The first estimate of 0.63 to 0.75 mm2 of standard cells gives S of 1.92 to 1.98 mm. The die adds the pad ring (180 um pad cells, bond pads and the seal ring) on each side. The outline was fixed from the measured area at RTL freeze, and up to release 1.2 the flow derived S and the die from the synthesized area (``scripts/die_size.py``). From release 1.3 the outline of release 1.2 is kept, since the next revision keeps this die and package: the flow passes the core height of 1,995.84 um to the script, which then only estimates the utilization on it. At the freeze the top's cells took 0.371 mm2 with scan flops and the placed partition's 0.385 mm2, which with the SRAMs gives S = 1,988.1 um. The flow rounds the core to 1,995.8 um on the site grid, with a notch of 665.3 um, and the placed design fills the L to 52.2%. The die is 2,716 um, set by the core and the ring of pad cells, bond pads and seal ring around it, since 20 pads a side alone would allow 2,240 um.
 
-Utilization is judged at placement, after the placement's repairs and with the spare groups placed, and must be 52.0% at most. The floorplan check also fails below 49.0%: with the outline kept, a placement that far below the target would mean a gross loss of logic, 106,000 um2 of cells, more than any unit of the top holds. A smaller loss, such as a lane, passes this bound, and the equivalence proofs and the testbench are what catch it. The spare groups of release 1.2 raised the placement from 52.1% to 53.3% on the same outline. Release 1.3 recovers area from the logic and keeps the groups' rule. It places at 52.5%, and release 1.3.2, whose second pass of spare groups adds six groups to the top (Spare cells), at 52.6%, so the bound is missed by about half a point and stands as an open item of the floorplan check. The figures, the causes found and the attempts are in ``runs/area_recovery.rst``. The partition keeps release 1.2's window channel of 368.4 um and so its outline: sized from release 1.3's smaller netlist, the channel lost a row, and the top's output queue SRAM then stood 37.8 um from the partition, under the 40 um channel.
+Utilization is judged at placement, after the placement's repairs and with the spare groups placed, and must be 52.0% at most. The floorplan check also fails below 49.0%: with the outline kept, a placement that far below the target would mean a gross loss of logic, 106,000 um2 of cells, more than any unit of the top holds. A smaller loss, such as a lane, passes this bound, and the equivalence proofs and the testbench are what catch it. The spare groups of release 1.2 raised the placement from 52.1% to 53.3% on the same outline. Release 1.3 recovers area from the logic and keeps the groups' rule. It places at 52.5%, and release 1.3.2, whose second pass of spare groups adds six groups to the top (Spare cells), at 52.6%. Release 1.4, with the calibration write registers off the reset, places at 52.55%, so the bound is missed by about half a point and stands as an open item of the floorplan check. The figures, the causes found and the attempts are in ``runs/area_recovery.rst``. The partition keeps release 1.2's window channel of 368.4 um and so its outline: sized from release 1.3's smaller netlist, the channel lost a row, and the top's output queue SRAM then stood 37.8 um from the partition, under the 40 um channel.
 
 The data flow runs up the west side, across the middle and out at the east.
 

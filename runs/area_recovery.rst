@@ -201,3 +201,8 @@ Release 1.3.2 keeps release 1.3's logic and adds a second pass of spare groups a
      - 53.73%
 
 The routed top came out 103 um2 smaller than release 1.3's in spite of the new groups, since the repairs after placement added less. Utilization at placement misses the 52.0% bound by 0.58 points, about 20,500 um2, and the open item in ``signoff/pending`` gives the new figure.
+
+Release 1.4: calibration write registers off the reset
+------------------------------------------------------
+
+Release 1.4 changes the input unit, the output port and the lanes (``runs/release_1_4.rst``). The parser gained a few cells, and the 70 registers of the two lanes' calibration writes lost their reset, which maps them to smaller flip-flops. In a working build at commit ``e50cc83`` the top placed at 52.55% over the L and routed at 427,621 um2, 2,539 um2 less than release 1.3.2, with 80 spare groups and the worst reach at 135.9 um (``runs/area_tables/release_1_4_svendborg_aoi.rst``). The partition's netlist and layout are those of release 1.3.2. Utilization at placement still misses the 52.0% bound, and the open item in ``signoff/pending`` gives the new figure.

@@ -79,3 +79,8 @@ Release runs on this machine
    PASS views svendborg_aoi: 12 files in build/views/svendborg_aoi, commit a2aa37b76e, 7 s
 
 CI (``.ci/run`` with an empty HOME, six threads, beside the top's release run) passed on ``a2aa37b`` in 6 minutes. These runs were not made from a separate clean clone, as the releases 1.0 to 1.1.1 were, and no tag was set for them: the next release from a clean checkout should repeat them. Not run here: ``make own-checks-faults`` and the stricter antenna deck, whose last runs were on the identical layouts of release 1.1.1.
+
+Release 1.4 on an AMD EPYC build machine
+----------------------------------------
+
+Release 1.4's RTL and bench give a new draw. In the whole sign-off of the top in a working build at commit ``57b7bd6``, on a build machine with 15 cores of an AMD EPYC, the check's proofs showed five drawn mutants and one control mutant equivalent and replaced them (``mutants/mutants.csv``): the constant of edge extraction's subtraction, ``!second_beat_q`` in ``head_pop``, the soft reset header's condition in the parser's read address, a bit of ``arrived_lw_prior`` in the staging order and the ``bit_in_word`` constant, with ``run_index`` never reset in the control set. Two of them, the subtraction's constant and ``bit_in_word``, had stayed undecided on the machine of releases 1.3 to 1.3.3. The top caught 26 of 30 drawn mutants and 16 of 20 control mutants, at the bar, and the check ended 932 s into that run.
