@@ -121,7 +121,7 @@ The partition's LEF and Liberty are the ones that its flow wrote, one corner per
 Known weaknesses
 ----------------
 
-``signoff/pending`` holds one row, the floorplan check's utilization: the top places at 52.55% over the L-shaped core against at most 52.0%. These weaknesses remain.
+``signoff/pending`` holds two rows: the floorplan check's utilization, since the top places at 52.55% over the L-shaped core against at most 52.0%, and the top's mutant check, whose count falls to 25 of 30 when a proof ends undecided under load. These weaknesses remain.
 
 - The top's main bench catches 26 of its 30 drawn mutants on the build machine of release 1.4, at the bar of 26, and caught 23 or 24 on the machines of releases 1.1.1 to 1.3.3: equivalent mutants are proved only where their proofs finish within the sign-off's processor limit (run record of the mutant proofs). The partition catches 26 of 30. A partition survivor that a legal input reaches, ``free_q`` of map word 13 stuck at 1, is caught only by the free_word run of ``make bench`` (the testbench notes).
 - The worst 512-run tracker pair takes 1,024 cycles by the line's count and 1,025 to 1,026 from one line's end to the next, since the load cycle between lines is in neither line's count (design review, T1). At the sensor's 1,178-cycle line period no overrun follows.
