@@ -145,9 +145,11 @@ figure = "core_power_mw"
 value = "power_mw - pad_power_mw"
 max = 57.5
 
-# the host past four outstanding reads, and the crossing FIFO filled with
-# clk_core stopped; counts in the bench's checks but not at a release
+# the host past four outstanding reads, the crossing FIFO filled with
+# clk_core stopped, short frames back to back, the output port through soft
+# resets, frames in scan shift and soft resets at the host's least spacing;
+# counts in the bench's checks but not at a release
 [[extra_bench]]
 top = "tb_overload"
 files = ["tb/tb_overload.sv"]
-plusargs = ["+test=reply_flood", "+test=fifo_overflow"]
+plusargs = ["+test=reply_flood", "+test=fifo_overflow", "+test=short_lines", "+test=short_writes", "+test=soft_reset_port", "+test=shift_frames", "+test=soft_reset_spacing"]

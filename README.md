@@ -8,10 +8,10 @@ Svendborg-AOI is a 3D copper-profile design-rule checker for laser-triangulation
 
 Release 1.4 is the current release. It is a new layout of both levels from RTL that mends four defects found at the ports of release 1.3.3, with the `status[3]` change of the metal-only fix of release 1.3.3 made part of the RTL (`runs/release_1_4.rst`):
 
-- the frame parser reads the crossing FIFO in every cycle, so frames of a few words back to back at the sensor's full rate no longer overflow it and lose later frames;
-- a soft reset clears `out_valid` and `out_data` on the next falling edge of `clk_out`, never at a rising edge, where the host samples them;
-- the bank select, address and data registers of a calibration write have no reset, so a chip reset at any phase loses at most the word in flight;
-- every function-mode assertion is held off in scan shift.
+- The frame parser reads the crossing FIFO in every cycle, so frames of a few words back to back at the sensor's full rate no longer overflow it and lose later frames.
+- A soft reset clears `out_valid` and `out_data` on the next falling edge of `clk_out`, never at a rising edge, where the host samples them.
+- The bank select, address and data registers of a calibration write have no reset, so a chip reset at any phase loses at most the word in flight.
+- Every function-mode assertion is held off in scan shift.
 
 The Interface manual and the plan were made exact in the places where a reader had to guess, and the changed plan was reviewed again (design review W1 to W14). Release 1.4 was made in a clean clone on an empty build folder. Both levels gave SIGNOFF PASS with the release bars, the top's mutant check among them (26 of 30), and every own check passed. The stricter antenna deck found no marker in the top's GDS. The floorplan check's utilization stays open: the design places at 52.55% over the L-shaped core with every spare group in place, against the statement of work's 52.0%, which stands in `signoff/pending` with its figure and cause after the attempts that the area record lists. The top's mutant check also keeps a `tool:` row there, since CI beside the release run, on the same machine, left one equivalent mutant undecided and caught 25 of 30. CI (`.ci/run`, empty HOME) failed on `e50cc83` on its mutant check alone, run beside the release run before that row was restored.
 
