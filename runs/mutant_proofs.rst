@@ -86,3 +86,5 @@ Release 1.4 on an AMD EPYC build machine
 Release 1.4's RTL and bench give a new draw. In the whole sign-off of the top in a working build at commit ``57b7bd6``, on a build machine with 15 cores of an AMD EPYC, the check's proofs showed five drawn mutants and one control mutant equivalent and replaced them (``mutants/mutants.csv``): the constant of edge extraction's subtraction, ``!second_beat_q`` in ``head_pop``, the soft reset header's condition in the parser's read address, a bit of ``arrived_lw_prior`` in the staging order and the ``bit_in_word`` constant, with ``run_index`` never reset in the control set. Two of them, the subtraction's constant and ``bit_in_word``, had stayed undecided on the machine of releases 1.3 to 1.3.3. The top caught 26 of 30 drawn mutants and 16 of 20 control mutants, at the bar, and the check ended 932 s into that run.
 
 CI on commit ``e50cc83``, run beside the release run of release 1.4 with four threads and an empty HOME, failed its mutant check alone: the proof of mutant 10 ended at its limit of 8 frames (``Reached limit on the number of timeframes (8)``), so the mutant stayed a survivor and the top caught 25 of 30 against 26. The same proof had shown the mutant equivalent in the working build's whole sign-off on the same machine. The count therefore still depends on the load on the build machine, and the ``tool:`` row for the top's mutant check stands in ``signoff/pending`` again.
+
+CI on commit ``23f956e``, beside a coverage and mutant run of the working build, again caught 25 of 30 and passed with the check open under the ``tool:`` row. CI on commit ``62d7ad0``, alone on the machine with eight threads, caught 26 of 30 and passed with the check passing.
