@@ -152,31 +152,51 @@ module tb_overload;
   logic [15:0] high_beat = 16'd0;
   int          ready_low_edges = 0;
 
+  // set only by the soft reset run, which may see records cut
+  bit          quiet_due = 1'b0;
+  bit          cut_allowed = 1'b0;
+  int          soft_resets_seen = 0;
+  int          records_cut = 0;
+
+  task automatic host_sample(input logic valid, input logic [15:0] data);
+    if (valid === 1'b1) begin
+      if (quiet_due) begin
+        miss($sformatf("out_valid high at a rising clk_out edge in soft reset %0d", soft_resets_seen));
+      end
+      if (^data === 1'bx) begin
+        miss("out_data unknown while out_valid is high");
+      end
+      if (!half) begin
+        // a record can start up to three clk_out cycles after host_ready
+        // falls, and its first beat is sampled an edge later
+        if (ready_low_edges > 4) begin
+          miss("a record started with host_ready low");
+        end
+        high_beat = data;
+        half = 1'b1;
+      end else begin
+        half = 1'b0;
+        take({high_beat, data});
+      end
+    end else if (valid !== 1'b0) begin
+      miss("out_valid unknown");
+    end else if (half) begin
+      if (!cut_allowed) begin
+        miss("a record stopped after its first beat");
+      end
+      records_cut++;
+      half = 1'b0;
+      if (expect_value.size() != 0) begin
+        void'(expect_value.pop_front());
+        void'(expect_mask.pop_front());
+      end
+    end
+  endtask
+
   always @(posedge clk_out) begin
     if (capture_on) begin
       ready_low_edges = host_ready ? 0 : ready_low_edges + 1;
-      if (out_valid === 1'b1) begin
-        if (^out_data === 1'bx) begin
-          miss("out_data unknown while out_valid is high");
-        end
-        if (!half) begin
-          // a record can start up to three clk_out cycles after host_ready
-          // falls, and its first beat is sampled an edge later
-          if (ready_low_edges > 4) begin
-            miss("a record started with host_ready low");
-          end
-          high_beat = out_data;
-          half = 1'b1;
-        end else begin
-          half = 1'b0;
-          take({high_beat, out_data});
-        end
-      end else if (out_valid !== 1'b0) begin
-        miss("out_valid unknown");
-      end else if (half) begin
-        miss("a record stopped after its first beat");
-        half = 1'b0;
-      end
+      host_sample(out_valid, out_data);
     end
   end
 
@@ -605,13 +625,9 @@ module tb_overload;
   logic [15:0] board_data = 16'd0;
   logic        board_ready = 1'b0;
   bit          in_soft_reset = 1'b0;
-  bit          quiet_due = 1'b0;
-  bit          cut_allowed = 1'b0;
-  int          soft_resets_seen = 0;
   int          resets_on_record = 0;
   int          resets_rising = 0;
   int          rising_changes = 0;
-  int          records_cut = 0;
   string       first_change = "";
 
   always @(negedge clk_core) begin
@@ -627,36 +643,6 @@ module tb_overload;
       board_edge();
     end
   end
-
-  task automatic host_sample(input logic valid, input logic [15:0] data);
-    if (valid === 1'b1) begin
-      if (quiet_due) begin
-        miss($sformatf("out_valid high at a rising clk_out edge in soft reset %0d", soft_resets_seen));
-      end
-      if (^data === 1'bx) begin
-        miss("out_data unknown while out_valid is high");
-      end
-      if (!half) begin
-        high_beat = data;
-        half = 1'b1;
-      end else begin
-        half = 1'b0;
-        take({high_beat, data});
-      end
-    end else if (valid !== 1'b0) begin
-      miss("out_valid unknown");
-    end else if (half) begin
-      if (!cut_allowed) begin
-        miss("a record stopped after its first beat");
-      end
-      records_cut++;
-      half = 1'b0;
-      if (expect_value.size() != 0) begin
-        void'(expect_value.pop_front());
-        void'(expect_mask.pop_front());
-      end
-    end
-  endtask
 
   task automatic board_edge();
     bit rising;
