@@ -54,7 +54,7 @@ Releases 1.0 to 1.3.3 build from their commits as before and were not rebuilt fo
 | Die area | 7.45e6 um2 | 7.377e6 um2 (2,716 um square) | 7.377e6 um2 | sign-off `goals` |
 | Utilization over the L-shaped core at placement, spares and SRAMs counted | 52.0% at most | 52.55% (open, pending) | 52.58% (open, pending) | floorplan check (1.4: working build at `e50cc83`'s sources, final DEF equal to the release run's) |
 | Utilization over the L when routed, every cell but fill and decap |  | 53.65% | 53.73% | area tables (`runs/area_tables/`; 1.4: working build, final DEF equal to the release run's) |
-| Notch free of cells, macros, grid and routing | empty | empty | empty | floorplan check |
+| Notch free of cells, macros, grid and routing | empty | empty | empty | floorplan check (1.4: working build, as above) |
 | Standard cells at synthesis, estimate | about 31,000 | 33,285 (16,213 partition, 17,072 top) | 33,400 (17,187 top from the patched RTL) | sign-off `size` |
 | Mutants caught by the main bench, top / partition | 26 of 30 drawn, 14 of 20 control | 26 and 16 / 26 and 18 | 24 and 16 (pending) / 26 and 18 | sign-off `mutants` |
 | Coverage, lines and branches | 90% | 99.6% and 99.3% (top), 100% (partition) | 99.6% and 99.1% (top, patched RTL), 100% (partition) | sign-off `coverage` |
