@@ -90,7 +90,7 @@ What failed or went unchecked
 -----------------------------
 
 - The first whole sign-off of the partition on the changed RTL failed its gate-level check in all 24 runs: the output port's assertion, in its ``$past`` form with the pad registers now on the chip reset alone, failed at the first clock edge of the runs that start with every register at one, where ``core_sync_n`` is still high and ``$past`` has no history. A Verilator build of the main bench with unique initialization showed the same failure in the resets run and none with the forward form, which then passed every gate-level run. ``make bench`` builds without that initialization and did not see it.
-- CI in a clean clone of ``e50cc83``, run beside the release run with four threads, failed its mutant check alone (25 of 30, mutant 10's proof at its frame limit), which put the top's ``tool:`` row back in ``signoff/pending`` (``runs/mutant_proofs.rst``). CI passed on ``23f956e`` with the check open under that row (25 of 30, beside another sign-off run) and on ``62d7ad0`` alone on the machine with the check passing (26 of 30).
+- CI in a clean clone of ``e50cc83``, run beside the release run with four threads, failed its mutant check alone (25 of 30, mutant 10's proof at its frame limit), which put the top's ``tool:`` row back in ``signoff/pending`` (``runs/mutant_proofs.rst``). CI passed on ``23f956e`` with the check open under that row (25 of 30, beside another sign-off run) and on ``62d7ad0`` and ``547c676`` alone on the machine with the check passing (26 of 30).
 - The four mends were not laid out as an ECO on release 1.3.3's routed top: the parser's change is logic throughout the input unit, so both levels were laid out afresh from the changed RTL.
 - Releases 1.0 to 1.3.3 were not rebuilt. The metal-only fix's rules in ``eco/`` were not run at this commit, since they build only at the commits that ``eco/README.rst`` names.
 - The design review's cases W4 and W5 were worked from the plan and the RTL; no run measures which short lines the tracker discards (design review W4).

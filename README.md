@@ -13,7 +13,7 @@ Release 1.4 is the current release. It is a new layout of both levels from RTL t
 - The bank select, address and data registers of a calibration write have no reset, so a chip reset at any phase loses at most the word in flight.
 - Every function-mode assertion is held off in scan shift.
 
-The Interface manual and the plan were made exact in the places where a reader had to guess, and the changed plan was reviewed again (design review W1 to W14). Release 1.4 was made in a clean clone on an empty build folder. Both levels gave SIGNOFF PASS with the release bars, the top's mutant check among them (26 of 30), and every own check passed. The stricter antenna deck found no marker in the top's GDS. The floorplan check's utilization stays open: the design places at 52.55% over the L-shaped core with every spare group in place, against the statement of work's 52.0%, which stands in `signoff/pending` with its figure and cause after the attempts that the area record lists. The top's mutant check also keeps a `tool:` row there, since CI beside the release run, on the same machine, left one equivalent mutant undecided and caught 25 of 30. CI (`.ci/run`, empty HOME) passed on commit `62d7ad0` on the idle machine, with the top's mutant check at 26 of 30. On `e50cc83`, beside the release run, it had failed on that check alone (25 of 30), and on `23f956e`, beside another sign-off run, it passed with the check open under its `tool:` row.
+The Interface manual and the plan were made exact in the places where a reader had to guess, and the changed plan was reviewed again (design review W1 to W14). Release 1.4 was made in a clean clone on an empty build folder. Both levels gave SIGNOFF PASS with the release bars, the top's mutant check among them (26 of 30), and every own check passed. The stricter antenna deck found no marker in the top's GDS. The floorplan check's utilization stays open: the design places at 52.55% over the L-shaped core with every spare group in place, against the statement of work's 52.0%, which stands in `signoff/pending` with its figure and cause after the attempts that the area record lists. The top's mutant check also keeps a `tool:` row there, since CI beside the release run, on the same machine, left one equivalent mutant undecided and caught 25 of 30. CI (`.ci/run`, empty HOME) passed on commit `547c676` on the idle machine, with the top's mutant check at 26 of 30, as it did on `62d7ad0`. On `e50cc83`, beside the release run, it had failed on that check alone (25 of 30), and on `23f956e`, beside another sign-off run, it passed with the check open under its `tool:` row.
 
 **Closed in release 1.4 (release run):** sign-off at both levels, with timing in both modes at every corner, DRC, LVS and antennas, coverage and mutants; flat timing, clock insertion, port budgets and the board timing sheet, IR drop in both modes, the four-state run, scan shift through every chain, the pad list, the die and its notch, the spare check, and both power goals of release 1.1. **Open:** utilization at placement (52.55% against at most 52.0%, pending), and the top's mutant count under load (pending, `tool:`).
 
