@@ -42,15 +42,19 @@ export CAP_MARGIN = 40
 export FOOTPRINT_TCL = $(FLOW_LEVEL_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_LEVEL_DIR)/fastroute.tcl
-export CORE_RING_WIDTH = 15.0
-export CORE_RING_SPACING = 2.0
+# The ring's sides on TopMetal2 run the core's length side by side, so the kit's
+# recommended rule TM2.bR asks 5 um between them. With 14 um sides the ring's
+# band of 37 um leaves 2.28 um to the north pad row's TopMetal1 (TM1.b: 1.64 um);
+# 15 um sides left 0.28 um.
+export CORE_RING_WIDTH = 14.0
+export CORE_RING_SPACING = 5.0
 export CORE_RING_OFFSET = 4.0
 export MACRO_PLACEMENT_TCL = $(FLOW_LEVEL_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = 10 10
 export MACRO_CHANNEL = 40
 export TAPCELL_TCL = $(FLOW_LEVEL_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_LEVEL_DIR)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_LEVEL_DIR)/pdn_bond_pads.tcl
+export POST_PDN_TCL = $(FLOW_LEVEL_DIR)/pdn_pad_vias.tcl
 export MESH_WIDTH = 10.0
 export MESH_PITCH = 40.0
 

@@ -51,6 +51,81 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+# A pad's strap ends on the ring side that faces its pad. Where pdngen runs one
+# on across the core to the ring's far side (with 15 um ring sides 5 um apart it
+# drew a VDD strap from the east pads just inside the core's south edge, 4.85 um
+# beside the VSS ring, against TM2.bR), the strap is cut back to the ring side at
+# its pad, and the vias onto it across the core go with it. The log gives the
+# count; the present ring draws no such strap.
+set ring_far [dict create VSS [expr {round($ring_offset * $dbu)}] \
+  VDD [expr {round(($ring_offset + $ring_width + $ring_spacing) * $dbu)}]]
+set band_dbu [expr {round($band * $dbu)}]
+set cut_back 0
+foreach net_name {VDD VSS} {
+  set far [dict get $ring_far $net_name]
+  set removed_spans {}
+  set strap_layers {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$wire getWires] {
+      if {[$sbox isVia] || [$sbox getWireShapeType] ne "STRIPE"} {
+        continue
+      }
+      lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] x0 y0 x1 y1
+      set layer [$sbox getTechLayer]
+      if {$x1 - $x0 > $y1 - $y0 && $x0 < [$core xMin] && $x1 > [$core xMax]} {
+        if {$x1 > [$core xMax] + $band_dbu && $x0 >= [$core xMin] - $band_dbu} {
+          set kept [list [expr {[$core xMax] + $far}] $y0 $x1 $y1]
+          lappend removed_spans [list $x0 $y0 [expr {[$core xMax] + $far}] $y1]
+        } elseif {$x0 < [$core xMin] - $band_dbu && $x1 <= [$core xMax] + $band_dbu} {
+          set kept [list $x0 $y0 [expr {[$core xMin] - $far}] $y1]
+          lappend removed_spans [list [expr {[$core xMin] - $far}] $y0 $x1 $y1]
+        } else {
+          continue
+        }
+      } elseif {$y1 - $y0 > $x1 - $x0 && $y0 < [$core yMin] && $y1 > [$core yMax]} {
+        if {$y1 > [$core yMax] + $band_dbu && $y0 >= [$core yMin] - $band_dbu} {
+          set kept [list $x0 [expr {[$core yMax] + $far}] $x1 $y1]
+          lappend removed_spans [list $x0 $y0 $x1 [expr {[$core yMax] + $far}]]
+        } elseif {$y0 < [$core yMin] - $band_dbu && $y1 <= [$core yMax] + $band_dbu} {
+          set kept [list $x0 $y0 $x1 [expr {[$core yMin] - $far}]]
+          lappend removed_spans [list $x0 [expr {[$core yMin] - $far}] $x1 $y1]
+        } else {
+          continue
+        }
+      } else {
+        continue
+      }
+      odb::dbSBox_create $wire $layer {*}$kept STRIPE
+      odb::dbSBox_destroy $sbox
+      lappend strap_layers [$layer getName]
+      incr cut_back
+    }
+  }
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$wire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      # only the vias onto the strap's own metal: the rails' stacks below it stay
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getTechVia]
+      }
+      if {[[$via getTopLayer] getName] ni $strap_layers && [[$via getBottomLayer] getName] ni $strap_layers} {
+        continue
+      }
+      foreach span $removed_spans {
+        lassign $span x0 y0 x1 y1
+        if {[$sbox xMax] > $x0 && [$sbox xMin] < $x1 && [$sbox yMax] > $y0 && [$sbox yMin] < $y1} {
+          odb::dbSBox_destroy $sbox
+          break
+        }
+      }
+    }
+  }
+}
+puts "pad straps cut back to the ring: $cut_back"
+
 # ring to the L: what lies beyond the notch goes, and the ring runs along the notch's two edges inside
 # the core; VSS is the inner ring, as pdngen starts with ground
 set tech [ord::get_db_tech]

@@ -49,7 +49,7 @@ svendborg_aoi_config_before = sed -n '/^\# $(1)$$$$/q;p' $(SVENDBORG_CONFIG)
 
 $(eval $(call content_stamp,$(SVENDBORG)/floorplan.stamp,$(SVENDBORG)/synth.v $(SVENDBORG)/die_size.mk \
   $(svendborg_aoi_FLOW_SDC) $(SVENDBORG_PARTITION) $(wildcard flow/common/*.tcl) \
-  $(addprefix flow/svendborg_aoi/,floorplan.tcl pad.tcl macro_place.tcl rows.tcl pdn.tcl pdn_bond_pads.tcl fastroute.tcl scan_swap.tcl),\
+  $(addprefix flow/svendborg_aoi/,floorplan.tcl pad.tcl macro_place.tcl rows.tcl pdn.tcl pdn_pad_vias.tcl fastroute.tcl scan_swap.tcl),\
   $(call svendborg_aoi_config_before,placement)))
 $(eval $(call content_stamp,$(SVENDBORG)/place.stamp,flow/svendborg_aoi/regions.tcl flow/svendborg_aoi/scan.tcl flow/common/spares.tcl flow/common/spares_complete.tcl flow/common/spares.mk,\
   $(call svendborg_aoi_config_before,clock tree)))
