@@ -66,6 +66,27 @@ def tighten_clock(args):
     print(f"{args.clock} at {args.period} ns")
 
 
+def top_metal(args):
+    """A grid via array again, 0.5 um off its place, and two 15 um TopMetal2 lines 2 um apart over 200 um
+    in the notch, which is empty on every layer."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(args.gds)
+    top = layout.cell(args.top)
+    vias = [inst for inst in top.each_inst() if inst.cell.name.startswith(args.via_prefix)]
+    if not vias:
+        sys.exit(f"no instance of a {args.via_prefix}* cell in {args.top}")
+    shifted = db.DCplxTrans(0.5, 0.5) * vias[0].dcplx_trans
+    top.insert(db.DCellInstArray(vias[0].cell_index, shifted))
+    x0, y0 = args.at
+    metal = layout.layer(134, 0)
+    top.shapes(metal).insert(db.DBox(x0, y0, x0 + 200.0, y0 + 15.0))
+    top.shapes(metal).insert(db.DBox(x0, y0 + 17.0, x0 + 200.0, y0 + 32.0))
+    layout.write(args.out)
+    print(f"{vias[0].cell.name} again at {shifted.disp}; two TopMetal2 lines 2 um apart from ({x0}, {y0})")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -88,10 +109,16 @@ def main():
     clock.add_argument("--clock", required=True)
     clock.add_argument("--period", required=True)
     clock.add_argument("--out", required=True)
+    metal = commands.add_parser("top-metal", help="plant TopVia2 and TopMetal2 spacing faults in a GDS")
+    metal.add_argument("--gds", required=True)
+    metal.add_argument("--top", required=True)
+    metal.add_argument("--via-prefix", default="VIA_via6_7_")
+    metal.add_argument("--at", nargs=2, type=float, required=True, help="the lines' lower left corner, um")
+    metal.add_argument("--out", required=True)
     args = parser.parse_args()
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     {"cut-chain": cut_chain, "free-reset": free_reset, "swap-pads": swap_pads,
-     "tighten-clock": tighten_clock}[args.command](args)
+     "tighten-clock": tighten_clock, "top-metal": top_metal}[args.command](args)
 
 
 if __name__ == "__main__":

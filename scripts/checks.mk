@@ -257,6 +257,32 @@ padlist-cases:
 
 own-checks-faults: padlist-cases
 
+# top-metal rules of the chip's GDS that the sign-off's DRC leaves unseen:
+# TopVia2 inside the pad cells, and TM2.bR, which the kit's deck does not find
+# (scripts/top_metal_rules.py)
+
+TOP_METAL_GDS ?= $(BUILD)/svendborg_aoi/final.gds
+top_metal_rules = $(PYTHON) scripts/top_metal_rules.py --gds $(1) --top svendborg_aoi
+
+.PHONY: top-metal-rules fault-top-metal-rules
+top-metal-rules: $(TOP_METAL_GDS)
+	$(call top_metal_rules,$(TOP_METAL_GDS))
+
+own-checks: top-metal-rules
+
+# a grid via array again, 0.5 um off its place, and two wide TopMetal2 lines
+# 2 um apart in the notch: each of the three rules must fail
+fault-top-metal-rules:
+	@mkdir -p $(FAULT_DIR)
+	$(PYTHON) scripts/bad_inputs.py top-metal --gds $(TOP_METAL_GDS) --top svendborg_aoi \
+	  --at $$(sed -n 's/^export NOTCH_AREA = //p' $(BUILD)/svendborg_aoi/die_size.mk | awk '{ print $$1 + 50, $$2 + 50 }') \
+	  --out $(FAULT_DIR)/top_metal.gds
+	@$(call expect_failure,top-metal-tv2a,$(call top_metal_rules,$(FAULT_DIR)/top_metal.gds),rule TV2.a [1-9])
+	@$(call expect_failure,top-metal-tv2b,$(call top_metal_rules,$(FAULT_DIR)/top_metal.gds),rule TV2.b [1-9])
+	@$(call expect_failure,top-metal-tm2br,$(call top_metal_rules,$(FAULT_DIR)/top_metal.gds),rule TM2.bR [1-9])
+
+own-checks-faults: fault-top-metal-rules
+
 # board timing sheet, from the function and shift sessions at both corners
 
 TIMING_SHEET ?= doc/timing_sheet.rst
