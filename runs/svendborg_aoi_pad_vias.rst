@@ -19,7 +19,7 @@ The markers stood in twelve square clusters, one in each bond pad of the core su
 
 The via cell is the grid's: a 70 x 70 um array of 35 x 35 TopVia2 cuts at a 1.96 um pitch. Twelve of them hold 14,700 cuts, against the two rules' 14,748 markers. The Pad.gR markers stand at the same arrays' edges. The grid script's last step defines a grid of the existing supply shapes and joins TopMetal1 to TopMetal2 wherever they overlap, to reach the ring pieces that the script cuts around the notch. The bond pad of a supply pad lies on that supply and carries its pin on both TopMetal1 and TopMetal2, so the step also joined the bond pad's two metals under its opening. The seal ring, the fill and the bond pad cell itself were ruled out: the arrays are the grid's own via cell, which the routed DEF lists as six special-net vias of each supply, and the bond pad's own cuts lie in its kit cell, which the sign-off counts as a black box where it meets its I/O cell.
 
-A first fix in the grid script found no via to take out, because the flow's grid step runs the grid generator once more after the script has been read. The vias are therefore taken out in a hook that runs after that step (``flow/svendborg_aoi/pdn_bond_pads.tcl``), which removes every grid via inside a bond pad's outline and logs the count. The bond pad joins its own metals, so no connection is lost.
+A first fix in the grid script found no via to take out, because the flow's grid step runs the grid generator once more after the script has been read. The vias are therefore taken out in a hook that runs after that step (``flow/svendborg_aoi/pdn_bond_pads.tcl`` at that commit; the same hook, ``flow/svendborg_aoi/pdn_pad_vias.tcl``, now also clears the supply I/O cells, ``runs/svendborg_aoi_top_metal.rst``), which removes every grid via inside a bond pad's outline and logs the count. The bond pad joins its own metals, so no connection is lost.
 
 .. code-block:: text
 
