@@ -13,18 +13,18 @@ aoi_tracker,synth_cells,16213
 aoi_tracker,timed_endpoints,22622
 aoi_tracker,wire_length_um,1.38286e+06
 svendborg_aoi,bench_line_cycles,853
-svendborg_aoi,cell_area_um2,427621
+svendborg_aoi,cell_area_um2,427696
 svendborg_aoi,core_area_um2,3.98338e+06
-svendborg_aoi,core_power_mw,36.4477
+svendborg_aoi,core_power_mw,36.3483
 svendborg_aoi,die_area_um2,7.37666e+06
 svendborg_aoi,excepted_endpoints,12567
 svendborg_aoi,exceptions,27
-svendborg_aoi,hold_slack_ns,0.060137
+svendborg_aoi,hold_slack_ns,0.062344
 svendborg_aoi,max_delays_ns,33
 svendborg_aoi,multicycles,1
 svendborg_aoi,period_ns,8.695
-svendborg_aoi,power_mw,108.338
-svendborg_aoi,setup_slack_ns,0.357238
+svendborg_aoi,power_mw,108.24
+svendborg_aoi,setup_slack_ns,0.460362
 svendborg_aoi,synth_cells,17072
-svendborg_aoi,timed_endpoints,20145
-svendborg_aoi,wire_length_um,1.67443e+06
+svendborg_aoi,timed_endpoints,20141
+svendborg_aoi,wire_length_um,1.63501e+06
