@@ -635,7 +635,7 @@ The top's netlist leads with the same types (``a22oi_1`` 3,161, ``inv_1`` 2,461,
 
 Every register must have a group within 150 um, measured in a straight line between the register's centre and the middle of the group, which is what the project's spare check holds each final layout to. The wires of a fix run along the axes, up to 1.4 times that distance, so a gate taken at the limit adds about 0.2 to 0.3 ns at the slow corner on each new wire, which a path into a sticky flag or a counter can afford but a path near the clock period cannot. The groups are placed from a first, rough global placement, before the placement proper. The core is cut into square tiles of 180 um, so every point of a tile lies within 127 um of the tile's middle. Each tile that holds free rows and registers of the rough placement gets a group at the middle of its free rows, and one more for every 400 of its registers, at their middle, so the groups follow the logic's density. A register of a pad fence is counted at the nearest point of its fence, where the placement proper puts it. A tile with less than 5% of its area in free rows gets no group, since its registers lie within reach of a neighbor's. The extra groups fall in the top, where tiles of edge extraction and of the input FIFO hold more than 400 registers; in the partition no tile holds that many.
 
-The placement proper then moves registers away from where the rough placement had them. With release 1.3's netlist the first rule gave the top 74 groups, and 30 registers of the rule checker's records ended up to 188 um from a group, most of them in the 40 um channel between the output queue's SRAM and the core's east edge, where the edge band bars spares. So from release 1.3.2 a second pass follows the placement proper at both levels. Once it has placed the cells and made its repairs, and before legalisation, it measures every flip-flop against the middles of the groups there. The flip-flop farthest from any group, if beyond 135 um, draws a new group at the middle of the flip-flops beyond 135 um within 135 um of it. Where that middle is taken, the group moves to the nearest point that has 20 um of free row, and its cells then take the free sites nearest that point one by one, as in the first rule, so they gather in a few rows there. A flip-flop draws one group at most. One that no free point brings nearer (one inside that channel) keeps the distance it has. The pass stops the layout where such a distance exceeds 145 um, where it finds no group or no flip-flop, or after 40 groups, and it reports the flip-flops that it measured and the farthest distance. The 15 um below the check's 150 um is for the cells that legalisation and the clock tree's repairs still move. The flip-flops at the stop's edge have 5 um, and the spare check on the final layout is what holds them. The pass gives the same mix and numbers its groups on from the first rule's. It takes the cells in the database's order, so a layout repeats exactly at a fixed thread count. Where the first rule already reaches every flip-flop within 135 um it adds nothing, as in the partition. In release 1.3.2 it adds six groups to the top (80 in all), the farthest flip-flop stands 140.6 um from a group before legalisation and 139.3 um on the final layout, and utilization at placement, which counts every group, rises from 52.51% to 52.58%.
+The placement proper then moves registers away from where the rough placement had them. With release 1.3's netlist the first rule gave the top 74 groups, and 30 registers of the rule checker's records ended up to 188 um from a group, most of them in the 40 um channel between the output queue's SRAM and the core's east edge, where the edge band bars spares. So from release 1.3.2 a second pass follows the placement proper at both levels. Once it has placed the cells and made its repairs, and before legalisation, it measures every flip-flop against the middles of the groups there. The flip-flop farthest from any group, if beyond 135 um, draws a new group at the middle of the flip-flops beyond 135 um within 135 um of it. Where that middle is taken, the group moves to the nearest point that has 20 um of free row, and its cells then take the free sites nearest that point one by one, as in the first rule, so they gather in a few rows there. A flip-flop draws one group at most. One that no free point brings nearer (one inside that channel) keeps the distance it has. The pass stops the layout where such a distance exceeds 145 um, where it finds no group or no flip-flop, or after 40 groups, and it reports the flip-flops that it measured and the farthest distance. The 15 um below the check's 150 um is for the cells that legalisation and the clock tree's repairs still move. The flip-flops at the stop's edge have 5 um, and the spare check on the final layout is what holds them. The pass gives the same mix and numbers its groups on from the first rule's. It takes the cells in the database's order, so a layout repeats exactly at a fixed thread count. Where the first rule already reaches every flip-flop within 135 um it adds nothing, as in the partition. In release 1.3.2 it adds six groups to the top (80 in all), the farthest flip-flop stands 140.6 um from a group before legalisation and 139.3 um on the final layout, and utilization at placement, which counts every group, rises from 52.51% to 52.58%. In release 1.4.1 it adds seven (81 in all), and the farthest flip-flop stands 135.6 um from a group on the final layout.
 
 Groups stand in free rows only, out of the macros' halos, the partition and the notch, and 10 um inside the rows' ends and the core's edge. In the top they also keep 60 um clear of the pad fences (40 um deep along the core's edge) and of the core's west and east edges, where the paths from the fences to the pads run with tight budgets. A first layout with groups against the east fence missed the output budget of ``out_data[3:0]`` by 0.17 to 0.33 ns at the flow's routed timing (``runs/spare_cells.rst``). The first rule's groups are fixed before the placement proper, so the placer, the repairs and the tree work around them. The second pass's groups are fixed before legalisation, which moves the cells that they cover. The utilization figures include them.
 

@@ -77,3 +77,6 @@ release_1_3_3,2026-12-23,aoi_tracker,sign-off release,0.644,0.000,0.063,0,0,4012
 release_1_3_3,2026-12-23,svendborg_aoi-eco,sign-off release,0.577,0.000,0.066,0,0,430160,2358f8e
 release_1_4,2026-12-24,aoi_tracker,sign-off release,0.644,0.000,0.063,0,0,401215,e50cc83
 release_1_4,2026-12-24,svendborg_aoi,sign-off release,0.357,0.000,0.060,0,0,427621,e50cc83
+top_metal_working,2026-12-24,svendborg_aoi,sign-off,0.460,0.000,0.062,0,0,427696,7bc0e99
+release_1_4_1,2026-12-24,aoi_tracker,sign-off release,0.644,0.000,0.063,0,0,401215,5fb411a
+release_1_4_1,2026-12-24,svendborg_aoi,sign-off release,0.460,0.000,0.062,0,0,427696,5fb411a

@@ -6,16 +6,22 @@ Svendborg-AOI is a 3D copper-profile design-rule checker for laser-triangulation
 
 ## Status
 
-Release 1.4 is the current release. It is a new layout of both levels from RTL that mends four defects found at the ports of release 1.3.3, with the `status[3]` change of the metal-only fix of release 1.3.3 made part of the RTL (`runs/release_1_4.rst`):
+Release 1.4.1 is the current release. It is a new layout of the chip top from release 1.4's RTL and partition, which mends three faults of the kit's layout rules in the top's GDS that the sign-off did not show (`runs/svendborg_aoi_top_metal.rst`, `runs/release_1_4_1.rst`):
+
+- TopVia2 arrays of the power grid stood over the six VDD I/O cells' own TopVia2 at a slightly different pitch, so that the cuts overlapped (TV2.a, TV2.b). The grid no longer places vias there; the cells join their metals themselves.
+- The core ring's TopMetal2 sides stood 2 um apart along the core's sides, against the kit's recommended 5 um beside lines wider than 5 um (TM2.bR). The ring now has 14 um sides 5 um apart.
+- The sign-off reads no via cut inside a pad cell, and the kit's TM2.bR finds no marker at all. An own check, `make top-metal-rules`, holds the whole GDS to these three rules and stands in for the sign-off there; it fails on release 1.4's GDS and on its planted fault, and passes on release 1.4.1's.
+
+Release 1.4 mended four defects found at the ports of release 1.3.3, with the `status[3]` change of the metal-only fix of release 1.3.3 made part of the RTL (`runs/release_1_4.rst`):
 
 - The frame parser reads the crossing FIFO in every cycle, so frames of a few words back to back at the sensor's full rate no longer overflow it and lose later frames.
 - A soft reset clears `out_valid` and `out_data` on the next falling edge of `clk_out`, never at a rising edge, where the host samples them.
 - The bank select, address and data registers of a calibration write have no reset, so a chip reset at any phase loses at most the word in flight.
 - Every function-mode assertion is held off in scan shift.
 
-The Interface manual and the plan were made exact in the places where a reader had to guess, and the changed plan was reviewed again (design review W1 to W14). Release 1.4 was made in a clean clone on an empty build folder. Both levels gave SIGNOFF PASS with the release bars, the top's mutant check among them (26 of 30), and every own check passed. The stricter antenna deck found no marker in the top's GDS. The floorplan check's utilization stays open: the design places at 52.55% over the L-shaped core with every spare group in place, against the statement of work's 52.0%, which stands in `signoff/pending` with its figure and cause after the attempts that the area record lists. The top's mutant check also keeps a `tool:` row there, since CI beside the release run, on the same machine, left one equivalent mutant undecided and caught 25 of 30. CI (`.ci/run`, empty HOME) passed on commit `547c676` on the idle machine, with the top's mutant check at 26 of 30, as it did on `62d7ad0`. On `e50cc83`, beside the release run, it had failed on that check alone (25 of 30), and on `23f956e`, beside another sign-off run, it passed with the check open under its `tool:` row.
+The Interface manual and the plan were made exact in the places where a reader had to guess, and the changed plan was reviewed again (design review W1 to W14). Release 1.4.1 was made in a clean clone of commit `5fb411a` on an empty build folder, beside one single-threaded KLayout deck and, for its first six minutes, a rebuild of the working top at eight threads. Both levels gave SIGNOFF PASS with the release bars, the top's mutant check among them (26 of 30), and every own check passed, the top-metal rules among them. The partition's layout is release 1.4's (same final DEF). The kit's main deck, with its top-metal tables on the whole GDS, and its main and maximal decks on windows cut around three supply I/O cells and the ring's south side, found no marker in the new top; the stricter antenna deck found none either. The floorplan check's utilization stays open: the design places at 52.52% over the L-shaped core with every spare group in place, against the statement of work's 52.0%, which stands in `signoff/pending` with its figure and cause after the attempts that the area record lists. The top's mutant check also keeps a `tool:` row there, since beside other runs on the same machine the check left one equivalent mutant undecided and caught 25 of 30 (CI beside release 1.4's run, and a working run of release 1.4.1's top beside two KLayout decks).
 
-**Closed in release 1.4 (release run):** sign-off at both levels, with timing in both modes at every corner, DRC, LVS and antennas, coverage and mutants; flat timing, clock insertion, port budgets and the board timing sheet, IR drop in both modes, the four-state run, scan shift through every chain, the pad list, the die and its notch, the spare check, and both power goals of release 1.1. **Open:** utilization at placement (52.55% against at most 52.0%, pending), and the top's mutant count under load (pending, `tool:`).
+**Closed in release 1.4.1 (release run):** sign-off at both levels, with timing in both modes at every corner, DRC, LVS and antennas, coverage and mutants; the top-metal rules that the sign-off leaves unseen (own check); flat timing, clock insertion, port budgets and the board timing sheet, IR drop in both modes, the four-state run, scan shift through every chain, the pad list, the die and its notch, the spare check, and both power goals of release 1.1. **Open:** utilization at placement (52.52% against at most 52.0%, pending), and the top's mutant count under load (pending, `tool:`).
 
 The releases and the commits that build them (the tags are not part of a clone):
 
@@ -30,37 +36,39 @@ The releases and the commits that build them (the tags are not part of a clone):
 | 1.3.2 | `bf961c1` | `runs/release_1_3_2.rst` |
 | 1.3.3 | `2358f8e` | `runs/release_1_3_3.rst` |
 | 1.4 | `e50cc83` | `runs/release_1_4.rst` |
+| 1.4.1 | `5fb411a` | `runs/release_1_4_1.rst` |
 
-Releases 1.0 to 1.3.3 build from their commits as before and were not rebuilt for release 1.4. The RTL was frozen at commit `d7874d7` and changed after the freeze for the tracker's read-ahead (`runs/tracker_read_ahead.rst`, design review T1 to T10), for the clock gates of release 1.1 (`runs/clock_gating.rst`, P1 to P8), for the area of release 1.3 (`runs/area_recovery.rst`, A1 to A9) and for the mends of release 1.4 (W1 to W14), each after a review of the changed plan.
+Releases 1.0 to 1.4 build from their commits as before and were not rebuilt for release 1.4.1. The RTL was frozen at commit `d7874d7` and changed after the freeze for the tracker's read-ahead (`runs/tracker_read_ahead.rst`, design review T1 to T10), for the clock gates of release 1.1 (`runs/clock_gating.rst`, P1 to P8), for the area of release 1.3 (`runs/area_recovery.rst`, A1 to A9) and for the mends of release 1.4 (W1 to W14), each after a review of the changed plan.
 
-| Target | Limit | 1.4 (release run, `e50cc83`) | 1.3.3 (release run, `2358f8e`) | From |
+| Target | Limit | 1.4.1 (release run, `5fb411a`) | 1.4 (release run, `e50cc83`) | From |
 |---|---|---|---|---|
 | Power on the workload, partition, typical corner | 29.6 mW (goal of 1.1) | 15.7 mW | 15.7 mW | partition sign-off `power` |
-| Power on the workload, chip less its pads | 57.5 mW (goal of 1.1) | 36.4 mW | 36.8 mW | top sign-off `power`, `goals` |
-| Power on the workload, whole chip |  | 108.3 mW (71.9 mW pads) | 108.7 mW (71.9 mW pads) | top sign-off `power` |
-| Core clock, setup at the slow corner, flat across both levels | 8.695 ns, 0.26 ns uncertainty, 5% OCV | +0.157 ns | +0.577 ns | own flat timing |
-| Hold at the fast corner, flat | 0.05 ns uncertainty | +0.060 ns | +0.061 ns | own flat timing |
-| Scan shift at 50 MHz, setup / hold, flat | 20.0 ns | +3.324 / +0.070 ns | +3.662 / +0.079 ns | own flat timing |
+| Power on the workload, chip less its pads | 57.5 mW (goal of 1.1) | 36.3 mW | 36.4 mW | top sign-off `power`, `goals` |
+| Power on the workload, whole chip |  | 108.2 mW (71.9 mW pads) | 108.3 mW (71.9 mW pads) | top sign-off `power` |
+| Core clock, setup at the slow corner, flat across both levels | 8.695 ns, 0.26 ns uncertainty, 5% OCV | +0.460 ns (`out_data[0]` to its pad; inside the chip +1.52 ns) | +0.157 ns | own flat timing |
+| Hold at the fast corner, flat | 0.05 ns uncertainty | +0.061 ns | +0.060 ns | own flat timing |
+| Scan shift at 50 MHz, setup / hold, flat | 20.0 ns | +3.655 / +0.062 ns | +3.324 / +0.070 ns | own flat timing |
 | Partition alone, setup / hold |  | +0.644 / +0.063 ns | +0.644 / +0.063 ns | partition sign-off |
-| Top alone, setup / hold |  | +0.357 / +0.060 ns | +0.577 / +0.066 ns | top sign-off |
-| Profile inputs, setup / hold at the pin | 4.5 ns max, 1.0 ns min | +4.16 / +0.50 ns | +4.21 / +0.49 ns | timing sheet |
-| Output ports against `clk_out` at their pins, setup / hold, 10 pF | 7.0 ns max, -1.0 ns min | +0.72 / +1.50 ns | +0.76 / +1.46 ns | timing sheet |
-| Clock insertion from the pad, `clk_core` / `clk_prof`, slow corner | 3.5 ns | 2.42 / 1.57 ns | 2.45 / 1.71 ns | own clock check |
-| Static IR drop in function, top / partition / sum, worst rail | 2% / 1% / 3% | 0.369% / 0.059% / 0.429% | 0.295% / 0.059% / 0.354% | sign-off `ir`, IR summary |
-| Static IR drop in scan shift, top / partition / sum, worst rail | 2% / 1% / 3% | 0.392% / 0.057% / 0.448% | 0.350% / 0.057% / 0.407% | own IR check, IR summary |
+| Top alone, setup / hold |  | +0.460 / +0.062 ns | +0.357 / +0.060 ns | top sign-off |
+| Profile inputs, setup / hold at the pin | 4.5 ns max, 1.0 ns min | +4.12 / +0.55 ns | +4.16 / +0.50 ns | timing sheet |
+| Output ports against `clk_out` at their pins, setup / hold, 10 pF | 7.0 ns max, -1.0 ns min | +0.46 / +1.43 ns | +0.72 / +1.50 ns | timing sheet |
+| Clock insertion from the pad, `clk_core` / `clk_prof`, slow corner | 3.5 ns | 2.27 / 1.65 ns | 2.42 / 1.57 ns | own clock check |
+| Static IR drop in function, top / partition / sum, worst rail | 2% / 1% / 3% | 0.330% / 0.059% / 0.389% | 0.369% / 0.059% / 0.429% | sign-off `ir`, IR summary |
+| Static IR drop in scan shift, top / partition / sum, worst rail | 2% / 1% / 3% | 0.296% / 0.057% / 0.353% | 0.392% / 0.057% / 0.448% | own IR check, IR summary |
 | Tracker cycles for a 512-run line, worst pair (every run new or ending) | 1,024 | 1,024 | 1,024 | testbench, boundary run (sign-off `bench`) |
 | Tracker cycles for the worst line of the workload (`bench_line_cycles`) | 1,024 | 853 | 853 | testbench, workload run |
 | Run latency, completing word to run list | 20 cycles | 14, constant | 14, constant | RTL assertions in every bench run |
 | Die area | 7.45e6 um2 | 7.377e6 um2 (2,716 um square) | 7.377e6 um2 | sign-off `goals` |
-| Utilization over the L-shaped core at placement, spares and SRAMs counted | 52.0% at most | 52.55% (open, pending) | 52.58% (open, pending) | floorplan check (1.4: working build at `e50cc83`'s sources, final DEF equal to the release run's) |
-| Utilization over the L when routed, every cell but fill and decap |  | 53.65% | 53.73% | area tables (`runs/area_tables/`; 1.4: working build, final DEF equal to the release run's) |
-| Notch free of cells, macros, grid and routing | empty | empty | empty | floorplan check (1.4: working build, as above) |
-| Standard cells at synthesis, estimate | about 31,000 | 33,285 (16,213 partition, 17,072 top) | 33,400 (17,187 top from the patched RTL) | sign-off `size` |
-| Mutants caught by the main bench, top / partition | 26 of 30 drawn, 14 of 20 control | 26 and 16 / 26 and 18 | 24 and 16 (pending) / 26 and 18 | sign-off `mutants` |
-| Coverage, lines and branches | 90% | 99.6% and 99.3% (top), 100% (partition) | 99.6% and 99.1% (top, patched RTL), 100% (partition) | sign-off `coverage` |
+| Utilization over the L-shaped core at placement, spares and SRAMs counted | 52.0% at most | 52.52% (open, pending) | 52.55% (open, pending) | floorplan check (working builds, final DEF equal to the release run's) |
+| Utilization over the L when routed, every cell but fill and decap |  | 53.65% | 53.65% | area tables (`runs/area_tables/`; working builds, as above) |
+| Notch free of cells, macros, grid and routing | empty | empty | empty | floorplan check (working builds, as above) |
+| Standard cells at synthesis, estimate | about 31,000 | 33,285 (16,213 partition, 17,072 top) | 33,285 | sign-off `size` |
+| Mutants caught by the main bench, top / partition | 26 of 30 drawn, 14 of 20 control | 26 and 16 / 26 and 18 | 26 and 16 / 26 and 18 | sign-off `mutants` |
+| Coverage, lines and branches | 90% | 99.6% and 99.1% (top), 100% (partition) | 99.6% and 99.3% (top), 100% (partition) | sign-off `coverage` |
 | DRC, LVS, antennas | clean | clean at both levels (extra rules left out at a release) | clean at both levels | sign-off |
-| Antennas by the stricter deck (diodes only, as a driver joined only above does not count) | ratio 200 | no marker in the top's GDS (31 rules, 27 minutes) | no marker in the fix's GDS | own run |
-| Spare groups, partition / top | within 150 um of every register | 27 / 80 groups, worst reach 118.6 / 135.9 um | 27 / 80, worst 118.6 / 139.3 um, one OR2 taken | own spare check |
+| TopVia2 (TV2.a, TV2.b) and TopMetal2 beside wide lines (TM2.bR), whole GDS, pad cells included | the kit's rules | 0 / 0 / 0 | 1,176 / 3,000 / 3 (read after the release) | own top-metal check |
+| Antennas by the stricter deck (diodes only, as a driver joined only above does not count) | ratio 200 | no marker in the top's GDS (31 rules, 29 minutes, working build) | no marker in the top's GDS (31 rules, 27 minutes) | own run |
+| Spare groups, partition / top | within 150 um of every register | 27 / 81 groups, worst reach 118.6 / 135.6 um | 27 / 80 groups, worst reach 118.6 / 135.9 um | own spare check |
 
 ## Metal-only fixes
 
@@ -70,9 +78,10 @@ A fix after tape-out is made on the routed top of the frozen release, as a scrip
 
 `signoff/pending` holds two rows: the floorplan check's utilization (`floorplan:svendborg_aoi:utilization`, the project's own row) and the top's mutant check (a fault of the command under load, see Mutants at the bar). The project's own checks stand in the Makefile as before. These weaknesses remain, and the plan, the design review and the integration notes give them in full.
 
-- **Utilization.** Release 1.4 places at 52.55% over the L against at most 52.0% (release 1.3.2: 52.58%). The outline and the spare groups are kept, synthesis already maps the logic for area, and most of the remaining buffers serve the library's fanout limit of eight; the attempts and the causes are in `runs/area_recovery.rst`.
-- **Smaller margins.** The flat setup slack is +0.157 ns, on the core reset from its synchronizer to the enables of the partition's map-word clock gates, against +0.577 ns in release 1.3.2. The top's own worst path is the same reset into the partition at +0.357 ns, and the output ports' setup is +0.72 ns.
-- **Mutants at the bar.** The top caught 26 of 30 drawn mutants in the whole sign-off runs of release 1.4, where every proof of an equivalent mutant finished. In CI beside the release run the proof of mutant 10 ended at its frame limit and the count fell to 25, as it fell to 23 or 24 on earlier build machines (`runs/mutant_proofs.rst`). Survivors that a legal input reaches are caught only outside the sign-off's bench: the partition's `free_q` of map word 13 stuck at 1 by the free_word run of `make bench`, since the sign-off's bench holds twelve runs.
+- **Utilization.** Release 1.4.1 places at 52.52% over the L against at most 52.0% (release 1.4: 52.55%). The outline and the spare groups are kept, synthesis already maps the logic for area, and most of the remaining buffers serve the library's fanout limit of eight; the attempts and the causes are in `runs/area_recovery.rst`.
+- **Smaller margins.** The worst flat setup slack is +0.460 ns, on `out_data[0]`'s path from its register to its pad against `clk_out`, where the other output ports have 1.0 ns or more (release 1.4: +0.72 ns at the ports). Inside the chip the worst path is the core reset from its synchronizer to the enables of the partition's map-word clock gates, at +1.52 ns (release 1.4: +0.157 ns). The top alone reads the same port at +0.460 ns. No repair was tried, since every path meets its bar.
+- **Top metals beyond the sign-off.** The sign-off reads no via cut inside a pad cell, and the kit's TM2.bR finds no marker in any layout (`runs/svendborg_aoi_top_metal.rst`). `make top-metal-rules` stands in for TV2.a, TV2.b and TM2.bR on the whole GDS; other rules on cuts inside pad cells are left to the kit's deck run by hand, which found none in release 1.4.1's top with its top-metal tables on the whole GDS and on windows around three supply I/O cells. A whole-chip run of the kit's maximal deck was started on release 1.4.1's top and had not finished when the release was recorded; only its window runs count.
+- **Mutants at the bar.** The top caught 26 of 30 drawn mutants in the whole sign-off runs of releases 1.4 and 1.4.1, where every proof of an equivalent mutant finished. In CI beside release 1.4's run the proof of mutant 10 ended at its frame limit and the count fell to 25; a working run of release 1.4.1's top beside two KLayout decks also ended that proof at its frame limit (25 of 30), as it fell to 23 or 24 on earlier build machines (`runs/mutant_proofs.rst`). Survivors that a legal input reaches are caught only outside the sign-off's bench: the partition's `free_q` of map word 13 stuck at 1 by the free_word run of `make bench`, since the sign-off's bench holds twelve runs.
 - **Short lines and soft resets.** Lines of a few words back to back at the full rate are taken and counted, but the tracker discards many of them as overruns (design review W4). The host must space soft reset commands by at least 256 `clk_prof` cycles (Interface manual, Clocks and resets), and the FIFO can lose words without a flag to a faster series. The overload bench holds both (`tb/README.rst`).
 - **Spare reach** is measured in a straight line between centres (at most 150 um); a fix's wires run along the axes, up to 1.4 times that, and the groups hold no antenna diode, so a long new wire relies on the router's layer hops (design review, E1 and E5). Spare flip-flops and the spare clock gate can be taken by a fix only under a configuration that does not keep the clock tree (design review, E4).
 - **The routed repair** of the top runs without its design repair step, which stopped with an internal error of the router in its later rounds on the layouts with spares; the pads' pins under the board's load, which that step cannot mend, were the only limits it was called for (`runs/spare_cells.rst`).
@@ -90,7 +99,7 @@ The own IR solution's error of 1.0 is closed: it solved the grid in a session wi
 The project needs the machine's `signoff` command, which is its sign-off (only SIGNOFF PASS signs a level off), OpenROAD-flow-scripts at `$FLOW_HOME`, the IHP SG13G2 kit at `$PDK_ROOT`, Verilator, Yosys, OpenROAD, KLayout, and the team's synthesis, place-and-route, simulation and equivalence tools. `tools/README.rst` lists them with the step that each one runs.
 
 - `make ci` is the test command, and `.ci/run` calls it. It holds the calibration banks' pins to the reset rule on the RTL (`make bank-reset-check`, `scripts/bank_reset_check.py`), runs the sign-off's design, bench and mutant checks, takes the partition through global placement with its checks and its equivalence proof, runs the sign-off's early checks at both levels, holds both placed layouts to the floorplan and scan targets, and sees the floorplan and pad list checks fail on their planted cases.
-- `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command at each level, the partition first, and then the project's own checks (`scripts/checks.mk`: scan shift through every chain, four-state run after reset, flat timing across both levels in both modes, clock insertion and skew, IR drop in scan shift, the IR summary of both modes, the pad list against the layout, and the board timing sheet). `make own-checks-faults` sees each own check fail on its planted fault.
+- `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command at each level, the partition first, and then the project's own checks (`scripts/checks.mk`: scan shift through every chain, four-state run after reset, flat timing across both levels in both modes, clock insertion and skew, IR drop in scan shift, the IR summary of both modes, the pad list against the layout, the board timing sheet, and the top-metal rules TV2.a, TV2.b and TM2.bR on the whole GDS, which the sign-off leaves unseen). `make own-checks-faults` sees each own check fail on its planted fault.
 - `signoff run signoff/LEVEL.toml --release` applies the release bars at a level after `make signoff`, and `make signoff SIGNOFF_FLAGS=--release` applies them in the same pass. Release 1.4 ran these steps as `make -k` targets in a clean clone (`runs/release_1_4.rst`).
 - `make area-table` writes the standard-cell area of each level by class and by stage (`scripts/area_table.py`).
 - `make views` writes the hand-off views of both levels under `build/views/` with a manifest (doc/integration.rst).
@@ -104,4 +113,4 @@ The project needs the machine's `signoff` command, which is its sign-off (only S
 - `doc/design_review.rst`: the review findings with their fixes and the runs that cover them.
 - `doc/integration.rst`, `doc/timing_sheet.rst` and `doc/ir_summary.rst`: package, supplies, clocks, scan test, views, board timing and IR results.
 - `tb/README.rst`: the testbenches, their runs and the mutants that no input reaches.
-- `runs/`: the spare cells (`runs/spare_cells.rst`), the metal-only fix (`runs/eco_status_run_overflow.rst`), the run table (`runs/runs.csv`), a record of each run that decided something, the area recovery (`runs/area_recovery.rst`, with the area tables in `runs/area_tables/`), the release records (`runs/release_1_0.rst` to `runs/release_1_4.rst`) and the recorded sign-off figures (`runs/signoff.csv`).
+- `runs/`: the spare cells (`runs/spare_cells.rst`), the metal-only fix (`runs/eco_status_run_overflow.rst`), the run table (`runs/runs.csv`), a record of each run that decided something, the area recovery (`runs/area_recovery.rst`, with the area tables in `runs/area_tables/`), the release records (`runs/release_1_0.rst` to `runs/release_1_4_1.rst`) and the recorded sign-off figures (`runs/signoff.csv`).
