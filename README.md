@@ -19,7 +19,7 @@ Release 1.4 mended four defects found at the ports of release 1.3.3, with the `s
 - The bank select, address and data registers of a calibration write have no reset, so a chip reset at any phase loses at most the word in flight.
 - Every function-mode assertion is held off in scan shift.
 
-The Interface manual and the plan were made exact in the places where a reader had to guess, and the changed plan was reviewed again (design review W1 to W14). Release 1.4.1 was made in a clean clone of commit `5fb411a` on an empty build folder, beside one single-threaded KLayout deck and, for its first six minutes, a rebuild of the working top at eight threads. Both levels gave SIGNOFF PASS with the release bars, the top's mutant check among them (26 of 30), and every own check passed, the top-metal rules among them. The partition's layout is release 1.4's (same final DEF). The kit's main deck, with its top-metal tables on the whole GDS, and its main and maximal decks on windows cut around three supply I/O cells and the ring's south side, found no marker in the new top; the stricter antenna deck found none either. The floorplan check's utilization stays open: the design places at 52.52% over the L-shaped core with every spare group in place, against the statement of work's 52.0%, which stands in `signoff/pending` with its figure and cause after the attempts that the area record lists. The top's mutant check also keeps a `tool:` row there, since beside other runs on the same machine the check left one equivalent mutant undecided and caught 25 of 30 (CI beside release 1.4's run, and a working run of release 1.4.1's top beside two KLayout decks).
+The Interface manual and the plan were made exact in the places where a reader had to guess, and the changed plan was reviewed again (design review W1 to W14). Release 1.4.1 was made in a clean clone of commit `5fb411a` on an empty build folder, beside one single-threaded KLayout deck and, for its first six minutes, a rebuild of the working top at eight threads. Both levels gave SIGNOFF PASS with the release bars, the top's mutant check among them (26 of 30), and every own check passed, the top-metal rules among them. The partition's layout is release 1.4's (same final DEF). The kit's main deck, with its top-metal tables on the whole GDS, and its main and maximal decks on windows cut around three supply I/O cells and the ring's south side, found no marker in the new top; the stricter antenna deck found none either. The floorplan check's utilization stays open: the design places at 52.52% over the L-shaped core with every spare group in place, against the statement of work's 52.0%, which stands in `signoff/pending` with its figure and cause after the attempts that the area record lists. The top's mutant check also keeps a `tool:` row there, since beside other runs on the same machine the check left one equivalent mutant undecided and caught 25 of 30 (CI beside release 1.4's run, and a working run of release 1.4.1's top beside two KLayout decks). CI (`.ci/run`, empty HOME) passed on commit `1a58650` in a clean clone, alone on the machine, with the top's mutant check at 26 of 30.
 
 **Closed in release 1.4.1 (release run):** sign-off at both levels, with timing in both modes at every corner, DRC, LVS and antennas, coverage and mutants; the top-metal rules that the sign-off leaves unseen (own check); flat timing, clock insertion, port budgets and the board timing sheet, IR drop in both modes, the four-state run, scan shift through every chain, the pad list, the die and its notch, the spare check, and both power goals of release 1.1. **Open:** utilization at placement (52.52% against at most 52.0%, pending), and the top's mutant count under load (pending, `tool:`).
 
@@ -80,7 +80,7 @@ A fix after tape-out is made on the routed top of the frozen release, as a scrip
 
 - **Utilization.** Release 1.4.1 places at 52.52% over the L against at most 52.0% (release 1.4: 52.55%). The outline and the spare groups are kept, synthesis already maps the logic for area, and most of the remaining buffers serve the library's fanout limit of eight; the attempts and the causes are in `runs/area_recovery.rst`.
 - **Smaller margins.** The worst flat setup slack is +0.460 ns, on `out_data[0]`'s path from its register to its pad against `clk_out`, where the other output ports have 1.0 ns or more (release 1.4: +0.72 ns at the ports). Inside the chip the worst path is the core reset from its synchronizer to the enables of the partition's map-word clock gates, at +1.52 ns (release 1.4: +0.157 ns). The top alone reads the same port at +0.460 ns. No repair was tried, since every path meets its bar.
-- **Top metals beyond the sign-off.** The sign-off reads no via cut inside a pad cell, and the kit's TM2.bR finds no marker in any layout (`runs/svendborg_aoi_top_metal.rst`). `make top-metal-rules` stands in for TV2.a, TV2.b and TM2.bR on the whole GDS; other rules on cuts inside pad cells are left to the kit's deck run by hand, which found none in release 1.4.1's top with its top-metal tables on the whole GDS and on windows around three supply I/O cells. A whole-chip run of the kit's maximal deck was started on release 1.4.1's top and had not finished when the release was recorded; only its window runs count.
+- **Top metals beyond the sign-off.** The sign-off reads no via cut inside a pad cell, and the kit's TM2.bR finds no marker in any layout (`runs/svendborg_aoi_top_metal.rst`). `make top-metal-rules` stands in for TV2.a, TV2.b and TM2.bR on the whole GDS; other rules on cuts inside pad cells are left to the kit's deck run by hand, which found none in release 1.4.1's top with its top-metal tables on the whole GDS and on windows around three supply I/O cells. A whole-chip run of the kit's maximal deck on one thread had not finished after two hours and was stopped; only its window runs count.
 - **Mutants at the bar.** The top caught 26 of 30 drawn mutants in the whole sign-off runs of releases 1.4 and 1.4.1, where every proof of an equivalent mutant finished. In CI beside release 1.4's run the proof of mutant 10 ended at its frame limit and the count fell to 25; a working run of release 1.4.1's top beside two KLayout decks also ended that proof at its frame limit (25 of 30), as it fell to 23 or 24 on earlier build machines (`runs/mutant_proofs.rst`). Survivors that a legal input reaches are caught only outside the sign-off's bench: the partition's `free_q` of map word 13 stuck at 1 by the free_word run of `make bench`, since the sign-off's bench holds twelve runs.
 - **Short lines and soft resets.** Lines of a few words back to back at the full rate are taken and counted, but the tracker discards many of them as overruns (design review W4). The host must space soft reset commands by at least 256 `clk_prof` cycles (Interface manual, Clocks and resets), and the FIFO can lose words without a flag to a faster series. The overload bench holds both (`tb/README.rst`).
 - **Spare reach** is measured in a straight line between centres (at most 150 um); a fix's wires run along the axes, up to 1.4 times that, and the groups hold no antenna diode, so a long new wire relies on the router's layer hops (design review, E1 and E5). Spare flip-flops and the spare clock gate can be taken by a fix only under a configuration that does not keep the clock tree (design review, E4).
