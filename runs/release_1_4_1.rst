@@ -37,7 +37,7 @@ The release was made in a clean clone of commit ``5fb411a`` on an empty build fo
    top metal rules: PASS
    PASS spares svendborg_aoi: 3649 registers within 150 um of a group, worst 135.6 um (group 76)
 
-Both levels gave SIGNOFF PASS with the release bars, and every own check passed, with the scan shift through all eight chains. The whole run took 57 minutes. The final DEF files have the same SHA-256 checksums in the clone and in the working build: partition ``a94be166...``, as in release 1.4, and top ``f09b01b9...``. The own checks wrote the timing sheet, the IR summary and the IR maps in the clone, which are committed from there; the IR summary names its commit ``5fb411a-dirty``, since the timing sheet had been written into the clone's tree before it.
+Both levels gave SIGNOFF PASS with the release bars, and every own check passed, with the scan shift through all eight chains. The whole run took 57 minutes. The final DEF files have the same SHA-256 checksums in the clone and in the working build: partition ``a94be166...``, as in release 1.4, and top ``f09b01b9...``. The own checks wrote the timing sheet, the IR summary and the IR maps in the clone, which are committed from there; the IR summary names its commit ``5fb411a-dirty``, since the timing sheet had been written into the clone's tree before it. ``make views`` then wrote the hand-off views of both levels in the clone (12 files each, tree not clean for the same reason).
 
 On the working build, with the same final DEF:
 
