@@ -44,8 +44,8 @@ export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_LEVEL_DIR)/fastroute.tcl
 # The ring's sides on TopMetal2 run the core's length side by side, so the kit's
 # recommended rule TM2.bR asks 5 um between them. With 14 um sides the ring's
-# band of 37 um leaves 2.28 um to the north pad row's TopMetal1 (TM1.b: 1.64 um);
-# 15 um sides left 0.28 um.
+# band of 37 um leaves 2.28 um to the north pad row's TopMetal1 (TM1.b: 1.64 um),
+# where 15 um sides would leave 0.28 um.
 export CORE_RING_WIDTH = 14.0
 export CORE_RING_SPACING = 5.0
 export CORE_RING_OFFSET = 4.0

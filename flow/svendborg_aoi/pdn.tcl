@@ -52,11 +52,10 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 pdngen
 
 # A pad's strap ends on the ring side that faces its pad. Where pdngen runs one
-# on across the core to the ring's far side (with 15 um ring sides 5 um apart it
-# drew a VDD strap from the east pads just inside the core's south edge, 4.85 um
-# beside the VSS ring, against TM2.bR), the strap is cut back to the ring side at
-# its pad, and the vias onto it across the core go with it. The log gives the
-# count; the present ring draws no such strap.
+# on across the core to the ring's far side, where it can pass within 5 um of
+# the other supply's ring side (TM2.bR), the strap is cut back to the ring side
+# at its pad, and the vias onto it across the core go with it. The log gives
+# the count.
 set ring_far [dict create VSS [expr {round($ring_offset * $dbu)}] \
   VDD [expr {round(($ring_offset + $ring_width + $ring_spacing) * $dbu)}]]
 set band_dbu [expr {round($band * $dbu)}]
