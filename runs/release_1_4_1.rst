@@ -1,7 +1,7 @@
 Release 1.4.1
 =============
 
-Release 1.4.1 is a new layout of the chip top from release 1.4's RTL, netlists and partition. It mends three faults of the kit's layout rules in the top's GDS, which the sign-off did not show, and adds the own check that stands in for the sign-off on those rules (``runs/svendborg_aoi_top_metal.rst``):
+Release 1.4.1 is a new layout of the chip top from release 1.4's RTL, netlists and partition. It mends two causes of broken layout rules of the kit (TV2.a, TV2.b and TM2.bR) in the top's GDS, which the sign-off did not show, and adds the own check that stands in for the sign-off on those rules (``runs/svendborg_aoi_top_metal.rst``):
 
 - The power grid's TopVia2 arrays stood over the six VDD I/O cells' own TopVia2 at a 1.96 um pitch against the cells' 2.0 um, so that the cuts overlapped (TV2.a, TV2.b). The grid's hook now takes its vias out of the I/O cells' core connections as it already did out of the bond pads (commit ``7bc0e99``).
 - The core ring's 15 um TopMetal2 sides stood 2 um apart along the core's sides and the notch, against the kit's recommended 5 um beside lines wider than 5 um (TM2.bR). The ring has 14 um sides 5 um apart, which keeps 2.28 um between its mesh and the north pad row's TopMetal1 (TM1.b).

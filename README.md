@@ -6,7 +6,7 @@ Svendborg-AOI is a 3D copper-profile design-rule checker for laser-triangulation
 
 ## Status
 
-Release 1.4.1 is the current release. It is a new layout of the chip top from release 1.4's RTL and partition, which mends three faults of the kit's layout rules in the top's GDS that the sign-off did not show (`runs/svendborg_aoi_top_metal.rst`, `runs/release_1_4_1.rst`):
+Release 1.4.1 is the current release. It is a new layout of the chip top from release 1.4's RTL and partition, which mends two causes of broken layout rules of the kit (TV2.a, TV2.b and TM2.bR) in the top's GDS that the sign-off did not show, and adds the own check that stands in for the sign-off on those rules (`runs/svendborg_aoi_top_metal.rst`, `runs/release_1_4_1.rst`):
 
 - TopVia2 arrays of the power grid stood over the six VDD I/O cells' own TopVia2 at a slightly different pitch, so that the cuts overlapped (TV2.a, TV2.b). The grid no longer places vias there; the cells join their metals themselves.
 - The core ring's TopMetal2 sides stood 2 um apart along the core's sides, against the kit's recommended 5 um beside lines wider than 5 um (TM2.bR). The ring now has 14 um sides 5 um apart.
