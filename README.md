@@ -80,7 +80,7 @@ A fix after tape-out is made on the routed top of the frozen release, as a scrip
 
 - **Utilization.** Release 1.4.1 places at 52.52% over the L against at most 52.0% (release 1.4: 52.55%). The outline and the spare groups are kept, synthesis already maps the logic for area, and most of the remaining buffers serve the library's fanout limit of eight; the attempts and the causes are in `runs/area_recovery.rst`.
 - **Smaller margins.** The worst flat setup slack is +0.460 ns, on `out_data[0]`'s path from its register to its pad against `clk_out`, where the other output ports have 1.0 ns or more (release 1.4: +0.72 ns at the ports). Inside the chip the worst path is the core reset from its synchronizer to the enables of the partition's map-word clock gates, at +1.52 ns (release 1.4: +0.157 ns). The top alone reads the same port at +0.460 ns. No repair was tried, since every path meets its bar.
-- **Top metals beyond the sign-off.** The sign-off reads no via cut inside a pad cell, and the kit's TM2.bR finds no marker in any layout (`runs/svendborg_aoi_top_metal.rst`). `make top-metal-rules` stands in for TV2.a, TV2.b and TM2.bR on the whole GDS; other rules on cuts inside pad cells are left to the kit's deck run by hand, which found none in release 1.4.1's top with its top-metal tables on the whole GDS and on windows around three supply I/O cells. A whole-chip run of the kit's maximal deck on one thread had not finished after two hours and was stopped; only its window runs count.
+- **Top metals beyond the sign-off.** The sign-off reads no via cut inside a pad cell, and the kit's TM2.bR finds no marker in any layout (`runs/svendborg_aoi_top_metal.rst`). `make top-metal-rules` stands in for TV2.a, TV2.b and TM2.bR on the whole GDS; other rules on cuts inside pad cells are left to the kit's deck run by hand, which found none in release 1.4.1's top with its top-metal tables on the whole GDS and on windows around three supply I/O cells. Two whole-chip runs of the kit's maximal deck, on one thread and then on ten, had logged no rule after two hours each and were stopped; only its window runs count.
 - **Mutants at the bar.** The top caught 26 of 30 drawn mutants in the whole sign-off runs of releases 1.4 and 1.4.1, where every proof of an equivalent mutant finished. In CI beside release 1.4's run the proof of mutant 10 ended at its frame limit and the count fell to 25; a working run of release 1.4.1's top beside two KLayout decks also ended that proof at its frame limit (25 of 30), as it fell to 23 or 24 on earlier build machines (`runs/mutant_proofs.rst`). Survivors that a legal input reaches are caught only outside the sign-off's bench: the partition's `free_q` of map word 13 stuck at 1 by the free_word run of `make bench`, since the sign-off's bench holds twelve runs.
 - **Short lines and soft resets.** Lines of a few words back to back at the full rate are taken and counted, but the tracker discards many of them as overruns (design review W4). The host must space soft reset commands by at least 256 `clk_prof` cycles (Interface manual, Clocks and resets), and the FIFO can lose words without a flag to a faster series. The overload bench holds both (`tb/README.rst`).
 - **Spare reach** is measured in a straight line between centres (at most 150 um); a fix's wires run along the axes, up to 1.4 times that, and the groups hold no antenna diode, so a long new wire relies on the router's layer hops (design review, E1 and E5). Spare flip-flops and the spare clock gate can be taken by a fix only under a configuration that does not keep the clock tree (design review, E4).
