@@ -101,7 +101,7 @@ The worst setup path of flat timing is now the output ``out_data[0]`` from its r
 What failed or went unchecked
 -----------------------------
 
-- Two layouts on the way failed. With 15 um ring sides 5 um apart, the grid drew a VDD strap from an east pad across the whole core, 4.85 um beside the VSS ring (TM2.bR); the grid script now cuts such a strap back to its ring side, and a first form of that cut took the Metal1 rails' via stacks with it, which the placement check's supply check failed (PSM-0069). With the cut mended, the same layout broke TM1.b 64 times, 0.28 um between the mesh's TopMetal1 and the north pad row. The 14 um sides left neither fault.
+- Two layouts on the way failed. With 15 um ring sides 5 um apart, the grid drew a VDD strap from an east pad across the whole core, 4.85 um beside the VSS ring (TM2.bR); a guard in the grid script then cut such a strap back to its ring side, and a first form of that cut took the Metal1 rails' via stacks with it, which the placement check's supply check failed (PSM-0069). With the cut mended, the same layout broke TM1.b 64 times, 0.28 um between the mesh's TopMetal1 and the north pad row. The 14 um sides left neither fault. The guard, in release 1.4.1's commit, cuts no strap on this ring; it was taken out after the release, and the top rebuilt without it gives the same final DEF.
 - The coverage of the top's bench fell by one line and one branch against the working run of the same layout and RTL (99.57% and 99.07% against 99.63% and 99.26%): the branch at ``rtl/aoi_config.sv:463``, the saturating count of a dropped register reply, was reached in one run and not in the other. The cause was not looked for; both runs pass the 90% bar.
 - The whole-chip run of the kit's maximal deck, on one thread, had logged no rule after two hours, by the end of the release run, and was stopped. A second run on ten threads, started after the release run, had logged no rule after 1 hour 53 minutes and was stopped too. Neither counts for anything here; only the deck's window runs were read.
 - The partition was not laid out again: its netlist, grid and DEF are release 1.4's, and its sign-off passed as before.

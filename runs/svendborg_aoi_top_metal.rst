@@ -50,7 +50,7 @@ Causes
 
 The same step had drawn full arrays under the bond pads' openings, which a hook after the flow's grid step already took out (``runs/svendborg_aoi_pad_vias.rst``). The hook, ``flow/svendborg_aoi/pdn_pad_vias.tcl``, now also takes out every grid via that lies within a supply TopMetal2 pin shape of an I/O cell that touches none of the cell's edges, which singles out the core connection; the pad ring's supply buses, whose pin shapes run to the cells' edges, keep the grid's vias. It took out 18 arrays: 12 in bond pads, as before, and 6 in the VDD cells. The VSS cells' core connection is a TopMetal1 pin shape alone (an 80 x 18 um band at the cell's inner edge), so no TopVia2 of the grid stood over it.
 
-**The ring's TopMetal2 sides 2 um apart.** The ring's sides on TopMetal2 were 15 um wide and 2 um apart (``CORE_RING_SPACING``), and run the core's length side by side: along the south side, the north side to the notch, and the notch's south edge. The own check found its three markers there, at (1358.40, 342.88), (1005.76, 2378.72) and (2023.68, 1673.44) um. The ring now has 5 um between its sides. With 15 um sides its band of 39 um left 0.28 um between the mesh's TopMetal1 stripes, which run to the ring's outer edge, and the north pad row's TopMetal1 (TM1.b asks 1.64 um; the kit's deck found 64 markers on that layout), so the sides are now 14 um wide: a band of 37 um, 1 um wider than before, and 2.28 um to the north pad row. One layout on the way, with 15 um sides 5 um apart, also drew a VDD strap from an east pad across the whole core, 4.85 um beside the VSS ring. The grid script now cuts back any pad strap that runs across the core to the ring side at its pad, with the vias onto it; on the present ring it finds none.
+**The ring's TopMetal2 sides 2 um apart.** The ring's sides on TopMetal2 were 15 um wide and 2 um apart (``CORE_RING_SPACING``), and run the core's length side by side: along the south side, the north side to the notch, and the notch's south edge. The own check found its three markers there, at (1358.40, 342.88), (1005.76, 2378.72) and (2023.68, 1673.44) um. The ring now has 5 um between its sides. With 15 um sides its band of 39 um left 0.28 um between the mesh's TopMetal1 stripes, which run to the ring's outer edge, and the north pad row's TopMetal1 (TM1.b asks 1.64 um; the kit's deck found 64 markers on that layout), so the sides are now 14 um wide: a band of 37 um, 1 um wider than before, and 2.28 um to the north pad row. One layout on the way, with 15 um sides 5 um apart, also drew a VDD strap from an east pad across the whole core, 4.85 um beside the VSS ring. The present ring draws no such strap; the release's grid script held a guard that cut such straps back, which cut none on the present ring and was taken out after the release; the top rebuilt without it gives the same final DEF. The own check's TM2.bR would fail on such a strap.
 
 **The kit's TM2.bR finds nothing.** The kit's deck checks TM2.bR as a separation between TopMetal2 and the wide part of TopMetal2, a layer made from the first. On a test layout of four 15 um lines, 200 um long, 2 um and 5 um apart, it gave no marker, and neither did a plain separation check between those two layers. A space check on TopMetal2 alone, which the own check uses, found the 2 um pair.
 
