@@ -19,7 +19,7 @@ Release 1.4 mended four defects found at the ports of release 1.3.3, with the `s
 - The bank select, address and data registers of a calibration write have no reset, so a chip reset at any phase loses at most the word in flight.
 - Every function-mode assertion is held off in scan shift.
 
-The Interface manual and the plan were made exact in the places where a reader had to guess, and the changed plan was reviewed again (design review W1 to W14). Release 1.4.1 was made in a clean clone of commit `5fb411a` on an empty build folder, beside one single-threaded KLayout deck and, for its first six minutes, a rebuild of the working top at eight threads. Both levels gave SIGNOFF PASS with the release bars, the top's mutant check among them (26 of 30), and every own check passed, the top-metal rules among them. The partition's layout is release 1.4's (same final DEF). The kit's main deck, with its top-metal tables on the whole GDS, and its main and maximal decks on windows cut around three supply I/O cells and the ring's south side, found no marker in the new top; the stricter antenna deck found none either. The floorplan check's utilization stays open: the design places at 52.52% over the L-shaped core with every spare group in place, against the statement of work's 52.0%, which stands in `signoff/pending` with its figure and cause after the attempts that the area record lists. The top's mutant check also keeps a `tool:` row there, since beside other runs on the same machine the check left one equivalent mutant undecided and caught 25 of 30 (CI beside release 1.4's run, and a working run of release 1.4.1's top beside two KLayout decks). CI (`.ci/run`, empty HOME) passed in clean clones on commit `1a58650`, alone on the machine, and on `5035042`, with four threads beside a KLayout deck on ten, each time with the top's mutant check at 26 of 30.
+The Interface manual and the plan were made exact in the places where a reader had to guess, and the changed plan was reviewed again (design review W1 to W14). Release 1.4.1 was made in a clean clone of commit `5fb411a` on an empty build folder, beside one single-threaded KLayout deck and, for its first six minutes, a rebuild of the working top at eight threads. Both levels gave SIGNOFF PASS with the release bars, the top's mutant check among them (26 of 30), and every own check passed, the top-metal rules among them. The partition's layout is release 1.4's (same final DEF). The kit's main deck, with its top-metal tables on the whole GDS, and its main and maximal decks on windows cut around three supply I/O cells and the ring's south side, found no marker in the new top; the stricter antenna deck found none either. The floorplan check's utilization stays open: the design places at 52.52% over the L-shaped core with every spare group in place, against the statement of work's 52.0%, which stands in `signoff/pending` with its figure and cause after the attempts that the area record lists. The top's mutant check also keeps a `tool:` row there, since beside other runs on the same machine the check left one equivalent mutant undecided and caught 25 of 30 (CI beside release 1.4's run, and a working run of release 1.4.1's top beside two KLayout decks). CI (`.ci/run`, empty HOME) passed in clean clones on commit `1a58650`, alone on the machine, on `5035042`, with four threads beside a KLayout deck on ten, and on `8befd48`, alone, after the grid script's unused pad-strap guard was taken out (same final DEF), each time with the top's mutant check at 26 of 30.
 
 **Closed in release 1.4.1 (release run):** sign-off at both levels, with timing in both modes at every corner, DRC, LVS and antennas, coverage and mutants; the top-metal rules that the sign-off leaves unseen (own check); flat timing, clock insertion, port budgets and the board timing sheet, IR drop in both modes, the four-state run, scan shift through every chain, the pad list, the die and its notch, the spare check, and both power goals of release 1.1. **Open:** utilization at placement (52.52% against at most 52.0%, pending), and the top's mutant count under load (pending, `tool:`).
 
